@@ -1,0 +1,452 @@
+Tignish-TDI specification
+=========================
+
+Tignish-TDI is a time-delay-integration accumulator for an imaging flow
+cytometer. A 16-row by 128-column sensor with 10-bit pixels sends frames column
+by column, two rows per pixel clock. Objects move across the rows, from row 0
+toward row 15, at a speed that the chip measures. The chip sums each object line
+over all 16 rows at that speed, normalizes the finished line to 8 bits and sends
+it to the sort controller at a fixed latency. It is built in IHP SG13G2 at
+115 MHz, with nine SRAMs, memory BIST and full scan, in a 100-lead LQFP with the
+previous part's pinout. The ports, protocols and registers are given in
+``doc/interface.rst``.
+
+Data flow
+---------
+
+The sensor clock (``pix_clk``, 100 MHz) writes pixel pairs into a 32-entry input
+FIFO. The core (``core_clk``, 115 MHz) reads the FIFO one column (eight pairs)
+at a time. For each pair the interpolator forms five line addends, which five of
+the eight line banks add into their 28-bit partial sums. The addend of row 15
+to the line that finishes in the frame also sends the sum to the normalizer and
+writes zero back. The normalizer divides the sum by the line's weight,
+multiplies by the gain, and the output port sends the 8-bit result. Beside this
+path, the estimator bins rows 4 and 12, correlates them over ``LAGS`` frame
+delays against a history SRAM, fits the peak and sets the step of the line
+pointer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - input capture
+     - ``pix_capture``
+     - registers the pixel pins on ``pix_clk``
+   * - input FIFO
+     - ``pix_fifo``
+     - 32 entries of a pixel pair and a frame-start bit, Gray pointers, overflow
+   * - frame control
+     - ``frame_ctrl``
+     - column reads, pair and column count, marker check, line pointer and phase
+   * - interpolator
+     - ``interp``
+     - coefficient table, two pixels by four taps, merge into five addends
+   * - bank pipeline
+     - ``line_bank`` (8)
+     - read, add with forwarding, write, finished-column tap
+   * - line weights
+     - ``line_weight``
+     - weight of each of the 32 lines, reciprocal for the finishing line
+   * - normalizer
+     - ``normalizer``
+     - sum times reciprocal, rounded and saturated to 8 bits
+   * - output port
+     - ``out_port``
+     - output registers, divider, line start and valid, overflow
+   * - estimator
+     - ``vel_bin``, ``vel_corr``, ``vel_peak``, ``vel_loop``
+     - binning, ``LAGS`` correlations, parabolic peak fit, loop filter
+   * - history
+     - ``vel_history``
+     - 512x64 history SRAM and its schedule
+   * - host port
+     - ``spi_slave``, ``reg_file``
+     - SPI mode 0, register file in the core domain
+   * - memory BIST
+     - ``mbist_ctrl``, ``mbist_compare``
+     - mode sequencer, March C- controller, one comparator per memory
+   * - clock and reset
+     - ``clk_rst``
+     - test clock muxes, reset synchronizers, shift enable
+
+Clock gates (``sg13g2_slgcp_1``), clock muxes, synchronizers, reset
+synchronizers and the SRAMs are each behind a wrapper module
+(``cell_clock_gate``, ``cell_clock_mux``, ``sync_bit``, ``sync_reset``,
+``bank_ram``, ``history_ram``).
+
+Geometry of the line pointer
+----------------------------
+
+Every frame f that the core accepts has a line pointer ``Q(f)``, an unsigned
+number with 5 integer and 12 fractional bits that wraps at 32. Its integer part
+is ``N(f)`` and its phase ``phi(f)`` is the top four fractional bits. The step
+``s(f)`` (13 bits, 12 fractional, 615 to 4,096) moves the pointer to the next
+frame::
+
+   Q(f+1) = (Q(f) + s(f)) mod 2^17
+
+``Q`` is 0 in the first frame after every clear. A pixel of row r in frame f
+lies at line coordinate ``Q(f) - r``, which an object keeps while it moves at
+``s`` rows per frame. Lines are numbered in the order that objects enter: the
+newest line is at row 0 and the line that finishes leaves at row 15. Line
+indices are taken mod 32.
+
+The interpolator spreads the pixel of row r over the four lines
+``N - r - 1 + k`` (k = 0 to 3) with coefficients ``c_k(phi)`` that sum to 256.
+The coefficients are the cubic B-spline at ``t = phi/16``, rounded, with the
+remainder put on the largest coefficient:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phi
+     - c0
+     - c1
+     - c2
+     - c3
+   * - 0
+     - 43
+     - 170
+     - 43
+     - 0
+   * - 1
+     - 35
+     - 170
+     - 51
+     - 0
+   * - 2
+     - 29
+     - 167
+     - 60
+     - 0
+   * - 3
+     - 23
+     - 163
+     - 70
+     - 0
+   * - 4
+     - 18
+     - 156
+     - 81
+     - 1
+   * - 5
+     - 14
+     - 150
+     - 91
+     - 1
+   * - 6
+     - 10
+     - 142
+     - 102
+     - 2
+   * - 7
+     - 8
+     - 132
+     - 112
+     - 4
+   * - 8
+     - 5
+     - 123
+     - 123
+     - 5
+   * - 9
+     - 4
+     - 112
+     - 132
+     - 8
+   * - 10
+     - 2
+     - 102
+     - 142
+     - 10
+   * - 11
+     - 1
+     - 91
+     - 150
+     - 14
+   * - 12
+     - 1
+     - 81
+     - 156
+     - 18
+   * - 13
+     - 0
+     - 70
+     - 163
+     - 23
+   * - 14
+     - 0
+     - 60
+     - 167
+     - 29
+   * - 15
+     - 0
+     - 51
+     - 170
+     - 35
+
+A pair p (rows r = 2p and r + 1, pixels ``p0`` and ``p1``) touches the five lines
+``line(j) = (N - 2p - 2 + j) mod 32``, j = 0 to 4. Its merged addends are::
+
+   a(j) = c_j * p1 + c_(j-1) * p0        with c_(-1) = c_4 = 0
+
+Each addend goes to bank ``line(j) mod 8`` at address
+``(line(j) div 8) * 128 + column``. Five consecutive lines fall in five
+different banks. The next pair of the same column touches three of the same
+words one cycle later and one two cycles later; no other pair of the frame
+touches them.
+
+A line finishes in frame f when ``N(f+1) != N(f)``. It is line
+``F(f) = (N(f) - 16) mod 32``, whose only addend in frame f is ``a(0)`` of pair
+7 (``c0 * p15``). In such a frame, that addend of every column adds, sends the
+sum to the normalizer and writes zero back. Since ``s <= 1``, at most one line
+finishes per frame and every line finishes exactly once.
+
+The weight of line l in frame f is the sum of the coefficients that reach it::
+
+   d = (N(f) - l) mod 32
+   w_f(l) = sum over k = 0..3 with 0 <= d - 1 + k <= 15 (d taken in -2..29) of c_k(phi(f))
+
+which is 256 for d = 1 to 13, ``c0 + c1 + c2`` for 14, ``c0 + c1`` for 15, ``c0``
+for 16, ``c1 + c2 + c3`` for 0, ``c2 + c3`` for 31, ``c3`` for 30 and 0 otherwise.
+The weight ``W(l)`` is the sum of ``w_f(l)`` over the accepted frames since the
+clear or since the frame in which l last finished. The finishing line's weight
+includes its finishing frame.
+
+Word lengths
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - bits
+     - range and reason
+   * - pixel
+     - 10 unsigned
+     - sensor
+   * - coefficient
+     - 8 unsigned
+     - at most 170; a phase sums to 256
+   * - product
+     - 18 unsigned
+     - 1,023 x 170
+   * - merged addend
+     - 18 unsigned
+     - at most 1,023 x 246 = 251,658
+   * - partial sum
+     - 28 unsigned, in a 32-bit word
+     - at most 1,023 x 34,048, about 2^25.1, so 2.9 bits of margin
+   * - line weight
+     - 16 unsigned
+     - 19 pointer positions, at most 7 frames each at 0.15, x 256 = 34,048
+   * - reciprocal
+     - 20 unsigned
+     - ``min(floor(G * 2^24 / W), 2^20 - 1)``
+   * - gain G
+     - 8 unsigned, 6 fractional
+     - 0.016 to 3.98
+   * - output
+     - 8 unsigned
+     - rounded and saturated
+   * - line pointer Q
+     - 17 unsigned, 12 fractional
+     - 32 lines
+   * - step s
+     - 13 unsigned, 12 fractional
+     - 615 to 4,096, 0.150 to 1 row per frame
+   * - bin
+     - 12 unsigned
+     - four pixels of a row
+   * - gradient
+     - 8 signed
+     - ``(b[g] - b[g-1]) >> 4``, saturated
+   * - correlation
+     - 21 signed
+     - 31 products of at most 2^14
+   * - fitted speed v
+     - 13 unsigned, 12 fractional
+     - ``2^15 * den / D``
+
+The partial sums keep every product bit, so summing is exact. The sensor's 10
+bits carry to the output through the reciprocal at about 13 significant bits.
+The estimator works on 8-bit gradients: the correlation only has to place its
+peak, and the fit and loop filter average the quantization out. The choice of
+word lengths by the task's precision, rather than by the widest operand, follows
+the reasoning in "Du parallélisme connexionniste à une pratique de calcul
+distribué numérique bio-inspiré" (Girau, 2007), section 2.1.1, "Détermination de
+la précision", and appendix B.3.2.
+
+Normalization
+-------------
+
+For the line F that finishes in frame f, with final weight W and gain G::
+
+   R   = min(floor(G * 2^24 / W), 2^20 - 1)      (R = 2^20 - 1 when W = 0)
+   out = min(255, floor((sum * R + 2^29) / 2^30))
+
+With G = 16 (0.25), a line of constant pixel value x gives ``round(x / 4)``.
+``R`` is computed during frame f-1, from ``GAIN`` as it stands when the
+computation starts. ``W`` includes frame f, whose weights follow from ``Q(f)``,
+and whether any line finishes in f follows from ``Q(f+1) = Q(f) + s(f)``, so
+``s(f)`` must be known during frame f-1.
+
+Lines are sent only from the first complete line on. ``Q`` is 0 in the first
+frame after a clear, so line 2 is the first line that entered at row 0 after
+the clear, and it finishes in the frame where the pointer, counted without
+wrapping since the clear, first reaches 18. The beats of lines that finish
+before that frame are not sent; their words are still zeroed and their weights
+reset.
+
+Velocity estimator
+------------------
+
+For each accepted frame f, rows 4 and 12 are binned into 32 groups of four
+columns (``b[g]``, g = 0 to 31) and turned into gradients::
+
+   e[0] = 0
+   e[g] = clamp((b[g] - b[g-1]) >> 4, -128, 127)      (arithmetic shift)
+
+The history holds ``e4`` of the last 64 accepted frames. Let ``n(f)`` be the
+number of frames accepted since the clear, counting f, so the first frame has
+n = 1. The correlation of frame f at lag k compares row 12 now with row 4 of
+7 + k frames ago::
+
+   C(k) = sum over g = 1..31 of e12_f[g] * e4_(f-7-k)[g],     k = 0 .. LAGS-1
+
+An estimate is made only when ``n(f) >= 8 + LAGS``. Its peak ``k*`` is the
+smallest k with the largest ``C(k)``. It is valid when all of these hold::
+
+   1 <= k* <= LAGS - 2
+   C(k*) > T                              (THRESHOLD, unsigned)
+   den = 2 * (2*C(k*) - C(k*-1) - C(k*+1)) > 0
+
+The parabolic fit places the peak at delay ``7 + k* + num / den`` with
+``num = C(k*-1) - C(k*+1)``, so the speed in rows per frame, with 12 fractional
+bits, is::
+
+   D = (7 + k*) * den + num
+   v = floor(2^15 * den / D)
+
+``|num| <= den / 2``, so D is positive and the fit moves the peak by at most half
+a frame. The loop filter then sets its state E::
+
+   first valid estimate after the clear:  E = clamp(v)
+   later valid estimates:                 E = clamp(E + ((v - E) >>> 2))
+   no valid estimate:                     E unchanged
+
+where ``clamp`` limits to 615 to 4,096 and ``>>>`` is an arithmetic shift.
+Until the first valid estimate after a clear, the step is ``STEP_DEFAULT``
+(clamped); after it, the step is E, which holds its last value whenever the peak
+is rejected. An isolated object after a gap is therefore summed at the tracked
+speed and not at the default one.
+
+The estimate of frame f sets the step from frame f+2 to f+3::
+
+   s(f+2) = E after the estimate of frame f, or STEP_DEFAULT before the first valid one
+   s(0) = s(1) = STEP_DEFAULT
+
+so each frame starts with its own step known, which fixes the line that finishes
+in it, and the step after it is latched during the frame, once the estimate of
+two frames earlier is done. That is in time for the reciprocal of the next
+frame's finishing line, whose weight depends on it. The estimator finishes a
+frame's estimate within 200 cycles of the frame's last read. ``LAGS`` is 48; it sets the
+speed range 8 / (7 + LAGS - 2) to 8 / 8, that is 0.150 to 1 row per frame with
+an interior peak. The delays 7 to 54 cover 1 row per frame (8 frames) and 0.15
+(53.3 frames) with a lag on each side.
+
+Input timing
+------------
+
+The latency rule pins every step between the pixel pins and the read. Edges are
+rising edges.
+
+#. ``pix_capture`` samples ``pix_data``, ``pix_valid`` and ``pix_frame_start``
+   at pixel edge P.
+#. At pixel edge P+1 the pair is written into the FIFO and the write pointer
+   (Gray code) advances.
+#. The pointer crosses through two flip-flops clocked by ``core_clk``, at the
+   first and second core edges after P+1 (C1 and C2).
+#. A column starts at the first core edge S after C2 of its eighth pair at which
+   ``out_clk`` rises, and no earlier than eight edges after the start of the
+   column before. There is no gap at a frame boundary.
+#. Pair j of the column is read (loaded from the FIFO into the datapath) at edge
+   S + j.
+#. The beat of the column, if its frame finishes a line, is loaded into the
+   output registers at edge S + 7 + 12, an edge at which ``out_clk`` falls.
+
+The chip testbench knows S without looking inside the chip: it drives the pixel
+clock at the core clock's period with its rising edges in the middle of the core
+cycle, records P for each pair, and takes the ``out_clk`` phase from the pin.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - place
+   * - S + j
+     - FIFO read
+     - west
+   * - +1, +2
+     - coefficient select, multiply
+     - west
+   * - +3
+     - merge, bank and address
+     - west
+   * - +4
+     - transport to the bank (read address register)
+     - spine
+   * - +5
+     - SRAM read (the macro latches the address)
+     - spine
+   * - +6
+     - read data captured beside the macro
+     - spine
+   * - +7
+     - add and forwarding select (sum register, drives the write port)
+     - spine
+   * - +8
+     - SRAM write (the macro latches the sum); transport to the east band
+     - spine
+   * - +9, +10
+     - normalize
+     - east
+   * - +11
+     - round, saturate
+     - east
+   * - +12
+     - output register, on an edge where ``out_clk`` falls
+     - east
+
+A word is read at edge +5 and written at edge +8. The pair one cycle later
+reads it at +6 and the pair two cycles later at +7, both before the write, so
+the add stage takes the sum of the access one or two cycles earlier when the
+address matches (the last two sums). Same-address accesses three cycles apart,
+where a read would meet the write in one cycle, never occur, and an assertion
+in ``line_bank`` checks it. The 12 cycles lie within the 17 allowed; the five
+left are reserve.
+
+Throughput
+----------
+
+A frame is 128 columns of eight reads, 1,024 cycles. A column waits at most one
+cycle for the ``out_clk`` phase, so a frame from a sensor at 100 MHz takes about
+1,178 core cycles of input, and the core reads it in at most 1,024 + 128 = 1,152
+cycles in the worst phase case and 1,024 when the FIFO holds data, against the
+1,150 required. The estimator and the weight unit work beside the datapath and
+never stall it; their per-frame work (peak search, fit, division, reciprocal)
+takes under 200 cycles.
+
+Clearing
+--------
+
+After reset, a soft reset, BIST or a restart, the banks, the history, the line
+weights, the frame count and the estimator state are cleared in 512 cycles, one
+address of every memory per cycle, before the port opens. ``Q`` and ``n`` start
+at 0, the loop filter has no estimate, and the step is ``STEP_DEFAULT``.
