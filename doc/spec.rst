@@ -450,3 +450,137 @@ After reset, a soft reset, BIST or a restart, the banks, the history, the line
 weights, the frame count and the estimator state are cleared in 512 cycles, one
 address of every memory per cycle, before the port opens. ``Q`` and ``n`` start
 at 0, the loop filter has no estimate, and the step is ``STEP_DEFAULT``.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - logic
+   * - ``core_clk``
+     - pad, north
+     - 8.695 ns; 40 ns in ``shift``
+     - datapath, estimator, BIST, register file
+   * - ``pix_clk``
+     - pad, west
+     - 10.0 ns, asynchronous
+     - input capture, FIFO write side
+   * - ``spi_sclk``
+     - pad, north
+     - 50.0 ns, asynchronous
+     - SPI shift register
+   * - ``out_clk``
+     - divider flop, east
+     - 17.39 ns
+     - forwarded to the sort controller
+
+Three crossings join the asynchronous clocks: the FIFO's Gray pointers and its
+port-open, write-active and overflow levels between ``pix_clk`` and
+``core_clk``, and the SPI request toggles with their held words between
+``spi_sclk`` and ``core_clk``. Each level and toggle passes a two-flop
+synchronizer; the words it qualifies are stable while it crosses.
+
+In ``test_mode`` the pixel and SPI logic take ``core_clk`` through clock muxes
+and every reset follows ``rst_n``. The ``shift`` constraints fix only
+``test_mode``, so both shift and capture paths, including those between the
+three clock domains, are timed at 25 MHz.
+
+Memory BIST
+-----------
+
+March C- is {w0; up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); r0},
+ten operations a word. With one operation per cycle on all nine macros at once,
+two backgrounds take 2 x 10 x 512 = 10,240 cycles. The start synchronizer, the
+drain of the 20-cycle pipeline, the FIFO flush and the idle cycles around both
+BIST_EN edges add under 64, so ``bist_done`` rises about 10,300 cycles after the
+start, against 20,000 allowed. The clear of 512 cycles follows ``bist_done``.
+
+History capacity
+----------------
+
+The history holds 64 frames of 32 gradients, 16 bits a gradient, 512 words of
+64 bits. The oldest frame that a correlation needs is 6 + ``LAGS`` frames
+before the current one, which is written at the same time, so
+``LAGS`` is at most 57.
+
+SRAM read budget
+----------------
+
+The read data leaves a macro 6.6 ns after its clock at the slow corner, 6.93 ns
+with the 5% derate. A period of 8.695 ns less 0.25 ns of uncertainty, 0.35 ns
+of capture setup and the 0.4 ns margin that the functional read paths keep
+leaves 0.76 ns for wire and skew. The capture flops therefore sit within about
+50 um of the DOUT pins, and each macro has its own clock sub-tree that clocks
+it about 0.4 ns ahead of its capture flops. The offset also covers the macros'
+input hold of 0.85 to 1.03 ns at the slow corner.
+
+Forwarded clock budget
+----------------------
+
+The east data is launched at the core edge where ``out_clk`` falls and is
+sampled at the next rising edge, one core period later. 8.695 ns less the
+7.5 ns output delay leaves 1.2 ns; less 0.25 ns of uncertainty and 5% of the
+two pad paths of about 4.2 ns each, about 0.3 ns remains for skew between data
+and clock. The output registers and the divider therefore share one leaf
+cluster beside the east pads, and no logic follows the output registers. The
+same-edge hold check is met by construction: data never changes at an edge
+where ``out_clk`` rises, which a testbench assertion checks in every run, and
+the constraints carry that as a written hold exception.
+
+Floorplan
+---------
+
+The partition holds eight 2P 512x32 banks (685.49 x 219.77 um, 0.151 mm2
+each), the 1P 512x64 history, and about 0.70 mm2 of standard cells. At 52%
+starting utilization the partition is about 1.99 mm square. Data flows from
+west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - contents
+   * - west, about 260 um
+     - capture, FIFO, frame control, interpolator
+   * - row A
+     - banks 0 and 1, R0, pins down
+   * - spine 1, about 180 um
+     - bank pipelines 0 to 3
+   * - row B
+     - banks 2 and 3, MX, pins up
+   * - row C
+     - banks 4 and 5, R0, pins down
+   * - spine 2, about 180 um
+     - bank pipelines 4 to 7
+   * - row D
+     - banks 6 and 7, MX, pins up
+   * - south
+     - estimator, history SRAM flush with the edge, MX, pins up
+   * - north
+     - SPI, register file, BIST controller, clock and reset
+   * - east, about 260 um
+     - normalizer, output port
+
+A 40 um channel between the two bank columns carries the clock trunk, the BIST
+bus and the register bus. Across the width, 1,990 um less two banks and the
+channel leaves 579 um for both bands and the 20 um halos. The four rows, two
+spines and the history take about 1,430 um of the height, which leaves about
+560 um for the north and south bands. The die is the partition plus a 60 um
+ring channel, the 180 um pads and 140 um of bond pad and seal ring on each
+side, about 2.75 mm square; the 25 west pads need 2.36 mm, so utilization and
+not the pad ring sets the edge.
+
+Power
+-----
+
+``VDD`` is 1.2 V. The partition has Metal1 rails, Metal5 straps across the
+SRAMs' Metal4 supply pins and the rows, and TopMetal1 straps that are its supply
+pins. The chip has a TopMetal1 and TopMetal2 core ring fed by the eight core
+supply pairs and TopMetal2 straps on the partition's TopMetal1 pins. The
+drops of the two levels add, so the 3% static drop allowed per rail is split
+into 2% in the partition and 1% at the top. TopMetal2 lines wider than 5 um
+keep 5 um apart where they run side by side for over 50 um.

@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed before design work, in three passes that each looked
+for one kind of failure: ordinary operation, limits and mode changes, and
+budgets. A second reading of the plan against the requirements added cases
+C1 to C4. Each finding is stated with its failing case and the fix that the
+specification now carries. The last column names the testbench run or check
+that covers it; runs are listed in ``tb/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The estimate of frame f was applied at f+2, but the line finishing in
+       f+1 depends on the step from f+1 to f+2, needed at column 0 of f+1. With
+       a fraction of 0.70 and a step moving from 0.28 to 0.32, a line is never
+       sent or zeroed and later corrupts line l+32.
+     - high
+     - The estimate of frame f sets the step from f+2 to f+3; the reciprocal
+       is computed a frame ahead (spec, Velocity estimator and Normalization).
+     - bench runs ``latency`` (step ramp) and ``estimator``: every line once,
+       128 beats, equal to the model; ``line_bank`` assertion on the zero
+       write-back
+   * - R2
+     - No frame marker crossed the FIFO: after the 512-cycle clear the port
+       opened mid-frame and column 56 was counted as column 0 for ever.
+     - high
+     - The FIFO carries a frame-start bit; the write side waits for a frame
+       start after every clear; a misplaced marker restarts the core.
+     - bench runs ``resets`` and ``overflow`` (reset and soft reset mid-frame,
+       frame start mid-column and with ``pix_valid`` low)
+   * - R3
+     - BIST entered and left mid-traffic: accesses around BIST_EN edges, FIFO
+       overflow during the run, March data on the east pads.
+     - high
+     - A mode sequencer closes the port, drains with ``out_line_valid`` low,
+       flushes the FIFO, idles every MEN around each BIST_EN edge, and clears
+       and reopens after the run.
+     - bench run ``bist`` (pin and SPI start mid-traffic, back to traffic);
+       assertion in ``mbist_ctrl`` on MEN around BIST_EN edges
+   * - R4
+     - The lag window missed both ends of the speed range, and the history
+       was undefined after reset and BIST.
+     - high
+     - Delays 7 + k with ``LAGS`` 48 to 56; history cleared with the banks;
+       default step until 8 + ``LAGS`` frames and an interior peak above the
+       threshold; clamp to 0.15 to 1.
+     - bench run ``estimator`` at 1.0, 0.96 and 0.15 rows per frame, flat
+       scene, after BIST; four-state simulation of the control outputs
+   * - R5
+     - The SPI reset was released by a synchronizer on a stopped clock, so
+       the first two bits of the first transfer after reset were lost.
+     - high
+     - Asynchronous reset while ``rst_n`` is low or ``spi_cs_n`` is high,
+       released by the falling ``spi_cs_n``; the received word is kept outside
+       that reset.
+     - bench run ``spi`` (first transfer after each reset, back-to-back
+       transfers, ``spi_cs_n`` rising right after a write)
+   * - R6
+     - MISO launched on the falling edge has 2.75 ns against 4.35 ns of pad
+       delay.
+     - high
+     - MISO is launched at the rising edge and sampled a period later; reads
+       have a dummy byte and a holding register.
+     - sign-off timing of ``spi_miso`` in ``func``; bench run ``spi`` samples
+       MISO a full period after launch
+   * - R7
+     - The forwarded clock leaves about 0.3 ns of skew budget, and the
+       same-edge hold check on the east outputs fails by about 2 ns.
+     - medium
+     - No scan mux after the output registers; registers and divider in one
+       cluster at the east pads; hold exception backed by the assertion that
+       east outputs change only where ``out_clk`` falls.
+     - sign-off timing of the east ports; bench assertion in every run
+   * - R8
+     - The SRAM read path has 0.74 ns for wire and skew, and 32 capture flops
+       cannot share a macro's leaf net.
+     - medium
+     - Each macro gets its own sub-tree, clocked about 0.4 ns ahead of its
+       capture flops; skew within 0.2 ns of that offset.
+     - ``scripts/sram_paths.tcl`` (setup slack of every SRAM path in ``func``
+       at the slow corner against 0.4 ns)
+   * - R9
+     - The bands did not fit the partition width (2,001 um against 1,990).
+     - medium
+     - Band widths follow from the outline, about 260 um each, with 20 um
+       halos.
+     - ``scripts/check_floorplan.tcl`` in CI and the placed layout picture
+   * - C1
+     - After a lock, a gap in the flow drops the peak below the threshold and
+       the step returned to the default; the next lone cell is smeared over 12
+       of its 16 rows before it can be correlated.
+     - high
+     - The default step is used only until the first valid estimate after a
+       clear; later rejected peaks hold the last filtered step.
+     - model case ``sparse`` and bench run ``estimator`` (sparse objects after
+       a lock)
+   * - C2
+     - A cut or dropped frame after column 49 left half-finished sums and
+       weights that corrupt the lines reusing those words.
+     - high
+     - An overflow or misplaced marker is a restart: output stops, banks,
+       history, weights, frame count and estimator are cleared, and the port
+       reopens at the next frame start.
+     - bench run ``overflow`` (lines equal to the model after the restart)
+   * - C3
+     - Scan capture between the pixel, SPI and core logic, all on
+       ``core_clk`` in test mode, was timed in no mode, because ``shift`` fixed
+       ``scan_en`` at 1.
+     - medium
+     - The ``shift`` constraints fix only ``test_mode``; capture paths,
+       including those between domains, are timed at 25 MHz.
+     - sign-off timing in ``shift`` (not run yet)
+   * - C4
+     - After a clear, the first lines had missed rows and the first one had
+       a zero weight, yet were sent as valid; after BIST the weights were not
+       cleared.
+     - high
+     - Weights are cleared with the banks; no line is sent until the first
+       line that entered at row 0 after the clear has finished.
+     - model; every bench run compares the first line after each clear
