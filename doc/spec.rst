@@ -295,10 +295,10 @@ and whether any line finishes in f follows from ``Q(f+1) = Q(f) + s(f)``, so
 
 Lines are sent only from the first complete line on. ``Q`` is 0 in the first
 frame after a clear, so line 2 is the first line that entered at row 0 after
-the clear, and it finishes in the frame where the pointer, counted without
-wrapping since the clear, first reaches 18. The beats of lines that finish
-before that frame are not sent; their words are still zeroed and their weights
-reset.
+the clear. A line that finishes in frame f is sent when ``N(f)``, counted
+without wrapping since the clear, is 18 or more, so line 2 is the first line
+sent. The beats of earlier lines are not sent, but their words are still zeroed
+and their weights reset.
 
 Velocity estimator
 ------------------
@@ -324,7 +324,7 @@ smallest k with the largest ``C(k)``. It is valid when all of these hold::
    den = 2 * (2*C(k*) - C(k*-1) - C(k*+1)) > 0
 
 The parabolic fit places the peak at delay ``7 + k* + num / den`` with
-``num = C(k*-1) - C(k*+1)``, so the speed in rows per frame, with 12 fractional
+``num = C(k*+1) - C(k*-1)``, so the speed in rows per frame, with 12 fractional
 bits, is::
 
    D = (7 + k*) * den + num
@@ -450,6 +450,8 @@ After reset, a soft reset, BIST or a restart, the banks, the history, the line
 weights, the frame count and the estimator state are cleared in 512 cycles, one
 address of every memory per cycle, before the port opens. ``Q`` and ``n`` start
 at 0, the loop filter has no estimate, and the step is ``STEP_DEFAULT``.
+``LOCKED`` and ``PEAK_LAG`` read 0 until the first valid estimate after the
+clear.
 
 Clocks and modes
 ----------------
@@ -584,3 +586,48 @@ supply pairs and TopMetal2 straps on the partition's TopMetal1 pins. The
 drops of the two levels add, so the 3% static drop allowed per rail is split
 into 2% in the partition and 1% at the top. TopMetal2 lines wider than 5 um
 keep 5 um apart where they run side by side for over 50 um.
+
+Test scenes
+-----------
+
+The chip testbench and the reference model build the test frames from one
+formula, so no pixel file is exchanged. Every quantity is a 32-bit word and
+arithmetic is mod 2^32. ``>>`` is a logical shift and ``^`` is exclusive or.
+
+A scene has a kind, a 16-bit seed and an object offset ``Y(f)`` in units of
+1/4096 row for every frame f that the chip accepts. The test case gives ``Y(0)``
+and the speed ``V(f)``, and ``Y(f+1) = Y(f) + V(f)``. Frames are counted over the
+whole run, restarts included. The pixel of row r and column c shows object line::
+
+   m = (4096 * r - Y(f)) >>> 12
+
+with the difference read as a signed word and ``>>>`` an arithmetic shift, so m
+is the floor of ``r - Y(f) / 4096``. The hash of line m (as its two's-complement
+word), column c and the seed is::
+
+   h = m * 0x9E3779B1
+   h = h ^ (c * 0x85EBCA77) ^ (seed * 0xC2B2AE3D)
+   h = h ^ (h >> 16)
+   h = h * 0x7FEB352D
+   h = h ^ (h >> 15)
+   h = h * 0x846CA68B
+   h = h ^ (h >> 16)
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - scene
+     - pixel
+   * - 0
+     - texture
+     - ``(h >> 8) & 1023``
+   * - 1
+     - sparse objects
+     - ``(h >> 8) & 1023`` where ``(m & 63) < 6``, else 64
+   * - 2
+     - flat
+     - ``64 + c`` in every row and frame
+
+A texture with ``V = 0`` and the flat scene give the same ``C(k)`` at every lag,
+so their peak is ``k* = 0`` and never valid.
