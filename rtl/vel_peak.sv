@@ -1,0 +1,236 @@
+module vel_peak #(
+  parameter int LAGS = 48
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        dp_reset,
+  input  logic        dp_clear,
+  input  logic        frame_done,
+  input  logic        est_enable,
+  input  logic [15:0] threshold,
+  input  logic [20:0] corr_head,
+  output logic        corr_shift,
+  output logic        est_done,
+  output logic        est_valid,
+  output logic [12:0] est_speed,
+  output logic [5:0]  est_lag
+);
+
+  localparam logic [5:0] LAST_LAG = 6'(LAGS - 1);
+  localparam logic [5:0] HIGH_LAG = 6'(LAGS - 2);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    SCAN,
+    FIT,
+    SCALE,
+    DIVIDE,
+    DONE
+  } state_t;
+
+  state_t             state;
+  logic               hold;
+  logic               enabled;
+  logic [5:0]         request_count;
+  logic               look_wait;
+  logic               look;
+  logic [5:0]         look_lag;
+  logic signed [20:0] head;
+  logic signed [20:0] last;
+  logic signed [20:0] best;
+  logic signed [20:0] below;
+  logic signed [20:0] above;
+  logic [5:0]         best_lag;
+  logic               want_above;
+  logic               lag_ok;
+  logic               peak_ok;
+  logic signed [23:0] den;
+  logic signed [23:0] den_next;
+  logic signed [21:0] num_next;
+  logic [27:0]        addend;
+  logic [5:0]         delay;
+  logic signed [28:0] divisor;
+  logic signed [28:0] divisor_next;
+  logic [27:0]        rem;
+  logic [28:0]        trial;
+  logic [12:0]        quotient;
+  logic [3:0]         step_count;
+
+  assign hold = dp_reset | dp_clear;
+
+  // shift requests, also while clearing so the correlator empties
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      corr_shift <= 1'b0;
+      request_count <= '0;
+    end else if (hold) begin
+      corr_shift <= 1'b1;
+      request_count <= '0;
+    end else if (frame_done) begin
+      corr_shift <= 1'b1;
+      request_count <= '0;
+    end else if (corr_shift) begin
+      request_count <= request_count + 6'd1;
+      if (request_count == LAST_LAG) begin
+        corr_shift <= 1'b0;
+      end
+    end
+  end
+
+  // C(k) reaches head two cycles after shift request k
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      look_wait <= 1'b0;
+      look <= 1'b0;
+      look_lag <= '0;
+      head <= '0;
+    end else if (hold) begin
+      look_wait <= 1'b0;
+      look <= 1'b0;
+      look_lag <= '0;
+      head <= '0;
+    end else begin
+      look_wait <= corr_shift;
+      look <= look_wait;
+      if (look) begin
+        look_lag <= look_lag + 6'd1;
+      end else begin
+        look_lag <= '0;
+      end
+      head <= corr_head;
+    end
+  end
+
+  // smallest lag of the largest value, and its neighbours
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last <= '0;
+      best <= '0;
+      below <= '0;
+      above <= '0;
+      best_lag <= '0;
+      want_above <= 1'b0;
+    end else if (hold) begin
+      last <= '0;
+      best <= '0;
+      below <= '0;
+      above <= '0;
+      best_lag <= '0;
+      want_above <= 1'b0;
+    end else if (look) begin
+      last <= head;
+      if (look_lag == 6'd0 || head > best) begin
+        best <= head;
+        best_lag <= look_lag;
+        below <= last;
+        want_above <= 1'b1;
+      end else if (want_above) begin
+        above <= head;
+        want_above <= 1'b0;
+      end
+    end
+  end
+
+  // D = (7 + k) * den + num by shift and add, v = floor(2^15 * den / D) by restoring division
+  assign den_next = 24'(best) * 24'sd4 - 24'(below) * 24'sd2 - 24'(above) * 24'sd2;
+  assign num_next = 22'(above) - 22'(below);
+  assign divisor_next = divisor + (delay[0] ? $signed({1'b0, addend}) : 29'sd0);
+  // rem < D < 2^28, so 2 * rem - D fits 29 bits with its sign
+  assign trial = {rem, 1'b0} - divisor;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      enabled <= 1'b0;
+      lag_ok <= 1'b0;
+      peak_ok <= 1'b0;
+      den <= '0;
+      addend <= '0;
+      delay <= '0;
+      divisor <= '0;
+      rem <= '0;
+      quotient <= '0;
+      step_count <= '0;
+      est_done <= 1'b0;
+      est_valid <= 1'b0;
+      est_speed <= '0;
+      est_lag <= '0;
+    end else if (hold) begin
+      state <= IDLE;
+      enabled <= 1'b0;
+      lag_ok <= 1'b0;
+      peak_ok <= 1'b0;
+      den <= '0;
+      addend <= '0;
+      delay <= '0;
+      divisor <= '0;
+      rem <= '0;
+      quotient <= '0;
+      step_count <= '0;
+      est_done <= 1'b0;
+      est_valid <= 1'b0;
+      est_speed <= '0;
+      est_lag <= '0;
+    end else begin
+      est_done <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (frame_done) begin
+            state <= SCAN;
+            enabled <= est_enable;
+          end
+        end
+        SCAN: begin
+          if (look && look_lag == LAST_LAG) begin
+            state <= FIT;
+          end
+        end
+        FIT: begin
+          lag_ok <= (best_lag != 6'd0) && (best_lag <= HIGH_LAG);
+          peak_ok <= best > $signed({5'd0, threshold});
+          den <= den_next;
+          addend <= {4'd0, den_next};
+          delay <= best_lag + 6'd7;
+          divisor <= 29'(num_next);
+          step_count <= '0;
+          state <= SCALE;
+        end
+        SCALE: begin
+          divisor <= divisor_next;
+          addend <= {addend[26:0], 1'b0};
+          delay <= {1'b0, delay[5:1]};
+          step_count <= step_count + 4'd1;
+          if (step_count == 4'd5) begin
+            rem <= {2'b00, den[23:0], 2'b00};
+            quotient <= '0;
+            step_count <= '0;
+            state <= DIVIDE;
+          end
+        end
+        DIVIDE: begin
+          if (!trial[28]) begin
+            rem <= trial[27:0];
+          end else begin
+            rem <= {rem[26:0], 1'b0};
+          end
+          quotient <= {quotient[11:0], ~trial[28]};
+          step_count <= step_count + 4'd1;
+          if (step_count == 4'd12) begin
+            state <= DONE;
+          end
+        end
+        DONE: begin
+          est_done <= 1'b1;
+          est_valid <= enabled && lag_ok && peak_ok && (den > 24'sd0);
+          est_speed <= quotient;
+          est_lag <= best_lag;
+          state <= IDLE;
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule
