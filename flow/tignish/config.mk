@@ -1,0 +1,45 @@
+export PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))../..)
+
+# design
+export DESIGN_NAME = tignish
+export DESIGN_NICKNAME = tignish
+export PLATFORM = ihp-sg13g2
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/tignish.sv
+export SDC_FILE = $(PROJECT_ROOT)/constraints/tignish.func.sdc
+
+# hardened partition, from its own build
+export TDI_CORE_VIEWS ?= $(PROJECT_ROOT)/build/tdi_core/abstract
+export ADDITIONAL_LEFS = $(TDI_CORE_VIEWS)/tdi_core.lef
+export ADDITIONAL_GDS = $(TDI_CORE_VIEWS)/tdi_core.gds
+export ADDITIONAL_SLOW_LIBS = $(TDI_CORE_VIEWS)/tdi_core_slow.lib
+export ADDITIONAL_TYP_LIBS = $(TDI_CORE_VIEWS)/tdi_core_typ.lib
+export ADDITIONAL_FAST_LIBS = $(TDI_CORE_VIEWS)/tdi_core_fast.lib
+
+# synthesis
+# Pad cells would otherwise be taken as buffers.
+export DONT_USE_CELLS = sg13g2_IOPad*
+export CORNERS = slow fast
+
+# floorplan
+# The die holds a partition of up to 1990 um square, a 60 um ring channel, the
+# 180 um pad cells and 140 um of bond pad and seal ring on each side. Its edge
+# fills the 25 pad slots of a side on a whole-micron pitch. The core begins
+# 50 um inside the pads, and the core ring fills the channel outside it.
+export DIE_AREA = 0 0 2750 2750
+export CORE_AREA = 370 370 2380 2380
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/tignish/pad_ring.tcl
+export TIGNISH_BOND_LIST = $(PROJECT_ROOT)/doc/bond_list.rst
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/tignish/place_core.tcl
+# The stock 40 um halo would not fit the 10 um core margin around the partition.
+export MACRO_PLACE_HALO = 5 5
+export PDN_TCL = $(PROJECT_ROOT)/flow/tignish/pdn.tcl
+
+# placement
+export DONT_BUFFER_PORTS = 1
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,119 @@
+# leads of the bond list: lead, edge, signal, pad instance, cell
+proc read_bond_list {path} {
+  set leads {}
+  set row {}
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^   \* - (\d+)\s*$} $line -> lead]} {
+      if {[llength $row] == 5} { lappend leads $row }
+      set row [list $lead]
+    } elseif {[llength $row] > 0 && [llength $row] < 5 && [regexp {^     - ?(.*)$} $line -> field]} {
+      lappend row [string map {` ""} [string trim $field]]
+    }
+  }
+  close $file
+  if {[llength $row] == 5} { lappend leads $row }
+  if {[llength $leads] != 100} {
+    utl::error FLW 701 "bond list $path gives [llength $leads] leads, not 100"
+  }
+  return $leads
+}
+
+set leads [read_bond_list $::env(TIGNISH_BOND_LIST)]
+
+# supplies of the ring
+add_global_connection -net VDD -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+
+# pad rows, 140 um inside the die for the bond pads and the seal ring
+set pad_depth 180.0
+set ring_offset 140.0
+make_fake_io_site -name IOLibSite -width 1 -height $pad_depth
+make_fake_io_site -name IOLibCSite -width $pad_depth -height $pad_depth
+make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite -offset $ring_offset
+
+# 25 slots on each edge, one for each lead, on a whole-micron pitch
+set die [ord::get_die_area]
+set die_edge [expr {[lindex $die 2] - [lindex $die 0]}]
+set row_start [expr {$ring_offset + $pad_depth}]
+set row_length [expr {$die_edge - 2 * $row_start}]
+set pitch [expr {floor($row_length / 25.0)}]
+set first_slot [expr {$row_start + floor(($row_length - 25 * $pitch) / 2.0)}]
+utl::info FLW 702 "pad slots: pitch $pitch um, row from $row_start um, first slot at $first_slot um"
+
+set rows {west IO_WEST south IO_SOUTH east IO_EAST north IO_NORTH}
+set placed 0
+foreach lead $leads {
+  lassign $lead number edge signal instance cell
+  if {$instance eq ""} { continue }
+  switch $edge {
+    west  { set slot [expr {25 - $number}] }
+    south { set slot [expr {$number - 26}] }
+    east  { set slot [expr {$number - 51}] }
+    north { set slot [expr {100 - $number}] }
+  }
+  set inst [[ord::get_db_block] findInst $instance]
+  if {$inst eq "NULL"} {
+    utl::error FLW 703 "lead $number: no pad instance $instance in the netlist"
+  }
+  if {[[$inst getMaster] getName] ne $cell} {
+    utl::error FLW 704 "lead $number: $instance is [[$inst getMaster] getName], the bond list says $cell"
+  }
+  set width [expr {double([[$inst getMaster] getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set start [expr {$first_slot + $slot * $pitch + ($pitch - $width) / 2.0}]
+  place_pad -row [dict get $rows $edge] -location $start $instance
+  incr placed
+}
+
+# every pad of the netlist must have a lead
+set pads [get_cells -filter "ref_name =~ sg13g2_IOPad*"]
+if {[llength $pads] != $placed} {
+  utl::error FLW 705 "[llength $pads] pad cells in the netlist, $placed in the bond list"
+}
+
+# corners and fillers
+place_corners sg13g2_Corner
+foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
+  place_io_fill -row $row sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+}
+connect_by_abutment
+
+# bond pads outside every pad cell
+place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} [get_cells -filter "ref_name =~ sg13g2_IOPad*"]
+
+remove_io_rows
+
+# Signal ports stay on Metal5, so each one is moved from its bond pad to the
+# Metal5 shape of its pad cell's pad pin, which the bond pad abuts.
+set block [ord::get_db_block]
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] ne "SIGNAL"} { continue }
+  set pad_pin ""
+  foreach iterm [$net getITerms] {
+    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "pad"} {
+      set pad_pin $iterm
+    }
+  }
+  if {$pad_pin eq ""} {
+    utl::error FLW 706 "port [$bterm getName] reaches no pad cell"
+  }
+  # the pad pin is the same rectangle on every layer, so its box is the Metal5 shape
+  set on_metal5 0
+  foreach mpin [[$pad_pin getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] eq $metal5} { incr on_metal5 }
+    }
+  }
+  if {$on_metal5 == 0} {
+    utl::error FLW 707 "pad pin of [$bterm getName] has no Metal5 shape"
+  }
+  set rect [$pad_pin getBBox]
+  foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $metal5 [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+  $bpin setPlacementStatus FIRM
+}

@@ -1,0 +1,28 @@
+# the hardened partition in the middle of the die, unrotated so its pins face their pads
+set block [ord::get_db_block]
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} { lappend partitions $inst }
+}
+if {[llength $partitions] != 1} {
+  utl::error FLW 711 "the top holds [llength $partitions] hardened blocks, not one"
+}
+set partition [lindex $partitions 0]
+set master [$partition getMaster]
+
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set channel [expr {([$die dx] - [$master getWidth]) / 2.0 / $dbu - 320.0}]
+if {$channel < 60.0 || [$master getWidth] != [$master getHeight]} {
+  utl::error FLW 713 "partition [$master getName] leaves a ring channel of $channel um, less than 60 um, or is not square"
+}
+set center_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set center_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set x [expr {($center_x - [$master getWidth] / 2) / $grid * $grid}]
+set y [expr {($center_y - [$master getHeight] / 2) / $grid * $grid}]
+$partition setOrient R0
+$partition setLocation $x $y
+$partition setPlacementStatus FIRM
+
+utl::info FLW 712 "[$partition getName] placed at ([expr {double($x) / $dbu}], [expr {double($y) / $dbu}]) um, ring channel $channel um"
