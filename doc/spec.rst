@@ -631,3 +631,124 @@ word), column c and the seed is::
 
 A texture with ``V = 0`` and the flat scene give the same ``C(k)`` at every lag,
 so their peak is ``k* = 0`` and never valid.
+
+Partition budgets
+-----------------
+
+The partition ``tdi_core`` is timed alone, against budgets at its ports. The
+budgets follow from the chip's pin budgets (input delay 4.5 ns max and 1.0 ns
+min on the sensor, 7.5 ns and -1.5 ns on the sort controller against
+``out_clk``, 20 ns on the SPI inputs after the falling edge of ``spi_sclk``,
+22 ns on ``spi_miso``, and the shift mode's pin timing against ``core_clk``)
+and from the pads between each chip pin and the partition port. A partition
+that meets them lets the chip meet its own. Each budget counts from the mean
+clock arrival at the partition's registers, except the sort outputs, which
+count from the ``out_clk`` port, where ``out_clk`` is a generated clock.
+
+The pad delays are read from the kit's Liberty, with ``sg13g2_buf_4`` driving
+each input pad and 10 pF on each output pad:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pad and arc
+     - slow rise
+     - slow fall
+     - fast rise
+     - fast fall
+   * - ``sg13g2_IOPadIn``, pad to ``p2c``
+     - 0.10 ns
+     - 0.74 ns
+     - 0.04 ns
+     - 0.31 ns
+   * - ``sg13g2_IOPadOut16mA``, ``c2p`` to pad
+     - 4.29 ns
+     - 4.05 ns
+     - 1.83 ns
+     - 1.49 ns
+   * - ``sg13g2_IOPadTriOut16mA``, ``c2p_en`` to pad
+     - 2.53 ns
+     - 2.66 ns
+     - 1.00 ns
+     - 0.88 ns
+
+Every pad delay takes the 5% derate, late (x1.05) or early (x0.95) as the
+check needs. The clock trees inside the partition are allowed a latency L of
+1.5 ns for ``core_clk`` and 0.5 ns for ``pix_clk`` and ``spi_sclk``. A clock
+reaches the partition through an input pad, so an input budget is the chip's
+delay plus the data pad, less the clock pad:
+
+* input, max: chip max + data pad late - clock pad early, with L left out,
+  which only makes it stricter;
+* input, min: chip min + data pad early - clock pad late - L;
+* output to a port clock, max: chip max + output pad late + clock pad late + L;
+* output to a port clock, min: chip min - output pad early - clock pad early;
+* output to ``out_clk``, whose own pad matches the data's: max is the chip max
+  plus the late data pad less the early clock pad, min is the chip min less the
+  late clock pad plus the early data pad.
+
+Maxima are rounded up to 0.1 ns and minima down to 0.05 ns, so that every
+budget is at least as strict as its derivation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - clock
+     - chip (min, max)
+     - derivation
+     - partition (min, max)
+   * - ``pix_data``, ``pix_valid``, ``pix_frame_start``
+     - func, bist
+     - ``pix_clk``
+     - 1.0, 4.5
+     - 1.0 - 0.01 - 0.5; 4.5 + 0.78 - 0.10
+     - 0.45, 5.2
+   * - ``spi_mosi``, ``spi_cs_n``
+     - func, bist
+     - ``spi_sclk``, falling
+     - 0.0, 20.0
+     - 0.0 - 0.01 - 0.5; 20.0 + 0.78 - 0.10
+     - -0.55, 20.7
+   * - ``spi_miso``, ``spi_miso_en``
+     - func, bist
+     - ``spi_sclk``
+     - 0.0, 22.0
+     - 0.0 (stricter than -1.46); 22.0 + 4.51 + 0.11 + 0.5
+     - 0.0, 27.2
+   * - ``out_data``, ``out_line_start``, ``out_line_valid``, ``out_overflow``
+     - func, bist
+     - ``out_clk``
+     - -1.5, 7.5
+     - -1.5 - 4.51 + 3.85; 7.5 + 4.51 - 4.08
+     - -2.2, 8.0
+   * - ``bist_done``, ``bist_fail``, ``irq``
+     - func, bist
+     - ``core_clk``
+     - 0.0, 0.0
+     - 0.0 (stricter than -1.46); 0.0 + 4.51 + 0.11 + 1.5
+     - 0.0, 6.2
+   * - every input but the clocks, ``rst_n`` and ``test_mode``
+     - shift
+     - ``core_clk``
+     - 1.0, 4.5
+     - 1.0 - 0.01 - 1.5; 4.5 + 0.78 - 0.10
+     - -0.55, 5.2
+   * - every output
+     - shift
+     - ``core_clk``
+     - -1.5, 7.5
+     - -1.5 + 1.42 + 0.04; 7.5 + 4.51 + 0.11 + 1.5
+     - -0.05, 13.7
+
+The chip's status pins have no budget of their own, and the chip constraints
+give them 0 ns outside the pads. The MISO enable follows ``spi_cs_n``, which
+falls before rising edge 1, and the host first samples MISO at edge 17, so the
+path from ``spi_cs_n`` to ``spi_miso_en`` has 16 periods of ``spi_sclk``.
+``rst_n`` has no budget: it is asynchronous and bounded to 8 ns, like every
+crossing between ``core_clk``, ``pix_clk`` and ``spi_sclk``.
+
+Each input port is driven by ``sg13g2_buf_4``, as the chip's pins are, and each
+output port carries 80 fF: the output pad's ``c2p`` pin (at most 0.05 pF) and
+about 150 um of wire to it.

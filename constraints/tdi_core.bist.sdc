@@ -1,0 +1,76 @@
+# partition budgets are derived in the specification, section Partition budgets
+
+# clocks
+create_clock -name core_clk -period 8.695 [get_ports core_clk]
+create_clock -name pix_clk -period 10.0 [get_ports pix_clk]
+create_clock -name spi_sclk -period 50.0 [get_ports spi_sclk]
+
+# out_clk is forwarded from the divider flop in the east band, so its data is timed against the port
+create_generated_clock -name out_clk -source [get_ports core_clk] -divide_by 2 [get_ports out_clk]
+
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# memory BIST mode: functional clocking with the BIST start pin held
+set_case_analysis 0 [get_ports test_mode]
+# scan_en high with test_mode low runs memory BIST and never shifts
+set_case_analysis 1 [get_ports scan_en]
+
+# pad side
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.08 [all_outputs]
+
+# port budgets against the registers' mean clock arrival
+source /opt/signoff/sdc.tcl
+
+# sensor
+set pixel [at_mean_arrival pix_clk]
+set sensor_inputs [get_ports {pix_data[*] pix_valid pix_frame_start}]
+set_input_delay {*}$pixel -max 5.2 $sensor_inputs
+set_input_delay {*}$pixel -min 0.45 $sensor_inputs
+
+# host, which changes MOSI and select after the falling edge
+set host [at_mean_arrival spi_sclk]
+set_input_delay {*}$host -clock_fall -max 20.7 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay {*}$host -clock_fall -min -0.55 [get_ports {spi_mosi spi_cs_n}]
+set_output_delay {*}$host -max 27.2 [get_ports {spi_miso spi_miso_en}]
+set_output_delay {*}$host -min 0.0 [get_ports {spi_miso spi_miso_en}]
+
+# spi_miso_en is spi_cs_n inverted. spi_cs_n falls before rising edge 1 and the host first samples MISO
+# at edge 17 (interface, SPI port), so the pad enable has 16 spi_sclk periods.
+set_multicycle_path -setup 16 -from [get_ports spi_cs_n] -to [get_ports spi_miso_en]
+# the hold check stays at the launch edge
+set_multicycle_path -hold 15 -from [get_ports spi_cs_n] -to [get_ports spi_miso_en]
+
+# control
+set core [at_mean_arrival core_clk]
+set_output_delay {*}$core -max 6.2 [get_ports {bist_done bist_fail irq}]
+set_output_delay {*}$core -min 0.0 [get_ports {bist_done bist_fail irq}]
+
+# sort controller, against the forwarded clock at its port
+set sort_outputs [get_ports {out_data[*] out_line_start out_line_valid out_overflow}]
+set_output_delay -clock out_clk -max 8.0 $sort_outputs
+set_output_delay -clock out_clk -min -2.2 $sort_outputs
+
+# East data is launched only at core edges where out_clk falls, which the chip testbench checks ("east
+# outputs change only where out_clk falls"), so the same-edge hold check is moved back one core cycle.
+set_multicycle_path -hold -start 1 -from [get_clocks core_clk] -to $sort_outputs
+
+# rst_n is asynchronous and released through synchronizers, so it keeps only a bound on its delay.
+set_max_delay 8.0 -from [get_ports rst_n]
+# rst_n has no hold relation to any clock
+set_false_path -hold -from [get_ports rst_n]
+
+# core_clk, pix_clk and spi_sclk are asynchronous: every crossing goes through a synchronizer or a
+# word held behind one, so it is bounded in delay and has no hold relation.
+foreach launch {core_clk pix_clk spi_sclk} {
+    foreach capture {core_clk pix_clk spi_sclk} {
+        if {$launch eq $capture} continue
+        # crossing bound, see above
+        set_max_delay 8.0 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+        # no hold relation across asynchronous clocks
+        set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+    }
+}

@@ -1,0 +1,99 @@
+{
+  "top": "tdi_core",
+  "files": [
+    "rtl/cell_clock_gate.sv",
+    "rtl/cell_clock_mux.sv",
+    "rtl/sync_bit.sv",
+    "rtl/sync_reset.sv",
+    "rtl/clk_rst.sv",
+    "rtl/spi_slave.sv",
+    "rtl/reg_file.sv",
+    "rtl/mbist_compare.sv",
+    "rtl/mbist_ctrl.sv",
+    "rtl/pix_capture.sv",
+    "rtl/pix_fifo.sv",
+    "rtl/frame_ctrl.sv",
+    "rtl/interp.sv",
+    "rtl/bank_ram.sv",
+    "rtl/line_bank.sv",
+    "rtl/line_weight.sv",
+    "rtl/normalizer.sv",
+    "rtl/out_port.sv",
+    "rtl/vel_bin.sv",
+    "rtl/history_ram.sv",
+    "rtl/vel_history.sv",
+    "rtl/vel_corr.sv",
+    "rtl/vel_peak.sv",
+    "rtl/vel_loop.sv",
+    "rtl/tdi_core.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "pix_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "tignish_tb",
+    "files": [
+      "rtl/tignish.sv",
+      "tb/tignish_scene_pkg.sv",
+      "tb/tignish_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_core",
+    "plusargs": [
+      "+test=workload",
+      "+test=throughput",
+      "+test=latency",
+      "+test=bist",
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=estimator",
+      "+test=spi",
+      "+test=overflow"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/tdi_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/tdi_core/config.mk",
+    "sdc": [
+      "constraints/tdi_core.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

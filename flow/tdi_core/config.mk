@@ -1,0 +1,54 @@
+TDI_CORE_FLOW := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(TDI_CORE_FLOW)/../..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export DESIGN_NAME = tdi_core
+export DESIGN_NICKNAME = tdi_core
+export PLATFORM = ihp-sg13g2
+
+# synthesis is run beforehand; the flow starts from its netlist
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/tdi_core/synth/tdi_core.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/tdi_core.func.sdc
+
+# libraries, with the SRAM views at both corners
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+                         $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
+                        $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds \
+                        $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+export DONT_USE_CELLS += sg13g2_IOPad*
+
+# floorplan
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 1
+export CORE_MARGIN = 4
+export MAKE_TRACKS = $(TDI_CORE_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(TDI_CORE_FLOW)/route_layers.tcl
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(TDI_CORE_FLOW)/scan_flops.tcl
+export MACRO_PLACEMENT_TCL = $(TDI_CORE_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 20 20
+export PDN_TCL = $(TDI_CORE_FLOW)/pdn.tcl
+
+# pins
+export PRE_IO_PLACEMENT_TCL = $(TDI_CORE_FLOW)/pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# repair and clock tree
+export HOLD_SLACK_MARGIN = 0.1
+export CTS_CLUSTER_SIZE = 8
+export SKIP_REPORT_METRICS = 1

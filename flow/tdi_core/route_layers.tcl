@@ -1,0 +1,7 @@
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Metal1 carries the rails and pin access, and a crowded Metal2 slows detailed routing
+set_global_routing_layer_adjustment Metal1 0.8
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15

@@ -1,0 +1,158 @@
+include = "signoff/tdi_core.limits.toml"
+design = "designs/tdi_core.json"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# the chip testbench instantiates the pads around the partition
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tdi_core.func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/tdi_core.bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tdi_core.shift.sdc"]
+
+# scan flops
+[[inserted]]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "every flop is swapped for its scan twin after the floorplan; the shift enable is scan_en and test_mode, and each scan input reads its own flop until the chains are stitched"
+
+# port budgets, derived from the chip's in the specification, section Partition budgets
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 80
+
+[[timing.port]]
+name = "pix_*"
+modes = ["func", "bist"]
+input_ns = [0.45, 5.2]
+
+[[timing.port]]
+name = "spi_*"
+modes = ["func", "bist"]
+input_ns = [-0.55, 20.7]
+output_ns = [0.0, 27.2]
+
+[[timing.port]]
+name = "out_*"
+modes = ["func", "bist"]
+output_ns = [-2.2, 8.0]
+against = "pin"
+
+[[timing.port]]
+name = "bist_*"
+modes = ["func", "bist"]
+output_ns = [0.0, 6.2]
+
+[[timing.port]]
+name = "irq"
+modes = ["func", "bist"]
+output_ns = [0.0, 6.2]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [-0.55, 5.2]
+output_ns = [-0.05, 13.7]
+
+# resets
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_spi.*"]
+modes = ["func", "bist"]
+reason = "the SPI registers are reset by rst_n directly; spi_sclk idles low while rst_n is released, so no edge meets the release (interface, Resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "released through the core and pixel reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode every reset follows rst_n directly, and the tester changes rst_n only while core_clk is held"
+
+[[crossing]]
+scheme = "other"
+from = ["spi_cs_n"]
+reason = "releases the SPI shift logic at least 25 ns before the first rising spi_sclk edge, while spi_sclk idles low (interface, SPI port)"
+
+# test pins
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+modes = ["func", "bist"]
+reason = "held by the tester for the whole of each mode; the BIST start edge of scan_en goes through u_clk_rst.u_scan_sync"
+
+# sensor clock to core clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.wr_gray", "u_fifo.active_flag", "u_fifo.overflow_flag"]
+modes = ["func", "bist"]
+reason = "Gray write pointer of the input FIFO, and two level flags"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_entry*"]
+modes = ["func", "bist"]
+reason = "FIFO words, read only below the synchronized write pointer"
+
+# core clock to sensor clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.rd_gray", "u_mbist.port_open"]
+modes = ["func", "bist"]
+reason = "Gray read pointer of the input FIFO, and the port-open level"
+
+# SPI clock to core clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spi.wr_toggle", "u_spi.rd_toggle"]
+modes = ["func", "bist"]
+reason = "request toggles of the SPI port"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi.wr_addr", "u_spi.wr_data", "u_spi.rd_addr"]
+modes = ["func", "bist"]
+reason = "words held until the next transfer, taken one synchronized toggle later"
+
+# core clock to SPI clock
+[[crossing]]
+scheme = "other"
+from = ["u_regs.rd_hold"]
+modes = ["func", "bist"]
+reason = "loaded between edges 8 and 16 of a read and sampled once by the SPI side at edge 16 (interface, SPI port), so it is still"
+
+[files]
+synth = "build/tdi_core/synth/tdi_core.v"
+def = "build/tdi_core/placed/tdi_core.def"
+gds = "build/tdi_core/final/tdi_core.gds"
