@@ -453,6 +453,17 @@ at 0, the loop filter has no estimate, and the step is ``STEP_DEFAULT``.
 ``LOCKED`` and ``PEAK_LAG`` read 0 until the first valid estimate after the
 clear.
 
+Size
+----
+
+``LAGS`` was to be set between 48 and 56 after the first synthesis, to come
+nearest 31,000 placed cells. The first synthesis of the full partition at 48
+gave 41,042 cells, and placement 46,656, of which the correlator is about
+18,800, some 390 cells a lag (runs synth-1 and place-1). Every lag above 48
+adds cells, so ``LAGS`` stays at 48, and the planned size of the partition is
+corrected to about 47,000 placed cells. The standard-cell area, 0.67 mm2, is
+close to the planned 0.70 mm2, so the outline stands.
+
 Clocks and modes
 ----------------
 
