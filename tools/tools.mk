@@ -16,3 +16,6 @@ PNR_SCRIPT = $(PNR_TOOL_EXE) -exit
 EQUIV_REFERENCE = $(SYNTH_TOOL) ref
 EQUIV_CHECK = $(EQUIV_TOOL) --config
 EQUIV_JOB = tools/equiv_tdi_core.yaml
+
+# simulation
+include tools/sim.mk
