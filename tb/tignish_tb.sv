@@ -1,0 +1,2049 @@
+`timescale 1ns/1ps
+
+module tignish_tb;
+
+  import tignish_scene_pkg::*;
+
+  localparam int MAX_FRAMES = 128;
+  localparam int MAX_LINES = 64;
+  localparam int LINE_WORDS = 129;
+  localparam int FRAME_WORDS = 6;
+  localparam int CLEAR_CYCLES = 512;
+  localparam int OPEN_CYCLES = 540;
+  localparam int BIST_LIMIT = 20000;
+  localparam int READ_TO_BEAT = 12;
+  localparam real SPI_HALF = 25.0;
+  localparam real SPI_CS_SETUP = 25.0;
+  localparam real SPI_CS_HIGH = 50.0;
+  localparam real RESET_LENGTH = 40.0;
+  localparam real FOREVER = 1.0e15;
+
+  localparam logic [6:0] REG_ID = 7'h00;
+  localparam logic [6:0] REG_CTRL = 7'h01;
+  localparam logic [6:0] REG_STATUS = 7'h02;
+  localparam logic [6:0] REG_GAIN = 7'h03;
+  localparam logic [6:0] REG_STEP_DEFAULT = 7'h04;
+  localparam logic [6:0] REG_STEP = 7'h05;
+  localparam logic [6:0] REG_THRESHOLD = 7'h06;
+  localparam logic [6:0] REG_PEAK_LAG = 7'h07;
+  localparam logic [6:0] REG_FRAME_COUNT = 7'h08;
+  localparam logic [6:0] REG_BIST_FAIL = 7'h09;
+  localparam logic [6:0] REG_BIST_INVERT = 7'h0A;
+  localparam logic [6:0] REG_IRQ_STATUS = 7'h0B;
+  localparam logic [6:0] REG_IRQ_ENABLE = 7'h0C;
+
+  localparam int ST_OPEN = 0;
+  localparam int ST_CLEARING = 1;
+  localparam int ST_BIST_BUSY = 2;
+  localparam int ST_BIST_DONE = 3;
+  localparam int ST_BIST_FAIL = 4;
+  localparam int ST_LOCKED = 5;
+
+  // clears the bench can apply
+  localparam int CLEAR_NONE = 0;
+  localparam int CLEAR_RESET = 1;
+  localparam int CLEAR_SOFT = 2;
+  localparam int CLEAR_BIST_PIN = 3;
+  localparam int CLEAR_BIST_SPI = 4;
+  localparam int CLEAR_MARKER = 5;
+  localparam int CLEAR_NO_MARKER = 6;
+  localparam int CLEAR_BURST = 7;
+  localparam int CLEAR_FAST = 8;
+  localparam int CLEAR_RESET_SPI = 9;
+  localparam int CLEAR_CS = 10;
+  localparam int CLEAR_IGNORED_MARKER = 11;
+
+  // pads
+  logic [19:0] pix_data;
+  logic        pix_clk;
+  logic        pix_frame_start;
+  logic        pix_valid;
+  wire  [7:0]  out_data;
+  wire         out_clk;
+  wire         out_line_start;
+  wire         out_line_valid;
+  wire         out_overflow;
+  logic        core_clk;
+  logic        rst_n;
+  logic        spi_sclk;
+  logic        spi_cs_n;
+  logic        spi_mosi;
+  wire         spi_miso;
+  logic        scan_en;
+  logic        test_mode;
+  wire         bist_done;
+  wire         bist_fail;
+  wire         irq;
+
+  // a weak driver on MISO tells a driven pin from a released one
+  logic miso_probe;
+  assign (weak0, weak1) spi_miso = miso_probe;
+
+  tignish dut (
+    .pix_data        (pix_data),
+    .pix_clk         (pix_clk),
+    .pix_frame_start (pix_frame_start),
+    .pix_valid       (pix_valid),
+    .out_data        (out_data),
+    .out_clk         (out_clk),
+    .out_line_start  (out_line_start),
+    .out_line_valid  (out_line_valid),
+    .out_overflow    (out_overflow),
+    .core_clk        (core_clk),
+    .rst_n           (rst_n),
+    .spi_sclk        (spi_sclk),
+    .spi_cs_n        (spi_cs_n),
+    .spi_mosi        (spi_mosi),
+    .spi_miso        (spi_miso),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .bist_done       (bist_done),
+    .bist_fail       (bist_fail),
+    .irq             (irq)
+  );
+
+  // run settings
+  string test_name;
+  real   period_ns;
+  real   core_half;
+  real   core_period;
+  real   pix_high;
+  real   pix_low;
+  bit    pix_follow;
+  bit    clocks_started;
+  int    errors;
+  real   watchdog_ns;
+
+  task automatic fail(input string what);
+    errors++;
+    $display("[%0.3f ns] ERROR %s", $realtime, what);
+    if (errors >= 40) begin
+      $display("%s: too many errors, stopping", test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  // clocks
+
+  initial begin
+    core_clk = 1'b0;
+    wait (clocks_started);
+    forever begin
+      #(core_half);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // pixel edges fall on odd picoseconds and core edges on even ones, so they never meet
+  initial begin
+    pix_clk = 1'b0;
+    wait (clocks_started);
+    #2.001;
+    forever begin
+      if (pix_follow) begin
+        @(negedge core_clk);
+        pix_clk = 1'b1;
+        @(posedge core_clk);
+        pix_clk = 1'b0;
+      end else begin
+        pix_clk = 1'b1;
+        #(pix_high);
+        pix_clk = 1'b0;
+        #(pix_low);
+      end
+    end
+  end
+
+  task automatic set_pix_period(input real period);
+    pix_high = period / 2.0;
+    pix_low = period / 2.0;
+  endtask
+
+  // core edge count and out_clk phase
+
+  longint core_edge;
+  real    core_edge_time;
+  int     rise_parity;
+  logic   out_clk_at_negedge;
+
+  always @(posedge core_clk) begin
+    core_edge = core_edge + 1;
+    core_edge_time = $realtime;
+  end
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  function automatic real cycles_ns(input real cycles);
+    return cycles * core_period;
+  endfunction
+
+  // case data
+
+  int          case_frames;
+  int          case_lines;
+  int          case_gain;
+  int          case_threshold;
+  logic [31:0] setup_words [0:3];
+  logic [31:0] frame_words [0:FRAME_WORDS*MAX_FRAMES-1];
+  logic [31:0] step_words [0:MAX_FRAMES-1];
+  logic [31:0] line_words [0:LINE_WORDS*MAX_LINES];
+  int          frame_line [0:MAX_FRAMES-1];
+
+  function automatic logic [31:0] frame_offset(input int f);
+    return frame_words[FRAME_WORDS*f];
+  endfunction
+
+  function automatic int frame_kind(input int f);
+    return int'(frame_words[FRAME_WORDS*f+1]);
+  endfunction
+
+  function automatic logic [15:0] frame_seed(input int f);
+    return frame_words[FRAME_WORDS*f+2][15:0];
+  endfunction
+
+  function automatic bit frame_restart(input int f);
+    return frame_words[FRAME_WORDS*f+3][0];
+  endfunction
+
+  function automatic int frame_step_default(input int f);
+    return int'(frame_words[FRAME_WORDS*f+4][12:0]);
+  endfunction
+
+  function automatic bit frame_sent(input int f);
+    return frame_words[FRAME_WORDS*f+5][0];
+  endfunction
+
+  function automatic int frame_step(input int f);
+    return int'(step_words[f][12:0]);
+  endfunction
+
+  function automatic int frame_peak_lag(input int f);
+    return int'(step_words[f][21:16]);
+  endfunction
+
+  function automatic bit frame_locked(input int f);
+    return step_words[f][24];
+  endfunction
+
+  function automatic logic [7:0] line_byte(input int line, input int column);
+    return line_words[LINE_WORDS*line+1+column][7:0];
+  endfunction
+
+  task automatic load_case(input string name);
+    string base;
+    int frame;
+    base = {"tests/cases/", name};
+    foreach (setup_words[i])
+      setup_words[i] = '1;
+    foreach (frame_words[i])
+      frame_words[i] = '1;
+    foreach (step_words[i])
+      step_words[i] = '1;
+    foreach (line_words[i])
+      line_words[i] = '1;
+    foreach (frame_line[i])
+      frame_line[i] = -1;
+    $readmemh({base, ".setup.hex"}, setup_words);
+    $readmemh({base, ".frames.hex"}, frame_words);
+    $readmemh({base, ".steps.hex"}, step_words);
+    $readmemh({base, ".lines.hex"}, line_words);
+    if (setup_words[3] === '1 || setup_words[2] === '1) begin
+      fail($sformatf("case %s: setup file missing or short", name));
+      $display("BENCH FAIL");
+      $finish;
+    end
+    case_gain = int'(setup_words[0]);
+    case_threshold = int'(setup_words[1]);
+    case_frames = int'(setup_words[2]);
+    case_lines = int'(setup_words[3]);
+    if (case_frames < 1 || case_frames > MAX_FRAMES || case_lines > MAX_LINES
+        || frame_words[FRAME_WORDS*case_frames-1] === '1
+        || step_words[case_frames-1] === '1
+        || line_words[LINE_WORDS*case_lines] !== 32'hFFFF_FFFF) begin
+      fail($sformatf("case %s: %0d frames, %0d lines do not match its files", name,
+                     case_frames, case_lines));
+      $display("BENCH FAIL");
+      $finish;
+    end
+    for (int line = 0; line < case_lines; line++) begin
+      frame = int'(line_words[LINE_WORDS*line][31:16]);
+      if (frame >= case_frames || !frame_sent(frame) || frame_line[frame] != -1)
+        fail($sformatf("case %s: line %0d names frame %0d", name, line, frame));
+      else
+        frame_line[frame] = line;
+    end
+    for (int f = 0; f < case_frames; f++)
+      if (frame_sent(f) && frame_line[f] == -1)
+        fail($sformatf("case %s: frame %0d is sent without a line", name, f));
+    $display("case %s: %0d frames, %0d lines, GAIN 0x%02x, THRESHOLD 0x%04x", name,
+             case_frames, case_lines, case_gain, case_threshold);
+  endtask
+
+  // expected beats, from the column reads that the pixel pins imply
+
+  typedef struct {
+    longint edge_index;
+    longint read_edge;
+    logic [7:0] data;
+    bit first;
+    bit optional;
+    int column;
+    int case_frame;
+  } beat_t;
+
+  typedef struct packed {
+    logic        tracked;
+    logic        optional;
+    logic [15:0] generation;
+    logic [15:0] case_frame;
+    logic [15:0] seg_frame;
+    logic [10:0] pair;
+    logic        restart_pair;
+  } pair_tag_t;
+
+  beat_t     expected[$];
+  pair_tag_t sensor_tag;
+  pair_tag_t captured_tag;
+  bit        captured;
+  logic [15:0] generation;
+  longint    previous_start;
+  bit        have_previous;
+  int        column_restart_pair;
+  longint    segment_first_read;
+  int        columns_read;
+  int        latency_min;
+  int        latency_max;
+  int        beats_seen;
+  int        beats_checked;
+
+  always @(posedge pix_clk) begin
+    if (captured)
+      pair_written(captured_tag);
+    captured = pix_valid === 1'b1 && rst_n === 1'b1 && sensor_tag.tracked;
+    captured_tag = sensor_tag;
+  end
+
+  // called at pixel edge P+1 of a tracked pair; C1 and C2 are the next two core edges
+  task automatic pair_written(input pair_tag_t tag);
+    int pair;
+    longint second;
+    longint start;
+    if (tag.generation != generation)
+      return;
+    pair = int'(tag.pair) % PAIRS;
+    if (pair == 0)
+      column_restart_pair = -1;
+    if (tag.restart_pair)
+      column_restart_pair = pair;
+    if (pair != PAIRS - 1)
+      return;
+    second = core_edge + 2;
+    start = second + 1;
+    if (have_previous && start < previous_start + PAIRS)
+      start = previous_start + PAIRS;
+    if (int'(start % 2) != rise_parity)
+      start = start + 1;
+    previous_start = start;
+    have_previous = 1;
+    column_read(tag, int'(tag.pair) / PAIRS, start);
+  endtask
+
+  task automatic column_read(input pair_tag_t tag, input int column, input longint start);
+    beat_t beat;
+    int frame;
+    frame = int'(tag.case_frame);
+    columns_read++;
+    if (column == 0 && tag.seg_frame == 0)
+      segment_first_read = start;
+    if (column_restart_pair >= 0) begin
+      restart_at_read(start + column_restart_pair);
+      return;
+    end
+    if (frame_line[frame] < 0)
+      return;
+    beat.edge_index = start + PAIRS - 1 + READ_TO_BEAT;
+    beat.read_edge = start + PAIRS - 1;
+    beat.data = line_byte(frame_line[frame], column);
+    beat.first = column == 0;
+    beat.optional = tag.optional;
+    beat.column = column;
+    beat.case_frame = frame;
+    expected.push_back(beat);
+  endtask
+
+  // beats before the reference edge must leave, up to window more may, none after
+  bit line_may_end;
+
+  task automatic cut_expected(input longint reference, input int window);
+    for (int i = expected.size() - 1; i >= 0; i--) begin
+      if (expected[i].edge_index > reference + window)
+        expected.delete(i);
+      else if (expected[i].edge_index >= reference)
+        expected[i].optional = 1;
+    end
+    generation = generation + 1;
+    have_previous = 0;
+    line_may_end = 1;
+  endtask
+
+  // out_overflow and the port state seen by the sensor
+
+  int     overflow_state;
+  longint overflow_deadline;
+  longint overflow_not_before;
+  bit     overflow_release_known;
+  real    closed_until;
+  real    open_after;
+  int     restarts_seen;
+
+  localparam int OVF_LOW = 0;
+  localparam int OVF_EXPECT = 1;
+  localparam int OVF_HIGH = 2;
+
+  task automatic restart_at_read(input longint read_edge);
+    cut_expected(read_edge, 16);
+    overflow_state = OVF_EXPECT;
+    overflow_not_before = read_edge;
+    overflow_deadline = read_edge + 24;
+    overflow_release_known = 0;
+    closed_until = core_edge_time + cycles_ns(real'(read_edge - core_edge) + CLEAR_CYCLES - 8);
+    open_after = FOREVER;
+  endtask
+
+  // the restart that a lost pair causes has no edge the bench knows, so later beats may go
+  task automatic expect_overflow_by(input int cycles);
+    foreach (expected[i])
+      if (expected[i].edge_index >= core_edge)
+        expected[i].optional = 1;
+    line_may_end = 1;
+    overflow_state = OVF_EXPECT;
+    overflow_not_before = core_edge;
+    overflow_deadline = core_edge + cycles;
+    overflow_release_known = 0;
+    closed_until = FOREVER;
+    open_after = FOREVER;
+  endtask
+
+  function automatic bit port_closed_at(input real t);
+    return t < closed_until;
+  endfunction
+
+  function automatic bit port_open_at(input real t);
+    return t >= open_after;
+  endfunction
+
+  // sort controller monitor
+
+  bit     monitor_on;
+  bit     east_check_on;
+  int     line_beats;
+  longint line_last_edge;
+  int     lines_done;
+  longint line_start_edges[$];
+
+  always @(posedge out_clk) begin
+    rise_parity = int'(core_edge % 2);
+    if (monitor_on)
+      sample_east();
+  end
+
+  task automatic sample_east();
+    longint e;
+    int latency;
+    e = core_edge - 1;
+
+    while (expected.size() > 0 && expected[0].edge_index < e - 7) begin
+      if (!expected[0].optional)
+        fail($sformatf("no beat for column %0d of frame %0d, due at core edge %0d",
+                       expected[0].column, expected[0].case_frame, expected[0].edge_index));
+      void'(expected.pop_front());
+    end
+
+    if (out_line_valid === 1'b1) begin
+      beats_seen++;
+      if (expected.size() > 0 && expected[0].edge_index <= e + 7) begin
+        latency = int'(e - expected[0].read_edge);
+        if (latency < latency_min)
+          latency_min = latency;
+        if (latency > latency_max)
+          latency_max = latency;
+        if (e != expected[0].edge_index)
+          fail($sformatf("beat of column %0d of frame %0d %0d cycles after its last read, not %0d",
+                         expected[0].column, expected[0].case_frame, latency, READ_TO_BEAT));
+        if (out_data !== expected[0].data)
+          fail($sformatf("column %0d of the line of frame %0d: out_data 0x%02x, expected 0x%02x",
+                         expected[0].column, expected[0].case_frame, out_data, expected[0].data));
+        if (out_line_start !== expected[0].first)
+          fail($sformatf("column %0d of frame %0d: out_line_start %b", expected[0].column,
+                         expected[0].case_frame, out_line_start));
+        beats_checked++;
+        void'(expected.pop_front());
+      end else begin
+        fail($sformatf("unexpected beat at core edge %0d (out_data 0x%02x, out_line_start %b)",
+                       e, out_data, out_line_start));
+      end
+      line_structure(e);
+    end else begin
+      if (out_line_valid !== 1'b0 || out_data !== 8'h00 || out_line_start !== 1'b0)
+        fail($sformatf("outside a beat: out_line_valid %b out_data 0x%02x out_line_start %b",
+                       out_line_valid, out_data, out_line_start));
+    end
+
+    overflow_sample(e);
+  endtask
+
+  task automatic line_structure(input longint e);
+    if (out_line_start === 1'b1) begin
+      if (line_beats != 0 && !line_may_end)
+        fail($sformatf("out_line_start after %0d beats of a line", line_beats));
+      line_beats = 1;
+      line_may_end = 0;
+      line_start_edges.push_back(e);
+    end else begin
+      if (line_beats == 0)
+        fail("beat without a line start");
+      else if (e - line_last_edge < 8)
+        fail($sformatf("beats %0d core cycles apart", e - line_last_edge));
+      line_beats++;
+    end
+    line_last_edge = e;
+    if (line_beats == COLUMNS) begin
+      lines_done++;
+      line_beats = 0;
+    end
+  endtask
+
+  task automatic overflow_sample(input longint e);
+    case (overflow_state)
+      OVF_LOW:
+        if (out_overflow !== 1'b0)
+          fail("out_overflow high with no input lost");
+      OVF_EXPECT:
+        if (out_overflow === 1'b1) begin
+          if (e < overflow_not_before)
+            fail("out_overflow rose before the event that loses data");
+          overflow_state = OVF_HIGH;
+          restarts_seen++;
+          cut_expected(e, 8);
+          if (closed_until == FOREVER)
+            closed_until = $realtime + cycles_ns(CLEAR_CYCLES - 40);
+          open_after = $realtime + cycles_ns(OPEN_CYCLES);
+        end else if (e > overflow_deadline) begin
+          fail("out_overflow did not rise after a restart");
+          overflow_state = OVF_LOW;
+          open_after = $realtime;
+          closed_until = $realtime;
+        end
+      OVF_HIGH:
+        if (overflow_release_known && segment_first_read >= 0
+            && e >= segment_first_read + PAIRS + READ_TO_BEAT) begin
+          if (out_overflow !== 1'b0)
+            fail("out_overflow still high after the first pair of the next frame was read");
+          overflow_state = OVF_LOW;
+        end else if ((!overflow_release_known || segment_first_read < 0 || e < segment_first_read)
+                     && out_overflow !== 1'b1)
+          fail("out_overflow fell before the first pair of the next accepted frame was read");
+      default: ;
+    endcase
+  endtask
+
+  // east outputs change only where out_clk falls
+
+  bit     east_changed;
+  longint east_change_edge;
+
+  // east_launch_check: the hold exception on the east outputs rests on this and the block below
+  always @(out_data or out_line_start or out_line_valid or out_overflow) begin : east_launch_check
+    if (east_check_on && rst_n === 1'b1) begin
+      if ($realtime != core_edge_time)
+        fail("an east output changed away from a core_clk edge");
+      east_changed = 1;
+      east_change_edge = core_edge;
+    end
+  end
+
+  always @(out_clk) begin
+    if (east_check_on && rst_n === 1'b1 && $realtime != core_edge_time)
+      fail("out_clk changed away from a core_clk rising edge");
+  end
+
+  always @(negedge core_clk) begin : east_launch_phase
+    if (east_check_on && rst_n === 1'b1) begin
+      if (east_changed && east_change_edge == core_edge
+          && !(out_clk === 1'b0 && out_clk_at_negedge === 1'b1))
+        fail("an east output changed at a core_clk edge where out_clk did not fall");
+      if ($isunknown({out_data, out_clk, out_line_start, out_line_valid, out_overflow,
+                      bist_done, bist_fail, irq, spi_miso}))
+        fail("unknown value on an output");
+    end
+    east_changed = 0;
+    out_clk_at_negedge = out_clk;
+  end
+
+  // SPI host, mode 0
+
+  int       spi_transfers;
+
+  // a transfer of a given number of rising edges; cut_edge > 0 raises spi_cs_n right after that edge
+  typedef struct {
+    logic [7:0] command;
+    logic [15:0] data_out;
+    int edges;
+    int cut_edge;
+    bit check_miso;
+    int edge24_action;
+  } spi_request_t;
+
+  // one process runs every transfer, so callers queue and wait
+  spi_request_t spi_queue[$];
+  logic [15:0]  spi_results [0:255];
+  int           spi_issued;
+  int           spi_completed;
+  event         spi_requested;
+  event         spi_done;
+
+  task automatic spi_transfer(input logic [7:0] command, input logic [15:0] data_out,
+                              output logic [15:0] data_in, input int edges, input int cut_edge,
+                              input bit check_miso, input int edge24_action);
+    spi_request_t request;
+    int id;
+    request.command = command;
+    request.data_out = data_out;
+    request.edges = edges;
+    request.cut_edge = cut_edge;
+    request.check_miso = check_miso;
+    request.edge24_action = edge24_action;
+    id = spi_issued;
+    spi_issued++;
+    spi_queue.push_back(request);
+    ->spi_requested;
+    while (spi_completed <= id)
+      @(spi_done);
+    data_in = spi_results[id % 256];
+  endtask
+
+  initial begin
+    spi_request_t request;
+    logic [15:0] data_in;
+    spi_issued = 0;
+    spi_completed = 0;
+    spi_transfers = 0;
+    forever begin
+      while (spi_queue.size() == 0)
+        @(spi_requested);
+      request = spi_queue.pop_front();
+      spi_transfer_body(request.command, request.data_out, data_in, request.edges,
+                        request.cut_edge, request.check_miso, request.edge24_action);
+      spi_results[spi_completed % 256] = data_in;
+      spi_completed++;
+      ->spi_done;
+    end
+  end
+
+  task automatic probe_miso(output logic value, output bit driven);
+    logic high;
+    miso_probe = 1'b1;
+    #0.001;
+    high = spi_miso;
+    miso_probe = 1'b0;
+    #0.001;
+    value = spi_miso;
+    miso_probe = 1'b1;
+    driven = high === value;
+  endtask
+
+  task automatic spi_transfer_body(input logic [7:0] command, input logic [15:0] data_out,
+                                   output logic [15:0] data_in, input int edges,
+                                   input int cut_edge, input bit check_miso,
+                                   input int edge24_action);
+    logic [31:0] stream;
+    logic sampled;
+    bit driven;
+    longint picoseconds;
+    picoseconds = longint'($realtime * 1000.0 + 0.5);
+    if (picoseconds % 2 == 0)
+      #0.001;
+    stream = {command, data_out, 8'h00};
+    data_in = '0;
+    spi_cs_n = 1'b0;
+    spi_mosi = stream[31];
+    #(SPI_CS_SETUP - 0.002);
+    for (int edge_number = 1; edge_number <= edges; edge_number++) begin
+      probe_miso(sampled, driven);
+      // spi_miso_drive_check: the timing exception on the pad enable rests on this
+      if (!driven)
+        fail($sformatf("spi_miso not driven before rising edge %0d with spi_cs_n low",
+                       edge_number));
+      if (edge_number >= 17 && edge_number <= 32)
+        data_in[32-edge_number] = sampled;
+      else if (check_miso && sampled !== 1'b0)
+        fail($sformatf("MISO %b before rising edge %0d, outside the data bits", sampled,
+                       edge_number));
+      spi_sclk = 1'b1;
+      if (edge_number == 24 && command[7] == 1'b0 && edge24_action != EDGE24_NONE)
+        on_edge24(edge24_action);
+      if (edge_number == cut_edge) begin
+        #1.0;
+        spi_cs_n = 1'b1;
+        #(SPI_HALF - 1.0);
+        spi_sclk = 1'b0;
+        spi_mosi = 1'b0;
+        #(SPI_CS_HIGH - SPI_HALF + 1.0);
+        spi_transfers++;
+        return;
+      end
+      #(SPI_HALF);
+      spi_sclk = 1'b0;
+      spi_mosi = edge_number < 32 ? stream[31-edge_number] : 1'b0;
+      #(SPI_HALF - 0.002);
+    end
+    probe_miso(sampled, driven);
+    if (check_miso && edges >= 32 && sampled !== 1'b0)
+      fail("MISO not 0 after data bit 0");
+    #0.002;
+    spi_cs_n = 1'b1;
+    #10.0;
+    probe_miso(sampled, driven);
+    if (driven)
+      fail("spi_miso still driven with spi_cs_n high");
+    #(SPI_CS_HIGH - 10.002);
+    spi_transfers++;
+  endtask
+
+  // what a write does once its edge 24 is seen
+  localparam int EDGE24_NONE = 0;
+  localparam int EDGE24_SOFT_RESET = 1;
+  localparam int EDGE24_BIST = 2;
+  localparam int EDGE24_SOFT_RESET_CUT = 3;
+
+  task automatic spi_write(input logic [6:0] address, input logic [15:0] value);
+    spi_write_edges(address, value, 24, 0, EDGE24_NONE);
+  endtask
+
+  task automatic spi_write_edges(input logic [6:0] address, input logic [15:0] value,
+                                 input int edges, input int cut_edge, input int edge24_action);
+    logic [15:0] unused;
+    spi_transfer({1'b0, address}, value, unused, edges, cut_edge, 1, edge24_action);
+  endtask
+
+  task automatic spi_read(input logic [6:0] address, output logic [15:0] value);
+    spi_transfer({1'b1, address}, 16'h0000, value, 32, 0, 1, EDGE24_NONE);
+  endtask
+
+  task automatic expect_register(input logic [6:0] address, input logic [15:0] value,
+                                 input logic [15:0] mask, input string what);
+    logic [15:0] read_value;
+    spi_read(address, read_value);
+    if ((read_value & mask) !== (value & mask))
+      fail($sformatf("%s: register 0x%02x reads 0x%04x, expected 0x%04x (mask 0x%04x)", what,
+                     address, read_value, value, mask));
+  endtask
+
+  // bench view of chip state that polls compare with
+
+  int  bist_done_expected;
+  int  bist_fail_expected;
+  int  current_step_default;
+  bit  poll_busy;
+
+  function automatic logic [15:0] status_mask();
+    logic [15:0] mask;
+    mask = 16'hFFC3;
+    if (bist_done_expected >= 0)
+      mask[ST_BIST_DONE] = 1'b1;
+    if (bist_fail_expected >= 0)
+      mask[ST_BIST_FAIL] = 1'b1;
+    return mask;
+  endfunction
+
+  function automatic logic [15:0] status_value(input bit open, input bit clearing, input bit busy,
+                                               input bit locked);
+    logic [15:0] value;
+    value = '0;
+    value[ST_OPEN] = open;
+    value[ST_CLEARING] = clearing;
+    value[ST_BIST_BUSY] = busy;
+    value[ST_BIST_DONE] = bist_done_expected == 1;
+    value[ST_BIST_FAIL] = bist_fail_expected == 1;
+    value[ST_LOCKED] = locked;
+    return value;
+  endfunction
+
+  // FRAME_COUNT may count frame f from its first pair or from its end; one choice per run
+  int frame_count_lead;
+
+  task automatic frame_count_check(input logic [15:0] value, input int seg_frame, input int f);
+    if (frame_count_lead < 0 && (value == 16'(seg_frame + 1) || value == 16'(seg_frame)))
+      frame_count_lead = value == 16'(seg_frame + 1) ? 1 : 0;
+    if (value !== 16'(seg_frame + frame_count_lead))
+      fail($sformatf("FRAME_COUNT in frame %0d reads %0d, %0d frames after the clear", f, value,
+                     seg_frame));
+  endtask
+
+  // register checks in the middle of frame f of the case (seg_frame frames after the clear)
+  int  poll_level;
+
+  task automatic frame_poll(input int f, input int seg_frame);
+    logic [15:0] value;
+    poll_busy = 1;
+    if (f + 2 < case_frames && !frame_restart(f + 2) && !frame_restart(f + 1)
+        && frame_step_default(f + 2) != current_step_default) begin
+      current_step_default = frame_step_default(f + 2);
+      spi_write(REG_STEP_DEFAULT, 16'(current_step_default));
+    end
+    if (poll_level > 0) begin
+      expect_register(REG_STEP, 16'(frame_step(f)), 16'hFFFF,
+                      $sformatf("STEP in frame %0d", f));
+      expect_register(REG_STATUS, status_value(1, 0, 0, frame_locked(f)), status_mask(),
+                      $sformatf("STATUS in frame %0d", f));
+      spi_read(REG_FRAME_COUNT, value);
+      frame_count_check(value, seg_frame, f);
+    end
+    if (poll_level > 1)
+      expect_register(REG_PEAK_LAG, 16'(frame_peak_lag(f)), 16'hFFFF,
+                      $sformatf("PEAK_LAG in frame %0d", f));
+    poll_busy = 0;
+  endtask
+
+  // sensor
+
+  int  gap_percent;
+  int  gap_max;
+  int  fillers_sent;
+  int  frames_sent;
+  bit  sensor_cut;
+  real sensor_cut_time;
+  bit  filler_drive_now;
+  int  hook_pair;
+  int  hold_segment;
+  bit  closed_burst;
+  int  current_gain;
+  int  current_threshold;
+
+  typedef struct {
+    bit tracked;
+    int case_frame;
+    int seg_frame;
+    logic [31:0] offset;
+    int kind;
+    logic [15:0] seed;
+    bit marker_missing;
+    int extra_marker_pair;
+    int ignored_marker_pair;
+    int burst_pair;
+    real burst_period;
+    real closed_period;
+    int action;
+    int action_pair;
+    real action_delay;
+    bit poll;
+    bit first_pair_driven;
+  } frame_plan_t;
+
+  function automatic frame_plan_t filler_plan();
+    frame_plan_t plan;
+    plan.tracked = 0;
+    plan.case_frame = 0;
+    plan.seg_frame = 0;
+    plan.offset = 32'(frames_sent) * 32'd1811;
+    plan.kind = KIND_TEXTURE;
+    plan.seed = 16'hF00D;
+    plan.marker_missing = 0;
+    plan.extra_marker_pair = -1;
+    plan.ignored_marker_pair = -1;
+    plan.burst_pair = -1;
+    plan.burst_period = 3.0;
+    plan.closed_period = 0.0;
+    plan.action = CLEAR_NONE;
+    plan.action_pair = -1;
+    plan.action_delay = 0.0;
+    plan.poll = 0;
+    plan.first_pair_driven = 0;
+    return plan;
+  endfunction
+
+  function automatic frame_plan_t case_plan(input int f, input int seg_frame);
+    frame_plan_t plan;
+    plan = filler_plan();
+    plan.tracked = 1;
+    plan.case_frame = f;
+    plan.seg_frame = seg_frame;
+    plan.offset = frame_offset(f);
+    plan.kind = frame_kind(f);
+    plan.seed = frame_seed(f);
+    plan.poll = 1;
+    return plan;
+  endfunction
+
+  task automatic idle_pixels(input int cycles);
+    for (int i = 0; i < cycles; i++) begin
+      @(negedge pix_clk);
+      pix_valid = 1'b0;
+      pix_frame_start = 1'b0;
+      pix_data = 20'($urandom);
+      sensor_tag = '0;
+    end
+  endtask
+
+  // one process drives the pixel pins
+  frame_plan_t sensor_queue[$];
+  int          sensor_issued;
+  int          sensor_completed;
+  event        sensor_requested;
+  event        sensor_done;
+  bit          frame_in_progress;
+
+  task automatic send_frame(input frame_plan_t plan);
+    int id;
+    id = sensor_issued;
+    sensor_issued++;
+    sensor_queue.push_back(plan);
+    ->sensor_requested;
+    while (sensor_completed <= id)
+      @(sensor_done);
+  endtask
+
+  initial begin
+    frame_plan_t plan;
+    sensor_issued = 0;
+    sensor_completed = 0;
+    frames_sent = 0;
+    fillers_sent = 0;
+    frame_in_progress = 0;
+    forever begin
+      while (sensor_queue.size() == 0)
+        @(sensor_requested);
+      plan = sensor_queue.pop_front();
+      frame_in_progress = 1;
+      send_frame_body(plan);
+      frame_in_progress = 0;
+      sensor_completed++;
+      ->sensor_done;
+      // frames follow back to back; the pins go idle only when no frame follows
+      fork
+        begin
+          @(negedge pix_clk);
+          if (!frame_in_progress) begin
+            pix_valid = 1'b0;
+            pix_frame_start = 1'b0;
+            sensor_tag = '0;
+          end
+        end
+      join_none
+    end
+  end
+
+  task automatic send_frame_body(input frame_plan_t plan);
+    pair_tag_t tag;
+    logic [15:0] frame_generation;
+    int restart_column;
+    bit optional;
+    bit marker_gap;
+    real period_before;
+    int gap;
+    frames_sent++;
+    if (!plan.tracked)
+      fillers_sent++;
+    frame_generation = generation;
+    restart_column = COLUMNS;
+    optional = 0;
+    period_before = pix_high + pix_low;
+    if (plan.closed_period > 0.0)
+      set_pix_period(plan.closed_period);
+    for (int pair = 0; pair < FRAME_PAIRS; pair++) begin
+      if (sensor_cut && $realtime >= sensor_cut_time) begin
+        sensor_cut = 0;
+        if (plan.burst_pair >= 0 || plan.closed_period > 0.0)
+          set_pix_period(period_before);
+        return;
+      end
+
+      // gaps; the last cycle of one may carry a frame start that pix_valid low voids
+      gap = 0;
+      if (gap_percent > 0 && pair > 0 && int'($urandom_range(99)) < gap_percent)
+        gap = int'($urandom_range(gap_max, 1));
+      marker_gap = pair == plan.ignored_marker_pair || (pair == 0 && plan.marker_missing);
+      if (marker_gap && gap < 2)
+        gap = 2;
+      for (int g = 0; g < gap; g++) begin
+        @(negedge pix_clk);
+        pix_valid = 1'b0;
+        pix_frame_start = marker_gap && g == gap - 1;
+        pix_data = 20'($urandom);
+        sensor_tag = '0;
+      end
+
+      if (pair == plan.burst_pair) begin
+        set_pix_period(plan.burst_period);
+        optional = 1;
+        expect_overflow_by(400);
+      end
+
+      if (!(pair == 0 && plan.first_pair_driven))
+        @(negedge pix_clk);
+
+      if (pair == plan.action_pair) begin
+        frame_action(plan);
+        if (sensor_cut && $realtime >= sensor_cut_time) begin
+          sensor_cut = 0;
+          return;
+        end
+      end
+
+      tag = '0;
+      tag.restart_pair = plan.tracked
+                         && (pair == plan.extra_marker_pair || (pair == 0 && plan.marker_missing));
+      if (tag.restart_pair)
+        restart_column = pair / PAIRS;
+      tag.tracked = plan.tracked && generation == frame_generation
+                    && pair / PAIRS <= restart_column;
+      tag.optional = optional;
+      tag.generation = generation;
+      tag.case_frame = 16'(plan.case_frame);
+      tag.seg_frame = 16'(plan.seg_frame);
+      tag.pair = 11'(pair);
+      pix_data = scene_pair(pair % PAIRS, pair / PAIRS, plan.offset, plan.kind, plan.seed);
+      pix_frame_start = (pair == 0 && !plan.marker_missing) || pair == plan.extra_marker_pair;
+      pix_valid = 1'b1;
+      sensor_tag = tag;
+
+      if (plan.tracked && plan.poll && pair == hook_pair) begin
+        if (poll_busy)
+          fail("register checks of the previous frame still running");
+        fork
+          frame_poll(plan.case_frame, plan.seg_frame);
+        join_none
+      end
+    end
+    if (plan.burst_pair >= 0 || plan.closed_period > 0.0)
+      set_pix_period(period_before);
+  endtask
+
+  // actions taken at a given pair of a frame
+
+  longint bist_start_edge;
+  int     bist_cycles_max;
+  int     bist_cycles_last;
+  bit     bist_running;
+
+  task automatic frame_action(input frame_plan_t plan);
+    case (plan.action)
+      CLEAR_RESET: pulse_reset(plan.action_delay, 1, 0);
+      CLEAR_RESET_SPI: pulse_reset(plan.action_delay, 1, 1);
+      CLEAR_SOFT: begin
+        closed_until = FOREVER;
+        open_after = FOREVER;
+        fork
+          soft_reset(1, 1);
+        join_none
+      end
+      CLEAR_BIST_PIN: bist_from_pin();
+      CLEAR_BIST_SPI: begin
+        closed_until = FOREVER;
+        open_after = FOREVER;
+        fork
+          bist_from_spi();
+        join_none
+      end
+      CLEAR_CS: begin
+        hold_segment++;
+        fork
+          begin
+            select_reset_checks();
+            hold_segment--;
+          end
+        join_none
+      end
+      default: ;
+    endcase
+  endtask
+
+  // rst_n low for its minimum length; the next pixel edge carries a frame start
+  int  reset_step_default;
+
+  task automatic pulse_reset(input real delay, input bit first_access, input bit with_transfer);
+    pix_valid = 1'b0;
+    pix_frame_start = 1'b0;
+    sensor_tag = '0;
+    if (with_transfer) begin
+      fork
+        spi_write(REG_GAIN, 16'h003F);
+      join_none
+      #(SPI_CS_SETUP + 3.5 * 2.0 * SPI_HALF);
+    end
+    #(delay);
+    cut_expected(core_edge - 2, 4);
+    east_check_on = 0;
+    overflow_state = OVF_LOW;
+    bist_done_expected = 0;
+    bist_fail_expected = 0;
+    bist_running = 0;
+    rst_n = 1'b0;
+    #(RESET_LENGTH);
+    rst_n = 1'b1;
+    reset_done();
+    if (first_access) begin
+      hold_segment++;
+      fork
+        begin
+          first_access_after_reset();
+          hold_segment--;
+        end
+      join_none
+    end
+    sensor_cut = 1;
+    sensor_cut_time = $realtime;
+    filler_drive_now = 1;
+  endtask
+
+  task automatic reset_done();
+    closed_until = $realtime + cycles_ns(CLEAR_CYCLES - 8);
+    open_after = $realtime + cycles_ns(OPEN_CYCLES);
+    current_step_default = 16'h0800;
+    current_gain = 16'h0010;
+    current_threshold = 16'h0100;
+    fork
+      begin
+        wait_core(4);
+        east_check_on = 1;
+        monitor_on = 1;
+      end
+    join_none
+  endtask
+
+  // the first SPI transfer starts in the first core cycle after rst_n rises
+  task automatic first_access_after_reset();
+    logic [15:0] value;
+    spi_write(REG_STEP_DEFAULT, 16'(reset_step_default));
+    current_step_default = reset_step_default;
+    spi_read(REG_STATUS, value);
+    if (value[ST_OPEN] !== 1'b0 || value[ST_CLEARING] !== 1'b1)
+      fail($sformatf("STATUS 0x%04x right after rst_n: the port must be closed and clearing",
+                     value));
+    expect_register(REG_STEP_DEFAULT, 16'(reset_step_default), 16'hFFFF,
+                    "STEP_DEFAULT written in the first transfer after rst_n");
+    expect_register(REG_GAIN, 16'h0010, 16'hFFFF, "GAIN after rst_n");
+  endtask
+
+  task automatic soft_reset(input bit check_after, input bit cut_sensor);
+    logic [15:0] value;
+    closed_until = FOREVER;
+    open_after = FOREVER;
+    hold_segment++;
+    spi_write_edges(REG_CTRL, 16'h0001, 24, 0,
+                    cut_sensor ? EDGE24_SOFT_RESET_CUT : EDGE24_SOFT_RESET);
+    if (check_after) begin
+      spi_read(REG_STATUS, value);
+      if (value[ST_OPEN] !== 1'b0 || value[ST_CLEARING] !== 1'b1 || value[ST_LOCKED] !== 1'b0)
+        fail($sformatf("STATUS 0x%04x right after SOFT_RESET: expected closed and clearing",
+                       value));
+      expect_register(REG_FRAME_COUNT, 16'h0000, 16'hFFFF, "FRAME_COUNT after SOFT_RESET");
+      expect_register(REG_PEAK_LAG, 16'h0000, 16'hFFFF, "PEAK_LAG after SOFT_RESET");
+      expect_register(REG_GAIN, 16'(current_gain), 16'hFFFF, "GAIN kept by SOFT_RESET");
+    end
+    hold_segment--;
+  endtask
+
+  // spi_cs_n high resets the SPI shift logic only
+  task automatic select_reset_checks();
+    logic [15:0] value;
+    spi_write_edges(REG_THRESHOLD, 16'h1234, 24, 20, EDGE24_NONE);
+    expect_register(REG_THRESHOLD, 16'(current_threshold), 16'hFFFF,
+                    "THRESHOLD after a write cut at edge 20");
+    spi_transfer({1'b1, REG_ID}, 16'h0000, value, 32, 20, 0, EDGE24_NONE);
+    expect_register(REG_ID, 16'h5444, 16'hFFFF, "ID right after a read cut at edge 20");
+  endtask
+
+  // BIST
+
+  task automatic bist_started();
+    bist_start_edge = core_edge;
+    bist_running = 1;
+    bist_done_expected = 0;
+    bist_fail_expected = 0;
+    closed_until = FOREVER;
+    open_after = FOREVER;
+    cut_expected(core_edge, 16);
+    overflow_state = OVF_LOW;
+    fork
+      bist_watch();
+    join_none
+  endtask
+
+  task automatic bist_watch();
+    longint start_edge;
+    start_edge = bist_start_edge;
+    wait_core(8);
+    if (bist_running && bist_done !== 1'b0)
+      fail("bist_done still high 8 cycles after a BIST start");
+    while (bist_running && bist_done !== 1'b1 && core_edge - start_edge <= BIST_LIMIT + 100)
+      @(posedge core_clk);
+    if (!bist_running || start_edge != bist_start_edge)
+      return;
+    if (bist_done !== 1'b1) begin
+      fail($sformatf("bist_done not high %0d cycles after the start", BIST_LIMIT + 100));
+      bist_running = 0;
+      closed_until = $realtime;
+      open_after = $realtime;
+      return;
+    end
+    bist_cycles_last = int'(core_edge - start_edge);
+    if (bist_cycles_last > bist_cycles_max)
+      bist_cycles_max = bist_cycles_last;
+    $display("BIST done %0d core cycles after its start", bist_cycles_last);
+    if (bist_cycles_last > BIST_LIMIT)
+      fail($sformatf("BIST took %0d cycles, more than %0d", bist_cycles_last, BIST_LIMIT));
+    bist_running = 0;
+    bist_done_expected = 1;
+    closed_until = $realtime + cycles_ns(CLEAR_CYCLES - 8);
+    open_after = $realtime + cycles_ns(OPEN_CYCLES);
+    scan_en = 1'b0;
+  endtask
+
+  task automatic wait_bist();
+    while (bist_running)
+      wait_core(16);
+  endtask
+
+  task automatic bist_from_pin();
+    scan_en = 1'b1;
+    bist_started();
+  endtask
+
+  task automatic bist_from_spi();
+    closed_until = FOREVER;
+    open_after = FOREVER;
+    spi_write_edges(REG_CTRL, 16'h0002, 24, 0, EDGE24_BIST);
+  endtask
+
+  task automatic on_edge24(input int action);
+    case (action)
+      EDGE24_SOFT_RESET, EDGE24_SOFT_RESET_CUT: begin
+        cut_expected(core_edge, 16);
+        overflow_state = OVF_LOW;
+        closed_until = $realtime + cycles_ns(16 + CLEAR_CYCLES - 8);
+        open_after = $realtime + cycles_ns(16 + OPEN_CYCLES + 40);
+        bist_running = 0;
+        bist_done_expected = -1;
+        bist_fail_expected = -1;
+        // the soft reset lasts 16 core cycles, then the next frame starts at once
+        if (action == EDGE24_SOFT_RESET_CUT) begin
+          sensor_cut = 1;
+          sensor_cut_time = $realtime + cycles_ns(24);
+        end
+      end
+      EDGE24_BIST: bist_started();
+      default: ;
+    endcase
+  endtask
+
+  // segments
+
+  int segment_count;
+
+  task automatic begin_segment();
+    segment_count++;
+    generation = generation + 1;
+    have_previous = 0;
+    segment_first_read = -1;
+    if (overflow_state == OVF_HIGH)
+      overflow_release_known = 1;
+  endtask
+
+  // keep the sensor busy with frames the chip discards until the port is surely open
+  task automatic wait_port_open();
+    frame_plan_t plan;
+    real capture;
+    forever begin
+      capture = $realtime + pix_low + pix_high;
+      if (port_open_at(capture) && hold_segment == 0)
+        break;
+      if (port_closed_at(capture) && overflow_state != OVF_EXPECT) begin
+        plan = filler_plan();
+        // a burst into the closed port during BIST is discarded, not an overflow
+        if (closed_burst && bist_running)
+          plan.closed_period = 3.0;
+        plan.first_pair_driven = filler_drive_now;
+        filler_drive_now = 0;
+        send_frame(plan);
+      end else begin
+        filler_drive_now = 0;
+        idle_pixels(1);
+      end
+    end
+  endtask
+
+  typedef struct {
+    int cut_kind;
+    int cut_pair;
+    real cut_delay;
+    int side_frame;
+    int side_kind;
+    int side_pair;
+    int restart_kind;
+  } play_options_t;
+
+  function automatic play_options_t plain();
+    play_options_t options;
+    options.cut_kind = CLEAR_NONE;
+    options.cut_pair = 0;
+    options.cut_delay = 0.0;
+    options.side_frame = -1;
+    options.side_kind = CLEAR_NONE;
+    options.side_pair = 0;
+    options.restart_kind = CLEAR_SOFT;
+    return options;
+  endfunction
+
+  function automatic play_options_t cut_by(input int kind, input int pair);
+    play_options_t options;
+    options = plain();
+    options.cut_kind = kind;
+    options.cut_pair = pair;
+    return options;
+  endfunction
+
+  // frames first..last of the loaded case, each clear in the case done by restart_kind
+  task automatic play_case(input int first, input int last, input play_options_t options);
+    frame_plan_t plan;
+    int seg_frame;
+    int clears;
+    seg_frame = 0;
+    clears = 0;
+    for (int f = first; f <= last; f++) begin
+      if (f == first || frame_restart(f)) begin
+        if (f != first) begin
+          clear_between(options.restart_kind == CLEAR_NONE
+                        ? (clears % 2 == 0 ? CLEAR_NO_MARKER : CLEAR_MARKER)
+                        : options.restart_kind, f);
+          clears++;
+        end
+        hold_segment++;
+        fork
+          begin
+            write_segment_registers(f);
+            hold_segment--;
+          end
+        join_none
+        wait_port_open();
+        begin_segment();
+        seg_frame = 0;
+      end
+      plan = case_plan(f, seg_frame);
+      if (f == last && options.cut_kind != CLEAR_NONE) begin
+        plan.poll = 0;
+        apply_cut(plan, options.cut_kind, options.cut_pair, options.cut_delay);
+      end
+      if (f == options.side_frame) begin
+        plan.poll = 0;
+        apply_cut(plan, options.side_kind, options.side_pair, 0.0);
+      end
+      send_frame(plan);
+      seg_frame++;
+    end
+  endtask
+
+  task automatic write_segment_registers(input int f);
+    if (case_gain != current_gain) begin
+      current_gain = case_gain;
+      spi_write(REG_GAIN, 16'(case_gain));
+    end
+    if (case_threshold != current_threshold) begin
+      current_threshold = case_threshold;
+      spi_write(REG_THRESHOLD, 16'(case_threshold));
+    end
+    if (frame_step_default(f) != current_step_default) begin
+      current_step_default = frame_step_default(f);
+      spi_write(REG_STEP_DEFAULT, 16'(current_step_default));
+    end
+  endtask
+
+  task automatic apply_cut(inout frame_plan_t plan, input int kind, input int pair,
+                           input real delay);
+    case (kind)
+      CLEAR_MARKER: plan.extra_marker_pair = pair;
+      CLEAR_NO_MARKER: plan.marker_missing = 1;
+      CLEAR_IGNORED_MARKER: plan.ignored_marker_pair = pair;
+      CLEAR_BURST: begin
+        plan.burst_pair = pair;
+        plan.burst_period = 3.0;
+      end
+      CLEAR_FAST: begin
+        plan.burst_pair = 0;
+        plan.burst_period = 5.0;
+      end
+      default: begin
+        plan.action = kind;
+        plan.action_pair = pair;
+        plan.action_delay = delay;
+      end
+    endcase
+  endtask
+
+  // a clear between two listed frames, after the last beat of the earlier one
+  task automatic clear_between(input int kind, input int f);
+    frame_plan_t plan;
+    wait_beats_out();
+    case (kind)
+      CLEAR_SOFT: soft_reset(1, 0);
+      CLEAR_MARKER, CLEAR_NO_MARKER: begin
+        // an unlisted frame that restarts the core before any beat of its own
+        plan = filler_plan();
+        plan.tracked = 1;
+        plan.case_frame = f;
+        plan.seg_frame = 16'hFFFF;
+        generation = generation + 1;
+        if (kind == CLEAR_MARKER)
+          plan.extra_marker_pair = 1;
+        else
+          plan.marker_missing = 1;
+        send_frame(plan);
+      end
+      default: fail("unknown clear between frames");
+    endcase
+  endtask
+
+  task automatic wait_beats_out();
+    int guard;
+    guard = 0;
+    while (expected.size() > 0 && guard < 400000) begin
+      idle_pixels(1);
+      guard++;
+    end
+    idle_pixels(4);
+  endtask
+
+  // pins idle at the end of a run, then every expected beat must have left
+  task automatic drain();
+    idle_pixels(2);
+    wait_core(64);
+    while (expected.size() > 0 && expected[0].edge_index + 16 >= core_edge)
+      wait_core(1);
+    wait_core(40);
+    foreach (expected[i])
+      if (!expected[i].optional)
+        fail($sformatf("beat of column %0d of frame %0d never left", expected[i].column,
+                       expected[i].case_frame));
+    expected.delete();
+    while (poll_busy || hold_segment != 0)
+      wait_core(16);
+    if (line_beats != 0 && !line_may_end)
+      fail($sformatf("the last line stopped after %0d beats", line_beats));
+  endtask
+
+  // power-up from the random start state: rst_n low for its minimum length
+  task automatic power_up(input int step_default);
+    // an asynchronous reset acts in simulation only on an edge, so rst_n and the SPI reset
+    // (rst_n low or spi_cs_n high) both fall at 1 ps, before the first clock edge
+    #0.001;
+    rst_n = 1'b0;
+    #0.001;
+    spi_cs_n = 1'b1;
+    #(RESET_LENGTH - 0.001);
+    rst_n = 1'b1;
+    reset_done();
+    reset_step_default = step_default;
+    filler_drive_now = 1;
+  endtask
+
+  // irq follows IRQ_STATUS and IRQ_ENABLE
+  task automatic expect_irq(input logic [2:0] status, input logic [2:0] enable,
+                            input string what);
+    expect_register(REG_IRQ_STATUS, 16'(status), 16'hFFFF, {what, ": IRQ_STATUS"});
+    if (irq !== ((status & enable) != 0))
+      fail($sformatf("%s: irq %b with IRQ_STATUS %03b and IRQ_ENABLE %03b", what, irq, status,
+                     enable));
+  endtask
+
+  task automatic expect_lines(input int count);
+    if (lines_done != count)
+      fail($sformatf("%0d complete lines left the chip, %0d expected", lines_done, count));
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    $display("workload: pix_clk 10.0 ns, core_clk %0.3f ns, SPI 50 ns, case workload (texture at",
+             core_period);
+    $display("workload: 0.5 rows per frame); every beat against the model and its read edge,");
+    $display("workload: STEP, STATUS, FRAME_COUNT and PEAK_LAG in every frame, the lock and irq");
+    set_pix_period(10.0);
+    load_case("workload");
+    power_up(frame_step_default(0));
+    first_access_after_reset();
+    spi_write(REG_IRQ_ENABLE, 16'h0004);
+    poll_level = 2;
+    play_case(0, case_frames - 1, plain());
+    drain();
+    expect_irq(3'b100, 3'b100, "after the lock");
+    spi_write(REG_IRQ_STATUS, 16'h0004);
+    expect_irq(3'b000, 3'b100, "after clearing the lock event");
+    expect_lines(case_lines);
+    $display("FIGURE cycles %0d", core_edge);
+  endtask
+
+  task automatic run_throughput();
+    real spacing;
+    $display("throughput: frames back to back at pix_clk 9.75 ns, STEP_DEFAULT 4096, case");
+    $display("throughput: throughput; every line against the model, no overflow, mean spacing");
+    $display("throughput: of out_line_start over the finished lines");
+    set_pix_period(9.75);
+    load_case("throughput");
+    power_up(frame_step_default(0));
+    first_access_after_reset();
+    poll_level = 1;
+    play_case(0, case_frames - 1, plain());
+    drain();
+    expect_lines(case_lines);
+    if (lines_done < 8 || line_start_edges.size() < 2)
+      fail("fewer than eight lines to measure");
+    else begin
+      spacing = real'(line_start_edges[line_start_edges.size()-1] - line_start_edges[0])
+                / real'(line_start_edges.size() - 1);
+      $display("throughput: %0d lines, out_line_start every %0.2f core cycles",
+               line_start_edges.size(), spacing);
+      $display("FIGURE frame_cycles %0d", $rtoi(spacing + 0.5));
+      if (spacing > 1150.0)
+        fail($sformatf("a frame takes %0.2f core cycles, more than 1150", spacing));
+    end
+  endtask
+
+  task automatic run_latency();
+    $display("latency: pix_clk at the core period with rising edges mid-cycle, random gaps,");
+    $display("latency: case latency (STEP_DEFAULT 4096, 2048, a ramp, then 615); every beat");
+    $display("latency: must leave 12 core cycles after the FIFO read of its column's last pair");
+    pix_follow = 1;
+    gap_percent = 3;
+    gap_max = 6;
+    load_case("latency");
+    power_up(frame_step_default(0));
+    first_access_after_reset();
+    poll_level = 1;
+    play_case(0, case_frames - 1, plain());
+    drain();
+    expect_lines(case_lines);
+    if (beats_checked == 0)
+      fail("no beat to measure");
+    else begin
+      $display("latency: %0d beats, %0d to %0d core cycles after the read of the last pair",
+               beats_checked, latency_min, latency_max);
+      $display("FIGURE latency_cycles %0d", latency_max);
+      if (latency_min != latency_max)
+        fail("beats leave at different latencies");
+    end
+  endtask
+
+  task automatic bist_result_checks(input logic [8:0] flags, input string what);
+    expect_register(REG_BIST_FAIL, 16'(flags), 16'hFFFF, {what, ": BIST_FAIL"});
+    expect_register(REG_STATUS, status_value(0, 0, 0, 0) | 16'h0008 | (flags != 0 ? 16'h0010 : 0),
+                    16'h001C, {what, ": STATUS"});
+    if (bist_done !== 1'b1 || bist_fail !== (flags != 0))
+      fail($sformatf("%s: bist_done %b bist_fail %b", what, bist_done, bist_fail));
+  endtask
+
+  // checks while the sensor keeps sending during BIST
+  task automatic bist_traffic_checks(input bit restart_request, input string what);
+    int first_cycles;
+    wait_core(1500);
+    expect_register(REG_STATUS, 16'h0004, 16'h001F, {what, ": STATUS while BIST runs"});
+    if (restart_request) begin
+      // a second BIST_START while BIST runs is ignored
+      first_cycles = bist_cycles_last;
+      spi_write(REG_CTRL, 16'h0002);
+    end
+    wait_bist();
+    if (restart_request && (bist_cycles_last < first_cycles - 8
+                            || bist_cycles_last > first_cycles + 8))
+      fail($sformatf("BIST took %0d cycles after a second BIST_START, %0d before",
+                     bist_cycles_last, first_cycles));
+    bist_result_checks(9'h000, what);
+    expect_irq(3'b001, 3'b001, {what, ": BIST done event"});
+    spi_write(REG_IRQ_STATUS, 16'h0001);
+    expect_irq(3'b000, 3'b001, {what, ": after clearing the BIST event"});
+    hold_segment--;
+  endtask
+
+  task automatic run_bist();
+    logic [8:0] patterns [0:4];
+    $display("bist: BIST from the scan_en pin and from CTRL.BIST_START in mid-traffic, lines right");
+    $display("bist: after each; BIST_START while BIST runs; BIST_INVERT patterns against BIST_FAIL");
+    $display("bist: and bist_fail; SOFT_RESET while BIST runs; case throughput replayed");
+    patterns[0] = 9'h155;
+    patterns[1] = 9'h0AA;
+    patterns[2] = 9'h0CC;
+    patterns[3] = 9'h0F0;
+    patterns[4] = 9'h100;
+    set_pix_period(10.0);
+    load_case("throughput");
+    power_up(frame_step_default(0));
+    first_access_after_reset();
+    spi_write(REG_IRQ_ENABLE, 16'h0001);
+    poll_level = 1;
+
+    // pin start while the line of frame 20 leaves
+    play_case(0, 20, cut_by(CLEAR_BIST_PIN, 400));
+    hold_segment++;
+    fork
+      bist_traffic_checks(0, "BIST from scan_en");
+    join_none
+    closed_burst = 1;
+    play_case(0, 20, cut_by(CLEAR_BIST_SPI, 400));
+    hold_segment++;
+    fork
+      bist_traffic_checks(1, "BIST from CTRL");
+    join_none
+    play_case(0, 19, plain());
+    closed_burst = 0;
+    drain();
+    expect_lines(3 * 2);
+
+    // each memory's fail flag
+    foreach (patterns[i]) begin
+      spi_write(REG_BIST_INVERT, 16'(patterns[i]));
+      bist_from_spi();
+      wait_bist();
+      bist_result_checks(patterns[i], $sformatf("BIST_INVERT 0x%03x", patterns[i]));
+      if (bist_done_expected == 1)
+        bist_fail_expected = 1;
+    end
+    spi_write(REG_BIST_INVERT, 16'h0000);
+    bist_from_spi();
+    wait_bist();
+    bist_result_checks(9'h000, "BIST after the inverted runs");
+    bist_fail_expected = 0;
+
+    // SOFT_RESET abandons a running BIST
+    bist_from_spi();
+    wait_core(3000);
+    soft_reset(1, 0);
+    bist_done_expected = 0;
+    bist_fail_expected = 0;
+    fork
+      begin
+        for (int i = 0; i < bist_cycles_max + 1000; i++) begin
+          @(posedge core_clk);
+          if (bist_done !== 1'b0) begin
+            fail("bist_done rose after SOFT_RESET abandoned BIST");
+            break;
+          end
+        end
+      end
+    join_none
+    // the port reopens after the soft reset's clear, not after the abandoned run
+    play_case(0, 2, plain());
+    expect_register(REG_STATUS, 16'h0001, 16'h001F, "STATUS after SOFT_RESET during BIST");
+    wait_core(bist_cycles_max);
+    drain();
+    $display("FIGURE bist_cycles %0d", bist_cycles_max);
+  endtask
+
+  task automatic run_reset();
+    play_options_t options;
+    $display("reset: from the random start state, rst_n (40 ns), SOFT_RESET and spi_cs_n each in");
+    $display("reset: mid-traffic, rst_n with an SPI transfer, rst_n swept over a pixel-to-core");
+    $display("reset: transfer; an SPI access and a frame start right after each; case throughput");
+    set_pix_period(10.0);
+    load_case("throughput");
+    poll_level = 1;
+    power_up(frame_step_default(0));
+    hold_segment++;
+    fork
+      begin
+        first_access_after_reset();
+        hold_segment--;
+      end
+    join_none
+
+    play_case(0, 20, cut_by(CLEAR_RESET, 600));
+    play_case(0, 20, cut_by(CLEAR_SOFT, 300));
+    options = cut_by(CLEAR_RESET_SPI, 500);
+    options.side_frame = 10;
+    options.side_kind = CLEAR_CS;
+    options.side_pair = 300;
+    // the first access after this reset reads GAIN back at its reset value
+    play_case(0, 20, options);
+
+    // rst_n from 5 to 100 ns after the capture of the last pair of column 10, through its read
+    for (int k = 0; k < 20; k++) begin
+      options = cut_by(CLEAR_RESET, 88);
+      options.cut_delay = 5.0 * k;
+      play_case(0, 2, options);
+    end
+
+    play_case(0, 19, plain());
+    drain();
+    expect_lines(2 * 3 + 2);
+  endtask
+
+  task automatic run_estimator();
+    $display("estimator: cases estimator_1p0, then BIST, estimator_0p96, SOFT_RESET,");
+    $display("estimator: estimator_0p15, SOFT_RESET, no_object, SOFT_RESET, sparse_after_lock;");
+    $display("estimator: STEP, LOCKED and PEAK_LAG in every");
+    $display("estimator: frame, no stale lock after BIST, the lock event and irq, every line");
+    set_pix_period(10.0);
+    poll_level = 2;
+    load_case("estimator_1p0");
+    power_up(frame_step_default(0));
+    first_access_after_reset();
+    spi_write(REG_IRQ_ENABLE, 16'h0004);
+    play_case(0, case_frames - 1, plain());
+    wait_beats_out();
+    expect_irq(3'b100, 3'b100, "estimator_1p0 locked");
+    spi_write(REG_IRQ_STATUS, 16'h0004);
+    expect_lines(case_lines);
+    lines_done = 0;
+
+    bist_from_pin();
+    load_case("estimator_0p96");
+    play_case(0, case_frames - 1, plain());
+    wait_beats_out();
+    expect_irq(3'b101, 3'b100, "estimator_0p96 locked after BIST");
+    spi_write(REG_IRQ_STATUS, 16'h0005);
+    expect_lines(case_lines);
+    lines_done = 0;
+
+    soft_reset(1, 0);
+    load_case("estimator_0p15");
+    play_case(0, case_frames - 1, plain());
+    wait_beats_out();
+    expect_irq(3'b100, 3'b100, "estimator_0p15 locked");
+    spi_write(REG_IRQ_STATUS, 16'h0004);
+    expect_lines(case_lines);
+    lines_done = 0;
+
+    soft_reset(1, 0);
+    load_case("no_object");
+    play_case(0, case_frames - 1, plain());
+    wait_beats_out();
+    expect_irq(3'b000, 3'b100, "no_object never locks");
+    expect_lines(case_lines);
+    lines_done = 0;
+
+    soft_reset(1, 0);
+    load_case("sparse_after_lock");
+    play_case(0, case_frames - 1, plain());
+    drain();
+    expect_irq(3'b100, 3'b100, "sparse_after_lock locked");
+    expect_lines(case_lines);
+  endtask
+
+  task automatic check_reset_values(input bit cleared);
+    logic [15:0] value;
+    expect_register(REG_ID, 16'h5444, 16'hFFFF, "ID");
+    expect_register(REG_CTRL, 16'h0000, 16'hFFFF, "CTRL");
+    if (cleared)
+      expect_register(REG_STATUS, 16'h0001, 16'hFFFF, "STATUS after the clear");
+    else
+      expect_register(REG_STATUS, 16'h0002, 16'hFFFF, "STATUS while clearing");
+    expect_register(REG_GAIN, 16'h0010, 16'hFFFF, "GAIN");
+    expect_register(REG_STEP_DEFAULT, 16'h0800, 16'hFFFF, "STEP_DEFAULT");
+    spi_read(REG_STEP, value);
+    if (value !== 16'h0000 && value !== 16'(clamp_step(current_step_default)))
+      fail($sformatf("STEP reads 0x%04x before any frame, neither 0 nor STEP_DEFAULT", value));
+    expect_register(REG_THRESHOLD, 16'h0100, 16'hFFFF, "THRESHOLD");
+    expect_register(REG_PEAK_LAG, 16'h0000, 16'hFFFF, "PEAK_LAG");
+    expect_register(REG_FRAME_COUNT, 16'h0000, 16'hFFFF, "FRAME_COUNT");
+    expect_register(REG_BIST_FAIL, 16'h0000, 16'hFFFF, "BIST_FAIL");
+    expect_register(REG_BIST_INVERT, 16'h0000, 16'hFFFF, "BIST_INVERT");
+    expect_register(REG_IRQ_STATUS, 16'h0000, 16'hFFFF, "IRQ_STATUS");
+    expect_register(REG_IRQ_ENABLE, 16'h0000, 16'hFFFF, "IRQ_ENABLE");
+  endtask
+
+  task automatic run_spi();
+    logic [15:0] value;
+    logic [15:0] patterns [0:3];
+    logic [6:0]  rw_address [0:4];
+    logic [15:0] rw_mask [0:4];
+    logic [15:0] rw_reset [0:4];
+    logic [6:0]  ro_address [0:5];
+    $display("spi: the first transfer after rst_n, reset values, every register read and written");
+    $display("spi: (read-only bits, unused addresses, W1 and W1C), back-to-back transfers, spi_cs_n");
+    $display("spi: right after edge 24, cut and long transfers, MISO outside the data bits, IRQ");
+    $display("spi: and irq, STEP_DEFAULT clamping (case spi_clamp), GAIN (case gain)");
+    patterns[0] = 16'hFFFF;
+    patterns[1] = 16'h0000;
+    patterns[2] = 16'hA5A5;
+    patterns[3] = 16'h5A5A;
+    rw_address[0] = REG_GAIN;          rw_mask[0] = 16'h00FF; rw_reset[0] = 16'h0010;
+    rw_address[1] = REG_STEP_DEFAULT;  rw_mask[1] = 16'h1FFF; rw_reset[1] = 16'h0800;
+    rw_address[2] = REG_THRESHOLD;     rw_mask[2] = 16'hFFFF; rw_reset[2] = 16'h0100;
+    rw_address[3] = REG_BIST_INVERT;   rw_mask[3] = 16'h01FF; rw_reset[3] = 16'h0000;
+    rw_address[4] = REG_IRQ_ENABLE;    rw_mask[4] = 16'h0007; rw_reset[4] = 16'h0000;
+    ro_address[0] = REG_ID;
+    ro_address[1] = REG_STATUS;
+    ro_address[2] = REG_STEP;
+    ro_address[3] = REG_PEAK_LAG;
+    ro_address[4] = REG_FRAME_COUNT;
+    ro_address[5] = REG_BIST_FAIL;
+    set_pix_period(10.0);
+
+    // reset values, the first transfer right after rst_n rises
+    power_up(16'h0800);
+    check_reset_values(0);
+    wait_core(OPEN_CYCLES);
+    check_reset_values(1);
+    for (int address = 16'h0D; address < 16'h80; address++)
+      expect_register(7'(address), 16'h0000, 16'hFFFF, "unused address");
+
+    // read and write
+    foreach (rw_address[i])
+      foreach (patterns[p]) begin
+        spi_write(rw_address[i], patterns[p]);
+        expect_register(rw_address[i], patterns[p] & rw_mask[i], 16'hFFFF, "read back");
+      end
+    foreach (rw_address[i])
+      spi_write(rw_address[i], rw_reset[i]);
+    foreach (ro_address[i])
+      spi_write(ro_address[i], 16'hFFFF);
+    spi_write(REG_CTRL, 16'hFFFC);
+    spi_write(REG_IRQ_STATUS, 16'hFFFF);
+    spi_write(7'h0D, 16'hFFFF);
+    spi_write(7'h40, 16'hFFFF);
+    spi_write(7'h7F, 16'hFFFF);
+    check_reset_values(1);
+    expect_register(7'h0D, 16'h0000, 16'hFFFF, "unused address after a write");
+    expect_register(7'h7F, 16'h0000, 16'hFFFF, "unused address after a write");
+
+    // transfer lengths and spi_cs_n
+    spi_write_edges(REG_GAIN, 16'h0022, 40, 0, EDGE24_NONE);
+    expect_register(REG_GAIN, 16'h0022, 16'hFFFF, "GAIN after a 40-edge write");
+    spi_transfer({1'b1, REG_GAIN}, 16'h0000, value, 40, 0, 1, EDGE24_NONE);
+    if (value !== 16'h0022)
+      fail($sformatf("a 40-edge read gives 0x%04x", value));
+    spi_write_edges(REG_GAIN, 16'h002A, 24, 24, EDGE24_NONE);
+    expect_register(REG_GAIN, 16'h002A, 16'hFFFF, "GAIN after spi_cs_n rose right after edge 24");
+    spi_write_edges(REG_GAIN, 16'h0033, 24, 23, EDGE24_NONE);
+    expect_register(REG_GAIN, 16'h002A, 16'hFFFF, "GAIN after a write cut at edge 23");
+    spi_write_edges(REG_GAIN, 16'h0044, 32, 0, EDGE24_NONE);
+    expect_register(REG_GAIN, 16'h0044, 16'hFFFF, "GAIN after a 32-edge write");
+    spi_write(REG_GAIN, 16'h0010);
+    current_gain = 16'h0010;
+
+    // BIST done event, masked and enabled
+    bist_from_spi();
+    wait_bist();
+    expect_irq(3'b001, 3'b000, "BIST done with IRQ_ENABLE 0");
+    spi_write(REG_IRQ_ENABLE, 16'h0001);
+    expect_irq(3'b001, 3'b001, "BIST done with IRQ_ENABLE 1");
+    spi_write(REG_IRQ_STATUS, 16'h0006);
+    expect_irq(3'b001, 3'b001, "after writing 1 to the other IRQ_STATUS bits");
+    spi_write(REG_IRQ_STATUS, 16'h0001);
+    expect_irq(3'b000, 3'b001, "after clearing the BIST event");
+    spi_write(REG_IRQ_ENABLE, 16'h0002);
+
+    // clamping where STEP_DEFAULT is used; the clear before frame 4 is a misplaced marker
+    load_case("spi_clamp");
+    poll_level = 1;
+    play_options_restart_marker();
+    expect_register(REG_STEP_DEFAULT, 16'h0100, 16'hFFFF, "STEP_DEFAULT reads back as written");
+    expect_irq(3'b010, 3'b010, "restart event");
+    spi_write(REG_IRQ_STATUS, 16'h0002);
+    expect_irq(3'b000, 3'b010, "after clearing the restart event");
+
+    // gain
+    soft_reset(1, 0);
+    load_case("gain");
+    play_case(0, case_frames - 1, plain());
+    drain();
+    expect_lines(case_lines);
+  endtask
+
+  task automatic play_options_restart_marker();
+    play_options_t options;
+    options = plain();
+    options.restart_kind = CLEAR_MARKER;
+    play_case(0, case_frames - 1, options);
+    drain();
+  endtask
+
+  task automatic restart_event_checks(input string what);
+    while (overflow_state != OVF_HIGH)
+      wait_core(4);
+    expect_irq(3'b010, 3'b010, what);
+    spi_write(REG_IRQ_STATUS, 16'h0002);
+    hold_segment--;
+  endtask
+
+  task automatic run_overflow();
+    play_options_t options;
+    $display("overflow: a burst at 3 ns and a frame at 5 ns into the FIFO, a frame start in the");
+    $display("overflow: middle of a column, a frame whose only marker has pix_valid low, an");
+    $display("overflow: ignored marker; out_overflow, the restart event, lines after each restart;");
+    $display("overflow: cases throughput (replayed) and restart");
+    set_pix_period(10.0);
+    load_case("throughput");
+    power_up(frame_step_default(0));
+    first_access_after_reset();
+    spi_write(REG_IRQ_ENABLE, 16'h0002);
+    poll_level = 1;
+
+    play_case(0, 20, cut_by(CLEAR_BURST, 960));
+    hold_segment++;
+    fork
+      restart_event_checks("burst");
+    join_none
+    options = cut_by(CLEAR_MARKER, 1021);
+    options.side_frame = 10;
+    options.side_kind = CLEAR_IGNORED_MARKER;
+    options.side_pair = 517;
+    play_case(0, 20, options);
+    hold_segment++;
+    fork
+      restart_event_checks("frame start in column 127");
+    join_none
+    play_case(0, 2, cut_by(CLEAR_FAST, 0));
+    hold_segment++;
+    fork
+      restart_event_checks("frame at 5 ns");
+    join_none
+    play_case(0, 2, cut_by(CLEAR_NO_MARKER, 0));
+    hold_segment++;
+    fork
+      restart_event_checks("marker with pix_valid low");
+    join_none
+    expect_lines(4);
+    lines_done = 0;
+
+    load_case("restart");
+    options = plain();
+    options.restart_kind = CLEAR_NONE;
+    play_case(0, case_frames - 1, options);
+    drain();
+    expect_lines(case_lines);
+  endtask
+
+  // top
+
+  initial begin
+    errors = 0;
+    clocks_started = 0;
+    pix_follow = 0;
+    core_edge = 0;
+    core_edge_time = 0.0;
+    rise_parity = 0;
+    out_clk_at_negedge = 1'b0;
+    captured = 0;
+    captured_tag = '0;
+    sensor_tag = '0;
+    generation = 16'd1;
+    previous_start = 0;
+    have_previous = 0;
+    column_restart_pair = -1;
+    segment_first_read = -1;
+    columns_read = 0;
+    latency_min = 1000;
+    latency_max = -1000;
+    beats_seen = 0;
+    beats_checked = 0;
+    line_may_end = 0;
+    overflow_state = OVF_LOW;
+    overflow_deadline = 0;
+    overflow_not_before = 0;
+    overflow_release_known = 0;
+    closed_until = FOREVER;
+    open_after = FOREVER;
+    restarts_seen = 0;
+    monitor_on = 0;
+    east_check_on = 0;
+    line_beats = 0;
+    line_last_edge = 0;
+    lines_done = 0;
+    east_changed = 0;
+    east_change_edge = 0;
+    bist_done_expected = 0;
+    bist_fail_expected = 0;
+    current_step_default = 16'h0800;
+    poll_busy = 0;
+    poll_level = 1;
+    frame_count_lead = -1;
+    gap_percent = 0;
+    gap_max = 1;
+    sensor_cut = 0;
+    sensor_cut_time = 0.0;
+    hook_pair = 256;
+    bist_start_edge = 0;
+    bist_cycles_max = 0;
+    bist_cycles_last = 0;
+    bist_running = 0;
+    filler_drive_now = 0;
+    hold_segment = 0;
+    closed_burst = 0;
+    current_gain = 16'h0010;
+    current_threshold = 16'h0100;
+    reset_step_default = 16'h0800;
+    segment_count = 0;
+    case_frames = 0;
+    case_lines = 0;
+
+    pix_data = '0;
+    pix_frame_start = 1'b0;
+    pix_valid = 1'b0;
+    rst_n = 1'b1;
+    spi_sclk = 1'b0;
+    spi_cs_n = 1'b0;
+    spi_mosi = 1'b0;
+    miso_probe = 1'b1;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.695;
+    // core half period in whole, even picoseconds
+    core_half = 2.0 * $floor(period_ns * 250.0 + 0.5) / 1000.0;
+    core_period = 2.0 * core_half;
+    set_pix_period(10.0);
+    // about one and a half times each run's simulated time
+    case (test_name)
+      "workload":   watchdog_ns = 1.3e6;
+      "throughput": watchdog_ns = 0.5e6;
+      "latency":    watchdog_ns = 0.9e6;
+      "bist":       watchdog_ns = 2.6e6;
+      "reset":      watchdog_ns = 2.0e6;
+      "estimator":  watchdog_ns = 5.6e6;
+      "spi":        watchdog_ns = 1.3e6;
+      "overflow":   watchdog_ns = 2.0e6;
+      default:      watchdog_ns = 1.0e5;
+    endcase
+    clocks_started = 1;
+    $display("run %s, core_clk %0.3f ns", test_name, core_period);
+
+    case (test_name)
+      "workload":   run_workload();
+      "throughput": run_throughput();
+      "latency":    run_latency();
+      "bist":       run_bist();
+      "reset":      run_reset();
+      "estimator":  run_estimator();
+      "spi":        run_spi();
+      "overflow":   run_overflow();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  initial begin
+    wait (clocks_started);
+    #(watchdog_ns);
+    fail($sformatf("watchdog: %s still running after %0.0f ns", test_name, watchdog_ns));
+    finish_run();
+  end
+
+  task automatic finish_run();
+    $display("%s: %0d frames sent (%0d discarded on purpose), %0d columns read, %0d beats seen,",
+             test_name, frames_sent, fillers_sent, columns_read, beats_seen);
+    $display("%s: %0d beats checked, %0d complete lines", test_name, beats_checked, lines_done);
+    $display("%s: %0d SPI transfers, %0d restarts seen, %0d core cycles", test_name,
+             spi_transfers, restarts_seen, core_edge);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+endmodule
