@@ -71,7 +71,9 @@
       "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
       "+test=estimator",
       "+test=spi",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=bist_phases",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",

@@ -71,7 +71,8 @@
       "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
       "+test=estimator",
       "+test=spi",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=bist_phases"
     ],
     "timescale": "1ns/1ps"
   },

@@ -11,6 +11,8 @@ module tignish_tb;
   localparam int CLEAR_CYCLES = 512;
   localparam int OPEN_CYCLES = 540;
   localparam int BIST_LIMIT = 20000;
+  localparam int BIST_MARCH = 10240;
+  localparam int BIST_OVERHEAD = 64;
   localparam int READ_TO_BEAT = 12;
   localparam real SPI_HALF = 25.0;
   localparam real SPI_CS_SETUP = 25.0;
@@ -52,6 +54,7 @@ module tignish_tb;
   localparam int CLEAR_RESET_SPI = 9;
   localparam int CLEAR_CS = 10;
   localparam int CLEAR_IGNORED_MARKER = 11;
+  localparam int CLEAR_PIX_STOP = 12;
 
   // pads
   logic [19:0] pix_data;
@@ -110,6 +113,7 @@ module tignish_tb;
   real   pix_high;
   real   pix_low;
   bit    pix_follow;
+  bit    pix_hold;
   bit    clocks_started;
   int    errors;
   real   watchdog_ns;
@@ -147,6 +151,9 @@ module tignish_tb;
         @(posedge core_clk);
         pix_clk = 1'b0;
       end else begin
+        // a held pixel clock stays low and keeps its grid of odd picoseconds
+        while (pix_hold)
+          #(pix_high + pix_low);
         pix_clk = 1'b1;
         #(pix_high);
         pix_clk = 1'b0;
@@ -403,8 +410,10 @@ module tignish_tb;
   localparam int OVF_EXPECT = 1;
   localparam int OVF_HIGH = 2;
 
+  // the marker is checked in the cycle after its read, so the beat loaded at the next
+  // edge still leaves and none from the edge after that
   task automatic restart_at_read(input longint read_edge);
-    cut_expected(read_edge, 16);
+    cut_expected(read_edge + 2, -1);
     overflow_state = OVF_EXPECT;
     overflow_not_before = read_edge;
     overflow_deadline = read_edge + 24;
@@ -1028,6 +1037,7 @@ module tignish_tb;
   int     bist_cycles_max;
   int     bist_cycles_last;
   bit     bist_running;
+  bit     bist_drain_stalled;
 
   task automatic frame_action(input frame_plan_t plan);
     case (plan.action)
@@ -1046,6 +1056,17 @@ module tignish_tb;
         open_after = FOREVER;
         fork
           bist_from_spi();
+        join_none
+      end
+      CLEAR_PIX_STOP: begin
+        pix_hold = 1;
+        bist_drain_stalled = 1;
+        fork
+          begin
+            bist_from_spi();
+            wait_core(2000);
+            pix_hold = 0;
+          end
         join_none
       end
       CLEAR_CS: begin
@@ -1099,7 +1120,26 @@ module tignish_tb;
     filler_drive_now = 1;
   endtask
 
+  // the core leaves reset two core cycles after rst_n rises, or at once in test_mode,
+  // so out_clk first rises at the third core edge, or the first
+  task automatic reset_release_check();
+    int first;
+    first = test_mode === 1'b1 ? 1 : 3;
+    if ($realtime == core_edge_time)
+      return;
+    for (int e = 1; e <= first; e++) begin
+      @(posedge core_clk);
+      @(negedge core_clk);
+      if (out_clk !== (e == first))
+        fail($sformatf("out_clk %b after core edge %0d since rst_n rose, first rise due at edge %0d",
+                       out_clk, e, first));
+    end
+  endtask
+
   task automatic reset_done();
+    fork
+      reset_release_check();
+    join_none
     closed_until = $realtime + cycles_ns(CLEAR_CYCLES - 8);
     open_after = $realtime + cycles_ns(OPEN_CYCLES);
     current_step_default = 16'h0800;
@@ -1175,7 +1215,9 @@ module tignish_tb;
 
   task automatic bist_watch();
     longint start_edge;
+    bit exact;
     start_edge = bist_start_edge;
+    exact = !bist_drain_stalled;
     wait_core(8);
     if (bist_running && bist_done !== 1'b0)
       fail("bist_done still high 8 cycles after a BIST start");
@@ -1196,6 +1238,10 @@ module tignish_tb;
     $display("BIST done %0d core cycles after its start", bist_cycles_last);
     if (bist_cycles_last > BIST_LIMIT)
       fail($sformatf("BIST took %0d cycles, more than %0d", bist_cycles_last, BIST_LIMIT));
+    // two backgrounds of March C- plus under 64 cycles of start, drain, flush and idle
+    if (exact && (bist_cycles_last <= BIST_MARCH || bist_cycles_last >= BIST_MARCH + BIST_OVERHEAD))
+      fail($sformatf("BIST took %0d cycles, not %0d plus under %0d", bist_cycles_last, BIST_MARCH,
+                     BIST_OVERHEAD));
     bist_running = 0;
     bist_done_expected = 1;
     closed_until = $realtime + cycles_ns(CLEAR_CYCLES - 8);
@@ -1219,9 +1265,14 @@ module tignish_tb;
     spi_write_edges(REG_CTRL, 16'h0002, 24, 0, EDGE24_BIST);
   endtask
 
+  real    soft_edge24_time;
+  longint soft_edge24_edge;
+
   task automatic on_edge24(input int action);
     case (action)
       EDGE24_SOFT_RESET, EDGE24_SOFT_RESET_CUT: begin
+        soft_edge24_time = $realtime;
+        soft_edge24_edge = core_edge;
         cut_expected(core_edge, 16);
         overflow_state = OVF_LOW;
         closed_until = $realtime + cycles_ns(16 + CLEAR_CYCLES - 8);
@@ -1514,7 +1565,8 @@ module tignish_tb;
   task automatic run_latency();
     $display("latency: pix_clk at the core period with rising edges mid-cycle, random gaps,");
     $display("latency: case latency (STEP_DEFAULT 4096, 2048, a ramp, then 615); every beat");
-    $display("latency: must leave 12 core cycles after the FIFO read of its column's last pair");
+    $display("latency: must leave 12 core cycles after the FIFO read of its column's last pair;");
+    $display("latency: a misplaced frame start in the last frame mutes the beats right after it");
     pix_follow = 1;
     gap_percent = 3;
     gap_max = 6;
@@ -1522,9 +1574,10 @@ module tignish_tb;
     power_up(frame_step_default(0));
     first_access_after_reset();
     poll_level = 1;
-    play_case(0, case_frames - 1, plain());
+    // a frame start on pair 1 of column 60 of the last frame ends its line there
+    play_case(0, case_frames - 1, cut_by(CLEAR_MARKER, 8 * 60 + 1));
     drain();
-    expect_lines(case_lines);
+    expect_lines(case_lines - 1);
     if (beats_checked == 0)
       fail("no beat to measure");
     else begin
@@ -1915,12 +1968,204 @@ module tignish_tb;
     expect_lines(case_lines);
   endtask
 
+
+  // one pair with a frame start, sent at a time when the port must still be closed
+  task automatic closed_port_probe(input real at_time, input string what);
+    if ($realtime > at_time)
+      fail($sformatf("%s: the probe frame start comes %0.1f ns late", what, $realtime - at_time));
+    else
+      #(at_time - $realtime);
+    @(negedge pix_clk);
+    pix_valid = 1'b1;
+    pix_frame_start = 1'b1;
+    pix_data = 20'($urandom);
+    sensor_tag = '0;
+    @(negedge pix_clk);
+    pix_valid = 1'b0;
+    pix_frame_start = 1'b0;
+  endtask
+
+  // after a SOFT_RESET during BIST, bist_done may rise only while the write still crosses
+  task automatic abandoned_bist_watch(input int cycles, input string what);
+    logic previous;
+    longint latest;
+    latest = soft_edge24_edge + 7;
+    previous = bist_done;
+    for (int i = 0; i < cycles; i++) begin
+      @(negedge core_clk);
+      if (bist_done === 1'b1 && previous !== 1'b1 && core_edge > latest) begin
+        fail($sformatf("%s: bist_done rose %0d cycles after edge 24 of SOFT_RESET", what,
+                       core_edge - soft_edge24_edge));
+        break;
+      end
+      if (bist_done !== 1'b1 && previous === 1'b1) begin
+        fail($sformatf("%s: bist_done fell after SOFT_RESET", what));
+        break;
+      end
+      previous = bist_done;
+    end
+    bist_done_expected = bist_done === 1'b1 ? 1 : 0;
+    bist_fail_expected = 0;
+  endtask
+
+  task automatic run_bist_phases();
+    frame_plan_t plan;
+    int length;
+    int ahead [0:5];
+    real start;
+    $display("bist_phases: the pixel clock stopped in mid-frame across a BIST, SOFT_RESET in the drain");
+    $display("bist_phases: of a pin-started BIST with a frame start just before the port may open,");
+    $display("bist_phases: SOFT_RESET 12 to 2 cycles before bist_done; case throughput replayed");
+    ahead[0] = 12;
+    ahead[1] = 7;
+    ahead[2] = 6;
+    ahead[3] = 5;
+    ahead[4] = 4;
+    ahead[5] = 2;
+    set_pix_period(10.0);
+    load_case("throughput");
+    power_up(frame_step_default(0));
+    first_access_after_reset();
+    poll_level = 1;
+
+    // the clock stops at pair 300 of a frame the chip takes and resumes 2000 cycles into BIST;
+    // the pairs that the write side still takes then must not reach the next frame
+    wait_port_open();
+    plan = filler_plan();
+    plan.action = CLEAR_PIX_STOP;
+    plan.action_pair = 300;
+    send_frame(plan);
+    wait_bist();
+    bist_drain_stalled = 0;
+    bist_result_checks(9'h000, "BIST with the pixel clock stopped");
+    play_case(0, 2, plain());
+    drain();
+
+    // the soft reset lands about 18 cycles into the 24-cycle drain of a pin start; it cancels
+    // BIST and the port reopens no earlier than 16 + 512 cycles after the write crossed
+    hold_segment++;
+    fork
+      begin
+        #(SPI_CS_SETUP + 23.0 * 2.0 * SPI_HALF - 18.0 * core_period);
+        bist_from_pin();
+      end
+    join_none
+    spi_write_edges(REG_CTRL, 16'h0001, 24, 0, EDGE24_SOFT_RESET);
+    fork
+      abandoned_bist_watch(BIST_MARCH + 2000, "SOFT_RESET in the drain");
+    join_none
+    closed_port_probe(soft_edge24_time + cycles_ns(2 + 16 + CLEAR_CYCLES), "SOFT_RESET in the drain");
+    scan_en = 1'b0;
+    expect_register(REG_STATUS, 16'h0001, 16'h001F, "STATUS after SOFT_RESET in the drain");
+    hold_segment--;
+    play_case(0, 2, plain());
+    drain();
+    wait_core(BIST_MARCH + 2000);
+
+    // both writes start at the same phase of core_clk, so edge 24 of SOFT_RESET comes exactly
+    // the given number of cycles before the edge at which bist_done rose in the first run
+    @(posedge core_clk);
+    #1.0;
+    bist_from_spi();
+    wait_bist();
+    length = bist_cycles_last;
+    bist_result_checks(9'h000, "BIST before the SOFT_RESET sweep");
+    foreach (ahead[i]) begin
+      @(posedge core_clk);
+      #1.0;
+      start = $realtime;
+      fork
+        bist_from_spi();
+      join_none
+      #(start + cycles_ns(length - ahead[i]) - $realtime);
+      spi_write_edges(REG_CTRL, 16'h0001, 24, 0, EDGE24_SOFT_RESET);
+      abandoned_bist_watch(ahead[i] + 1000,
+                           $sformatf("SOFT_RESET %0d cycles before bist_done", ahead[i]));
+      if (ahead[i] >= 8 && bist_done !== 1'b0)
+        fail($sformatf("bist_done %b after SOFT_RESET %0d cycles before the end of BIST", bist_done,
+                       ahead[i]));
+    end
+    bist_done_expected = -1;
+    bist_fail_expected = -1;
+    play_case(0, 19, plain());
+    drain();
+    expect_lines(2);
+    $display("bist_phases: BIST of %0d cycles from an aligned BIST_START", length);
+  endtask
+
+  task automatic run_test_mode();
+    logic [23:0] stream;
+    $display("test_mode: scan_en one core cycle ahead of test_mode starts no BIST; in test_mode a");
+    $display("test_mode: write on core_clk with spi_cs_n high, out_clk right after rst_n; then");
+    $display("test_mode: frames of case throughput");
+    set_pix_period(10.0);
+    load_case("throughput");
+    power_up(frame_step_default(0));
+    first_access_after_reset();
+    poll_level = 1;
+    wait_core(OPEN_CYCLES);
+
+    // entry into shift
+    @(negedge core_clk);
+    scan_en = 1'b1;
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    wait_core(6);
+    @(negedge core_clk);
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    wait_core(16);
+    expect_register(REG_STATUS, 16'h0001, 16'h001F, "STATUS after scan_en and test_mode rose");
+    if (bist_done !== 1'b0)
+      fail("bist_done high after scan_en and test_mode rose");
+
+    // test_mode reset and write; the shift above left the line weights undefined, so this
+    // reset clears them
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    wait_core(2);
+    cut_expected(core_edge - 2, 4);
+    east_check_on = 0;
+    overflow_state = OVF_LOW;
+    bist_done_expected = 0;
+    bist_fail_expected = 0;
+    @(negedge core_clk);
+    rst_n = 1'b0;
+    #(RESET_LENGTH);
+    @(negedge core_clk);
+    rst_n = 1'b1;
+    reset_done();
+    stream = {1'b0, REG_GAIN, 16'h005A};
+    spi_mosi = stream[23];
+    for (int i = 22; i >= 0; i--) begin
+      @(negedge core_clk);
+      spi_mosi = stream[i];
+    end
+    @(negedge core_clk);
+    spi_mosi = 1'b0;
+    wait_core(8);
+    // spi_cs_n resets the shift logic again only from here, for its 50 ns
+    @(negedge core_clk);
+    test_mode = 1'b0;
+    #(SPI_CS_HIGH);
+    expect_register(REG_GAIN, 16'h005A, 16'hFFFF, "GAIN written in test_mode with spi_cs_n high");
+    spi_write(REG_GAIN, 16'h0010);
+
+    play_case(0, 19, plain());
+    drain();
+    expect_lines(2);
+  endtask
+
   // top
 
   initial begin
     errors = 0;
     clocks_started = 0;
     pix_follow = 0;
+    pix_hold = 0;
+    bist_drain_stalled = 0;
+    soft_edge24_time = 0.0;
+    soft_edge24_edge = 0;
     core_edge = 0;
     core_edge_time = 0.0;
     rise_parity = 0;
@@ -2007,6 +2252,8 @@ module tignish_tb;
       "estimator":  watchdog_ns = 5.6e6;
       "spi":        watchdog_ns = 1.3e6;
       "overflow":   watchdog_ns = 2.0e6;
+      "bist_phases": watchdog_ns = 2.0e6;
+      "test_mode":  watchdog_ns = 0.6e6;
       default:      watchdog_ns = 1.0e5;
     endcase
     clocks_started = 1;
@@ -2021,6 +2268,8 @@ module tignish_tb;
       "estimator":  run_estimator();
       "spi":        run_spi();
       "overflow":   run_overflow();
+      "bist_phases": run_bist_phases();
+      "test_mode":  run_test_mode();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
