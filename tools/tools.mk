@@ -7,7 +7,11 @@ SYNTH_TDI_CORE_SCRIPT = tools/synth_tdi_core.tcl
 SYNTH_TDI_CORE = $(SYNTH_TOOL) $(SYNTH_TDI_CORE_SCRIPT)
 
 # the flow's steps run on the router, which takes OpenROAD's commands and variables
-ORFS_TOOL_VARS = OPENROAD_EXE=$(shell command -v $(PNR_TOOL_EXE)) PNR_TOOL=laypnr
+ORFS_TOOL_VARS = OPENROAD_EXE=$(shell command -v $(PNR_TOOL_EXE)) PNR_TOOL=laypnr "CTS_ARGS=$(LAYPNR_CTS_ARGS)"
+
+# laypnr's tree builder copies clock muxes to split their loads, and the copies then sit at different
+# depths of the SPI tree; leaves stay at eight sinks, the kit's fanout limit
+LAYPNR_CTS_ARGS = -sink_clustering_size 8 -no_gate_clones
 
 # own scripts on a saved layout: laypnr -exit SCRIPT
 PNR_SCRIPT = $(PNR_TOOL_EXE) -exit
