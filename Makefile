@@ -34,16 +34,26 @@ CORE_PLACED = $(CORE_BUILD)/placed
 help:
 	@echo "make synth             synthesis of tdi_core, cells by module"
 	@echo "make place             floorplan, grid, pins, global and detailed placement, restarted where inputs changed"
+	@echo "make scan              placement with the scan chains stitched, and the chains traced and checked"
+	@echo "make scan-chains       the scan chains of a saved stage (SCAN_ODB), traced and checked"
+	@echo "make cts               clock trees, SRAM sub-trees, timing repair against the built tree"
+	@echo "make route             global route, antenna repair, detailed route, fill cells"
+	@echo "make final             final database, DEF, netlist, parasitics and GDS in build/tdi_core/final"
+	@echo "make eco               repairs on the routed database, written as the final one"
+	@echo "make views             abstract, GDS, Liberty per corner, netlist, SPEF and SDC for the chip top"
+	@echo "make stage-timing      worst and total slack of every mode and corner on a saved stage (TIMING_STAGE)"
 	@echo "make placed-timing     worst and total slack of every mode and corner at placement"
-	@echo "make sram-paths        functional SRAM paths against their 0.4 ns margin"
+	@echo "make sram-paths        SRAM clock leads, and functional SRAM paths against their 0.4 ns margin"
 	@echo "make check-placed      unconstrained endpoints, unmatched names, macros and supplies, every mode"
 	@echo "make check-floorplan   floorplan and flow settings of the placed partition"
 	@echo "make equiv             equivalence of the placed netlist with the RTL"
 	@echo "make early             signoff --early on the placed DEF"
-	@echo "make abstract          LEF and timing views for the chip top"
-	@echo "make picture           layout picture in runs/"
+	@echo "make abstract          the same as make views"
+	@echo "make picture           layout picture of the placed partition in runs/"
+	@echo "make picture-routed    layout pictures of the routed partition and of its clock trees in runs/"
 	@echo "make ci-flow           what CI runs for the partition"
-	@echo "check-placed-bad and check-floorplan-bad run the checks on spoiled inputs and pass when they fail"
+	@echo "check-placed-bad, check-floorplan-bad, scan-chains-bad and sram-paths-bad run the checks on spoiled inputs"
+	@echo "and pass when they fail"
 
 # synthesis
 .PHONY: synth
@@ -89,6 +99,105 @@ place: synth
 	    bash -c 'mkdir -p $(CORE_PLACED) && PLACED_ODB=$(CORE_RESULTS)/3_place.odb PLACED_DIR=$(CORE_PLACED) \
 	        $(PIN) $(PNR_SCRIPT) scripts/write_placed.tcl > $(CORE_PLACED)/write.log 2>&1'
 
+# scan chains: stitched by the flow after the first global placement, traced here on a saved stage
+SCAN_ODB ?= $(CORE_RESULTS)/3_place.odb
+scan_chains = SCAN_ODB=$(1) SCAN_LIST=$(2).txt SCAN_CASE=$(3) $(PIN) $(PNR_SCRIPT) scripts/scan_chains.tcl > $(2).log 2>&1; \
+    status=$$?; grep -E '^(FAIL|chains|SCAN)' $(2).log; exit $$status
+
+.PHONY: scan scan-chains scan-chains-bad
+scan: place
+	@$(MAKE) --no-print-directory scan-chains
+
+scan-chains:
+	@mkdir -p $(CORE_BUILD)/scan
+	@$(call scan_chains,$(SCAN_ODB),$(CORE_BUILD)/scan/chains,)
+
+scan-chains-bad:
+	@mkdir -p $(CORE_BUILD)/scan
+	@! ( $(call scan_chains,$(SCAN_ODB),$(CORE_BUILD)/scan/chains_bad,tests/cases/scan_bad.tcl) )
+
+# clock trees and the repair behind them. Shift mode pads hold with a smaller margin than the flow's 0.1
+# ns: the sort outputs' hold against core_clk in shift and their setup against out_clk in func share
+# one path, and the full margin took the functional slack to 0.01 ns.
+SHIFT_HOLD_MARGIN = 0.05
+.PHONY: cts
+cts: scan
+	@$(STAGE) 4_1_cts --after 3_5_place_dp --orfs $(CORE_VARS) $(CORE_CONFIG) \
+	    --outputs $(CORE_RESULTS)/4_1_cts.odb $(CORE_RESULTS)/4_cts.sdc -- $(PIN) $(ORFS) do-4_1_cts
+	@$(STAGE) 4_2_shift_repair --after 4_1_cts --files scripts/shift_repair.tcl constraints/tdi_core.shift.sdc Makefile \
+	    --outputs $(CORE_RESULTS)/4_cts.odb -- bash -c '. $(CORE_VARS) && HOLD_SLACK_MARGIN=$(SHIFT_HOLD_MARGIN) SHIFT_ODB=$(CORE_RESULTS)/4_1_cts.odb \
+	        SHIFT_SDC=constraints/tdi_core.shift.sdc SHIFT_OUT=$(CORE_RESULTS)/4_2_shift_repair.odb \
+	        $(PIN) $(PNR_SCRIPT) scripts/shift_repair.tcl > $(CORE_BUILD)/logs/4_2_shift_repair.log 2>&1 && \
+	        cp $(CORE_RESULTS)/4_2_shift_repair.odb $(CORE_RESULTS)/4_cts.odb'
+	@grep -E '^worst slack' $(CORE_BUILD)/logs/4_2_shift_repair.log
+
+# global route with antenna repair, detailed route, fill
+.PHONY: route
+route: cts
+	@$(STAGE) 5_1_grt --after 4_2_shift_repair --orfs $(CORE_VARS) $(CORE_CONFIG) \
+	    --outputs $(CORE_RESULTS)/5_1_grt.odb -- $(PIN) $(ORFS) do-5_1_grt
+	@$(STAGE) 5_2_route --after 5_1_grt --orfs $(CORE_VARS) $(CORE_CONFIG) \
+	    --outputs $(CORE_RESULTS)/5_2_route.odb -- $(PIN) $(ORFS) do-5_2_route
+	@$(STAGE) 5_3_fillcell --after 5_2_route --orfs $(CORE_VARS) $(CORE_CONFIG) \
+	    --outputs $(CORE_RESULTS)/5_route.odb $(CORE_RESULTS)/5_route.sdc -- \
+	    $(PIN) $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, DEF, netlist and GDS; the sign-off reads build/tdi_core/final
+CORE_FINAL = $(CORE_BUILD)/final
+.PHONY: final
+final: route
+	@$(STAGE) 6_1_fill --after 5_3_fillcell --orfs $(CORE_VARS) $(CORE_CONFIG) \
+	    --outputs $(CORE_RESULTS)/6_1_fill.odb $(CORE_RESULTS)/6_1_fill.sdc -- $(PIN) $(ORFS) do-6_1_fill do-6_1_fill.sdc
+	@$(STAGE) 6_report --after 6_1_fill --orfs $(CORE_VARS) $(CORE_CONFIG) \
+	    --outputs $(CORE_RESULTS)/6_final.odb $(CORE_RESULTS)/6_final.def $(CORE_RESULTS)/6_final.v -- \
+	    $(PIN) $(ORFS) do-6_final.sdc do-6_report
+	@$(STAGE) 6_gds --after 6_report --outputs $(CORE_RESULTS)/6_final.gds -- $(PIN) $(ORFS) do-gds
+	@$(MAKE) --no-print-directory final-copy
+
+# the final files under fixed names, from the ECO's variant while it is newer than the flow's
+FINAL_RESULTS ?= $(if $(shell test $(ECO_RESULTS)/6_final.gds -nt $(CORE_RESULTS)/6_final.gds && echo eco),$(ECO_RESULTS),$(CORE_RESULTS))
+.PHONY: final-copy
+final-copy:
+	@mkdir -p $(CORE_FINAL)
+	cp $(FINAL_RESULTS)/6_final.def $(CORE_FINAL)/tdi_core.def
+	cp $(FINAL_RESULTS)/6_final.gds $(CORE_FINAL)/tdi_core.gds
+	cp $(FINAL_RESULTS)/6_final.v $(CORE_FINAL)/tdi_core.v
+	cp $(FINAL_RESULTS)/6_final.odb $(CORE_FINAL)/tdi_core.odb
+	@echo "final: $(FINAL_RESULTS)"
+
+# repairs on the routed database, each timed on an extraction of its own: electrical limits, setup and hold in
+# func, then setup and hold in shift; written as a flow variant, whose final report and GDS follow
+ECO_RESULTS = $(CORE_BUILD)/orfs/results/ihp-sg13g2/tdi_core/eco
+eco_round = bash -c '. $(CORE_VARS) && $(if $(4),HOLD_SLACK_MARGIN=$(4)) ECO_ODB=$(1) ECO_SDC=constraints/tdi_core.$(2).sdc ECO_REPAIR="$(3)" \
+    ECO_OUT=$(CORE_BUILD)/eco/$(2) $(PIN) $(PNR_SCRIPT) scripts/eco.tcl > $(CORE_BUILD)/eco/$(2).log 2>&1'
+.PHONY: eco
+eco: final
+	@mkdir -p $(ECO_RESULTS) $(CORE_BUILD)/eco
+	@$(STAGE) eco_func --after 6_gds --files scripts/eco.tcl constraints/tdi_core.func.sdc Makefile \
+	    --outputs $(CORE_BUILD)/eco/func.odb -- $(call eco_round,$(CORE_RESULTS)/6_final.odb,func,design setup hold)
+	@$(STAGE) eco_shift --after eco_func --files scripts/eco.tcl constraints/tdi_core.shift.sdc $(CORE_BUILD)/eco/func.odb \
+	    --outputs $(CORE_BUILD)/eco/shift.odb -- $(call eco_round,$(CORE_BUILD)/eco/func.odb,shift,setup hold,$(SHIFT_HOLD_MARGIN))
+	@grep -hE '^(before|after):' $(CORE_BUILD)/eco/func.log $(CORE_BUILD)/eco/shift.log
+	cp $(CORE_BUILD)/eco/shift.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(CORE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(CORE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	@$(STAGE) eco_report --after eco_shift --outputs $(ECO_RESULTS)/6_final.gds -- \
+	    $(PIN) $(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	@$(MAKE) --no-print-directory final-copy FINAL_RESULTS=$(ECO_RESULTS)
+
+# timing of a saved stage in every mode and corner, each in a session of its own
+TIMING_STAGE ?= 4_cts
+.PHONY: stage-timing
+stage-timing:
+	@mkdir -p $(CORE_BUILD)/timing/$(TIMING_STAGE)
+	@for mode in $(CORE_MODES); do for corner in slow fast; do \
+	    TIMING_ODB=$(CORE_RESULTS)/$(TIMING_STAGE).odb TIMING_SDC=constraints/tdi_core.$$mode.sdc TIMING_CORNER=$$corner \
+	    TIMING_REPAIR=0 TIMING_TREE=1 TIMING_OUT=$(CORE_BUILD)/timing/$(TIMING_STAGE)/$$mode.$$corner \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 $(PIN) $(PNR_SCRIPT) scripts/placed_timing.tcl \
+	    > $(CORE_BUILD)/timing/$(TIMING_STAGE)/$$mode.$$corner.log 2>&1 & \
+	done; wait; done
+	python3 scripts/timing_table.py $(CORE_BUILD)/timing/$(TIMING_STAGE) $(CORE_MODES) | tee $(CORE_BUILD)/timing/$(TIMING_STAGE)/summary.txt
+
 # timing of the placed partition in every mode and corner, each in a session of its own
 .PHONY: placed-timing
 placed-timing:
@@ -117,12 +226,20 @@ check-floorplan-bad:
 	@! ( $(call check_floorplan,CHECK_CASE=tests/cases/floorplan_bad.tcl MAX_ROUTING_LAYER=TopMetal1,$(CORE_BUILD)/check_floorplan_bad.log) )
 	@grep -q 'FLOORPLAN CHECK FAILED' $(CORE_BUILD)/check_floorplan_bad.log
 
-# functional SRAM paths against their 0.4 ns setup margin, func mode, slow corner
-.PHONY: sram-paths
+# functional SRAM paths against their 0.4 ns setup margin, and each macro's clock lead on its capture
+# flops, func mode, slow corner, on the latest stage saved; SRAM_SPEF may give the sign-off's parasitics
+SRAM_ODB ?= $(lastword $(wildcard $(CORE_RESULTS)/3_place.odb $(CORE_RESULTS)/4_cts.odb $(CORE_FINAL)/tdi_core.odb))
+SRAM_SPEF ?=
+sram_paths = SRAM_ODB=$(SRAM_ODB) SRAM_SDC=constraints/tdi_core.func.sdc SRAM_CASE=$(1) SRAM_SPEF=$(SRAM_SPEF) \
+    PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 $(PIN) $(PNR_SCRIPT) scripts/sram_paths.tcl > $(2) 2>&1; status=$$?; \
+    grep -E '^(macro|g_bank|u_history|SRAM|  )' $(2); exit $$status
+
+.PHONY: sram-paths sram-paths-bad
 sram-paths:
-	@SRAM_ODB=$(CORE_RESULTS)/3_place.odb SRAM_SDC=constraints/tdi_core.func.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
-	    $(PIN) $(PNR_SCRIPT) scripts/sram_paths.tcl > $(CORE_BUILD)/sram_paths.log 2>&1; status=$$?; \
-	    grep -E '^(macro|g_bank|u_history|SRAM)' $(CORE_BUILD)/sram_paths.log; exit $$status
+	@$(call sram_paths,,$(CORE_BUILD)/sram_paths.log)
+
+sram-paths-bad:
+	@! ( $(call sram_paths,tests/cases/sram_late.tcl,$(CORE_BUILD)/sram_paths_bad.log) )
 
 # placed partition, every mode: unconstrained endpoints, names that match nothing, macros, supplies
 check_placed = CHECK_ODB=$(CORE_RESULTS)/3_place.odb CHECK_SDC=$(1) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
@@ -168,22 +285,53 @@ picture:
 	    $(PIN) openroad -no_init -exit scripts/layout_picture.tcl > $(CORE_BUILD)/picture/log 2>&1
 	convert $(CORE_BUILD)/picture/placed.png -colors 32 runs/tdi_core_placed.png
 
+# layout picture of the routed partition
+.PHONY: picture-routed
+picture-routed:
+	mkdir -p $(CORE_BUILD)/picture
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 PICTURE_DEF=$(CORE_FINAL)/tdi_core.def \
+	    PICTURE_PNG=$(CORE_BUILD_ABS)/picture/routed.png QT_QPA_PLATFORM=offscreen \
+	    $(PIN) openroad -no_init -exit scripts/layout_picture.tcl > $(CORE_BUILD)/picture/routed.log 2>&1
+	convert $(CORE_BUILD)/picture/routed.png -resize 1000x1000 -colors 32 runs/tdi_core_routed.png
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 PICTURE_DEF=$(CORE_FINAL)/tdi_core.def PICTURE_CLOCKS=1 \
+	    PICTURE_PNG=$(CORE_BUILD_ABS)/picture/clocks.png QT_QPA_PLATFORM=offscreen \
+	    $(PIN) openroad -no_init -exit scripts/layout_picture.tcl > $(CORE_BUILD)/picture/clocks.log 2>&1
+	convert $(CORE_BUILD)/picture/clocks.png -resize 1000x1000 -colors 32 runs/tdi_core_clocks.png
+
 # what CI runs for the partition
 .PHONY: ci-flow
 ci-flow: place
-	$(MAKE) --no-print-directory check-placed check-placed-bad check-floorplan check-floorplan-bad equiv
+	$(MAKE) --no-print-directory check-placed check-placed-bad check-floorplan check-floorplan-bad scan-chains scan-chains-bad \
+	    sram-paths-bad equiv
 
-# partition views for the chip top, one session a corner
-.PHONY: abstract
-abstract:
-	mkdir -p $(CORE_BUILD)/abstract
-	for corner in slow typ fast; do \
-	    ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(CORE_BUILD)/abstract ABSTRACT_ODB=$(CORE_RESULTS)/3_place.odb \
-	    ABSTRACT_SDC=constraints/tdi_core.func.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
-	    $(PIN) $(PNR_SCRIPT) scripts/write_abstract.tcl > $(CORE_BUILD)/abstract/$$corner.log 2>&1 || exit 1; \
+# partition views for the chip top, one session a corner, from the final layout: LEF abstract, GDS,
+# Liberty per corner, netlist, SPEF and SDC. The timing views are written from constraints without the
+# input drivers, which the top's own pads replace. VIEWS_SPEF_DIR may name the sign-off run's
+# parasitics folder, whose SPEF of each corner then replaces the own extraction.
+VIEWS_DIR = $(CORE_BUILD)/abstract
+VIEWS_SPEF_DIR ?=
+views_spef = $(if $(VIEWS_SPEF_DIR),$(VIEWS_SPEF_DIR)/$(word $(1),slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C).spef)
+.PHONY: views abstract
+views: final
+	@test -f $(CORE_FINAL)/tdi_core.odb
+	mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' constraints/tdi_core.func.sdc > $(VIEWS_DIR)/tdi_core.views.sdc
+	@index=0; for corner in slow typ fast; do index=$$((index + 1)); \
+	    spef=$$(echo "$(call views_spef,1) $(call views_spef,2) $(call views_spef,3)" | cut -d' ' -f$$index); \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(VIEWS_DIR) ABSTRACT_ODB=$(CORE_FINAL)/tdi_core.odb ABSTRACT_TREE=1 \
+	    ABSTRACT_ROUTED=1 ABSTRACT_SPEF=$$spef ABSTRACT_SDC=$(VIEWS_DIR)/tdi_core.views.sdc \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	    $(PIN) $(PNR_SCRIPT) scripts/write_abstract.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 || exit 1; \
+	    if [ -n "$$spef" ]; then cp $$spef $(VIEWS_DIR)/tdi_core_$$corner.spef; fi; \
 	done
-	( echo "Written from $(CORE_RESULTS)/3_place.odb, the placed partition before its clock tree."; \
-	  echo "The timing models assume ideal clocks and placement parasitics: estimates only."; \
+	cp $(CORE_FINAL)/tdi_core.gds $(VIEWS_DIR)/tdi_core.gds
+	cp $(CORE_FINAL)/tdi_core.v $(VIEWS_DIR)/tdi_core.v
+	( echo "Written from $(CORE_FINAL)/tdi_core.odb, the routed partition with its clock trees."; \
+	  echo "Parasitics: $(if $(VIEWS_SPEF_DIR),the sign-off run's SPEF of each corner in $(VIEWS_SPEF_DIR),one extraction with the kit's rules at nominal RC for every corner)."; \
+	  echo "Liberty views: one session a corner, constraints without set_driving_cell."; \
 	  echo "RTL digest: $$(cat $(CORE_RTL) | sha256sum | cut -c1-16)"; \
-	  grep SIZE $(CORE_BUILD)/abstract/tdi_core.lef ) > $(CORE_BUILD)/abstract/README.txt
-	ls -l $(CORE_BUILD)/abstract
+	  grep SIZE $(VIEWS_DIR)/tdi_core.lef ) > $(VIEWS_DIR)/README.txt
+	ls -l $(VIEWS_DIR)
+
+# the earlier name of the views
+abstract: views

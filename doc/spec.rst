@@ -598,6 +598,148 @@ drops of the two levels add, so the 3% static drop allowed per rail is split
 into 2% in the partition and 1% at the top. TopMetal2 lines wider than 5 um
 keep 5 um apart where they run side by side for over 50 um.
 
+Scan and clock trees
+--------------------
+
+Every flop of ``tdi_core`` becomes its scan twin (``sg13g2_sdfrbpq``) after the
+floorplan. The 7,006 scan flops form eight chains, stitched by location after
+the first global placement. Chain i shifts in at ``pix_data[i]`` and out at
+``out_data[i]``: the output register of ``out_data[i]`` is the last flop of the
+chain, so no scan mux follows the output registers. The shift enable is the
+``scan_shift`` net of ``clk_rst`` (``scan_en`` and ``test_mode``), which also
+opens the clock gates in shift; the flow buffers it as a tree of its own with at
+most eight loads a net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - scan input
+     - scan output
+     - flops
+     - lockup latches
+   * - 0
+     - ``pix_data[0]``
+     - ``out_data[0]``
+     - 875
+     - 1
+   * - 1
+     - ``pix_data[1]``
+     - ``out_data[1]``
+     - 876
+     - 1
+   * - 2
+     - ``pix_data[2]``
+     - ``out_data[2]``
+     - 876
+     - 1
+   * - 3
+     - ``pix_data[3]``
+     - ``out_data[3]``
+     - 876
+     - 2
+   * - 4
+     - ``pix_data[4]``
+     - ``out_data[4]``
+     - 875
+     - 2
+   * - 5
+     - ``pix_data[5]``
+     - ``out_data[5]``
+     - 876
+     - 1
+   * - 6
+     - ``pix_data[6]``
+     - ``out_data[6]``
+     - 876
+     - 1
+   * - 7
+     - ``pix_data[7]``
+     - ``out_data[7]``
+     - 876
+     - 1
+
+Each chain starts at the pixel-clock flop nearest its scan input. In
+functional mode that path is then timed against ``pix_clk`` with the sensor's
+budget, and not by the 8 ns crossing bound into ``core_clk``, so it has room for
+the hold padding that the scan input needs in shift mode. The rest of the flops
+are cut into eight horizontal stripes of equal count, from north to south, and
+each stripe is swept west to east in 60 um columns that run alternately down and
+up, the pixel branch first, then the SPI branch, then the core. A
+synchronizer's two stages stay next to each other, first stage first, and no
+chain ends on one. Where a chain passes from one clock branch to another (the
+outputs of the pixel and SPI clock muxes, and ``core_clk``) a lockup latch
+(``sg13g2_dllrq_1``, reset tied high) clocked by the launching flop's clock
+holds the bit for half a cycle. The chains are traced and checked on the saved
+layout by ``make scan-chains``.
+
+``core_clk`` enters at the middle of the north edge. The tree builder's root
+buffer stands at the pin and its trunk runs down the centre channel to the
+first branch point in the middle of the die, from which the tree branches to the
+bands and spines. Leaves drive at most eight sinks, the kit's fanout limit.
+``pix_clk`` and ``spi_sclk`` get trees of their own behind their clock muxes.
+The muxes' test inputs, which take ``core_clk`` in test mode, are held out of
+the build and then hung on the core tree at the point where the core clock
+reaches the pixel and SPI registers at about the mean time of the core
+registers, so that shift and capture run with a common clock. The output
+registers and the ``out_clk`` divider stand in one block beside the ``out_clk``
+pin, on two leaf buffers of one net.
+
+Each SRAM macro has a sub-tree of its own, one buffer that drives its clock and
+BIST clock pins. It is hung on the core tree where the macro is clocked about
+0.4 ns ahead of the mean of its capture flops, which gives the read path that
+time and covers most of the macros' input hold; ``make sram-paths`` reports the
+lead and the setup slack of every address, data and read pin group against the
+0.4 ns margin, and fails where one is under.
+
+After the tree the functional constraints are read again, and setup and hold
+are repaired with a hold margin of 0.1 ns. Shift mode is then repaired in a
+session of its own with a margin of 0.05 ns, because the sort outputs' hold in
+shift and their setup against ``out_clk`` in func share one path. The routed
+layout gets one more round of each, timed on its own extraction (``make eco``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - latency, slow corner
+     - skew
+   * - ``core_clk``
+     - 6,203, and 9 SRAM sub-trees
+     - 1.53 to 1.62 ns
+     - 0.10 ns
+   * - ``pix_clk``
+     - 734
+     - 1.18 to 1.21 ns
+     - 0.03 ns
+   * - ``spi_sclk``
+     - 79
+     - 1.10 to 1.12 ns
+     - 0.02 ns
+
+Sinks are registers and lockup latches. Latency and skew are the tree
+builder's estimates at placement, in the run that the sign-off judged. The core
+tree exceeds the 1.5 ns allowed in the section Partition budgets by about
+0.1 ns, and the pixel and SPI trees exceed their 0.5 ns by about 0.6 ns: the
+pixel pins span 1.5 mm of the west edge, and both clocks reach their muxes in
+the north band first. The partition's port budgets count from the registers'
+mean clock arrival and hold, but the chip top must time its pins with the
+partition's real latencies, which its timing views carry.
+
+Rows B and C stand one row height (3.78 um) apart, because the banks' Metal2 and
+n-wells at a shared edge break the kit's spacing rules, and the router keeps
+0.3 um more from the top and bottom edges of every macro on Metal1 than the LEF
+asks (rule M1.e). TopMetal1 straps keep out of the centre channel, where the
+vias of the rails under a strap cut the vertical tracks.
+
+.. figure:: ../runs/tdi_core_clocks.png
+   :width: 60%
+
+   Clock nets and clock buffers of the routed partition, with the trunk down the
+   centre channel (``make picture-routed`` on the layout that the sign-off run
+   of this section judged).
+
 Test scenes
 -----------
 

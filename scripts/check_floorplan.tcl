@@ -158,7 +158,7 @@ foreach term [$block getBTerms] {
 }
 if {$failures == $before} { pass "layers: signals $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), supply pins on TopMetal1" }
 
-# scan flops; the chains are stitched in a later step and not checked here yet
+# scan flops; make scan-chains traces and checks the chains
 set plain 0
 set scan 0
 foreach cell $cells {
@@ -166,7 +166,7 @@ foreach cell $cells {
     if {[regexp {^sg13g2_dfrbp} $master]} { incr plain }
     if {[regexp {^sg13g2_sdfrbp} $master]} { incr scan }
 }
-if {$plain} { fail "$plain flops are not scan flops" } else { pass "scan: $scan scan flops, none plain; chains not stitched yet" }
+if {$plain} { fail "$plain flops are not scan flops" } else { pass "scan: $scan scan flops, none plain" }
 
 if {$failures} {
     puts "FLOORPLAN CHECK FAILED: $failures"

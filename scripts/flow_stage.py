@@ -21,6 +21,12 @@ STAGES = [
     ("3_3_place_gp", "place"),
     ("3_4_place_resized", "place"),
     ("3_5_place_dp", "place"),
+    ("4_1_cts", "cts"),
+    ("5_1_grt", "grt"),
+    ("5_2_route", "route"),
+    ("5_3_fillcell", "route"),
+    ("6_1_fill", "final"),
+    ("6_report", "final"),
 ]
 
 # variables that only a later stage of their group reads
@@ -33,6 +39,9 @@ LATER = {
     "IO_PLACER_H": "3_2_place_iop",
     "IO_PLACER_V": "3_2_place_iop",
     "PLACE_PINS_ARGS": "3_2_place_iop",
+    "FILL_CELLS": "5_3_fillcell",
+    "SCAN_CHAINS_TCL": "3_3_place_gp",
+    "EAST_CLUSTER_TCL": "3_3_place_gp",
 }
 HOOKS = {
     "FLOORPLAN": "2_1_floorplan",
@@ -44,6 +53,12 @@ HOOKS = {
     "GLOBAL_PLACE": "3_3_place_gp",
     "RESIZE": "3_4_place_resized",
     "DETAIL_PLACE": "3_5_place_dp",
+    "CTS": "4_1_cts",
+    "GLOBAL_ROUTE": "5_1_grt",
+    "DETAIL_ROUTE": "5_2_route",
+    "FILLCELL": "5_3_fillcell",
+    "DENSITY_FILL": "6_1_fill",
+    "FINAL_REPORT": "6_report",
 }
 IGNORED = {"NUM_CORES", "WORK_HOME", "FLOW_HOME", "OBJECTS_DIR", "LOG_DIR", "REPORTS_DIR", "RESULTS_DIR"}
 

@@ -15,9 +15,19 @@ read_liberty $kit/lib/[lindex $libs 0].lib
 read_liberty $sram/lib/[lindex $libs 1].lib
 read_liberty $sram/lib/[lindex $libs 2].lib
 read_db $::env(TIMING_ODB)
+# behind the tree the port budgets count from the built clock arrivals
+set tree [expr {[info exists ::env(TIMING_TREE)] && $::env(TIMING_TREE)}]
+set ::clock_tree_built $tree
 read_sdc $::env(TIMING_SDC)
+if {$tree} { set_propagated_clock [all_clocks] }
 source $kit/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(TIMING_SPEF)] && $::env(TIMING_SPEF) ne ""} {
+    read_spef $::env(TIMING_SPEF)
+} elseif {$tree && [grt::have_routes]} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
 
 # the placed database has no electrical repair yet; the flow's next step makes it
 if {$::env(TIMING_REPAIR)} {
@@ -31,5 +41,7 @@ report_worst_slack -min -digits 3 > $out.hold_wns
 report_tns -min -digits 3 > $out.hold_tns
 check_setup -verbose > $out.check_setup
 report_checks -path_delay max -group_path_count 40 -format end > $out.ends
+report_checks -path_delay min -group_path_count 60 -format end > $out.hold_ends
+report_checks -path_delay min -group_path_count 3 -fields {fanout capacitance slew} -digits 3 > $out.hold_paths
 report_checks -path_delay max -group_path_count 6 -fields {fanout capacitance slew} -digits 3 > $out.paths
 report_failing_paths -format tsv -slack_max 0 -file $out.failing.tsv

@@ -9,12 +9,56 @@ read_liberty $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 read_db $::env(SRAM_ODB)
+
+# behind the tree the clocks are propagated and the port budgets follow it
+set block [ord::get_db_block]
+set tree 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set net [[$inst findITerm A_CLK] getNet]
+    if {$net ne "NULL" && [$net getName] ne "core_clk"} { set tree 1 }
+}
+set ::clock_tree_built $tree
 read_sdc $::env(SRAM_SDC)
+if {$tree} { set_propagated_clock [all_clocks] }
 source $kit/setRC.tcl
+if {[info exists ::env(SRAM_CASE)] && $::env(SRAM_CASE) ne ""} { source $::env(SRAM_CASE) }
 if {[info exists ::env(SRAM_SPEF)] && $::env(SRAM_SPEF) ne ""} {
     read_spef $::env(SRAM_SPEF)
+} elseif {[grt::have_routes]} {
+    estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
+}
+
+# clock lead of each macro on its capture flops: the registers that its data outputs reach through
+# buffers alone
+proc passes {inst} { regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName] }
+proc capture_flops {inst} {
+    set flops {}
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [string match "*DOUT*" [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set cell [$load getInst]
+            if {[$cell findITerm CLK] ne "NULL"} {
+                lappend flops $cell
+            } elseif {[passes $cell]} {
+                foreach out [$cell getITerms] { if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] } }
+            }
+        }
+    }
+    return $flops
+}
+proc clock_arrival {pin} {
+    set value [get_property $pin arrival_max_rise]
+    expr {[string is double -strict $value] ? $value : ""}
 }
 
 # pin groups that carry the function; those that must be timed come first
@@ -34,6 +78,23 @@ puts [format "%-44s %-8s %10s  %s" macro pins slack verdict]
 foreach inst [lsort [lmap inst [[ord::get_db_block] getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]] {
     set master [[$inst getMaster] getName]
     set name [$inst getName]
+    set flops [capture_flops $inst]
+    set sum 0.0
+    set count 0
+    foreach flop $flops {
+        set arrival [clock_arrival [get_pins -of_objects [get_cells [$flop getName]] -filter "name == CLK"]]
+        if {$arrival eq ""} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    set macro_arrival [clock_arrival [get_pins "$name/A_CLK"]]
+    if {!$count || $macro_arrival eq ""} {
+        puts [format "%-44s %-8s %10s  %s" $name lead - "FAIL, no clock arrival at the macro or its [llength $flops] capture flops"]
+        incr failures
+    } else {
+        set lead [expr {$sum / $count - $macro_arrival}]
+        puts [format "%-44s %-8s %10.3f  %s" $name lead $lead "clock at the macro ahead of the mean of $count capture flops"]
+    }
     foreach kind {timed control} {
         foreach group [dict get $groups $master $kind] {
             set worst ""

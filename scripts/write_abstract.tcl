@@ -15,12 +15,29 @@ read_liberty $kit/lib/[lindex $libs 0].lib
 read_liberty $sram/lib/[lindex $libs 1].lib
 read_liberty $sram/lib/[lindex $libs 2].lib
 read_db $::env(ABSTRACT_ODB)
+
+# behind the tree the clocks are propagated and the port budgets follow it
+set tree [expr {[info exists ::env(ABSTRACT_TREE)] && $::env(ABSTRACT_TREE)}]
+set ::clock_tree_built $tree
 read_sdc $::env(ABSTRACT_SDC)
+if {$tree} { set_propagated_clock [all_clocks] }
 source $kit/setRC.tcl
-estimate_parasitics -placement
+
+# parasitics: given per corner, extracted from the routes, or estimated on a placement
+set routed [expr {[info exists ::env(ABSTRACT_ROUTED)] && $::env(ABSTRACT_ROUTED)}]
+if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
+    read_spef $::env(ABSTRACT_SPEF)
+} elseif {$routed} {
+    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+    write_spef $out/tdi_core_$corner.spef
+    read_spef $out/tdi_core_$corner.spef
+} else {
+    estimate_parasitics -placement
+}
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/tdi_core.lef
     write_def $out/tdi_core.def
+    write_sdc -no_timestamp $out/tdi_core.sdc
 }
 write_timing_model -cell_name tdi_core -library_name tdi_core_$corner $out/tdi_core_$corner.lib

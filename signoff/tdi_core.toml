@@ -35,11 +35,17 @@ sdc = ["constraints/tdi_core.bist.sdc"]
 name = "shift"
 sdc = ["constraints/tdi_core.shift.sdc"]
 
-# scan flops
+# scan flops and chains
 [[inserted]]
 hold = { scan_en = 0 }
+ports = ["pix_data[0]", "pix_data[1]", "pix_data[2]", "pix_data[3]", "pix_data[4]", "pix_data[5]", "pix_data[6]", "pix_data[7]"]
 stage = "layout"
-reason = "every flop is swapped for its scan twin after the floorplan; the shift enable is scan_en and test_mode, and each scan input reads its own flop until the chains are stitched"
+reason = "every flop is swapped for its scan twin after the floorplan and stitched into eight chains after the first global placement; chain i shifts in at pix_data[i] and out at out_data[i], whose register ends the chain, and the shift enable is scan_en and test_mode"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the pixel or SPI clock branch to another; transparent while the launching clock is low, so the next branch samples half a cycle later in shift"
 
 # port budgets, derived from the chip's in the specification, section Partition budgets
 [[timing.port]]
@@ -152,7 +158,23 @@ from = ["u_regs.rd_hold"]
 modes = ["func", "bist"]
 reason = "loaded between edges 8 and 16 of a read and sampled once by the SPI side at edge 16 (interface, SPI port), so it is still"
 
+# the kit's extra rules run on one core for over an hour on this die; a release of over 10,000 cells
+# leaves them out too
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/tdi_core/synth/tdi_core.v"
-def = "build/tdi_core/placed/tdi_core.def"
+def = "build/tdi_core/final/tdi_core.def"
 gds = "build/tdi_core/final/tdi_core.gds"
+
+# code that no input reaches
+[[coverage.exclude]]
+module = "pix_fifo"
+text = ["state_next = full ? W_OVERFLOW : W_RUNNING"]
+reason = "the write side takes no pair while armed until a frame start, and the flush before it left the FIFO empty, so it is never full there"
+
+[[coverage.exclude]]
+module = "vel_peak"
+text = ["default: begin"]
+reason = "the peak search uses six of the eight codes of its state register, and no input leads to the other two"

@@ -47,8 +47,22 @@ export IO_PLACER_V = Metal2
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# scan chains are stitched on the first global placement once the pins stand, and the east cluster is
+# fixed, before the second global placement
+export PRE_GLOBAL_PLACE_TCL = $(TDI_CORE_FLOW)/place_pre.tcl
+export SCAN_CHAINS_TCL = $(TDI_CORE_FLOW)/scan_chains.tcl
+export EAST_CLUSTER_TCL = $(TDI_CORE_FLOW)/out_cluster.tcl
 
 # repair and clock tree
 export HOLD_SLACK_MARGIN = 0.1
 export CTS_CLUSTER_SIZE = 8
+export PRE_CTS_TCL = $(TDI_CORE_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(TDI_CORE_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TDI_CORE_SDC = $(PROJECT_DIR)/constraints/tdi_core.func.sdc
 export SKIP_REPORT_METRICS = 1
+
+# routing and finish: fill cells only, since decap cells break rule M1.b
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+export POST_GLOBAL_ROUTE_TCL = $(TDI_CORE_FLOW)/antennas.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

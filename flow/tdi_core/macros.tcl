@@ -44,7 +44,10 @@ set east_x [snap [expr {$west_x + $bank_width + $channel}] $site_width]
 # rows from the north edge down, on the row grid
 set row_a [expr {$core_y0 + [snap [expr {$core_y1 - $north_band - $bank_height - $core_y0}] $row_height]}]
 set row_b [expr {$row_a - $spine - $bank_height}]
-set row_c [expr {$row_b - $bank_height}]
+# rows B and C keep one row height apart: abutted, the banks' Metal2 and n-wells at their shared edge
+# break the kit's spacing rules (M2.b, NW.b1)
+set back_to_back_gap 3.78
+set row_c [expr {$row_b - $bank_height - $back_to_back_gap}]
 set row_d [expr {$row_c - $spine - $bank_height}]
 set rows [list $row_a R0 $row_a R0 $row_b MX $row_b MX $row_c R0 $row_c R0 $row_d MX $row_d MX]
 
@@ -81,6 +84,15 @@ foreach inst [concat $banks $history] {
     set y1 [expr {min($y1, $core_y1)}]
     odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
 }
+# Metal1 strips on the top and bottom edges of every macro: the router keeps the LEF's Metal1 spacing
+# from a macro's obstruction, which is less than the kit's rule for wide metal (M1.e, 0.22 um)
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+foreach inst [concat $banks $history] {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $metal1 [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + [dbu 0.3]}]
+    odb::dbObstruction_create $block $metal1 [$box xMin] [expr {[$box yMin] - [dbu 0.3]}] [$box xMax] [$box yMin]
+}
+
 set channel_blockage [odb::dbBlockage_create $block [dbu [expr {$west_x + $bank_width}]] [dbu $row_d] \
     [dbu $east_x] [dbu [expr {$row_a + $bank_height}]]]
 $channel_blockage setSoft

@@ -13,7 +13,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 # Metal5 pairs sit in the middle of rows: over a rail, or at 2.2 um wide, they block the rails' vias
 add_pdn_stripe -grid core -layer Metal5 -width 1.0 -spacing 2.78 -pitch 52.92 -offset 1.39
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 13.6
+# The offset keeps every TopMetal1 strap out of the centre channel: the rail vias under a strap there
+# cut the channel's Metal2 and Metal4 tracks, and global routes overflowed in it.
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 40.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 

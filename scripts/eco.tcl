@@ -1,0 +1,55 @@
+# Repairs on the routed partition, timed on its own extraction: electrical limits, hold and setup as
+# ECO_REPAIR names them, in the mode of ECO_SDC; then incremental global and detailed routing of what
+# changed, fill and supplies.
+set kit $::env(PLATFORM_DIR)
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set out $::env(ECO_OUT)
+define_corners slow fast
+foreach {corner libs} {
+    slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C}
+} {
+    read_liberty -corner $corner $kit/lib/[lindex $libs 0].lib
+    read_liberty -corner $corner $sram/lib/[lindex $libs 1].lib
+    read_liberty -corner $corner $sram/lib/[lindex $libs 2].lib
+}
+read_db $::env(ECO_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source $kit/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FASTROUTE_TCL)
+
+proc extracted {name} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $name
+    read_spef $name
+}
+
+extracted $out.before.spef
+puts "before: setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out.before.limits
+
+remove_fillers
+global_route -start_incremental
+# the sign-off extracts the slow corner at 1.12 times the rules' capacitance, which this extraction lacks
+if {"design" in $::env(ECO_REPAIR)} { repair_design -slew_margin 20 -cap_margin 20 }
+if {"setup" in $::env(ECO_REPAIR)} {
+    repair_timing -setup_margin 0.1 -hold_margin $::env(HOLD_SLACK_MARGIN)
+} elseif {"hold" in $::env(ECO_REPAIR)} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
+detailed_placement
+check_placement
+global_route -end_incremental
+detailed_route -output_drc $out.drc.rpt -verbose 1
+check_antennas
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+extracted $out.after.spef
+puts "after: setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out.after.limits
+write_db $out.odb
