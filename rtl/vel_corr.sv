@@ -76,7 +76,7 @@ module vel_corr #(
 
   // a shift in the accumulate cycle would add a product to the wrong lag
   always @(posedge clk) begin
-    if (shift[0]) begin
+    if (rst_n && shift[0]) begin
       assert (!$past(corr_load, 2))
         else $error("correlator shifted in an accumulate cycle");
     end

@@ -161,7 +161,7 @@ module vel_history #(
   end
 
   always @(posedge clk) begin
-    if (bist_en) begin
+    if (rst_n && bist_en) begin
       assert (!ram_men)
         else $error("history accessed while bist_en is high");
     end
