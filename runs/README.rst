@@ -35,6 +35,42 @@ core area. Records of the runs follow the table.
      - 0.099 (placer)
      - not routed
      - 1,975.7 x 1,969.4 um, 46,656 cells, 56.3%
+   * - route-1
+     - de88796 (earlier settings)
+     - routed, no ECO
+     - +0.562
+     - 0
+     - -0.480 (shift, fast)
+     - 2 tracks
+     - router 0
+     - 3.89 mm2 core
+   * - full1
+     - de88796 (earlier settings)
+     - routed, ECO, sign-off stopped in DRC
+     - +0.441
+     - 0
+     - +0.118
+     - 3 to 4 tracks
+     - KLayout 2,083 (M2.b 2,071, NW.b1 8, M1.e 4)
+     - 852,000 um2 of cells
+   * - full2
+     - de88796 (earlier settings)
+     - routed, ECO, whole sign-off
+     - +0.011
+     - 0
+     - +0.068
+     - 12 tracks
+     - 0
+     - 852,000 um2 of cells
+   * - full4
+     - de88796
+     - routed, ECO, whole sign-off, SIGNOFF OPEN
+     - +0.431
+     - 0
+     - +0.086 (shift, fast)
+     - 10 tracks on 10 gcell edges
+     - 0 (main rules)
+     - 849,620 um2 of cells, 49,070 cells, 56.7%
    * - top-place-1
      - a57265e
      - top floorplan and placement
@@ -94,3 +130,50 @@ middle with a 62.9 um ring channel, and the TopMetal1/TopMetal2 ring and
 straps. The top has no standard cells, so placement had nothing to move;
 ``check_power_grid`` found every supply shape connected, and the TopMetal2
 spacing check passed on 152 shapes.
+
+route-1 and full1
+-----------------
+
+Scan chains, clock trees with each SRAM on its own sub-tree, repair, global and
+detailed routing. Timing held after routing (+0.562 ns setup) but the shift
+hold at the fast corner missed by 0.480 ns on the scan inputs, so an ECO round
+repairs func and shift hold on the routed database, each timed on its own
+extraction. The first whole sign-off (full1) then found 2,083 KLayout markers
+that the router's checker does not see: rows B and C of banks, abutted, broke
+M2.b between the macros (2,071) and NW.b1 (8), and routing along the macro
+edges broke the wide-metal rule M1.e (4). Rows B and C were set 3.78 um apart
+and a 0.3 um Metal1 strip was blocked along the top and bottom of every macro.
+
+full2
+-----
+
+The gap and the strips cleared DRC (0 markers, LVS clean), and the TopMetal1
+straps were moved out of the centre channel, which had left 206 tracks of
+global-route overflow. Setup fell to +0.011 ns on ``out_overflow`` against
+``out_clk``: the shift hold repair, at a 0.1 ns margin, padded the east output
+registers' paths. The shift repair margin went to 0.05 ns.
+
+full4
+-----
+
+The delivered partition layout. ``signoff run signoff/tdi_core.toml`` gives
+SIGNOFF OPEN: 27 checks pass, among them slack (60 of 60), clocks, electrical,
+routing, antenna, DRC (main rules), LVS, gatesim, equiv and rtl; mutants (25 of
+30, bar 26) and the run record are open. Excerpt in ``tdi_core_signoff.txt``.
+
+.. code-block:: text
+
+   setup func/bist: slow 0.431, typ 0.594, fast 0.529    shift: slow 2.607, typ 4.478, fast 5.464
+   hold  func/bist: slow 0.348, typ 0.199, fast 0.112    shift: slow 0.319, typ 0.170, fast 0.086
+   power 71.8 mW, IR drop 0.054%, 49,070 placed cells, cell area 849,620 um2
+
+Each SRAM's clock leads its capture flops by 0.409 to 0.595 ns after
+extraction at the slow corner, and every SRAM address, data and read path keeps
+at least 1.31 ns of setup slack against the 0.4 ns margin
+(``make sram-paths``). Not met: global routing ends with 10 tracks of overflow
+on 10 gcell edges in the centre channel (Metal4 9, Metal2 1), although detailed
+routing ends with no violation; and the clock latencies (``core_clk`` 1.53 to
+1.62 ns, ``pix_clk`` 1.18 to 1.21 ns, ``spi_sclk`` 1.10 to 1.12 ns) exceed the
+allowances of 1.5 and 0.5 ns that the partition budgets assumed, although the
+port budgets themselves pass. The kit's extra DRC rules and density were not
+run on the partition.
