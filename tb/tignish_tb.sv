@@ -1733,7 +1733,8 @@ module tignish_tb;
 
   task automatic run_estimator();
     $display("estimator: cases estimator_1p0, then BIST, estimator_0p96, SOFT_RESET,");
-    $display("estimator: estimator_0p15, SOFT_RESET, no_object, SOFT_RESET, sparse_after_lock;");
+    $display("estimator: estimator_0p15, SOFT_RESET, estimator_0p167, SOFT_RESET, no_object,");
+    $display("estimator: SOFT_RESET, sparse_after_lock;");
     $display("estimator: STEP, LOCKED and PEAK_LAG in every");
     $display("estimator: frame, no stale lock after BIST, the lock event and irq, every line");
     set_pix_period(10.0);
@@ -1763,6 +1764,16 @@ module tignish_tb;
     play_case(0, case_frames - 1, plain());
     wait_beats_out();
     expect_irq(3'b100, 3'b100, "estimator_0p15 locked");
+    spi_write(REG_IRQ_STATUS, 16'h0004);
+    expect_lines(case_lines);
+    lines_done = 0;
+
+    // peaks at lags 36 to 41, which the correlator's upper accumulators carry
+    soft_reset(1, 0);
+    load_case("estimator_0p167");
+    play_case(0, case_frames - 1, plain());
+    wait_beats_out();
+    expect_irq(3'b100, 3'b100, "estimator_0p167 locked");
     spi_write(REG_IRQ_STATUS, 16'h0004);
     expect_lines(case_lines);
     lines_done = 0;
