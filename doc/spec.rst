@@ -464,6 +464,13 @@ adds cells, so ``LAGS`` stays at 48, and the planned size of the partition is
 corrected to about 47,000 placed cells. The standard-cell area, 0.67 mm2, is
 close to the planned 0.70 mm2, so the outline stands.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 95d70b8, after the first full pass through
+layout and sign-off. A later change to ``rtl/`` needs a reason from a
+sign-off report, a review finding or a failing test, named in its commit.
+
 Clocks and modes
 ----------------
 

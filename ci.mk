@@ -1,0 +1,29 @@
+# what CI runs on every landing, and the whole sign-off outside CI
+CI_BUILD = $(BUILD)/ci
+
+.PHONY: ci ci-model ci-function ci-early
+ci: ci-model ci-function ci-flow ci-early
+	@echo "CI PASS"
+
+ci-model:
+	python3 model/test_model.py
+	python3 model/make_cases.py --check
+
+ci-function:
+	signoff run signoff/tignish.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/tignish -j $(NUM_CORES)
+	signoff run signoff/tdi_core.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/tdi_core -j $(NUM_CORES)
+
+ci-early: early tignish-early
+
+# every level from a clean checkout to GDS, the sign-off command, then the own checks
+.PHONY: signoff signoff-core signoff-top signoff-own
+signoff: signoff-core signoff-top signoff-own
+
+signoff-core: final views
+	signoff run signoff/tdi_core.toml --out $(BUILD)/signoff/tdi_core -j $(NUM_CORES)
+
+signoff-top: tignish-final
+	signoff run signoff/tignish.toml --out $(BUILD)/signoff/tignish -j $(NUM_CORES)
+
+signoff-own:
+	$(MAKE) --no-print-directory sram-paths check-utilization xstate scan-sim tignish-tm2 flat-timing check-ir-split
