@@ -4,6 +4,9 @@ patience = 3
 
 [vars]
 tdi_core_views = "build/tdi_core/abstract"
+tignish_results = "build/tignish/flow/results/ihp-sg13g2/tignish/base"
+tignish_gds = "build/tignish/gds"
+tdi_core_report = "build/signoff/tdi_core/report.json"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -11,11 +14,23 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The bond pads lie on the pad nets, so they need pin views for timing.
+[[macro]]
+name = "bondpad_70x70"
+lib = { slow = "flow/tignish/bondpad_70x70.lib", typical = "flow/tignish/bondpad_70x70.lib", fast = "flow/tignish/bondpad_70x70.lib" }
+model = ["flow/tignish/bondpad_70x70.v"]
+
+# The kit's I/O cells share one LEF, which this entry loads for all of them.
+[[macro]]
+name = "sg13g2_Corner"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+
 [[macro]]
 name = "tdi_core"
 lef = "$tdi_core_views/tdi_core.lef"
 gds = "$tdi_core_views/tdi_core.gds"
 lib = { slow = "$tdi_core_views/tdi_core_slow.lib", typical = "$tdi_core_views/tdi_core_typ.lib", fast = "$tdi_core_views/tdi_core_fast.lib" }
+report = "$tdi_core_report"
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -87,12 +102,23 @@ modes = ["func", "bist"]
 reason = "held low in func and high in bist; the BIST start edge is taken through a synchronizer inside tdi_core"
 
 [files]
-synth = "build/tignish/flow/results/ihp-sg13g2/tignish/base/1_2_yosys.v"
-def = "build/tignish/flow/results/ihp-sg13g2/tignish/base/6_final.odb.def"
-gds = "build/tignish/flow/results/ihp-sg13g2/tignish/base/6_final.gds"
+synth = "$tignish_results/1_2_yosys.v"
+def = "$tignish_results/6_final.def"
+gds = "$tignish_gds/tignish.gds"
 
 [[fault]]
 name = "tm2_straps_too_close"
-build = "cp tests/cases/tm2_spacing_bad.def build/tignish/flow/results/ihp-sg13g2/tignish/base/6_final.odb.def"
-command = "python3 scripts/check_tm2_spacing.py build/tignish/flow/results/ihp-sg13g2/tignish/base/6_final.odb.def"
+build = "cp tests/cases/tm2_spacing_bad.def build/tignish/flow/results/ihp-sg13g2/tignish/base/6_final.def"
+command = "python3 scripts/check_tm2_spacing.py build/tignish/flow/results/ihp-sg13g2/tignish/base/6_final.def"
 says = "TM2 SPACING FAIL"
+
+# code that no input reaches
+[[coverage.exclude]]
+module = "pix_fifo"
+text = ["state_next = full ? W_OVERFLOW : W_RUNNING"]
+reason = "the write side takes no pair while armed until a frame start, and the flush before it left the FIFO empty, so it is never full there"
+
+[[coverage.exclude]]
+module = "vel_peak"
+text = ["default: begin"]
+reason = "the peak search uses six of the eight codes of its state register, and no input leads to the other two"

@@ -30,6 +30,8 @@ export CORE_AREA = 370 370 2380 2380
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/tignish/pad_ring.tcl
 export TIGNISH_BOND_LIST = $(PROJECT_ROOT)/doc/bond_list.rst
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/tignish/place_core.tcl
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tignish/rows.tcl
+export MAKE_TRACKS = $(PROJECT_ROOT)/flow/tignish/tracks.tcl
 # The stock 40 um halo would not fit the 10 um core margin around the partition.
 export MACRO_PLACE_HALO = 5 5
 export PDN_TCL = $(PROJECT_ROOT)/flow/tignish/pdn.tcl
@@ -40,6 +42,18 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# clock tree and repair
+# The top has no registers and its nets run from pad to partition pin, so the
+# only repair after placement is that of the pad nets once the antenna cells
+# are in, in the global routing hook.
+export SKIP_CTS_REPAIR_TIMING = 1
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_REPORT_METRICS = 1
+
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/tignish/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/tignish/antennas.tcl
+# plain fill cells only, decap cells break Metal1 spacing
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -30,6 +30,10 @@ add_pdn_stripe -grid top -layer TopMetal2 -width 10.0 -spacing 10.0 -pitch $slot
   -starts_with POWER -extend_to_core_ring
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
+# rails of the rows around the partition, for its antenna cells, joined to the ring's TopMetal1 sides
+add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+
 # partition supply pins on TopMetal1, joined by the straps above them
 set partitions {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -18,9 +18,12 @@ if {$channel < 60.0 || [$master getWidth] != [$master getHeight]} {
 }
 set center_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set center_y [expr {([$die yMin] + [$die yMax]) / 2}]
-set grid [[ord::get_db_tech] getManufacturingGrid]
-set x [expr {($center_x - [$master getWidth] / 2) / $grid * $grid}]
-set y [expr {($center_y - [$master getHeight] / 2) / $grid * $grid}]
+# The partition's pins lie on its own tracks, which start at its origin, so the
+# origin goes onto the top's track grid (0.48 um across, 0.42 um up).
+set x_pitch [expr {round(0.48 * $dbu)}]
+set y_pitch [expr {round(0.42 * $dbu)}]
+set x [expr {round(($center_x - [$master getWidth] / 2.0) / $x_pitch) * $x_pitch}]
+set y [expr {round(($center_y - [$master getHeight] / 2.0) / $y_pitch) * $y_pitch}]
 $partition setOrient R0
 $partition setLocation $x $y
 $partition setPlacementStatus FIRM
