@@ -13,7 +13,8 @@ ci-function:
 	signoff run signoff/tignish.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/tignish -j $(NUM_CORES)
 	signoff run signoff/tdi_core.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/tdi_core -j $(NUM_CORES)
 
-ci-early: early tignish-early
+ci-early: early ci-views
+	$(MAKE) --no-print-directory tignish-early TDI_CORE_VIEWS=$(abspath $(CI_VIEWS)) TIGNISH_BUILD=$(abspath $(CI_BUILD))/tignish
 
 # every level from a clean checkout to GDS, the sign-off command, then the own checks
 .PHONY: signoff signoff-core signoff-top signoff-own
@@ -27,3 +28,15 @@ signoff-top: tignish-final
 
 signoff-own:
 	$(MAKE) --no-print-directory sram-paths check-utilization xstate scan-sim tignish-tm2 flat-timing check-ir-split
+
+# placed-partition views, so that CI can synthesize the chip top without a routed partition
+CI_VIEWS = $(CI_BUILD)/tdi_core_views
+.PHONY: ci-views
+ci-views: place
+	mkdir -p $(CI_VIEWS)
+	grep -v '^set_driving_cell' constraints/tdi_core.func.sdc > $(CI_VIEWS)/tdi_core.views.sdc
+	for corner in slow typ fast; do \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(CI_VIEWS) ABSTRACT_ODB=$(CORE_RESULTS)/3_place.odb \
+	    ABSTRACT_SDC=$(CI_VIEWS)/tdi_core.views.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	    $(PIN) $(PNR_SCRIPT) scripts/write_abstract.tcl > $(CI_VIEWS)/$$corner.log 2>&1 || exit 1; \
+	done
