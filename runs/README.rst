@@ -80,6 +80,15 @@ core area. Records of the runs follow the table.
      - n/a
      - not routed
      - die 2,750 x 2,750 um
+   * - top-signoff-1
+     - 211c3e4
+     - top routed, sealed and filled; whole sign-off not finished
+     - +0.341 (top, rebuilt on the final views)
+     - 0
+     - +0.935
+     - 0
+     - router 0; density M1 33.1%, M2 28.7% (35% needed)
+     - die 2,750 x 2,750 um
 
 synth-1
 -------
@@ -177,3 +186,33 @@ routing ends with no violation; and the clock latencies (``core_clk`` 1.53 to
 allowances of 1.5 and 0.5 ns that the partition budgets assumed, although the
 port budgets themselves pass. The kit's extra DRC rules and density were not
 run on the partition.
+
+top-signoff-1
+-------------
+
+The chip top routed with no router violation: the pad pins reach the
+partition's pins on Metal1 to Metal5, with an antenna cell beside each
+partition input and each pad gate that the partition drives. The seal ring and
+an own tiled fill are in the top cell. A whole ``signoff run`` of the top was
+started on the partition's views of 02:47 and had not finished its decks when
+this record was written (excerpt in ``tignish_signoff.txt``). It passed slack
+(51 of 51), routing, antenna, grid, clocks, sdc, exceptions, constrained,
+crossings, equiv, rtl, coverage, bench, macros and power. It failed:
+
+- electrical: ``u_pad_spi_miso/pad`` drives 10.25 pF against the 10 pF at
+  which the tables of every tri-state pad of the kit end, and
+  ``u_pad_test_mode/p2c`` had a slew of 1.327 ns against 1.2 ns. The flow now
+  buffers the pad nets after placing the antenna cells, which cleared the slew
+  in a rebuild; the MISO load cannot be met by any pad of the kit.
+- lvs: the partition's GDS was replaced after the top had merged it.
+- drc: Metal1 (33.1%) and Metal2 (28.7%) global density under 35%, with two
+  and five 800 um windows under 25%; the partition's rows hold most of both
+  layers, so the partition's own layout must add fill there.
+
+A rebuild on the partition's final views (layout and timing groups only) gave
+setup +0.341 ns and hold +0.935 ns at the top and a static drop of 0.42% on
+VDD and 0.35% on VSS against the top's 1% share. Flat timing across both
+levels (``make tignish-flat-timing``): func slow +0.323/+0.348 ns, func fast
++0.827/+0.113 ns, shift slow +0.848/+0.319 ns, shift fast +4.873/+0.088 ns
+(setup/hold). Not run: the stricter antenna deck on the top's GDS, and the
+kit's extra DRC rules and density on the partition alone.
