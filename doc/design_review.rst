@@ -78,7 +78,8 @@ that covers it; runs are listed in ``tb/README.rst``.
      - No scan mux after the output registers; registers and divider in one
        cluster at the east pads; hold exception backed by the assertion that
        east outputs change only where ``out_clk`` falls.
-     - sign-off timing of the east ports; bench assertion in every run
+     - sign-off timing of the east ports; bench assertions
+       ``east_launch_check`` and ``east_launch_phase`` in every run
    * - R8
      - The SRAM read path has 0.74 ns for wire and skew, and 32 capture flops
        cannot share a macro's leaf net.
@@ -86,7 +87,8 @@ that covers it; runs are listed in ``tb/README.rst``.
      - Each macro gets its own sub-tree, clocked about 0.4 ns ahead of its
        capture flops; skew within 0.2 ns of that offset.
      - ``scripts/sram_paths.tcl`` (setup slack of every SRAM path in ``func``
-       at the slow corner against 0.4 ns)
+       at the slow corner against 0.4 ns): at least 1.31 ns, macros 0.41 to
+       0.60 ns ahead (run full4)
    * - R9
      - The bands did not fit the partition width (2,001 um against 1,990).
      - medium
@@ -117,7 +119,8 @@ that covers it; runs are listed in ``tb/README.rst``.
      - medium
      - The ``shift`` constraints fix only ``test_mode``; capture paths,
        including those between domains, are timed at 25 MHz.
-     - sign-off timing in ``shift`` (not run yet)
+     - sign-off timing in ``shift``: setup +2.607 ns, hold +0.086 ns on the
+       routed partition (run full4)
    * - C4
      - After a clear, the first lines had missed rows and the first one had
        a zero weight, yet were sent as valid; after BIST the weights were not
