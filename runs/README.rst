@@ -216,3 +216,13 @@ levels (``make tignish-flat-timing``): func slow +0.323/+0.348 ns, func fast
 +0.827/+0.113 ns, shift slow +0.848/+0.319 ns, shift fast +4.873/+0.088 ns
 (setup/hold). Not run: the stricter antenna deck on the top's GDS, and the
 kit's extra DRC rules and density on the partition alone.
+
+record-1
+--------
+
+A whole ``signoff run signoff/tdi_core.toml --record`` on the full4 layout with
+the final testbench (ten runs): 27 checks pass, gatesim now 18 of 18, mutants
+25 of 30 (bar 26), and the figures were written to ``runs/signoff.csv``. With
+the record row removed from the pending list, the partition's verdict is
+SIGNOFF OPEN on mutants alone. The added estimator case at 0.167 rows per
+frame did not catch the surviving inverted bit of ``u_corr.acc``.
