@@ -1731,6 +1731,19 @@ module tignish_tb;
     expect_lines(2 * 3 + 2);
   endtask
 
+  // one estimator case from the clear on, with the lock interrupt it must raise
+  task automatic play_estimator_case(input string name, input logic [2:0] irq_expected,
+                                     input string label, input logic [15:0] irq_clear);
+    load_case(name);
+    play_case(0, case_frames - 1, plain());
+    wait_beats_out();
+    expect_irq(irq_expected, 3'b100, label);
+    if (irq_clear != 16'h0000)
+      spi_write(REG_IRQ_STATUS, irq_clear);
+    expect_lines(case_lines);
+    lines_done = 0;
+  endtask
+
   task automatic run_estimator();
     $display("estimator: cases estimator_1p0, then BIST, estimator_0p96, SOFT_RESET,");
     $display("estimator: estimator_0p15, SOFT_RESET, estimator_0p167, SOFT_RESET, no_object,");
@@ -1751,40 +1764,17 @@ module tignish_tb;
     lines_done = 0;
 
     bist_from_pin();
-    load_case("estimator_0p96");
-    play_case(0, case_frames - 1, plain());
-    wait_beats_out();
-    expect_irq(3'b101, 3'b100, "estimator_0p96 locked after BIST");
-    spi_write(REG_IRQ_STATUS, 16'h0005);
-    expect_lines(case_lines);
-    lines_done = 0;
+    play_estimator_case("estimator_0p96", 3'b101, "estimator_0p96 locked after BIST", 16'h0005);
 
     soft_reset(1, 0);
-    load_case("estimator_0p15");
-    play_case(0, case_frames - 1, plain());
-    wait_beats_out();
-    expect_irq(3'b100, 3'b100, "estimator_0p15 locked");
-    spi_write(REG_IRQ_STATUS, 16'h0004);
-    expect_lines(case_lines);
-    lines_done = 0;
+    play_estimator_case("estimator_0p15", 3'b100, "estimator_0p15 locked", 16'h0004);
 
     // peaks at lags 36 to 41, which the correlator's upper accumulators carry
     soft_reset(1, 0);
-    load_case("estimator_0p167");
-    play_case(0, case_frames - 1, plain());
-    wait_beats_out();
-    expect_irq(3'b100, 3'b100, "estimator_0p167 locked");
-    spi_write(REG_IRQ_STATUS, 16'h0004);
-    expect_lines(case_lines);
-    lines_done = 0;
+    play_estimator_case("estimator_0p167", 3'b100, "estimator_0p167 locked", 16'h0004);
 
     soft_reset(1, 0);
-    load_case("no_object");
-    play_case(0, case_frames - 1, plain());
-    wait_beats_out();
-    expect_irq(3'b000, 3'b100, "no_object never locks");
-    expect_lines(case_lines);
-    lines_done = 0;
+    play_estimator_case("no_object", 3'b000, "no_object never locks", 16'h0000);
 
     soft_reset(1, 0);
     load_case("sparse_after_lock");
