@@ -48,3 +48,8 @@ uncertainty_ns = [0.05, 0.25]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.05, 0.25]
+
+# outline from 52% starting utilization, at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 3950000

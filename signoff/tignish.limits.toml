@@ -110,6 +110,13 @@ name = "out_*"
 modes = ["shift"]
 output_ns = [-1.5, 7.5]
 
+# The 10 pF board load belongs to the sort controller's port. The host's MISO
+# input and trace are taken as 5 pF, inside the tri-state pads' tables, which
+# end at 10 pF including the pad's own pin.
+[[timing.port]]
+name = "spi_miso"
+load_ff = 5000
+
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
@@ -132,3 +139,8 @@ max = 0
 [[goal]]
 figure = "bench_max_bist_cycles"
 max = 20000
+
+# outline from 52% starting core utilization, at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 7570000
