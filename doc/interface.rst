@@ -338,7 +338,8 @@ that are not listed read 0 and ignore writes.
      - 5:0
      - RO
      - 0
-     - lag index k of the last valid estimate
+     - lag index k of the last valid estimate, 0 to 31, whose delay is d(k)
+       frames (specification, Velocity estimator)
    * - 0x08
      - ``FRAME_COUNT``
      - 15:0

@@ -312,26 +312,46 @@ columns (``b[g]``, g = 0 to 31) and turned into gradients::
 The history holds ``e4`` of the last 64 accepted frames. Let ``n(f)`` be the
 number of frames accepted since the clear, counting f, so the first frame has
 n = 1. The correlation of frame f at lag k compares row 12 now with row 4 of
-7 + k frames ago::
+``d(k)`` frames ago::
 
-   C(k) = sum over g = 1..31 of e12_f[g] * e4_(f-7-k)[g],     k = 0 .. LAGS-1
+   C(k) = sum over g = 1..31 of e12_f[g] * e4_(f-d(k))[g],     k = 0 .. LAGS-1
 
-An estimate is made only when ``n(f) >= 8 + LAGS``. Its peak ``k*`` is the
-smallest k with the largest ``C(k)``. It is valid when all of these hold::
+``LAGS`` is 32, and the delays are spaced by the table::
+
+   d(k) = 7 + k       for k = 0 .. 14     (7 to 21 frames, one apart)
+   d(k) = 2k - 7      for k = 15 .. 31    (23 to 55 frames, two apart)
+
+An object at v rows per frame passes from row 4 to row 12 in 8 / v frames.
+One frame of delay at 8 frames is 11% of the speed, but two frames at 54 are
+under 4%, so the long delays are spaced by two frames. ``d(1) = 8`` keeps the
+peak of 1 row per frame inside the table, and ``d(30) = 53`` that of 0.15 row
+per frame (53.3 frames).
+
+An estimate is made only when ``n(f) >= d(LAGS-1) + 2``, that is from the 57th
+frame after the clear. Its peak ``k*`` is the smallest k with the largest
+``C(k)``. It is valid when all of these hold::
 
    1 <= k* <= LAGS - 2
    C(k*) > T                              (THRESHOLD, unsigned)
    den = 2 * (2*C(k*) - C(k*-1) - C(k*+1)) > 0
 
-The parabolic fit places the peak at delay ``7 + k* + num / den`` with
-``num = C(k*+1) - C(k*-1)``, so the speed in rows per frame, with 12 fractional
-bits, is::
+The parabolic fit works on the lag index and places the peak at index
+``k* + num / den`` with ``num = C(k*+1) - C(k*-1)``. The fraction is mapped to
+frames through the table, with the spacing on the side toward which the peak
+moves::
 
-   D = (7 + k*) * den + num
+   s = d(k*+1) - d(k*)      if num > 0
+   s = d(k*) - d(k*-1)      otherwise
+   D = d(k*) * den + s * num
    v = floor(2^15 * den / D)
 
-``|num| <= den / 2``, so D is positive and the fit moves the peak by at most half
-a frame. The loop filter then sets its state E::
+which is the speed in rows per frame with 12 fractional bits. ``s`` is 1 for
+``k* <= 13``, 2 for ``k* >= 15``, and at ``k* = 14`` it is 1 below and 2 above.
+The neighbours of lag 14 lie one frame below it and two above, an unequal
+pair that the fit treats as equally spaced, so a peak near the join is
+placed less exactly than elsewhere. ``|num| <= den / 2``, so D is positive and
+the fit moves the peak by at most half a table step. The loop filter then sets
+its state E::
 
    first valid estimate after the clear:  E = clamp(v)
    later valid estimates:                 E = clamp(E + ((v - E) >>> 2))
@@ -341,7 +361,8 @@ where ``clamp`` limits to 615 to 4,096 and ``>>>`` is an arithmetic shift.
 Until the first valid estimate after a clear, the step is ``STEP_DEFAULT``
 (clamped); after it, the step is E, which holds its last value whenever the peak
 is rejected. An isolated object after a gap is therefore summed at the tracked
-speed and not at the default one.
+speed and not at the default one. ``PEAK_LAG`` reads the lag index ``k*`` of
+the last valid estimate, 0 to 31; its delay is ``d(k*)``.
 
 The estimate of frame f sets the step from frame f+2 to f+3::
 
@@ -352,10 +373,16 @@ so each frame starts with its own step known, which fixes the line that finishes
 in it, and the step after it is latched during the frame, once the estimate of
 two frames earlier is done. That is in time for the reciprocal of the next
 frame's finishing line, whose weight depends on it. The estimator finishes a
-frame's estimate within 200 cycles of the frame's last read. ``LAGS`` is 48; it sets the
-speed range 8 / (7 + LAGS - 2) to 8 / 8, that is 0.150 to 1 row per frame with
-an interior peak. The delays 7 to 54 cover 1 row per frame (8 frames) and 0.15
-(53.3 frames) with a lag on each side.
+frame's estimate within 200 cycles of the frame's last read. The table sets the
+speed range with an interior peak to 8 / d(30) to 8 / d(1), that is 0.151 to 1
+row per frame.
+
+For each group of rows 4 and 12, the history is read newest frame first, one
+word of four frames a cycle, 14 words from delay 7 on. The words fill a chain
+of 52 gradients, delays 7 to 58 in order, and lag k multiplies chain position
+``d(k) - 7``; the gradients of delays 56 to 58 are read but never used. After
+the reads, the row-4 gradient of the current frame is written, so the pass of
+one group takes 17 cycles, within the 32 cycles between groups.
 
 Input timing
 ------------
@@ -456,13 +483,14 @@ clear.
 Size
 ----
 
-``LAGS`` was to be set between 48 and 56 after the first synthesis, to come
-nearest 31,000 placed cells. The first synthesis of the full partition at 48
-gave 41,042 cells, and placement 46,656, of which the correlator is about
-18,800, some 390 cells a lag (runs synth-1 and place-1). Every lag above 48
-adds cells, so ``LAGS`` stays at 48, and the planned size of the partition is
-corrected to about 47,000 placed cells. The standard-cell area, 0.67 mm2, is
-close to the planned 0.70 mm2, so the outline stands.
+The requirements accept 32 to 56 lags after trial synthesis, the count that
+comes nearest 31,000 placed cells. The first synthesis at 48 lags one frame
+apart gave 41,042 cells, and placement 46,656, of which the correlator was
+about 18,800, some 390 cells a lag (runs synth-1 and place-1). Every lag
+below 48 moves the size toward 31,000, so ``LAGS`` is 32, the lower end of the
+range, and the speed range of 0.15 to 1 row per frame is kept by spacing the
+long delays (Velocity estimator). The size at 32 lags is given in run
+synth-2.
 
 RTL freeze
 ----------
@@ -523,9 +551,10 @@ History capacity
 ----------------
 
 The history holds 64 frames of 32 gradients, 16 bits a gradient, 512 words of
-64 bits. The oldest frame that a correlation needs is 6 + ``LAGS`` frames
-before the current one, which is written at the same time, so
-``LAGS`` is at most 57.
+64 bits, each word holding one group of four consecutive frames. The oldest
+frame that a correlation needs lies ``d(31) = 55`` frames back. A pass reads
+whole words, which by the slot alignment reach up to 62 frames back, and never
+the word of the current frame, which is written after the reads.
 
 SRAM read budget
 ----------------
