@@ -15,6 +15,8 @@ CORE_BUILD_ABS = $(abspath $(CORE_BUILD))
 include tools/tools.mk
 include flow/tignish.mk
 include ci.mk
+include handoff.mk
+include checks.mk
 
 # partition sources, as the design description lists them
 CORE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tdi_core.json"))["files"]))')

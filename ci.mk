@@ -27,7 +27,7 @@ signoff-top: tignish-final
 	signoff run signoff/tignish.toml --out $(BUILD)/signoff/tignish -j $(NUM_CORES)
 
 signoff-own:
-	$(MAKE) --no-print-directory sram-paths check-utilization xstate scan-sim tignish-tm2 flat-timing check-ir-split
+	$(MAKE) --no-print-directory own-checks own-checks-bad
 
 # placed-partition views, so that CI can synthesize the chip top without a routed partition
 CI_VIEWS = $(CI_BUILD)/tdi_core_views

@@ -1,0 +1,82 @@
+# own checks beside the sign-off command, each with a spoiled input that it must reject
+CHECK_BUILD = $(BUILD)/checks
+KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS = $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_LIBS)/sg13g2_io/verilog/sg13g2_io.v \
+  $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+CHIP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TOP_REPORT ?= $(BUILD)/signoff/tignish/report.json
+CORE_REPORT ?= $(BUILD)/signoff/tdi_core/report.json
+
+.PHONY: own-checks own-checks-bad check-utilization check-utilization-bad xstate xstate-bad
+.PHONY: scan-sim scan-sim-bad check-ir-split check-ir-split-bad flat-timing flat-timing-bad
+
+own-checks: sram-paths check-utilization xstate scan-sim tignish-tm2 tignish-bond-list flat-timing check-ir-split
+
+own-checks-bad: sram-paths-bad check-utilization-bad xstate-bad scan-sim-bad tignish-tm2-bad tignish-bond-list-bad \
+  flat-timing-bad check-ir-split-bad
+
+# starting utilization, with the floorplan check's other items
+check-utilization: check-floorplan
+
+check-utilization-bad:
+	@! ( $(call check_floorplan,CHECK_CASE=tests/cases/utilization_bad.tcl,$(CORE_BUILD)/check_utilization_bad.log) )
+	@grep -q 'FAIL starting utilization' $(CORE_BUILD)/check_utilization_bad.log
+
+# four-state run of the chip from reset: no control output may stay unknown
+# $(1) folder, $(2) RTL files
+xstate_run = mkdir -p $(1) && printf '%s\n' $(2) $(KIT_MODELS) tests/xstate/xstate_tb.sv > $(1)/xstate.f && \
+  ( $(PIN) $(call sim_run,$(1)/xstate.f,xstate_tb,,) > $(1)/xstate.log 2>&1 || true ) && grep -E '^XSTATE' $(1)/xstate.log
+
+xstate:
+	@$(call xstate_run,$(CHECK_BUILD)/xstate,$(CHIP_RTL))
+	@grep -q '^XSTATE PASS' $(CHECK_BUILD)/xstate/xstate.log
+
+# the same with the reset of the overflow flag taken out
+xstate-bad:
+	@rm -rf $(CHECK_BUILD)/xstate_bad && mkdir -p $(CHECK_BUILD)/xstate_bad && cp -r rtl $(CHECK_BUILD)/xstate_bad/rtl
+	@patch -s -d $(CHECK_BUILD)/xstate_bad -p1 < tests/xstate/overflow_held_no_reset.patch
+	@$(call xstate_run,$(CHECK_BUILD)/xstate_bad,$(addprefix $(CHECK_BUILD)/xstate_bad/,$(CHIP_RTL)))
+	@grep -q '^XSTATE FAIL' $(CHECK_BUILD)/xstate_bad/xstate.log
+
+# scan shift through every chain of the routed chip, test_mode and scan_en high, from the chain list
+# of the final partition; $(1) folder, $(2) partition netlist
+SCAN_FINAL_LIST = $(CHECK_BUILD)/scan/chains
+scan_run = mkdir -p $(1) && \
+  python3 scripts/scan_sim_table.py $(SCAN_FINAL_LIST).txt $(2) $(1)/chains.hex && \
+  printf '%s\n' $(TIGNISH_RESULTS)/6_final.v $(2) $(KIT_MODELS) tests/scan/scan_tb.sv > $(1)/scan.f && \
+  ( $(PIN) $(call sim_netlist,$(1)/scan.f,scan_tb,,+chains=$(1)/chains.hex,scan_tb.dut,tests/scan/flop_delay.sdf) \
+    > $(1)/scan.log 2>&1 || true ) && grep -E '^SCAN' $(1)/scan.log
+
+scan-sim:
+	@test -f $(CORE_FINAL)/tdi_core.v -a -f $(TIGNISH_RESULTS)/6_final.v || { echo "SCAN FAIL: no routed netlist"; exit 1; }
+	@mkdir -p $(CHECK_BUILD)/scan
+	@$(call scan_chains,$(CORE_FINAL)/tdi_core.odb,$(SCAN_FINAL_LIST),)
+	@$(call scan_run,$(CHECK_BUILD)/scan,$(CORE_FINAL)/tdi_core.v)
+	@grep -q '^SCAN PASS' $(CHECK_BUILD)/scan/scan.log
+
+# the same with one chain cut in the partition's netlist
+scan-sim-bad:
+	@mkdir -p $(CHECK_BUILD)/scan_bad
+	@python3 scripts/scan_break.py $(CORE_FINAL)/tdi_core.v $(CHECK_BUILD)/scan_bad/tdi_core.v
+	@$(call scan_run,$(CHECK_BUILD)/scan_bad,$(CHECK_BUILD)/scan_bad/tdi_core.v)
+	@grep -q '^SCAN FAIL' $(CHECK_BUILD)/scan_bad/scan.log
+
+# the static drop of both levels against their shares of the die's 3%
+check-ir-split:
+	python3 scripts/check_ir_split.py $(CORE_REPORT) $(TOP_REPORT)
+
+check-ir-split-bad:
+	! python3 scripts/check_ir_split.py tests/cases/ir_split_partition_high.json tests/cases/ir_split_top.json
+	! python3 scripts/check_ir_split.py tests/cases/ir_split_partition.json tests/cases/ir_split_top_no_figure.json
+
+# flat timing of both levels from the top's sign-off run
+flat-timing:
+	@$(MAKE) --no-print-directory tignish-flat-timing TIGNISH_SIGNOFF=$(abspath $(BUILD))/signoff/tignish
+
+flat-timing-bad:
+	@$(MAKE) --no-print-directory tignish-flat-timing-bad TIGNISH_SIGNOFF=$(abspath $(BUILD))/signoff/tignish
