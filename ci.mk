@@ -20,10 +20,12 @@ ci-early: early ci-views
 .PHONY: signoff signoff-core signoff-top signoff-own
 signoff: signoff-core signoff-top signoff-own
 
-signoff-core: final views
+signoff-core:
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory views
 	signoff run signoff/tdi_core.toml --out $(BUILD)/signoff/tdi_core -j $(NUM_CORES)
 
-signoff-top: tignish-final
+signoff-top: tignish-gds
 	signoff run signoff/tignish.toml --out $(BUILD)/signoff/tignish -j $(NUM_CORES)
 
 signoff-own:
