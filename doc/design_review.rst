@@ -49,11 +49,14 @@ that covers it; runs are listed in ``tb/README.rst``.
      - The lag window missed both ends of the speed range, and the history
        was undefined after reset and BIST.
      - high
-     - Delays 7 + k with ``LAGS`` 48 to 56; history cleared with the banks;
-       default step until 8 + ``LAGS`` frames and an interior peak above the
+     - 32 lags at the delays of the table (7 to 21, then 23 to 55 by two),
+       whose second and second-last entries hold the peaks of 1 and 0.15 row
+       per frame inside it (R10); history cleared with the banks; default
+       step until ``d(31) + 2`` frames and an interior peak above the
        threshold; clamp to 0.15 to 1.
-     - bench run ``estimator`` at 1.0, 0.96 and 0.15 rows per frame, flat
-       scene, after BIST; four-state simulation of the control outputs
+     - bench run ``estimator`` at 1.0, 0.96, 0.5, the join, 0.167 and 0.15
+       rows per frame, flat scene, after BIST; four-state simulation of the
+       control outputs
    * - R5
      - The SPI reset was released by a synchronizer on a stopped clock, so
        the first two bits of the first transfer after reset were lost.
@@ -129,3 +132,12 @@ that covers it; runs are listed in ``tb/README.rst``.
      - Weights are cleared with the banks; no line is sent until the first
        line that entered at row 0 after the clear has finished.
      - model; every bench run compares the first line after each clear
+   * - R11
+     - The limits gave ``spi_miso`` the 10 pF board load of the sort
+       controller's port, and with the pad's own 0.25 pF pin that lies beyond
+       the 10 pF at which every tri-state pad table of the kit ends.
+     - medium
+     - The host's MISO input and trace are taken as 5 pF, and the chip
+       constraints set that load on ``spi_miso`` in every mode.
+     - sign-off electrical (capacitance and slew) and timing of ``spi_miso``
+       at the top

@@ -328,30 +328,37 @@ peak of 1 row per frame inside the table, and ``d(30) = 53`` that of 0.15 row
 per frame (53.3 frames).
 
 An estimate is made only when ``n(f) >= d(LAGS-1) + 2``, that is from the 57th
-frame after the clear. Its peak ``k*`` is the smallest k with the largest
-``C(k)``. It is valid when all of these hold::
+frame after the clear. The count n is kept apart from ``FRAME_COUNT``, which
+wraps; it saturates at the start frame and restarts only at a clear. The peak
+``k*`` of an estimate is the smallest k with the largest ``C(k)``. The
+estimate is valid when all of these hold::
 
    1 <= k* <= LAGS - 2
    C(k*) > T                              (THRESHOLD, unsigned)
    den = 2 * (2*C(k*) - C(k*-1) - C(k*+1)) > 0
 
-The parabolic fit works on the lag index and places the peak at index
-``k* + num / den`` with ``num = C(k*+1) - C(k*-1)``. The fraction is mapped to
-frames through the table, with the spacing on the side toward which the peak
-moves::
+The parabolic fit places the peak at the vertex of the parabola through the
+three delays ``d(k*-1)``, ``d(k*)`` and ``d(k*+1)``. With the spacings
+``a = d(k*) - d(k*-1)`` and ``b = d(k*+1) - d(k*)``, the rise
+``X = C(k*) - C(k*-1)`` and the fall ``Y = C(k*) - C(k*+1)``::
 
-   s = d(k*+1) - d(k*)      if num > 0
-   s = d(k*) - d(k*-1)      otherwise
-   D = d(k*) * den + s * num
-   v = floor(2^15 * den / D)
+   den' = 2 * (b*X + a*Y)
+   num' = b*b*X - a*a*Y
+   D = d(k*) * den' + num'
+   v = floor(2^15 * den' / D)
 
-which is the speed in rows per frame with 12 fractional bits. ``s`` is 1 for
-``k* <= 13``, 2 for ``k* >= 15``, and at ``k* = 14`` it is 1 below and 2 above.
-The neighbours of lag 14 lie one frame below it and two above, an unequal
-pair that the fit treats as equally spaced, so a peak near the join is
-placed less exactly than elsewhere. ``|num| <= den / 2``, so D is positive and
-the fit moves the peak by at most half a table step. The loop filter then sets
-its state E::
+which is the speed in rows per frame with 12 fractional bits. Where the
+spacings are equal (``a = b = s``), ``den' = s * den`` and ``num' = s*s * num``
+with ``num = C(k*+1) - C(k*-1)``, so the hardware uses::
+
+   k* <= 13:  D = d(k*) * den + num,       v = floor(2^15 * den / D)
+   k* >= 15:  D = d(k*) * den + 2 * num,   v = floor(2^15 * den / D)
+   k* = 14:   den' = 2 * (2X + Y),  num' = 4X - Y,  D = 21 * den' + num'
+
+Lag 14 is the join, whose neighbours lie one frame below and two above. The
+vertex moves the peak by at most half a spacing, so D is positive; at the join
+it lies between 20.5 and 22 frames. ``C`` fits 21 bits, ``den'`` 23 bits, ``D``
+stays below 2^28 and v below 2^13. The loop filter then sets its state E::
 
    first valid estimate after the clear:  E = clamp(v)
    later valid estimates:                 E = clamp(E + ((v - E) >>> 2))
@@ -362,7 +369,8 @@ Until the first valid estimate after a clear, the step is ``STEP_DEFAULT``
 (clamped); after it, the step is E, which holds its last value whenever the peak
 is rejected. An isolated object after a gap is therefore summed at the tracked
 speed and not at the default one. ``PEAK_LAG`` reads the lag index ``k*`` of
-the last valid estimate, 0 to 31; its delay is ``d(k*)``.
+the last valid estimate, 1 to 30, and 0 until the first valid estimate after a
+clear; its delay is ``d(k*)``.
 
 The estimate of frame f sets the step from frame f+2 to f+3::
 
@@ -373,16 +381,19 @@ so each frame starts with its own step known, which fixes the line that finishes
 in it, and the step after it is latched during the frame, once the estimate of
 two frames earlier is done. That is in time for the reciprocal of the next
 frame's finishing line, whose weight depends on it. The estimator finishes a
-frame's estimate within 200 cycles of the frame's last read. The table sets the
-speed range with an interior peak to 8 / d(30) to 8 / d(1), that is 0.151 to 1
-row per frame.
+frame's estimate within 200 cycles of the frame's last read. A peak is
+interior for true delays from 7.5 to 54 frames, 0.148 to 1.067 rows per frame,
+which covers the clamp range of 615 to 4,096.
 
 For each group of rows 4 and 12, the history is read newest frame first, one
 word of four frames a cycle, 14 words from delay 7 on. The words fill a chain
 of 52 gradients, delays 7 to 58 in order, and lag k multiplies chain position
-``d(k) - 7``; the gradients of delays 56 to 58 are read but never used. After
-the reads, the row-4 gradient of the current frame is written, so the pass of
-one group takes 17 cycles, within the 32 cycles between groups.
+``d(k) - 7``; the gradients of delays 56 to 58 are read but never used. The
+pass of one group takes 17 cycles, within the 32 cycles between groups: 14
+reads, the write of the current frame's row-4 gradient into its field of the
+word (a bit-masked write, since the word also holds three other frames), and
+two cycles in which the last word reaches the chain and the products are
+accumulated.
 
 Input timing
 ------------
@@ -489,8 +500,11 @@ apart gave 41,042 cells, and placement 46,656, of which the correlator was
 about 18,800, some 390 cells a lag (runs synth-1 and place-1). Every lag
 below 48 moves the size toward 31,000, so ``LAGS`` is 32, the lower end of the
 range, and the speed range of 0.15 to 1 row per frame is kept by spacing the
-long delays (Velocity estimator). The size at 32 lags is given in run
-synth-2.
+long delays (Velocity estimator). At 390 cells a lag the change saves about
+6,200 cells, so the partition is expected near 40,000 placed cells, still
+about 30% above the 31,000 that the requirements give as an estimate. No
+function is cut and no logic is added to move the size further. The size at
+32 lags is given in run synth-2.
 
 RTL freeze
 ----------
@@ -551,7 +565,8 @@ History capacity
 ----------------
 
 The history holds 64 frames of 32 gradients, 16 bits a gradient, 512 words of
-64 bits, each word holding one group of four consecutive frames. The oldest
+64 bits, each word holding one group of four consecutive frames. A field
+holds the 8-bit gradient in its low byte and zero above. The oldest
 frame that a correlation needs lies ``d(31) = 55`` frames back. A pass reads
 whole words, which by the slot alignment reach up to 62 frames back, and never
 the word of the current frame, which is written after the reads.
