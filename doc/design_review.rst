@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work, in three passes that each looked
 for one kind of failure: ordinary operation, limits and mode changes, and
 budgets. A second reading of the plan against the requirements added cases
-C1 to C4. Each finding is stated with its failing case and the fix that the
+C1 to C4. The change of the lag count (R10) was reviewed in the same way, by a
+reader given only the requirements and the changed specification, and its
+findings stand as R10.1 to R10.7. Each finding is stated with its failing case and the fix that the
 specification now carries. The last column names the testbench run or check
 that covers it; runs are listed in ``tb/README.rst``.
 
@@ -132,6 +134,65 @@ that covers it; runs are listed in ``tb/README.rst``.
      - Weights are cleared with the banks; no line is sent until the first
        line that entered at row 0 after the clear has finished.
      - model; every bench run compares the first line after each clear
+   * - R10
+     - At 48 lags one frame apart the partition placed 46,656 cells against
+       the 31,000 that the size rule aims at, while the requirements accept
+       32 lags; the plan had read the range as 48 to 56.
+     - medium
+     - 32 lags at the delays 7 to 21 and 23 to 55 by two, which keep the peaks
+       of 1 and 0.15 row per frame inside the table (spec, Velocity
+       estimator and Size).
+     - model self-checks of the table and the fit; bench run ``estimator``
+       at 1.0, 0.96, 0.5, 0.364, 0.368, 0.167 and 0.15 rows per frame
+   * - R10.1
+     - At the join, lag 14 has neighbours one frame below and two above. A fit
+       that treats them as equally spaced gives 1,582 for a peak at exactly
+       21 frames (true 1,560) and 1,560 for one at 21.5 (true 1,524), up to
+       2.4% fast.
+     - medium
+     - The fit is the vertex of the parabola through the three delays;
+       at lag 14 it uses ``den' = 2(2X + Y)`` and ``num' = 4X - Y``.
+     - model check against the exact vertex (3,000 random cases a table);
+       bench cases ``estimator_0p364`` and ``estimator_0p368``
+   * - R10.2
+     - At about 390 cells a lag, 32 lags still leave the partition near 40,000
+       placed cells, about 30% above 31,000, and 32 is the smallest count
+       accepted.
+     - medium
+     - The size and the deviation are stated in the spec's Size section and
+       in the README; nothing is cut or added to move it.
+     - runs synth-2 and the closure run's placement
+   * - R10.3
+     - The speed range was given as 0.151 to 1 row per frame, which leaves out
+       the required 0.15, although its peak (53.3 frames) is interior.
+     - low
+     - The range is stated as true delays of 7.5 to 54 frames, 0.148 to
+       1.067 rows per frame, which covers the clamp range.
+     - model check of interior peaks at 1.0 and 0.15 rows per frame
+   * - R10.4
+     - If the start rule used ``FRAME_COUNT``, which wraps at 65,536, 57
+       frames would pass without an estimate after every wrap.
+     - low
+     - The count n is separate and saturates at the start frame.
+     - bench run ``workload`` (lock held past the start frame)
+   * - R10.5
+     - The pass length of 17 cycles was not derived, and the write of one
+       field into a word that holds three other frames was not stated.
+     - low
+     - The spec gives the cycles and the bit-masked write.
+     - ``vel_history`` assertion that no pass overlaps the next group; every
+       estimator case equal to the model
+   * - R10.6
+     - The history field was given as 16 bits, the gradient as 8.
+     - low
+     - The field holds the gradient in its low byte and zero above.
+     - spec, History capacity
+   * - R10.7
+     - ``PEAK_LAG`` was given as 0 to 31, but a valid estimate has 1 to 30.
+     - low
+     - The register reads 1 to 30, and 0 until the first valid estimate; the
+       field stays six bits wide.
+     - bench runs ``estimator`` and ``reset`` (``PEAK_LAG`` after each clear)
    * - R11
      - The limits gave ``spi_miso`` the 10 pF board load of the sort
        controller's port, and with the pad's own 0.25 pF pin that lies beyond
