@@ -9,7 +9,13 @@ PAIRS = 8
 LINES = 32
 GROUPS = 32
 HISTORY = 64
-LAGS = 48
+LAGS = 32
+JOIN = 14
+
+# delay of each lag in frames, one apart up to the join and two apart above it
+DELAYS = tuple(7 + k if k <= JOIN else 2 * k - 7 for k in range(LAGS))
+DELAYS_ONE_APART = tuple(7 + k for k in range(48))
+TABLES = {32: DELAYS, 48: DELAYS_ONE_APART}
 
 STEP_MIN = 615
 STEP_MAX = 4096
@@ -154,10 +160,19 @@ def gradients(pixel_row):
     return result
 
 
-def fit_peak(correlation, threshold, lags):
+def check_delays(delays):
+    if len(delays) < 3:
+        raise ValueError("a delay table needs three lags or more")
+    if delays[0] < 1 or delays[-1] >= HISTORY:
+        raise ValueError(f"delays must lie in 1 to {HISTORY - 1} frames")
+    if any(b <= a for a, b in zip(delays, delays[1:])):
+        raise ValueError("delays must increase")
+
+
+def fit_peak(correlation, threshold, delays=DELAYS):
     best = max(correlation)
     peak = correlation.index(best)
-    if not 1 <= peak <= lags - 2:
+    if not 1 <= peak <= len(delays) - 2:
         return peak, None
     if best <= threshold:
         return peak, None
@@ -166,20 +181,27 @@ def fit_peak(correlation, threshold, lags):
     den = 2 * (2 * best - before - after)
     if den <= 0:
         return peak, None
-    num = after - before
-    delay = (7 + peak) * den + num
-    return peak, ((1 << 15) * den) // delay
+
+    # parabola through the three delays, which are unequally spaced at the join
+    below = delays[peak] - delays[peak - 1]
+    above = delays[peak + 1] - delays[peak]
+    rise = best - before
+    fall = best - after
+    fit_den = 2 * (above * rise + below * fall)
+    fit_num = above * above * rise - below * below * fall
+    delay = delays[peak] * fit_den + fit_num
+    return peak, ((1 << 15) * fit_den) // delay
 
 
 class TdiModel:
 
-    def __init__(self, gain=0x10, threshold=0x0100, lags=LAGS, coefficients=COEFFICIENTS):
+    def __init__(self, gain=0x10, threshold=0x0100, delays=DELAYS, coefficients=COEFFICIENTS):
         check_coefficients(coefficients)
-        if not 3 <= lags <= HISTORY - 7:
-            raise ValueError("LAGS outside 3 to 57")
+        check_delays(delays)
         self.gain = gain
         self.threshold = threshold
-        self.lags = lags
+        self.delays = tuple(delays)
+        self.first_estimate = self.delays[-1] + 2
         self.coefficients = coefficients
         self.frame_index = 0
         self.clear()
@@ -270,13 +292,13 @@ class TdiModel:
         self.history.append(gradients(pixels[4]))
         if len(self.history) > HISTORY:
             self.history.pop(0)
-        if self.count >= 8 + self.lags:
+        if self.count >= self.first_estimate:
             correlation = []
-            for k in range(self.lags):
-                past = self.history[-1 - 7 - k]
+            for delay in self.delays:
+                past = self.history[-1 - delay]
                 correlation.append(sum(upper_gradient[g] * past[g] for g in range(1, GROUPS)))
             record.correlation = correlation
-            peak, speed = fit_peak(correlation, self.threshold, self.lags)
+            peak, speed = fit_peak(correlation, self.threshold, self.delays)
             record.peak = peak
             if speed is not None:
                 record.valid = True
@@ -402,8 +424,8 @@ def case_frames(case):
         offset = (offset + schedule_value(case.velocity, frame)) & WORD
 
 
-def run_case(case, lags=LAGS):
-    model = TdiModel(gain=case.gain, threshold=case.threshold, lags=lags)
+def run_case(case, delays=DELAYS):
+    model = TdiModel(gain=case.gain, threshold=case.threshold, delays=delays)
     frames = []
     records = []
     lines = []
@@ -501,8 +523,8 @@ def report_timing(out):
                       f"  frame: {figures['frame_cycles'][0]} to {figures['frame_cycles'][1]} cycles\n")
 
 
-def report_case(case, out):
-    frames, records, lines = run_case(case)
+def report_case(case, out, delays=DELAYS):
+    frames, records, lines = run_case(case, delays)
     out.write("frame local restart Q N phi step finish W R sent peak valid v E\n")
     for frame, record in zip(frames, records):
         fields = [record.frame, record.local, int(record.restart), f"{record.pointer:05x}",
@@ -518,15 +540,92 @@ def report_case(case, out):
     out.write(f"{len(frames)} frames, {len(lines)} lines sent\n")
 
 
+CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+def estimate_figures(case, delays):
+    if len(case.velocity) != 1 or case.restarts:
+        raise ValueError(f"{case.name}: an estimate needs one speed and no restart")
+    _, records, _ = run_case(case, delays)
+    made = [record for record in records if record.correlation is not None]
+    valid = [record for record in made if record.valid]
+    if not valid:
+        raise ValueError(f"{case.name}: no valid estimate with {len(delays)} lags")
+    speeds = [record.speed for record in valid]
+    peaks = [record.peak for record in valid]
+    return {
+        "speed": case.velocity[0][1],
+        "first": made[0].frame,
+        "made": len(made),
+        "valid": len(valid),
+        "peaks": (min(peaks), max(peaks)),
+        "delays": (delays[min(peaks)], delays[max(peaks)]),
+        "step": records[-1].estimate,
+        "raw": sum(speeds) / len(speeds),
+        "raw_range": (min(speeds), max(speeds)),
+    }
+
+
+def report_estimates(paths, tables, out):
+    def error(value, speed):
+        return f"{(value - speed) / 4096:+.4f} {100 * (value - speed) / speed:+6.2f}%"
+
+    def span(low, high):
+        return str(low) if low == high else f"{low}-{high}"
+
+    rows = []
+    for path in paths:
+        case = read_case(path)
+        for table in tables:
+            rows.append((case, table, estimate_figures(case, TABLES[table])))
+    rows.sort(key=lambda row: (-row[2]["speed"], -row[1]))
+
+    out.write("E is the filtered step after the last frame and v the mean and range of the raw "
+              "estimates, in rows per frame, with their errors against the true speed\n")
+    heading = ("case", "speed", "lags", "first", "valid", "k*", "d(k*)", "E", "E error",
+               "v mean", "v error", "v range")
+    widths = (17, 6, 4, 5, 5, 5, 5, 6, 15, 6, 15, 13)
+    out.write(" ".join(f"{name:<{width}}" for name, width in zip(heading, widths)).rstrip() + "\n")
+    for case, table, figures in rows:
+        speed = figures["speed"]
+        low, high = figures["raw_range"]
+        fields = (case.name, f"{speed / 4096:.4f}", table, figures["first"],
+                  f"{figures['valid']}/{figures['made']}", span(*figures["peaks"]),
+                  span(*figures["delays"]), f"{figures['step'] / 4096:.4f}",
+                  error(figures["step"], speed), f"{figures['raw'] / 4096:.4f}",
+                  error(figures["raw"], speed), f"{low / 4096:.4f}-{high / 4096:.4f}")
+        out.write(" ".join(f"{field!s:<{width}}" for field, width in zip(fields, widths)).rstrip()
+                  + "\n")
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Tignish-TDI reference model")
-    parser.add_argument("cases", nargs="*", help="case files to trace frame by frame")
+    parser.add_argument("cases", nargs="*", type=pathlib.Path,
+                        help="case files to trace frame by frame, or to estimate with --estimates")
     parser.add_argument("--timing", action="store_true", help="print latency and frame figures")
+    parser.add_argument("--estimates", action="store_true",
+                        help="print the estimate errors of the cases, by default the estimator "
+                             "cases, for both delay tables")
+    parser.add_argument("--table", type=int, choices=sorted(TABLES),
+                        help="delay table by its lag count: 32 (spaced, the default) or 48 "
+                             "(one frame apart)")
     args = parser.parse_args(argv)
     if args.timing:
         report_timing(sys.stdout)
+    if args.estimates:
+        paths = args.cases or sorted(CASES.glob("estimator_*.case"))
+        if not paths:
+            print(f"no estimator cases in {CASES}", file=sys.stderr)
+            return 1
+        tables = [args.table] if args.table else sorted(TABLES, reverse=True)
+        try:
+            report_estimates(paths, tables, sys.stdout)
+        except ValueError as error:
+            print(error, file=sys.stderr)
+            return 1
+        return 0
     for path in args.cases:
-        report_case(read_case(path), sys.stdout)
+        report_case(read_case(path), sys.stdout, TABLES[args.table or LAGS])
     if not args.timing and not args.cases:
         parser.print_usage()
         return 1

@@ -85,28 +85,104 @@ def test_first_sent_line():
     assert (lines[0].frame, lines[0].line) == (37, 2)
 
 
+def fitted(delays, centre, values):
+    correlation = [0] * len(delays)
+    correlation[centre - 1:centre + 2] = values
+    return model.fit_peak(correlation, 256, delays)
+
+
+def test_delay_table():
+    delays = model.DELAYS
+    assert len(delays) == model.LAGS == 32
+    assert (delays[0], delays[1], delays[14], delays[15]) == (7, 8, 21, 23)
+    assert (delays[30], delays[31]) == (53, 55)
+    assert [b - a for a, b in zip(delays, delays[1:])] == [1] * 14 + [2] * 17
+    assert model.DELAYS_ONE_APART == tuple(range(7, 55))
+    assert model.TABLES == {32: model.DELAYS, 48: model.DELAYS_ONE_APART}
+
+
+def test_bad_delay_table_is_rejected():
+    for delays in ((7, 8), (7, 9, 9, 10), (7, 8, 64), (0, 1, 2)):
+        try:
+            model.TdiModel(delays=delays)
+        except ValueError:
+            continue
+        raise AssertionError(f"delay table {delays} was accepted")
+
+
 def test_fit_by_hand():
-    lags = model.LAGS
-    correlation = [0] * lags
-    correlation[0:3] = [100, 900, 100]
-    assert model.fit_peak(correlation, 256, lags) == (1, 4096)
+    for delays in model.TABLES.values():
+        assert fitted(delays, 1, [100, 900, 100]) == (1, 4096)
+        assert fitted(delays, 9, [0, 1000, 500]) == (9, 2026)
 
-    correlation = [0] * lags
-    correlation[8:11] = [0, 1000, 500]
-    assert model.fit_peak(correlation, 256, lags) == (9, 2026)
+        correlation = [0] * len(delays)
+        correlation[9] = 256
+        assert model.fit_peak(correlation, 256, delays) == (9, None)
+        correlation[9] = 257
+        assert model.fit_peak(correlation, 256, delays)[1] is not None
 
-    correlation = [0] * lags
-    correlation[9] = 256
-    assert model.fit_peak(correlation, 256, lags) == (9, None)
-    correlation[9] = 257
-    assert model.fit_peak(correlation, 256, lags)[1] is not None
+        correlation = [0] * len(delays)
+        correlation[0] = 5000
+        assert model.fit_peak(correlation, 256, delays) == (0, None)
+        correlation = [0] * len(delays)
+        correlation[-1] = 5000
+        assert model.fit_peak(correlation, 256, delays) == (len(delays) - 1, None)
 
-    correlation = [0] * lags
-    correlation[0] = 5000
-    assert model.fit_peak(correlation, 256, lags) == (0, None)
-    correlation = [0] * lags
-    correlation[lags - 1] = 5000
-    assert model.fit_peak(correlation, 256, lags) == (lags - 1, None)
+
+def test_fit_at_the_ends_of_the_table():
+    delays = model.DELAYS
+    assert fitted(delays, 1, [1000, 1000, 0]) == (0, None)
+    # den 2002 and num -999: almost half a frame below 8
+    assert fitted(delays, 1, [999, 1000, 0]) == (1, 4368)
+    assert fitted(delays, 30, [0, 1000, 0]) == (30, (1 << 15) // 53)
+    # den 2400 and num 800: 53 + 2 / 3 frames
+    assert fitted(delays, 30, [0, 1000, 800]) == (30, 610)
+    correlation = [0] * 32
+    correlation[30:32] = [900, 1000]
+    assert model.fit_peak(correlation, 256, delays) == (31, None)
+
+
+def test_fit_at_the_join():
+    delays = model.DELAYS
+    # lag 14 at 21 frames has neighbours at 20 and 23: rise 600, fall 300 gives
+    # den 3000 and num 2100, the vertex at 21.7 frames
+    assert fitted(delays, 14, [400, 1000, 700]) == (14, (1 << 15) * 3000 // (21 * 3000 + 2100))
+    # rise 300, fall 600: 21.25 frames
+    assert fitted(delays, 14, [700, 1000, 400]) == (14, (1 << 15) * 2400 // (21 * 2400 + 600))
+    # samples of a parabola whose vertex lies at 21.5 frames
+    assert fitted(delays, 14, [775, 975, 775]) == (14, (1 << 15) * 2 // 43)
+    # k* = 15 toward 14, two frames each side: 23 - 2 / 6 frames
+    assert fitted(delays, 15, [700, 1000, 400]) == (15, 1445)
+    # k* = 13 toward 14 stays one frame apart
+    assert fitted(delays, 13, [400, 1000, 700]) == (13, (1 << 15) * 1800 // (20 * 1800 + 300))
+    # the one-apart table at the same lags
+    assert fitted(model.DELAYS_ONE_APART, 14, [400, 1000, 700]) == (14, (1 << 15) * 1800 // 38100)
+
+
+def test_fit_matches_the_parabola_vertex():
+    generator = random.Random(11)
+    for delays in model.TABLES.values():
+        for _ in range(3000):
+            correlation = [generator.randrange(-3000, 3000) for _ in delays]
+            peak, speed = model.fit_peak(correlation, 256, delays)
+            best = correlation[peak]
+            if not 1 <= peak <= len(delays) - 2 or best <= 256:
+                assert speed is None
+                continue
+            before, after = correlation[peak - 1], correlation[peak + 1]
+            # the smallest-index rule leaves den > 0 for every interior peak
+            den = 2 * (2 * best - before - after)
+            assert den > 0 and speed is not None
+            # vertex of the parabola through the three delays, exactly
+            x0, x1, x2 = delays[peak - 1], delays[peak], delays[peak + 1]
+            slope_low = fractions.Fraction(best - before, x1 - x0)
+            slope_high = fractions.Fraction(after - best, x2 - x1)
+            curve = (slope_high - slope_low) / (x2 - x0)
+            delay = fractions.Fraction(x0 + x1, 2) - slope_low / (2 * curve)
+            assert abs(delay - x1) <= fractions.Fraction(max(x1 - x0, x2 - x1), 2)
+            assert speed == int(8 * 4096 / delay), (correlation, peak)
+            if delays is model.DELAYS_ONE_APART:
+                assert speed == (1 << 15) * den // ((7 + peak) * den + after - before)
 
 
 def test_planted_peak_sets_the_step():
@@ -129,10 +205,52 @@ def test_planted_peak_sets_the_step():
     assert record.correlation[8] == 16 * 127 * 127 + 15 * 128 * 128
     assert (record.peak, record.valid, record.speed, record.estimate) == (8, True, 2184, 2184)
     assert not any(r.valid for r in records[:planted_row12])
-    assert all(r.correlation is None for r in records[:55])
+    assert all(r.correlation is None for r in records[:56])
+    assert records[56].correlation is not None
     assert records[planted_row12 + 1].step == 2048
     assert records[planted_row12 + 2].step == 2184
     assert records[planted_row12 + 3].step == 2184
+
+
+def texture_records(speed, frames, delays=model.DELAYS, restarts=()):
+    case = model.Case("x", frames, [(0, 0)], 0x2d19, [(0, speed)], 0, 0x10, [(0, 2048)], 0x100,
+                      list(restarts))
+    return model.run_case(case, delays)[1]
+
+
+def test_first_estimate_in_the_57th_frame():
+    records = texture_records(4096, 58, restarts=[1])
+    assert all(r.correlation is None for r in records[:57])
+    assert records[57].local == 56 and records[57].valid
+    records = texture_records(4096, 57, model.DELAYS_ONE_APART)
+    assert records[54].correlation is None and records[55].valid
+
+
+def test_interior_peak_at_the_ends_of_the_range():
+    for speed, peaks in ((4096, {1}), (615, {27, 28, 29, 30})):
+        records = texture_records(speed, 62)
+        estimates = records[56:]
+        assert all(r.valid for r in estimates), speed
+        assert {r.peak for r in estimates} <= peaks, (speed, [r.peak for r in estimates])
+        error = abs(records[-1].estimate - speed) / speed
+        assert error < 0.05, (speed, records[-1].estimate)
+
+
+def test_estimate_figures():
+    case = model.Case("x", 60, [(0, 0)], 0x2d19, [(0, 4096)], 0, 0x10, [(0, 2048)], 0x100, [])
+    for table, first in ((32, 56), (48, 55)):
+        figures = model.estimate_figures(case, model.TABLES[table])
+        assert (figures["first"], figures["made"], figures["valid"]) == (first, 60 - first,
+                                                                         60 - first)
+        assert figures["peaks"] == (1, 1) and figures["delays"] == (8, 8)
+    for speeds, restarts in (([(0, 4096), (30, 2048)], []), ([(0, 4096)], [10])):
+        case = model.Case("x", 60, [(0, 0)], 0x2d19, speeds, 0, 0x10, [(0, 2048)], 0x100,
+                          restarts)
+        try:
+            model.estimate_figures(case, model.DELAYS)
+        except ValueError:
+            continue
+        raise AssertionError(f"estimate figures of {speeds} with restarts {restarts}")
 
 
 def test_restart_clears_everything():
