@@ -1,0 +1,611 @@
+Tignish-TDI integration
+=======================
+
+The die ``tignish`` is a ring of 78 pad cells around one hardened partition,
+``tdi_core`` (instance ``u_core``), which holds the logic, the nine SRAMs,
+memory BIST and the scan chains. The die is 2,750 um square and is assembled in a
+100-lead LQFP. The top holds no registers, and each pad connects to a partition
+pin placed opposite it. Pins, protocols and registers are given in
+"Tignish-TDI interface", the lead of each signal and supply in "Tignish-TDI bond
+list", section Leads, and the processing in "Tignish-TDI specification".
+
+The die is not signed off. The figures in this document name the run that gave
+them, as recorded in Runs. Each table of figures carries a comment line in its
+source naming that run, so that it can be replaced by the figures of the final
+run.
+
+Supplies and pads
+-----------------
+
+The core runs from ``VDD`` at 1.2 V and the pad ring from ``IOVDD`` at 3.3 V.
+Eight core supply pairs feed the TopMetal1 and TopMetal2 core ring from the
+south, east and north edges, and eight I/O pairs supply the pad ring. The west
+edge carries one I/O pair and no core supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - supply
+     - voltage
+     - pad cell
+     - leads
+   * - ``VDD``
+     - 1.2 V
+     - ``sg13g2_IOPadVdd``
+     - 28, 34, 40, 46, 60, 64, 86, 90
+   * - ``VSS``
+     - 0 V
+     - ``sg13g2_IOPadVss``
+     - 29, 35, 41, 47, 61, 63, 87, 89
+   * - ``IOVDD``
+     - 3.3 V
+     - ``sg13g2_IOPadIOVdd``
+     - 24, 31, 37, 43, 54, 73, 79, 97
+   * - ``IOVSS``
+     - 0 V
+     - ``sg13g2_IOPadIOVss``
+     - 25, 32, 38, 44, 55, 72, 80, 96
+
+The sign-off times three corners. The SRAM models of the fast corner are
+characterized at -55 C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``VDD``
+     - ``IOVDD``
+     - temperature
+     - name in the views
+   * - ``slow_1p08V_125C``
+     - 1.08 V
+     - 3.0 V
+     - 125 C
+     - ``slow``
+   * - ``typ_1p20V_25C``
+     - 1.20 V
+     - 3.3 V
+     - 25 C
+     - ``typ``
+   * - ``fast_1p32V_m40C``
+     - 1.32 V
+     - 3.6 V
+     - -40 C
+     - ``fast``
+
+The signal pads are of three types. Each signal and supply pad has a 70 um bond
+pad (``bondpad_70x70``) outside it, and the ring corners are ``sg13g2_Corner``
+cells. The 22 leads marked NC in the bond list have no pad, and their slots hold
+I/O filler cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pad cell
+     - pads
+     - pins
+   * - ``sg13g2_IOPadIn``
+     - 30
+     - every input
+   * - ``sg13g2_IOPadOut16mA``
+     - 15
+     - ``out_data``, ``out_clk``, ``out_line_start``, ``out_line_valid``,
+       ``out_overflow``, ``bist_done``, ``bist_fail``, ``irq``
+   * - ``sg13g2_IOPadTriOut16mA``
+     - 1
+     - ``spi_miso``, enabled while ``spi_cs_n`` is low
+
+The static drop of the top was analysed with the partition's power, in a rebuild
+of the top on the partition's final views.
+
+.. figures from run top-signoff-1
+
+.. list-table::
+   :header-rows: 1
+
+   * - static drop at the top
+     - limit
+     - measured
+   * - ``VDD``
+     - 1% of 1.2 V
+     - 0.42%
+   * - ``VSS``
+     - 1% of 1.2 V
+     - 0.35%
+
+The partition's share of the drop and its power are given under Reuse of
+tdi_core.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - lead
+     - frequency
+     - relation
+     - enters ``tdi_core``
+   * - ``core_clk``
+     - 88, north
+     - 115 MHz (8.695 ns), 25 MHz (40 ns) in ``shift``
+     - clocks the core
+     - middle of the north edge
+   * - ``pix_clk``
+     - 21, west
+     - 100 MHz (10.0 ns)
+     - asynchronous to ``core_clk``
+     - west edge
+   * - ``spi_sclk``
+     - 95, north
+     - 20 MHz (50 ns) at most
+     - asynchronous to ``core_clk``
+     - north edge
+   * - ``out_clk``
+     - 62, east, output
+     - 57.5 MHz (17.39 ns)
+     - ``core_clk`` divided by 2
+     - leaves at the east edge
+
+The board needs no phase relation between ``core_clk``, ``pix_clk`` and
+``spi_sclk``, because each crossing between them passes a two-flop synchronizer
+(specification, section Clocks and modes). ``out_clk`` is made by a divider flop
+beside the east pads and forwarded with the sort controller's data, whose
+sampling edge is given in the interface, section Sort controller port.
+``spi_sclk`` idles low between transfers. In ``test_mode`` the pixel and SPI
+logic are clocked from ``core_clk`` through clock muxes inside the partition.
+
+The board or tester drives the mode pins and clocks as follows. Memory BIST can
+also be started in ``func`` by the register write given under Memory BIST.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+     - other inputs
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk`` at 115 MHz, ``pix_clk`` from the sensor, ``spi_sclk`` from
+       the host
+     - sensor port, SPI port, ``rst_n``
+   * - ``bist``
+     - 0
+     - 1, whose rising edge starts BIST
+     - as ``func``
+     - as ``func``
+   * - ``shift``
+     - 1
+     - 1 to shift, 0 to capture
+     - ``core_clk`` at 25 MHz, with ``pix_clk`` and ``spi_sclk`` held low
+     - scan inputs on ``pix_data[7:0]``, the other inputs held by the tester
+
+Timing at the pins
+------------------
+
+The pin constraints assume a board load of 10 pF on each pin of the sort
+controller's port (``out_*``) and on the status pins (``bist_done``,
+``bist_fail``, ``irq``), and 5 pF on ``spi_miso``. Each input is taken as
+driven by an ``sg13g2_buf_4``. Delays are derated by 5%, and each clock
+carries 0.25 ns of setup and 0.05 ns of hold uncertainty.
+
+The 10 pF lies above the output pads' ``max_capacitance`` of 2.1 pF but inside
+their delay tables, which reach 15 pF, and the sign-off accepts it there. The
+tables of the tri-state pad end at 10 pF including its own 0.25 pF pin, so a
+MISO load above 9.75 pF cannot be timed with any tri-state pad of the kit.
+
+Delays below are in ns at the chip's pins, from the reference edge, as the
+chip's constraints give them for ``func`` and ``bist``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - reference
+     - input delay, min and max
+     - output delay, min and max
+   * - ``pix_data``, ``pix_valid``, ``pix_frame_start``
+     - ``pix_clk`` rising
+     - 1.0, 4.5
+     -
+   * - ``spi_mosi``, ``spi_cs_n``
+     - ``spi_sclk`` falling
+     - 0.0, 20.0
+     -
+   * - ``spi_miso``
+     - ``spi_sclk`` rising
+     -
+     - 0.0, 22.0
+   * - ``out_data``, ``out_line_start``, ``out_line_valid``, ``out_overflow``
+     - ``out_clk`` rising, at its pin
+     -
+     - -1.5, 7.5
+   * - ``bist_done``, ``bist_fail``, ``irq``
+     - ``core_clk`` rising
+     -
+     - 0.0, 0.0
+
+The status pins have no board budget and are meant to be read as levels. The
+MISO pad enable follows ``spi_cs_n`` and has 16 periods of ``spi_sclk`` before
+the host first samples MISO. ``rst_n`` is asynchronous, and only its minimum
+length applies at the pin (Resets, below).
+
+In ``shift`` the timed pins refer to ``core_clk`` at 25 MHz. ``test_mode`` is
+static, and ``pix_clk`` and ``spi_sclk`` are held low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - reference
+     - input delay, min and max
+     - output delay, min and max
+   * - ``pix_data``, ``pix_valid``, ``pix_frame_start``, ``spi_mosi``,
+       ``spi_cs_n``, ``scan_en``
+     - ``core_clk`` rising
+     - 1.0, 4.5
+     -
+   * - ``out_data``, ``out_clk``, ``out_line_start``, ``out_line_valid``,
+       ``out_overflow``, ``spi_miso``, ``bist_done``, ``bist_fail``, ``irq``
+     - ``core_clk`` rising
+     -
+     - -1.5, 7.5
+
+The last whole sign-off run of the top passed all 51 slack items. The rebuild
+on the partition's final views and the flat timing of both levels gave the
+following worst slacks. The ``bist`` mode has the functional timing with
+``scan_en`` held high, and its flat figures were not recorded.
+
+.. figures from run top-signoff-1
+
+.. list-table::
+   :header-rows: 1
+
+   * - timing
+     - mode, corner
+     - setup
+     - hold
+   * - top, on the partition's Liberty views
+     - every mode and corner
+     - +0.341 ns
+     - +0.935 ns
+   * - flat, both levels
+     - ``func``, slow
+     - +0.323 ns
+     - +0.348 ns
+   * - flat, both levels
+     - ``func``, fast
+     - +0.827 ns
+     - +0.113 ns
+   * - flat, both levels
+     - ``shift``, slow
+     - +0.848 ns
+     - +0.319 ns
+   * - flat, both levels
+     - ``shift``, fast
+     - +4.873 ns
+     - +0.088 ns
+
+Test
+----
+
+Scan
+~~~~
+
+Every flop of the partition is a scan flop, and the flops form eight chains.
+Chain i shifts in at ``pix_data[i]`` and out at ``out_data[i]``, whose output
+register is the last flop of the chain. Where a chain passes from one clock
+branch to another, a lockup latch holds the bit for half a cycle and adds no
+shift cycle.
+
+.. figures from run full4
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - scan in, lead
+     - scan out, lead
+     - flops
+     - lockup latches
+   * - 0
+     - ``pix_data[0]``, 1
+     - ``out_data[0]``, 56
+     - 875
+     - 1
+   * - 1
+     - ``pix_data[1]``, 2
+     - ``out_data[1]``, 57
+     - 876
+     - 1
+   * - 2
+     - ``pix_data[2]``, 3
+     - ``out_data[2]``, 58
+     - 876
+     - 1
+   * - 3
+     - ``pix_data[3]``, 4
+     - ``out_data[3]``, 59
+     - 876
+     - 2
+   * - 4
+     - ``pix_data[4]``, 5
+     - ``out_data[4]``, 65
+     - 875
+     - 2
+   * - 5
+     - ``pix_data[5]``, 6
+     - ``out_data[5]``, 66
+     - 876
+     - 1
+   * - 6
+     - ``pix_data[6]``, 7
+     - ``out_data[6]``, 67
+     - 876
+     - 1
+   * - 7
+     - ``pix_data[7]``, 8
+     - ``out_data[7]``, 68
+     - 876
+     - 1
+
+The chains were traced on the routed layout, and a shift simulation of the
+routed chip passed through every chain.
+
+``test_mode`` must be raised before ``scan_en``, because a rising ``scan_en``
+with ``test_mode`` low starts memory BIST. With both high the chains shift at
+each rising edge of ``core_clk`` at 25 MHz, and 876 shift cycles load or unload
+the longest chain. Capture is taken with ``scan_en`` low and ``test_mode`` high,
+on ``core_clk`` at 25 MHz, at which every capture path is timed, including those
+between the three clock domains. In ``test_mode`` every reset follows ``rst_n``
+directly and the clock gates are open. ``rst_n`` is changed only while
+``core_clk`` is held still.
+
+Memory BIST
+~~~~~~~~~~~
+
+Memory BIST runs March C- on all nine SRAMs at once at 115 MHz. It starts at a
+rising edge of ``scan_en`` (lead 85) while ``test_mode`` is low, or by a write
+of 1 to ``CTRL.BIST_START`` (interface, sections Memory BIST and Registers). The
+chip closes the sensor port for the run and clears the memories after it.
+``bist_done`` (lead 83) rises when all nine have finished and stays high until
+the next start or reset. ``bist_fail`` (lead 82) is valid while ``bist_done`` is
+high and is the OR of the nine fail flags, which ``BIST_FAIL`` gives one by one.
+``BIST_INVERT`` inverts the expected data of each memory, so its fail path can
+be shown on a sound part. A part passes when ``bist_done`` is high and
+``bist_fail`` low.
+
+.. figures from run bench bist, c144e19
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - measured
+   * - start to rising ``bist_done``
+     - 20,000 core cycles (173.9 us)
+     - 10,274 core cycles (89.3 us)
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+   * - ``rst_n`` low
+     - 40 ns
+   * - ``SOFT_RESET``
+     - 16 core cycles, set by the chip
+   * - ``spi_cs_n`` high
+     - 50 ns
+
+What each reset clears, and when the ports open after it, is given in the
+interface, sections Resets and Sensor port.
+
+Reuse of tdi_core
+-----------------
+
+``tdi_core`` is a block of 1,984 um square with eight
+``RM_IHPSG13_2P_512x32_c2_bm_bist`` and one ``RM_IHPSG13_1P_512x64_c2_bm_bist``.
+Its signal pins lie on Metal3 on the west and east edges and on Metal2 on the
+north edge, each opposite its pad in this ring, and ``core_clk`` enters at the
+middle of the north edge. Signals are routed on Metal1 to Metal5. The supply
+pins are TopMetal1 straps, on which the top places TopMetal2 straps. The static
+drop allowed per rail is shared as 2% in the partition and 1% at the top, and
+the TopMetal2 spacing rule of the top is given in the specification, section
+Power.
+
+The port budgets are derived from this chip's pin budgets and pads in the
+specification, section Partition budgets, where the input driver and output load
+of every port are given as well. A chip with other pads or other pin budgets
+must derive them again. The budgets count from the mean clock arrival at the
+partition's registers, except those of the sort outputs, which count from the
+``out_clk`` port.
+
+The mode constraints (``tdi_core.func.sdc``, ``tdi_core.bist.sdc`` and
+``tdi_core.shift.sdc``) find that mean arrival through a procedure of the
+sign-off setup (``at_mean_arrival``), which a receiving flow must supply or
+replace. The views stage also writes the functional constraints as the timer
+resolved them, with the reference pin of each budget
+(``tdi_core.func.written.sdc``). The Liberty views are written from the
+functional constraints without the input drivers, so they model the functional
+mode, and ``shift`` across both levels is timed flat on the netlists and SPEF of
+both levels. The clock latencies inside the partition exceed the
+allowances that the budgets assumed, so a top must time its pins with the
+latencies that the Liberty views carry.
+
+.. figures from run full4
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - full4
+   * - setup slack, ``func`` and ``bist``
+     - 0 ns
+     - slow +0.431, typ +0.594, fast +0.529 ns
+   * - hold slack, ``func`` and ``bist``
+     - 0 ns
+     - slow +0.348, typ +0.199, fast +0.112 ns
+   * - setup slack, ``shift``
+     - 0 ns
+     - slow +2.607, typ +4.478, fast +5.464 ns
+   * - hold slack, ``shift``
+     - 0 ns
+     - slow +0.319, typ +0.170, fast +0.086 ns
+   * - ``core_clk`` latency, slow
+     - 1.5 ns
+     - 1.53 to 1.62 ns
+   * - ``pix_clk`` latency, slow
+     - 0.5 ns
+     - 1.18 to 1.21 ns
+   * - ``spi_sclk`` latency, slow
+     - 0.5 ns
+     - 1.10 to 1.12 ns
+   * - power
+     -
+     - 71.8 mW
+   * - static drop
+     - 2% of 1.2 V
+     - 0.054%
+   * - placed cells
+     -
+     - 49,070
+
+Hand-off set
+------------
+
+``make handoff``, run after ``make signoff``, writes the set into
+``build/handoff`` from the build and the committed files. It fails when a file
+is missing or empty, or when the partition's views do not hold its final layout
+and netlist. Its ``MANIFEST`` gives the commit, and the size, SHA-256 and stage
+of each file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - stage
+   * - ``tignish/tignish.gds``
+     - sealed and filled GDS of the die
+     - ``make tignish-gds``
+   * - ``tignish/tignish.v``
+     - chip netlist with scan, the top followed by ``tdi_core``
+     - layout export of the top's sign-off run, ``make views``
+   * - ``tignish/tignish_slow.spef``, ``_typ``, ``_fast``
+     - parasitics of the top at the three corners
+     - extraction of the top's sign-off run
+   * - ``tignish/tignish.func.sdc``, ``.bist.sdc``, ``.shift.sdc``
+     - pin constraints by mode
+     - committed, ``constraints/``
+   * - ``tignish/bondpad_70x70.v``, ``.lib``
+     - model and timing view of the bond pad, which the netlist instantiates
+     - committed, ``flow/tignish/``
+   * - ``tignish/bond_list.rst``
+     - bond list
+     - committed, ``doc/``
+   * - ``tdi_core/tdi_core.gds``
+     - GDS of the partition
+     - ``make final`` or ``make eco``, copied by ``make views``
+   * - ``tdi_core/tdi_core.lef``
+     - abstract
+     - ``make views``
+   * - ``tdi_core/tdi_core_slow.lib``, ``_typ``, ``_fast``
+     - timing models at the three corners
+     - ``make views``
+   * - ``tdi_core/tdi_core.v``
+     - netlist with scan
+     - ``make final`` or ``make eco``, copied by ``make views``
+   * - ``tdi_core/tdi_core_slow.spef``, ``_typ``, ``_fast``
+     - parasitics at the three corners
+     - extraction of the partition's sign-off run
+   * - ``tdi_core/tdi_core.func.sdc``, ``.bist.sdc``, ``.shift.sdc``
+     - mode constraints
+     - committed, ``constraints/``
+   * - ``tdi_core/tdi_core.func.written.sdc``
+     - functional constraints as resolved by the timer
+     - ``make views``
+   * - ``tdi_core/views.txt``
+     - layout, parasitics and RTL digest that the views were written from
+     - ``make views``
+
+The SPEF of both levels is the extraction that the sign-off judged. The top's
+netlist is the sign-off's export of the same layout, with the bond pads on the
+pad nets as in its SPEF.
+
+Known limits
+------------
+
+The partition's sign-off is open on mutants alone, and the top's last whole run
+failed on electrical, LVS and density, as below. The run record holds no row
+for the top until a whole run on the final partition is recorded. The
+partition's layout and its sign-off are older than its present RTL, so the
+final run will replace the figures of the partition, chain lengths included.
+
+.. figures from run top-signoff-1
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - figure
+     - required
+   * - load of the MISO pad, with the board's 10 pF then assumed
+     - 10.25 pF, in every mode and corner
+     - 10 pF, where the tri-state tables end (board load now 5 pF)
+   * - slew at ``u_pad_test_mode/p2c``, slow corner
+     - 1.327 ns, cleared by a pad net buffer in a rebuild of the layout and
+       timing groups only
+     - 1.2 ns
+   * - LVS of the top
+     - the partition's GDS was replaced after the top had merged it
+     - top rebuilt on the final views, whole run repeated
+   * - Metal1 density
+     - 33.1% global, two 800 um windows at 24.8% and 24.9%
+     - 35% global, 25% a window
+   * - Metal2 density
+     - 28.7% global, five 800 um windows at 22.2% to 24.9%
+     - 35% global, 25% a window
+   * - antenna, stricter deck on the top's GDS
+     - not run
+     -
+
+.. figures from run full4
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - figure
+     - required
+   * - global routing of the partition
+     - 10 tracks of overflow on 10 gcell edges in the centre channel, with no
+       violation after detailed routing
+     - no overflow
+   * - clock latencies of the partition
+     - as in Reuse of tdi_core
+     - the budgets' allowances
+   * - the kit's extra DRC rules and density on the partition
+     - not run
+     -
+
+.. figures from run record-1
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - figure
+     - required
+   * - mutants caught by the testbench
+     - 25 of 30 (83.3%)
+     - 85%
