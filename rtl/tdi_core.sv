@@ -1,5 +1,5 @@
 module tdi_core #(
-  parameter int LAGS = 48
+  parameter int LAGS = 32
 ) (
   input  logic [19:0] pix_data,
   input  logic        pix_clk,

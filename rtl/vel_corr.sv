@@ -1,5 +1,5 @@
 module vel_corr #(
-  parameter int LAGS = 48
+  parameter int LAGS = 32
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -10,7 +10,12 @@ module vel_corr #(
   output logic [20:0] corr_head
 );
 
-  localparam int STEPS = (LAGS + 3) / 4;
+  // delays 7 to 21 one apart, then two apart
+  function automatic int lag_delay(input int k);
+    return (k <= 14) ? 7 + k : 2 * k - 7;
+  endfunction
+
+  localparam int STEPS = (lag_delay(LAGS - 1) - 7 + 4) / 4;
   localparam int CHAIN = 4 * STEPS;
   localparam int COPIES = (LAGS + 7) / 8;
 
@@ -20,7 +25,7 @@ module vel_corr #(
   logic signed [15:0] product [LAGS];
   logic signed [20:0] acc [LAGS];
 
-  // operand chain, four lags per cycle
+  // operand chain from delay 7, four a cycle
   always_ff @(posedge clk) begin
     for (int i = 0; i < CHAIN - 4; i++) begin
       operand[i] <= operand[i + 4];
@@ -45,7 +50,7 @@ module vel_corr #(
     end
   end
 
-  // factor is zero outside a load
+  // lag k at chain position d(k) - 7, factor zero outside a load
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < LAGS; k++) begin
@@ -53,7 +58,7 @@ module vel_corr #(
       end
     end else begin
       for (int k = 0; k < LAGS; k++) begin
-        product[k] <= operand[k] * factor[k / 8];
+        product[k] <= operand[lag_delay(k) - 7] * factor[k / 8];
       end
     end
   end

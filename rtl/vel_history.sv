@@ -1,5 +1,5 @@
 module vel_history #(
-  parameter int LAGS = 48
+  parameter int LAGS = 32
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -26,11 +26,17 @@ module vel_history #(
   output logic        bist_fail
 );
 
-  localparam int STEPS = (LAGS + 3) / 4;
+  // delays 7 to 21 one apart, then two apart
+  function automatic int lag_delay(input int k);
+    return (k <= 14) ? 7 + k : 2 * k - 7;
+  endfunction
+
+  localparam int LAST_DELAY = lag_delay(LAGS - 1);
+  localparam int STEPS = (LAST_DELAY - 7 + 4) / 4;
   localparam logic [4:0] WRITE_STEP = 5'(STEPS + 1);
   localparam logic [4:0] LOAD_STEP = 5'(STEPS + 2);
   localparam logic [4:0] DONE_STEP = 5'(STEPS + 4);
-  localparam logic [5:0] FILL_FULL = 6'(LAGS + 6);
+  localparam logic [5:0] FILL_FULL = 6'(LAST_DELAY);
 
   logic        hold;
   logic [5:0]  slot;
@@ -56,7 +62,7 @@ module vel_history #(
 
   assign hold = dp_reset | dp_clear;
 
-  // frame n in slot (n - 1) mod 64, lag k reads slot - 7 - k
+  // frame n in slot (n - 1) mod 64, delay d in slot - d
   assign newest = slot - 6'd7;
   assign pass_next = pass_count + 5'd1;
 
@@ -165,6 +171,11 @@ module vel_history #(
       assert (!ram_men)
         else $error("history accessed while bist_en is high");
     end
+    // a pass reads up to 62 frames back, never the current frame's word
+    if (rst_n && ram_men && !ram_wen) begin
+      assert (ram_addr[3:0] != slot[5:2])
+        else $error("history pass read the word of the current frame");
+    end
   end
 
   // four 16-bit fields per word, gradient in the low byte
@@ -194,7 +205,7 @@ module vel_history #(
     hist_prev <= {hist_word[55:48], hist_word[39:32], hist_word[23:16], hist_word[7:0]};
   end
 
-  // lags 4m..4m+3 straddle two words by the slot alignment
+  // delays 7+4m..10+4m straddle two words by the slot alignment
   assign window = {hist_prev, hist_word[55:48], hist_word[39:32], hist_word[23:16], hist_word[7:0]};
 
   always_comb begin

@@ -1,5 +1,5 @@
 module vel_peak #(
-  parameter int LAGS = 48
+  parameter int LAGS = 32
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,6 +18,7 @@ module vel_peak #(
 
   localparam logic [5:0] LAST_LAG = 6'(LAGS - 1);
   localparam logic [5:0] HIGH_LAG = 6'(LAGS - 2);
+  localparam logic [5:0] JOIN_LAG = 6'd14;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -38,15 +39,21 @@ module vel_peak #(
   logic signed [20:0] head;
   logic signed [20:0] last;
   logic signed [20:0] best;
-  logic signed [20:0] below;
-  logic signed [20:0] above;
+  logic signed [21:0] rise;
+  logic signed [21:0] fall;
   logic [5:0]         best_lag;
   logic               want_above;
   logic               lag_ok;
   logic               peak_ok;
   logic signed [23:0] den;
+  logic               join_peak;
+  logic               spacing_two;
+  logic signed [22:0] rise_den;
+  logic signed [23:0] rise_num;
+  logic signed [22:0] fall_num;
   logic signed [23:0] den_next;
-  logic signed [21:0] num_next;
+  logic signed [23:0] num_next;
+  logic [5:0]         peak_delay;
   logic [27:0]        addend;
   logic [5:0]         delay;
   logic signed [28:0] divisor;
@@ -101,20 +108,20 @@ module vel_peak #(
     end
   end
 
-  // smallest lag of the largest value, and its neighbours
+  // smallest lag of the largest value, its rise from the lag below and fall to the lag above
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last <= '0;
       best <= '0;
-      below <= '0;
-      above <= '0;
+      rise <= '0;
+      fall <= '0;
       best_lag <= '0;
       want_above <= 1'b0;
     end else if (hold) begin
       last <= '0;
       best <= '0;
-      below <= '0;
-      above <= '0;
+      rise <= '0;
+      fall <= '0;
       best_lag <= '0;
       want_above <= 1'b0;
     end else if (look) begin
@@ -122,18 +129,38 @@ module vel_peak #(
       if (look_lag == 6'd0 || head > best) begin
         best <= head;
         best_lag <= look_lag;
-        below <= last;
+        rise <= 22'(head) - 22'(last);
         want_above <= 1'b1;
       end else if (want_above) begin
-        above <= head;
+        fall <= 22'(best) - 22'(head);
         want_above <= 1'b0;
       end
     end
   end
 
-  // D = (7 + k) * den + num by shift and add, v = floor(2^15 * den / D) by restoring division
-  assign den_next = 24'(best) * 24'sd4 - 24'(below) * 24'sd2 - 24'(above) * 24'sd2;
-  assign num_next = 22'(above) - 22'(below);
+  // delay of the peak lag
+  assign peak_delay = (best_lag <= JOIN_LAG) ? best_lag + 6'd7 : {best_lag[4:0], 1'b0} - 6'd7;
+
+  // from rise X and fall Y, den = 2(X + Y) and num = s(X - Y) at equal spacings s, 2(2X + Y) and 4X - Y at the join
+  assign join_peak = (best_lag == JOIN_LAG);
+  assign spacing_two = (best_lag > JOIN_LAG);
+  assign rise_den = join_peak ? 23'(rise) <<< 1 : 23'(rise);
+  assign den_next = (24'(rise_den) + 24'(fall)) <<< 1;
+
+  always_comb begin
+    if (join_peak) begin
+      rise_num = 24'(rise) <<< 2;
+    end else if (spacing_two) begin
+      rise_num = 24'(rise) <<< 1;
+    end else begin
+      rise_num = 24'(rise);
+    end
+  end
+
+  assign fall_num = spacing_two ? 23'(fall) <<< 1 : 23'(fall);
+  assign num_next = rise_num - 24'(fall_num);
+
+  // D = d(k) * den + num by shift and add, v = floor(2^15 * den / D) by restoring division
   assign divisor_next = divisor + (delay[0] ? $signed({1'b0, addend}) : 29'sd0);
   // rem < D < 2^28, so 2 * rem - D fits 29 bits with its sign
   assign trial = {rem, 1'b0} - divisor;
@@ -190,7 +217,7 @@ module vel_peak #(
           peak_ok <= best > $signed({5'd0, threshold});
           den <= den_next;
           addend <= {4'd0, den_next};
-          delay <= best_lag + 6'd7;
+          delay <= peak_delay;
           divisor <= 29'(num_next);
           step_count <= '0;
           state <= SCALE;
@@ -230,6 +257,14 @@ module vel_peak #(
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // an interior peak gives D >= 7 * den, which keeps rem < D and the quotient within 13 bits
+  always @(posedge clk) begin
+    if (rst_n && state == DIVIDE && lag_ok && den > 24'sd0) begin
+      assert ($signed({1'b0, rem}) < divisor)
+        else $error("fit divisor not above the remainder");
     end
   end
 
