@@ -26,6 +26,15 @@ core area. Records of the runs follow the table.
      - n/a
      - n/a
      - 41,042 cells, 2.03 mm2 with macros
+   * - synth-2
+     - f520cc3
+     - synthesis, 32 lags at spaced delays
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 35,327 cells
    * - place-1
      - e3a751d
      - detailed placement, ideal clocks
@@ -101,6 +110,58 @@ kept; the planned size is corrected in the specification, section Size. The
 cell area (0.67 mm2 of standard cells) is close to the plan's 0.70 mm2, because
 the correlator is made of small cells, so the outline derived from 52%
 utilization still holds.
+
+synth-2
+-------
+
+The size rule asks for the lag count nearest 31,000 placed cells within the
+accepted 32 to 56, and synth-1 showed about 390 cells a lag, so the count went
+to 32 (finding R10 of the design review). The delays are spaced, 7 to 21 one
+apart and 23 to 55 two apart, which keeps the peaks of 1 and 0.15 row per frame
+inside the table. The fit takes the vertex of the parabola through the three
+delays, exact at the join, where a fit in equal steps was up to 2.4% fast
+(finding R10.1).
+
+Synthesis of the partition before and after, from ``make synth``:
+
+.. code-block:: text
+
+   module       48 lags one apart   32 lags spaced
+   u_corr              18,789           12,814
+   u_peak               1,760            1,994
+   u_history              481              492
+   total               41,042           35,327
+   registers            7,006            6,430
+
+``u_peak`` grew by the rise and fall subtractors and the join's terms. The
+estimate's error against the true speed, from
+``python3 model/tdi_model.py --estimates`` (E is the filtered step after the
+last of 70 frames, v the mean of the raw estimates):
+
+.. code-block:: text
+
+   case              speed   lags  E error   v error
+   estimator_1p0     1.0000  48    -0.54%    +0.04%
+                             32    -0.54%    +0.15%
+   estimator_0p96    0.9600  48    +3.59%    +1.36%
+                             32    +3.61%    +2.01%
+   estimator_0p5     0.5000  48    +0.49%    +0.28%
+                             32    +0.39%    +0.07%
+   estimator_0p368   0.3677  48    +2.46%    +2.26%
+                             32    +1.53%    +0.73%
+   estimator_0p364   0.3635  48    +2.28%    +1.85%
+                             32    +1.28%    +0.84%
+   estimator_0p167   0.1667  48    +4.54%    +4.58%
+                             32    +2.20%    +2.15%
+   estimator_0p15    0.1501  48    +5.37%    +5.26%
+                             32    +3.09%    +3.09%
+
+The errors lean fast in both tables. In the test scene an object line stays in
+row 4 for 1 / v frames, so ``C(k)`` is flat over a run of lags and the
+smallest-lag rule picks the shortest delay of the run; the wider steps at long
+delays make that run shorter, which is why 32 lags are closer at 0.15 to
+0.167. At 0.96 the raw estimates beat with a period of about 25 frames in both
+tables, and 70 frames end near the top of that beat.
 
 place-1
 -------
