@@ -73,7 +73,9 @@
       "+test=spi",
       "+test=overflow",
       "+test=bist_phases",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=stopped_clocks +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=correlator"
     ]
   },
   "spec": "doc/spec.rst",

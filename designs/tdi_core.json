@@ -72,7 +72,9 @@
       "+test=estimator",
       "+test=spi",
       "+test=overflow",
-      "+test=bist_phases"
+      "+test=bist_phases",
+      "+test=stopped_clocks +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=correlator"
     ],
     "timescale": "1ns/1ps"
   },

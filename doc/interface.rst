@@ -151,9 +151,9 @@ Modes
      - ``core_clk`` at 25 MHz only
 
 In ``test_mode`` the pixel and SPI logic are clocked from ``core_clk``, every
-reset follows ``rst_n`` directly, and clock gates are open. Flip-flops shift when
-``scan_en`` and ``test_mode`` are both high, so a high ``scan_en`` alone never
-shifts. The eight chains run from ``pix_data[i]`` to ``out_data[i]`` and differ
+reset follows ``rst_n`` directly. Flip-flops shift when ``scan_en`` and
+``test_mode`` are both high, so a high ``scan_en`` alone never shifts, and the
+clock gates are open while they shift; in capture they follow their enables. The eight chains run from ``pix_data[i]`` to ``out_data[i]`` and differ
 in length by at most 5%.
 
 Sensor port

@@ -653,7 +653,7 @@ Scan and clock trees
 --------------------
 
 Every flop of ``tdi_core`` becomes its scan twin (``sg13g2_sdfrbpq``) after the
-floorplan. The 7,006 scan flops form eight chains, stitched by location after
+floorplan. The scan flops (6,430 at 32 lags) form eight chains, stitched by location after
 the first global placement. Chain i shifts in at ``pix_data[i]`` and out at
 ``out_data[i]``: the output register of ``out_data[i]`` is the last flop of the
 chain, so no scan mux follows the output registers. The shift enable is the

@@ -55,6 +55,8 @@ module tignish_tb;
   localparam int CLEAR_CS = 10;
   localparam int CLEAR_IGNORED_MARKER = 11;
   localparam int CLEAR_PIX_STOP = 12;
+  localparam int CLEAR_STOPPED = 13;
+  localparam int CLEAR_STOPPED_TEST = 14;
 
   // pads
   logic [19:0] pix_data;
@@ -114,6 +116,7 @@ module tignish_tb;
   real   pix_low;
   bit    pix_follow;
   bit    pix_hold;
+  bit    core_hold;
   bit    clocks_started;
   int    errors;
   real   watchdog_ns;
@@ -135,7 +138,9 @@ module tignish_tb;
     wait (clocks_started);
     forever begin
       #(core_half);
-      core_clk = ~core_clk;
+      // a held core clock finishes its cycle and stays low on its own grid
+      if (core_clk || !core_hold)
+        core_clk = ~core_clk;
     end
   end
 
@@ -1078,6 +1083,26 @@ module tignish_tb;
           end
         join_none
       end
+      CLEAR_STOPPED, CLEAR_STOPPED_TEST: begin
+        pix_valid = 1'b0;
+        pix_frame_start = 1'b0;
+        sensor_tag = '0;
+        wait_beat_loaded();
+        stopped_reset(plan.action == CLEAR_STOPPED_TEST,
+                      plan.action == CLEAR_STOPPED_TEST ? "test_mode reset in a beat"
+                                                        : "reset in a beat");
+        hold_segment++;
+        fork
+          begin
+            access_after_stopped_reset(plan.action == CLEAR_STOPPED_TEST
+                                       ? "test_mode reset in a beat" : "reset in a beat");
+            hold_segment--;
+          end
+        join_none
+        sensor_cut = 1;
+        sensor_cut_time = $realtime;
+        filler_drive_now = 1;
+      end
       default: ;
     endcase
   endtask
@@ -1166,6 +1191,100 @@ module tignish_tb;
     expect_register(REG_STEP_DEFAULT, 16'(reset_step_default), 16'hFFFF,
                     "STEP_DEFAULT written in the first transfer after rst_n");
     expect_register(REG_GAIN, 16'h0010, 16'hFFFF, "GAIN after rst_n");
+  endtask
+
+  // clocks stopped
+
+  task automatic expect_outputs_reset(input bit with_out_clk, input string what);
+    logic value;
+    bit driven;
+    if (out_data !== 8'h00 || out_line_start !== 1'b0 || out_line_valid !== 1'b0
+        || out_overflow !== 1'b0 || bist_done !== 1'b0 || bist_fail !== 1'b0 || irq !== 1'b0
+        || (with_out_clk && out_clk !== 1'b0))
+      fail({what, $sformatf(": out_data 0x%02x out_line_start %b out_line_valid %b out_overflow %b",
+                            out_data, out_line_start, out_line_valid, out_overflow),
+            $sformatf(" out_clk %b bist_done %b bist_fail %b irq %b", out_clk, bist_done,
+                      bist_fail, irq)});
+    if (spi_cs_n === 1'b1) begin
+      probe_miso(value, driven);
+      if (driven)
+        fail($sformatf("%s: spi_miso driven with spi_cs_n high", what));
+    end
+  endtask
+
+  // returns just after the rising core edge at which a beat is loaded
+  task automatic wait_beat_loaded();
+    int guard;
+    guard = 0;
+    do begin
+      @(posedge core_clk);
+      #0.1;
+      guard++;
+    end while (out_line_valid !== 1'b1 && guard < 64);
+    if (out_line_valid !== 1'b1)
+      fail("no beat on the pins to stop the clocks at");
+  endtask
+
+  // both clocks stop low after the last rising core edge, with the pins as that edge left them
+  task automatic stop_clocks();
+    if (core_clk !== 1'b1)
+      @(posedge core_clk);
+    core_hold = 1;
+    pix_hold = 1;
+    #(core_period + pix_high + pix_low);
+  endtask
+
+  // rst_n for its minimum length with the clocks stopped, then the first core cycles; in
+  // test_mode the core leaves reset at the first edge, and test_mode falls again with the
+  // clocks stopped before the SPI port is used
+  task automatic stopped_reset(input bit in_test_mode, input string what);
+    stop_clocks();
+    cut_expected(core_edge, 4);
+    east_check_on = 0;
+    overflow_state = OVF_LOW;
+    bist_done_expected = 0;
+    bist_fail_expected = 0;
+    bist_running = 0;
+    test_mode = in_test_mode;
+    #(core_period);
+    rst_n = 1'b0;
+    #0.1;
+    expect_outputs_reset(1, {what, ", rst_n low with the clocks stopped"});
+    #(RESET_LENGTH - 0.1);
+    rst_n = 1'b1;
+    #0.1;
+    expect_outputs_reset(1, {what, ", rst_n released with the clocks stopped"});
+    start_after_stop(in_test_mode, what);
+  endtask
+
+  task automatic start_after_stop(input bit in_test_mode, input string what);
+    #(core_period);
+    core_hold = 0;
+    pix_hold = in_test_mode;
+    reset_done();
+    @(posedge core_clk);
+    @(negedge core_clk);
+    expect_outputs_reset(!in_test_mode, {what, ", first core cycle after the release"});
+    if (in_test_mode) begin
+      wait_core(6);
+      expect_outputs_reset(0, {what, ", seventh core cycle after the release"});
+      stop_clocks();
+      test_mode = 1'b0;
+      #(core_period);
+      core_hold = 0;
+      pix_hold = 0;
+      open_after = open_after + cycles_ns(8);
+      #(SPI_CS_HIGH);
+    end
+  endtask
+
+  task automatic access_after_stopped_reset(input string what);
+    first_access_after_reset();
+    expect_register(REG_BIST_FAIL, 16'h0000, 16'hFFFF, {what, ": BIST_FAIL"});
+    expect_register(REG_STATUS, 16'h0000, 16'h001C, {what, ": STATUS BIST bits"});
+    expect_register(REG_IRQ_STATUS, 16'h0000, 16'hFFFF, {what, ": IRQ_STATUS"});
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0 || irq !== 1'b0)
+      fail($sformatf("%s: bist_done %b bist_fail %b irq %b", what, bist_done, bist_fail, irq));
   endtask
 
   task automatic soft_reset(input bit check_after, input bit cut_sensor);
@@ -1747,7 +1866,8 @@ module tignish_tb;
   task automatic run_estimator();
     $display("estimator: cases estimator_1p0, then BIST, estimator_0p96, SOFT_RESET,");
     $display("estimator: estimator_0p15, SOFT_RESET, estimator_0p167, SOFT_RESET, no_object,");
-    $display("estimator: SOFT_RESET, sparse_after_lock;");
+    $display("estimator: SOFT_RESET, estimator_0p5, SOFT_RESET, estimator_0p368, SOFT_RESET,");
+    $display("estimator: estimator_0p364, SOFT_RESET, sparse_after_lock;");
     $display("estimator: STEP, LOCKED and PEAK_LAG in every");
     $display("estimator: frame, no stale lock after BIST, the lock event and irq, every line");
     set_pix_period(10.0);
@@ -1769,18 +1889,72 @@ module tignish_tb;
     soft_reset(1, 0);
     play_estimator_case("estimator_0p15", 3'b100, "estimator_0p15 locked", 16'h0004);
 
-    // peaks at lags 36 to 41, which the correlator's upper accumulators carry
+    // peaks at lags 25 to 28, in the two-apart part of the delay table
     soft_reset(1, 0);
     play_estimator_case("estimator_0p167", 3'b100, "estimator_0p167 locked", 16'h0004);
 
     soft_reset(1, 0);
     play_estimator_case("no_object", 3'b000, "no_object never locks", 16'h0000);
 
+    // peaks at lags 8 and 9, then on both sides of the join of the delay table
+    soft_reset(1, 0);
+    play_estimator_case("estimator_0p5", 3'b100, "estimator_0p5 locked", 16'h0004);
+    soft_reset(1, 0);
+    play_estimator_case("estimator_0p368", 3'b100, "estimator_0p368 locked", 16'h0004);
+    soft_reset(1, 0);
+    play_estimator_case("estimator_0p364", 3'b100, "estimator_0p364 locked", 16'h0004);
+
     soft_reset(1, 0);
     load_case("sparse_after_lock");
     play_case(0, case_frames - 1, plain());
     drain();
     expect_irq(3'b100, 3'b100, "sparse_after_lock locked");
+    expect_lines(case_lines);
+  endtask
+
+  task automatic run_correlator();
+    play_options_t options;
+    int cut_pairs [0:1];
+    $display("correlator: SOFT_RESET about 50 and about 95 core cycles after the last read of frame");
+    $display("correlator: 56 of estimator_1p0, while its estimate runs; flat_threshold0 and");
+    $display("correlator: still_threshold0, equal correlations at every lag with THRESHOLD 0, never");
+    $display("correlator: valid; lag_sweep_before and lag_sweep_after, a peak of two textured frames");
+    $display("correlator: in flat ones that moves through every lag; STEP, LOCKED and PEAK_LAG in every");
+    $display("correlator: frame, the lock event and irq, every line");
+    cut_pairs[0] = 956;
+    cut_pairs[1] = 996;
+    set_pix_period(10.0);
+    poll_level = 2;
+    load_case("estimator_1p0");
+    power_up(frame_step_default(0));
+    first_access_after_reset();
+    spi_write(REG_IRQ_ENABLE, 16'h0004);
+
+    // the write starts in frame 56 and its edge 24 falls in the first columns of frame 57
+    foreach (cut_pairs[i]) begin
+      options = plain();
+      options.side_frame = 56;
+      options.side_kind = CLEAR_SOFT;
+      options.side_pair = cut_pairs[i];
+      play_case(0, 57, options);
+      wait_beats_out();
+      while (hold_segment != 0)
+        wait_core(16);
+    end
+    lines_done = 0;
+    spi_write(REG_IRQ_STATUS, 16'h0004);
+
+    play_estimator_case("flat_threshold0", 3'b000, "flat_threshold0 never locks", 16'h0000);
+    soft_reset(1, 0);
+    play_estimator_case("still_threshold0", 3'b000, "still_threshold0 never locks", 16'h0000);
+    soft_reset(1, 0);
+    play_estimator_case("lag_sweep_before", 3'b100, "lag_sweep_before locked", 16'h0004);
+
+    soft_reset(1, 0);
+    load_case("lag_sweep_after");
+    play_case(0, case_frames - 1, plain());
+    drain();
+    expect_irq(3'b100, 3'b100, "lag_sweep_after locked");
     expect_lines(case_lines);
   endtask
 
@@ -2094,6 +2268,96 @@ module tignish_tb;
     $display("bist_phases: BIST of %0d cycles from an aligned BIST_START", length);
   endtask
 
+  task automatic run_stopped_clocks();
+    $display("stopped_clocks: rst_n for 40 ns with core_clk and pix_clk stopped, from the random start");
+    $display("stopped_clocks: in test_mode, in a beat in func and in test_mode, and in test_mode in");
+    $display("stopped_clocks: the read and write element of BIST at both phases; every output while");
+    $display("stopped_clocks: rst_n is low and in the first cycles after, then the registers; case");
+    $display("stopped_clocks: throughput");
+    set_pix_period(10.0);
+    load_case("throughput");
+    poll_level = 1;
+
+    // power-up in test_mode with both clocks stopped
+    core_hold = 1;
+    pix_hold = 1;
+    test_mode = 1'b1;
+    #0.001;
+    rst_n = 1'b0;
+    #0.001;
+    spi_cs_n = 1'b1;
+    #(RESET_LENGTH - 0.002);
+    expect_outputs_reset(1, "power-up, rst_n low with the clocks stopped");
+    #0.001;
+    rst_n = 1'b1;
+    #0.1;
+    expect_outputs_reset(1, "power-up, rst_n released with the clocks stopped");
+    start_after_stop(1, "power-up in test_mode");
+    reset_step_default = frame_step_default(0);
+    filler_drive_now = 1;
+    access_after_stopped_reset("power-up in test_mode");
+
+    play_case(0, 19, cut_by(CLEAR_STOPPED, 600));
+    play_case(0, 19, cut_by(CLEAR_STOPPED_TEST, 600));
+    wait_beats_out();
+    while (hold_segment != 0)
+      wait_core(16);
+
+    // reads of ones alternate with writes in the third March element of the first background,
+    // so one of the two stops leaves such a read in the compare pipeline
+    for (int phase = 0; phase < 2; phase++) begin
+      wait_core(OPEN_CYCLES);
+      @(posedge core_clk);
+      #1.0;
+      bist_from_spi();
+      while (core_edge < bist_start_edge + 2000 + phase)
+        @(posedge core_clk);
+      stopped_reset(1, $sformatf("test_mode reset in BIST, phase %0d", phase));
+      access_after_stopped_reset($sformatf("test_mode reset in BIST, phase %0d", phase));
+    end
+
+    // bist_done, bist_fail and irq high when the clocks stop
+    wait_core(OPEN_CYCLES);
+    spi_write(REG_IRQ_ENABLE, 16'h0003);
+    spi_write(REG_BIST_INVERT, 16'h01FF);
+    bist_from_spi();
+    wait_bist();
+    bist_result_checks(9'h1FF, "BIST_INVERT 0x1ff before the reset");
+    if (irq !== 1'b1)
+      fail("BIST done with IRQ_ENABLE 1: irq 0");
+    stopped_reset(0, "reset after a failing BIST");
+    access_after_stopped_reset("reset after a failing BIST");
+
+    // out_overflow high when the clocks stop
+    spi_write(REG_IRQ_ENABLE, 16'h0002);
+    play_case(0, 1, cut_by(CLEAR_MARKER, 9));
+    while (overflow_state != OVF_HIGH)
+      wait_core(4);
+    if (irq !== 1'b1)
+      fail("restart with IRQ_ENABLE 2: irq 0");
+    stopped_reset(0, "reset with out_overflow high");
+    access_after_stopped_reset("reset with out_overflow high");
+
+    // the soft reset holds the write side until the pixel domain acknowledges, so with the
+    // pixel clock stopped the clear cannot end before 512 cycles after it resumes
+    wait_core(OPEN_CYCLES);
+    pix_hold = 1;
+    #(pix_high + pix_low);
+    soft_reset(0, 0);
+    while (core_edge < soft_edge24_edge + 200)
+      @(posedge core_clk);
+    pix_hold = 0;
+    closed_until = $realtime + cycles_ns(CLEAR_CYCLES - 8);
+    open_after = $realtime + cycles_ns(OPEN_CYCLES + 40);
+    wait_core(380);
+    expect_register(REG_STATUS, 16'h0002, 16'h0003,
+                    "STATUS 380 cycles after the pixel clock resumed, stopped across SOFT_RESET");
+
+    play_case(0, 19, plain());
+    drain();
+    expect_lines(4);
+  endtask
+
   task automatic run_test_mode();
     logic [23:0] stream;
     $display("test_mode: scan_en one core cycle ahead of test_mode starts no BIST; in test_mode a");
@@ -2164,6 +2428,7 @@ module tignish_tb;
     clocks_started = 0;
     pix_follow = 0;
     pix_hold = 0;
+    core_hold = 0;
     bist_drain_stalled = 0;
     soft_edge24_time = 0.0;
     soft_edge24_edge = 0;
@@ -2250,11 +2515,13 @@ module tignish_tb;
       "latency":    watchdog_ns = 0.9e6;
       "bist":       watchdog_ns = 2.6e6;
       "reset":      watchdog_ns = 2.0e6;
-      "estimator":  watchdog_ns = 5.6e6;
+      "estimator":  watchdog_ns = 8.4e6;
       "spi":        watchdog_ns = 1.3e6;
       "overflow":   watchdog_ns = 2.0e6;
       "bist_phases": watchdog_ns = 2.0e6;
       "test_mode":  watchdog_ns = 0.6e6;
+      "stopped_clocks": watchdog_ns = 1.2e6;
+      "correlator": watchdog_ns = 7.5e6;
       default:      watchdog_ns = 1.0e5;
     endcase
     clocks_started = 1;
@@ -2271,6 +2538,8 @@ module tignish_tb;
       "overflow":   run_overflow();
       "bist_phases": run_bist_phases();
       "test_mode":  run_test_mode();
+      "stopped_clocks": run_stopped_clocks();
+      "correlator": run_correlator();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
