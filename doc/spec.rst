@@ -509,9 +509,11 @@ function is cut and no logic is added to move the size further. The size at
 RTL freeze
 ----------
 
-The RTL is frozen at commit 95d70b8, after the first full pass through
-layout and sign-off. A later change to ``rtl/`` needs a reason from a
-sign-off report, a review finding or a failing test, named in its commit.
+The RTL was first frozen at commit 95d70b8, after the first full pass through
+layout and sign-off. The freeze was lifted once, for the change to 32 lags
+(finding R10 of the design review), and the RTL is frozen again at commit
+f520cc3. A later change to ``rtl/`` needs a reason from a sign-off report, a
+review finding or a failing test, named in its commit.
 
 Clocks and modes
 ----------------
