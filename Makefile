@@ -41,9 +41,10 @@ help:
 	@echo "make scan-chains       the scan chains of a saved stage (SCAN_ODB), traced and checked"
 	@echo "make cts               clock trees, SRAM sub-trees, timing repair against the built tree"
 	@echo "make route             global route, antenna repair, detailed route, fill cells"
-	@echo "make final             final database, DEF, netlist, parasitics and GDS in build/tdi_core/final"
+	@echo "make final             final database, DEF, netlist, parasitics and GDS with metal fill in build/tdi_core/final"
 	@echo "make eco               repairs on the routed database, written as the final one"
 	@echo "make views             abstract, GDS, Liberty per corner, netlist, SPEF and SDC for the chip top"
+	@echo "make density           the kit's density deck on the final GDS, with its metal fill"
 	@echo "make stage-timing      worst and total slack of every mode and corner on a saved stage (TIMING_STAGE)"
 	@echo "make placed-timing     worst and total slack of every mode and corner at placement"
 	@echo "make sram-paths        SRAM clock leads, and functional SRAM paths against their 0.4 ns margin"
@@ -55,7 +56,7 @@ help:
 	@echo "make picture           layout picture of the placed partition in runs/"
 	@echo "make picture-routed    layout pictures of the routed partition and of its clock trees in runs/"
 	@echo "make ci-flow           what CI runs for the partition"
-	@echo "check-placed-bad, check-floorplan-bad, scan-chains-bad and sram-paths-bad run the checks on spoiled inputs"
+	@echo "check-placed-bad, check-floorplan-bad, scan-chains-bad, sram-paths-bad and density-bad run the checks on spoiled inputs"
 	@echo "and pass when they fail"
 
 # synthesis
@@ -155,15 +156,22 @@ final: route
 	    --outputs $(CORE_RESULTS)/6_final.odb $(CORE_RESULTS)/6_final.def $(CORE_RESULTS)/6_final.v -- \
 	    $(PIN) $(ORFS) do-6_final.sdc do-6_report
 	@$(STAGE) 6_gds --after 6_report --outputs $(CORE_RESULTS)/6_final.gds -- $(PIN) $(ORFS) do-gds
+	@$(call metal_fill,6_metal_fill,6_gds,$(CORE_RESULTS))
 	@$(MAKE) --no-print-directory final-copy
 
+# Metal fill in the GDS alone, from its own shapes: the chip's density rules count the partition's
+# half of the die, where the top's fill does not reach. The database and the DEF carry no fill.
+metal_fill = $(STAGE) $(1) --after $(2) --files scripts/tdi_core_fill.py --outputs $(3)/6_filled.gds -- \
+    bash -c '$(PIN) python3 scripts/tdi_core_fill.py $(3)/6_final.gds $(3)/6_final.def $(3)/6_filled.gds \
+        > $(3)/6_metal_fill.log 2>&1'; grep -hE '^(Metal|TopMetal)' $(3)/6_metal_fill.log
+
 # the final files under fixed names, from the ECO's variant while it is newer than the flow's
-FINAL_RESULTS ?= $(if $(shell test $(ECO_RESULTS)/6_final.gds -nt $(CORE_RESULTS)/6_final.gds && echo eco),$(ECO_RESULTS),$(CORE_RESULTS))
+FINAL_RESULTS ?= $(if $(shell test $(ECO_RESULTS)/6_filled.gds -nt $(CORE_RESULTS)/6_filled.gds && echo eco),$(ECO_RESULTS),$(CORE_RESULTS))
 .PHONY: final-copy
 final-copy:
 	@mkdir -p $(CORE_FINAL)
 	cp $(FINAL_RESULTS)/6_final.def $(CORE_FINAL)/tdi_core.def
-	cp $(FINAL_RESULTS)/6_final.gds $(CORE_FINAL)/tdi_core.gds
+	cp $(FINAL_RESULTS)/6_filled.gds $(CORE_FINAL)/tdi_core.gds
 	cp $(FINAL_RESULTS)/6_final.v $(CORE_FINAL)/tdi_core.v
 	cp $(FINAL_RESULTS)/6_final.odb $(CORE_FINAL)/tdi_core.odb
 	@echo "final: $(FINAL_RESULTS)"
@@ -186,7 +194,23 @@ eco: final
 	cp $(CORE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	@$(STAGE) eco_report --after eco_shift --outputs $(ECO_RESULTS)/6_final.gds -- \
 	    $(PIN) $(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	@$(call metal_fill,eco_metal_fill,eco_report,$(ECO_RESULTS))
 	@$(MAKE) --no-print-directory final-copy FINAL_RESULTS=$(ECO_RESULTS)
+
+# the kit's density deck on the final GDS: every layer's global and 800 um window density
+.PHONY: density
+density:
+	@mkdir -p $(CORE_BUILD)/density
+	$(PIN) python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(CORE_FINAL)/tdi_core.gds \
+	    --topcell=tdi_core --density_only --density_thr=$(NUM_CORES) --run_dir=$(abspath $(CORE_BUILD)/density) \
+	    > $(CORE_BUILD)/density.log 2>&1
+	@grep -h 'Density %' $(CORE_BUILD)/density/*.log | sed 's/.*: //'
+	python3 scripts/lyrdb_summary.py $$(ls $(CORE_BUILD)/density/*.lyrdb)
+
+# the deck's report of a partition without fill, which the same summary must reject
+.PHONY: density-bad
+density-bad:
+	! python3 scripts/lyrdb_summary.py tests/cases/density_bad.lyrdb
 
 # timing of a saved stage in every mode and corner, each in a session of its own
 TIMING_STAGE ?= 4_cts

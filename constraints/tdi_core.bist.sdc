@@ -29,13 +29,13 @@ source /opt/signoff/sdc.tcl
 set pixel [at_mean_arrival pix_clk]
 set sensor_inputs [get_ports {pix_data[*] pix_valid pix_frame_start}]
 set_input_delay {*}$pixel -max 5.2 $sensor_inputs
-set_input_delay {*}$pixel -min 0.45 $sensor_inputs
+set_input_delay {*}$pixel -min -0.45 $sensor_inputs
 
 # host, which changes MOSI and select after the falling edge
 set host [at_mean_arrival spi_sclk]
 set_input_delay {*}$host -clock_fall -max 20.7 [get_ports {spi_mosi spi_cs_n}]
-set_input_delay {*}$host -clock_fall -min -0.55 [get_ports {spi_mosi spi_cs_n}]
-set_output_delay {*}$host -max 27.2 [get_ports {spi_miso spi_miso_en}]
+set_input_delay {*}$host -clock_fall -min -1.15 [get_ports {spi_mosi spi_cs_n}]
+set_output_delay {*}$host -max 27.8 [get_ports {spi_miso spi_miso_en}]
 set_output_delay {*}$host -min 0.0 [get_ports {spi_miso spi_miso_en}]
 
 # spi_miso_en is spi_cs_n inverted. spi_cs_n falls before rising edge 1 and the host first samples MISO
@@ -46,7 +46,7 @@ set_multicycle_path -hold 15 -from [get_ports spi_cs_n] -to [get_ports spi_miso_
 
 # control
 set core [at_mean_arrival core_clk]
-set_output_delay {*}$core -max 6.2 [get_ports {bist_done bist_fail irq}]
+set_output_delay {*}$core -max 6.8 [get_ports {bist_done bist_fail irq}]
 set_output_delay {*}$core -min 0.0 [get_ports {bist_done bist_fail irq}]
 
 # sort controller, against the forwarded clock at its port

@@ -22,11 +22,11 @@ set core [at_mean_arrival core_clk]
 # scan inputs and the other tester-driven pins
 set tester_inputs [get_ports {pix_data[*] pix_valid pix_frame_start spi_mosi spi_cs_n scan_en}]
 set_input_delay {*}$core -max 5.2 $tester_inputs
-set_input_delay {*}$core -min -0.55 $tester_inputs
+set_input_delay {*}$core -min -1.15 $tester_inputs
 
 # scan outputs and the other pins the tester samples
 set tester_outputs [get_ports {out_data[*] out_clk out_line_start out_line_valid out_overflow spi_miso spi_miso_en bist_done bist_fail irq}]
-set_output_delay {*}$core -max 13.7 $tester_outputs
+set_output_delay {*}$core -max 14.3 $tester_outputs
 set_output_delay {*}$core -min -0.05 $tester_outputs
 
 # rst_n is asynchronous and reaches every register directly in test mode, so it keeps only a bound on its delay.

@@ -749,42 +749,25 @@ After the tree the functional constraints are read again, and setup and hold
 are repaired with a hold margin of 0.1 ns. Shift mode is then repaired in a
 session of its own with a margin of 0.05 ns, because the sort outputs' hold in
 shift and their setup against ``out_clk`` in func share one path. The routed
-layout gets one more round of each, timed on its own extraction (``make eco``).
+layout gets one more round of each, timed on its own extraction (``make eco``),
+with setup repaired to a 0.5 ns margin, because that extraction read the reset
+fan-out of the BIST sequencer into the peak search 0.45 ns faster than the
+sign-off's.
 
-.. list-table::
-   :header-rows: 1
-
-   * - clock
-     - sinks
-     - latency, slow corner
-     - skew
-   * - ``core_clk``
-     - 6,203, and 9 SRAM sub-trees
-     - 1.53 to 1.62 ns
-     - 0.10 ns
-   * - ``pix_clk``
-     - 734
-     - 1.18 to 1.21 ns
-     - 0.03 ns
-   * - ``spi_sclk``
-     - 79
-     - 1.10 to 1.12 ns
-     - 0.02 ns
-
-Sinks are registers and lockup latches. Latency and skew are the tree
-builder's estimates at placement, in the run that the sign-off judged. The core
-tree exceeds the 1.5 ns allowed in the section Partition budgets by about
-0.1 ns, and the pixel and SPI trees exceed their 0.5 ns by about 0.6 ns: the
-pixel pins span 1.5 mm of the west edge, and both clocks reach their muxes in
-the north band first. The partition's port budgets count from the registers'
-mean clock arrival and hold, but the chip top must time its pins with the
+The latency of each tree, which the port budgets allow for, is given once, in
+the section Partition budgets. The partition's port budgets count from the
+registers' mean clock arrival, and the chip top times its pins with the
 partition's real latencies, which its timing views carry.
 
 Rows B and C stand one row height (3.78 um) apart, because the banks' Metal2 and
 n-wells at a shared edge break the kit's spacing rules, and the router keeps
 0.3 um more from the top and bottom edges of every macro on Metal1 than the LEF
-asks (rule M1.e). TopMetal1 straps keep out of the centre channel, where the
-vias of the rails under a strap cut the vertical tracks.
+asks (rule M1.e). The TopMetal1 straps stand in VSS and VDD pairs whose offset
+is taken from the placed banks, so that the centre channel lies midway between
+two pairs, and the rows in the channel are cut away: the vias of rails under a
+strap cut the channel's vertical tracks, and global routing overflowed there.
+The rails join TopMetal1 through three cuts a via stack, which leaves Metal2
+and Metal4 tracks free under every strap.
 
 .. figure:: ../runs/tdi_core_clocks.png
    :width: 60%
@@ -879,10 +862,14 @@ each input pad and 10 pF on each output pad:
      - 0.88 ns
 
 Every pad delay takes the 5% derate, late (x1.05) or early (x0.95) as the
-check needs. The clock trees inside the partition are allowed a latency L of
-1.5 ns for ``core_clk`` and 0.5 ns for ``pix_clk`` and ``spi_sclk``. A clock
-reaches the partition through an input pad, so an input budget is the chip's
-delay plus the data pad, less the clock pad:
+check needs. The budgets allow for the latency L of the partition's own clock
+trees, the mean clock arrival at the registers of each clock at the slow
+corner after extraction, rounded up to 0.1 ns. The built trees give 2.01 ns
+for ``core_clk``, 1.33 ns for ``pix_clk`` and 1.05 ns for ``spi_sclk`` (run
+route-2), so L is 2.1, 1.4 and 1.1 ns. The clock muxes of the pixel and SPI
+clocks stand deep inside the partition, which puts most of their latency
+ahead of the tree. A clock reaches the partition through an input pad, so an
+input budget is the chip's delay plus the data pad, less the clock pad:
 
 * input, max: chip max + data pad late - clock pad early, with L left out,
   which only makes it stricter;
@@ -909,20 +896,20 @@ budget is at least as strict as its derivation.
      - func, bist
      - ``pix_clk``
      - 1.0, 4.5
-     - 1.0 - 0.01 - 0.5; 4.5 + 0.78 - 0.10
-     - 0.45, 5.2
+     - 1.0 - 0.01 - 1.4; 4.5 + 0.78 - 0.10
+     - -0.45, 5.2
    * - ``spi_mosi``, ``spi_cs_n``
      - func, bist
      - ``spi_sclk``, falling
      - 0.0, 20.0
-     - 0.0 - 0.01 - 0.5; 20.0 + 0.78 - 0.10
-     - -0.55, 20.7
+     - 0.0 - 0.01 - 1.1; 20.0 + 0.78 - 0.10
+     - -1.15, 20.7
    * - ``spi_miso``, ``spi_miso_en``
      - func, bist
      - ``spi_sclk``
      - 0.0, 22.0
-     - 0.0 (stricter than -1.46); 22.0 + 4.51 + 0.11 + 0.5
-     - 0.0, 27.2
+     - 0.0 (stricter than -1.46); 22.0 + 4.51 + 0.11 + 1.1
+     - 0.0, 27.8
    * - ``out_data``, ``out_line_start``, ``out_line_valid``, ``out_overflow``
      - func, bist
      - ``out_clk``
@@ -933,20 +920,20 @@ budget is at least as strict as its derivation.
      - func, bist
      - ``core_clk``
      - 0.0, 0.0
-     - 0.0 (stricter than -1.46); 0.0 + 4.51 + 0.11 + 1.5
-     - 0.0, 6.2
+     - 0.0 (stricter than -1.46); 0.0 + 4.51 + 0.11 + 2.1
+     - 0.0, 6.8
    * - every input but the clocks, ``rst_n`` and ``test_mode``
      - shift
      - ``core_clk``
      - 1.0, 4.5
-     - 1.0 - 0.01 - 1.5; 4.5 + 0.78 - 0.10
-     - -0.55, 5.2
+     - 1.0 - 0.01 - 2.1; 4.5 + 0.78 - 0.10
+     - -1.15, 5.2
    * - every output
      - shift
      - ``core_clk``
      - -1.5, 7.5
-     - -1.5 + 1.42 + 0.04; 7.5 + 4.51 + 0.11 + 1.5
-     - -0.05, 13.7
+     - -1.5 + 1.42 + 0.04; 7.5 + 4.51 + 0.11 + 2.1
+     - -0.05, 14.3
 
 The chip's status pins have no budget of their own, and the chip constraints
 give them 0 ns outside the pads. The MISO enable follows ``spi_cs_n``, which

@@ -56,13 +56,13 @@ load_ff = 80
 [[timing.port]]
 name = "pix_*"
 modes = ["func", "bist"]
-input_ns = [0.45, 5.2]
+input_ns = [-0.45, 5.2]
 
 [[timing.port]]
 name = "spi_*"
 modes = ["func", "bist"]
-input_ns = [-0.55, 20.7]
-output_ns = [0.0, 27.2]
+input_ns = [-1.15, 20.7]
+output_ns = [0.0, 27.8]
 
 [[timing.port]]
 name = "out_*"
@@ -73,18 +73,18 @@ against = "pin"
 [[timing.port]]
 name = "bist_*"
 modes = ["func", "bist"]
-output_ns = [0.0, 6.2]
+output_ns = [0.0, 6.8]
 
 [[timing.port]]
 name = "irq"
 modes = ["func", "bist"]
-output_ns = [0.0, 6.2]
+output_ns = [0.0, 6.8]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [-0.55, 5.2]
-output_ns = [-0.05, 13.7]
+input_ns = [-1.15, 5.2]
+output_ns = [-0.05, 14.3]
 
 # resets
 [[crossing]]

@@ -36,6 +36,7 @@ export MAX_ROUTING_LAYER = Metal5
 export POST_FLOORPLAN_TCL = $(TDI_CORE_FLOW)/scan_flops.tcl
 export MACRO_PLACEMENT_TCL = $(TDI_CORE_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = 20 20
+export TAPCELL_TCL = $(TDI_CORE_FLOW)/rows.tcl
 export PDN_TCL = $(TDI_CORE_FLOW)/pdn.tcl
 
 # pins
@@ -52,6 +53,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(TDI_CORE_FLOW)/place_pre.tcl
 export SCAN_CHAINS_TCL = $(TDI_CORE_FLOW)/scan_chains.tcl
 export EAST_CLUSTER_TCL = $(TDI_CORE_FLOW)/out_cluster.tcl
+export POST_GLOBAL_PLACE_TCL = $(TDI_CORE_FLOW)/port_buffers.tcl
 
 # repair and clock tree
 export HOLD_SLACK_MARGIN = 0.1

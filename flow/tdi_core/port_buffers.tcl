@@ -1,0 +1,24 @@
+# The flow's port buffering skips the inputs under case analysis in func, such as scan_en, whose
+# nets then meet logic straight from the pin. Every such input gets a buffer of its own beside its pin.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set clock_sources {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_sources [get_full_name $source] }
+}
+set buffered {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_sources} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match "sg13g2_buf_*" [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set box [$bterm getBBox]
+    set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2)) / double($units)}]
+    set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2)) / double($units)}]
+    set buffer [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+        -buffer_name [$bterm getName]_input -net_name [$bterm getName]_buffered]
+    set_dont_touch $buffer
+    lappend buffered [$bterm getName]
+}
+puts "input buffers added: [join $buffered {, }]"
