@@ -9,6 +9,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 # tester
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
+# MISO keeps the host's 5 pF on the tester too, inside the tri-state pad's tables
+set_load 5.0 [get_ports spi_miso]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 

@@ -23,27 +23,34 @@ pad, and its slot holds I/O filler cells.
      - value
      - derivation
    * - die edge
-     - 2,750 um
-     - partition 1,990 um, plus 60 um ring channel, 180 um pad cell and 140 um
-       of bond pad and seal ring on each side
+     - 2,745 um
+     - the partition's 1,984.455 um, plus 60 um ring channel, 180 um pad cell
+       and 140 um of bond pad and seal ring on each side, rounded up to a whole
+       micron
    * - corner cells
      - 180 x 180 um
      - at 140 um from each die edge
    * - pad row
-     - 2,110 um
-     - 2,750 um less two 140 um margins and two corner cells
+     - 2,105 um
+     - 2,745 um less two 140 um margins and two corner cells
    * - slot pitch
      - 84 um
-     - 25 slots of an 80 um pad and a 4 um filler, with 5 um left at each end
+     - the whole microns of a 25th of the pad row, an 80 um pad and a 4 um
+       filler, with 2 um left at the south or west end of each row and 3 um at
+       the other
    * - west edge
-     - 2,360 um
-     - 25 pads and two corners, the longest edge of pads, inside 2,470 um
+     - 2,385 um
+     - 25 pads with a 1 um filler beside each and two corners, the fullest
+       edge, inside 2,465 um
 
-The west edge is full. Its pads and corners need 2,360 um, so the ring alone
-would set the die (2,640 um) only if the partition were smaller than 1,880 um.
-At 52% utilization the partition is larger and sets the die. A change of the
-partition's outline moves the die edge by the same amount and the slot pitch by
-one 25th of it.
+The west edge is full. Its pads need a slot of at least 81 um, since some of
+the kit's supply pads break its rules where they abut another pad, so the ring
+alone would set the die (2,665 um) only if the partition were smaller than
+1,905 um. At 52% utilization the partition is larger and sets the die. The flow
+derives the die edge from the partition's LEF (``scripts/tignish_die.py``), so a
+change of the partition's outline moves the die edge by the same amount,
+rounded up to a whole micron, and the slot pitch by one 25th of it, rounded
+down. ``make tignish-bond-list`` holds the table below to the final layout.
 
 Supply placement
 ----------------

@@ -26,7 +26,9 @@ tignish_stage = python3 scripts/tignish_stage.py $(TIGNISH_BUILD)/keys $(1) $(if
 
 .PHONY: tignish-vars tignish-synth tignish-floorplan tignish-place tignish-route tignish-final tignish-gds
 .PHONY: tignish-picture tignish-early tignish-tm2 tignish-tm2-bad tignish-antenna tignish-signoff
-.PHONY: tignish-antenna-bad tignish-flat-timing tignish-flat-timing-bad tignish-clean
+.PHONY: tignish-antenna-bad tignish-flat-timing tignish-flat-timing-bad tignish-clean tignish-die tignish-die-bad
+.PHONY: tignish-bond-list tignish-bond-list-bad tignish-core-report tignish-core-report-bad
+.PHONY: tignish-density tignish-density-bad tignish-density-deck tignish-drc-extra
 
 tignish-vars:
 	@mkdir -p $(TIGNISH_LOGS)
@@ -83,6 +85,38 @@ tignish-picture:
 tignish-early: tignish-synth
 	$(TIGNISH_PIN) signoff run signoff/tignish.toml --early $(TIGNISH_RESULTS)/1_2_yosys.v --out $(TIGNISH_BUILD)/early
 
+# die outline from the partition's LEF, as the flow's configuration derives it
+tignish-die:
+	@python3 scripts/tignish_die.py $(TDI_CORE_VIEWS)/tdi_core.lef $(TIGNISH_PLATFORM)/lef/sg13g2_io.lef doc/bond_list.rst \
+	  --ring-offset $$($(TIGNISH_ORFS) print-TIGNISH_RING_OFFSET | sed -n 's/^TIGNISH_RING_OFFSET: //p') \
+	  --channel $$($(TIGNISH_ORFS) print-TIGNISH_RING_CHANNEL | sed -n 's/^TIGNISH_RING_CHANNEL: //p') \
+	  --core-inset $$($(TIGNISH_ORFS) print-TIGNISH_CORE_INSET | sed -n 's/^TIGNISH_CORE_INSET: //p') --explain
+
+# a partition that is not square, which the outline must refuse
+tignish-die-bad:
+	! python3 scripts/tignish_die.py tests/cases/tignish_die_not_square.lef $(TIGNISH_PLATFORM)/lef/sg13g2_io.lef \
+	  doc/bond_list.rst --ring-offset 140 --channel 60 --core-inset 50
+
+# the bond list against the final DEF, and a copy with two leads swapped, which it must reject
+TIGNISH_IO_LEF = $(TIGNISH_PLATFORM)/lef/sg13g2_io.lef
+tignish-bond-list:
+	python3 scripts/check_bond_list.py doc/bond_list.rst $(TIGNISH_IO_LEF) $(TIGNISH_DEF)
+
+tignish-bond-list-bad:
+	! python3 scripts/check_bond_list.py tests/cases/bond_list_swapped.rst $(TIGNISH_IO_LEF) $(TIGNISH_DEF)
+
+# the partition's sign-off report against the GDS in its views and the one the top merged
+TIGNISH_MERGED_KEY = $(TIGNISH_BUILD)/keys/1_synth.inputs
+tignish-core-report:
+	python3 scripts/tignish_core_report.py $(TDI_CORE_REPORT) $(TDI_CORE_VIEWS)/tdi_core.gds $(TIGNISH_MERGED_KEY)
+
+tignish-core-report-bad:
+	! python3 scripts/tignish_core_report.py tests/cases/tdi_core_report_other_gds.json $(TDI_CORE_VIEWS)/tdi_core.gds \
+	  $(TIGNISH_MERGED_KEY)
+
+# make signoff reads the sealed and filled GDS, and the report of the partition that it merged
+signoff-top: tignish-gds tignish-core-report
+
 tignish-tm2:
 	python3 scripts/check_tm2_spacing.py $(TIGNISH_DEF)
 
@@ -108,10 +142,42 @@ tignish-antenna-bad:
 	  '</report-database>' > $(TIGNISH_BUILD)/antenna/bad.lyrdb
 	! python3 scripts/lyrdb_summary.py $(TIGNISH_BUILD)/antenna/bad.lyrdb
 
+# Density by layer over the die, the partition and the top's own area. The
+# kit's density deck gives the verdict and its own global figures.
+tignish-density:
+	@mkdir -p $(TIGNISH_BUILD)/density
+	$(TIGNISH_PIN) klayout -b -r scripts/tignish_density.py -rd input=$(TIGNISH_GDS) -rd threads=$(TIGNISH_CORES) \
+	  > $(TIGNISH_BUILD)/density/split.log 2>&1; status=$$?; grep -v -E '^(Warning|fatal)' $(TIGNISH_BUILD)/density/split.log; exit $$status
+
+# the same with a Metal3 plate over the die, which it must report
+tignish-density-bad:
+	@mkdir -p $(TIGNISH_BUILD)/density
+	! $(TIGNISH_PIN) klayout -b -r scripts/tignish_density.py -rd input=$(TIGNISH_GDS) -rd threads=$(TIGNISH_CORES) \
+	  -rd case=tests/cases/density_metal3_plate.py > $(TIGNISH_BUILD)/density/bad.log 2>&1
+	grep -q '^below or above a limit: Metal3: global' $(TIGNISH_BUILD)/density/bad.log
+
+TIGNISH_RUN_DRC = $(TIGNISH_DECKS)/../run_drc.py
+tignish-density-deck:
+	@mkdir -p $(TIGNISH_BUILD)/density/deck
+	$(TIGNISH_PIN) python3 $(TIGNISH_RUN_DRC) --path=$(TIGNISH_GDS) --topcell=tignish --density_only \
+	  --density_thr=$(TIGNISH_CORES) --run_dir=$(TIGNISH_BUILD)/density/deck > $(TIGNISH_BUILD)/density/deck.log 2>&1 || true
+	grep -h -E 'Density %' $(TIGNISH_BUILD)/density/deck/*.log | sed 's/.*: //'
+	python3 scripts/lyrdb_summary.py $$(ls $(TIGNISH_BUILD)/density/deck/*.lyrdb)
+
+# the kit's main and extra rules, which run on one core for over an hour on this die
+tignish-drc-extra:
+	@mkdir -p $(TIGNISH_BUILD)/drc_extra
+	$(TIGNISH_PIN) python3 $(TIGNISH_RUN_DRC) --path=$(TIGNISH_GDS) --topcell=tignish --mp=1 --no_density \
+	  --run_dir=$(TIGNISH_BUILD)/drc_extra > $(TIGNISH_BUILD)/drc_extra.log 2>&1 || true
+	@status=0; for report in main sg13g2_maximal; do echo "== $$report"; \
+	  python3 scripts/lyrdb_summary.py $(TIGNISH_BUILD)/drc_extra/$(basename $(notdir $(TIGNISH_GDS)))_tignish_$$report.lyrdb || status=1; \
+	done; exit $$status
+
 # The whole sign-off of the top takes over an hour, most of it in the decks,
 # so it runs in the background with its own folder. ONLY=group,... narrows it.
 comma := ,
-tignish-signoff:
+tignish_levels = $(if $(ONLY),$(filter levels,$(subst $(comma), ,$(ONLY))),levels)
+tignish-signoff: $(if $(tignish_levels),tignish-core-report)
 	$(TIGNISH_PIN) signoff run signoff/tignish.toml -j $(TIGNISH_CORES) --out $(TIGNISH_BUILD)/signoff $(if $(ONLY),--only $(ONLY)) \
 	  -D tdi_core_views=$(TDI_CORE_VIEWS) -D tdi_core_report=$(TDI_CORE_REPORT) \
 	  -D tignish_results=$(TIGNISH_RESULTS) -D tignish_gds=$(dir $(TIGNISH_GDS)) \

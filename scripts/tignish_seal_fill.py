@@ -40,6 +40,18 @@ METAL_SIZE = (5.0, 2.0)
 METAL_SPACE = 1.2
 METAL_KEEP_OUT = 0.7
 
+# Outside the partition the pad cells' own metal sets the density: they hold
+# little Metal2, which gets 5 um squares 0.6 um apart there, and over 80% of
+# Metal3 to Metal5, whose bars keep 2.4 um apart there so that the top's own
+# area stays under the 60% global maximum.
+OWN_METAL_FILL = {
+    "Metal1": (METAL_SIZE, METAL_SPACE),
+    "Metal2": ((5.0, 5.0), 0.6),
+    "Metal3": (METAL_SIZE, 2.4),
+    "Metal4": (METAL_SIZE, 2.4),
+    "Metal5": (METAL_SIZE, 2.4),
+}
+
 TOP_METAL_SIZE = (10.0, 5.0)
 TOP_METAL_SPACE = 3.0
 TOP_METAL_KEEP_OUT = 7.5
@@ -95,11 +107,9 @@ def grid(allowed, width, height, pitch_x, pitch_y, offset_x=0.0, offset_y=0.0):
     first_x = die_box.left + um(offset_x) + ((box.left - die_box.left) // step_x) * step_x
     first_y = die_box.bottom + um(offset_y) + ((box.bottom - die_box.bottom) // step_y) * step_y
     for y in range(first_y, box.top, step_y):
-        row = db.Region()
         for x in range(first_x, box.right, step_x):
-            row.insert(db.Box(x, y, x + size_x, y + size_y))
-        bars += row.inside(allowed)
-    return bars
+            bars.insert(db.Box(x, y, x + size_x, y + size_y))
+    return bars.inside(allowed)
 
 
 def add(layer_number, bars):
@@ -196,8 +206,12 @@ for name, number in METALS.items():
         keep_out += row_cells
     allowed = inside - keep_out
     width, height = reversed(METAL_SIZE) if name in UPRIGHT else METAL_SIZE
-    bars = grid(allowed, width, height, width + METAL_SPACE, height + METAL_SPACE)
-    say(f"fill {name}: {add(number, bars)} bars")
+    over = grid(allowed & partitions, width, height, width + METAL_SPACE, height + METAL_SPACE)
+    (width, height), space = OWN_METAL_FILL[name]
+    if name in UPRIGHT:
+        width, height = height, width
+    own = grid(allowed - partitions.sized(um(space)), width, height, width + space, height + space)
+    say(f"fill {name}: {add(number, over)} bars over the partition, {add(number, own)} outside it")
 
 for name, number in TOP_METALS.items():
     keep_out = flat(number).sized(um(TOP_METAL_KEEP_OUT)) + pads

@@ -78,7 +78,7 @@ output_ns = [-1.5, 7.5]
 
 [[timing.macro_pin]]
 name = ["u_pad_out_*/pad", "u_pad_bist_*/pad", "u_pad_irq/pad", "u_pad_spi_miso/pad"]
-reason = "the board's 10 pF lies above the output pads' 2.1 pF max_capacitance, but inside their delay tables, which reach 15 pF"
+reason = "the board's 10 pF, and the host's 5 pF at MISO, lie above the output pads' 2.1 pF max_capacitance, but inside their delay tables, which reach 15 pF and 10 pF on the tri-state pad"
 
 [[crossing]]
 scheme = "other"
@@ -111,6 +111,12 @@ name = "tm2_straps_too_close"
 build = "cp tests/cases/tm2_spacing_bad.def build/tignish/flow/results/ihp-sg13g2/tignish/base/6_final.def"
 command = "python3 scripts/check_tm2_spacing.py build/tignish/flow/results/ihp-sg13g2/tignish/base/6_final.def"
 says = "TM2 SPACING FAIL"
+
+[[fault]]
+name = "bond_list_pair_swapped"
+build = "cp tests/cases/bond_list_swapped.rst doc/bond_list.rst"
+command = "python3 scripts/check_bond_list.py doc/bond_list.rst $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef build/tignish/flow/results/ihp-sg13g2/tignish/base/6_final.def"
+says = "BOND LIST FAIL"
 
 # code that no input reaches
 [[coverage.exclude]]

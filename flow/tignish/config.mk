@@ -21,14 +21,24 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 export CORNERS = slow fast
 
 # floorplan
-# The die holds a partition of up to 1990 um square, a 60 um ring channel, the
-# 180 um pad cells and 140 um of bond pad and seal ring on each side. Its edge
-# fills the 25 pad slots of a side on a whole-micron pitch. The core begins
-# 50 um inside the pads, and the core ring fills the channel outside it.
-export DIE_AREA = 0 0 2750 2750
-export CORE_AREA = 370 370 2380 2380
-export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/tignish/pad_ring.tcl
+# The square die follows the partition's LEF, unless the 25 pad slots of an
+# edge need more. The core begins 50 um inside the pads, so the core ring
+# fills the channel outside it and 10 um of rows surround the partition.
 export TIGNISH_BOND_LIST = $(PROJECT_ROOT)/doc/bond_list.rst
+export TIGNISH_RING_OFFSET = 140
+export TIGNISH_RING_CHANNEL = 60
+TIGNISH_CORE_INSET = 50
+TIGNISH_OUTLINE := $(shell python3 $(PROJECT_ROOT)/scripts/tignish_die.py $(TDI_CORE_VIEWS)/tdi_core.lef \
+  $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_io.lef $(TIGNISH_BOND_LIST) --ring-offset $(TIGNISH_RING_OFFSET) \
+  --channel $(TIGNISH_RING_CHANNEL) --core-inset $(TIGNISH_CORE_INSET))
+ifneq ($(words $(TIGNISH_OUTLINE)),5)
+  $(error no die outline from $(TDI_CORE_VIEWS)/tdi_core.lef, see scripts/tignish_die.py)
+endif
+export DIE_AREA = 0 0 $(word 1,$(TIGNISH_OUTLINE)) $(word 1,$(TIGNISH_OUTLINE))
+export CORE_AREA = $(word 2,$(TIGNISH_OUTLINE)) $(word 2,$(TIGNISH_OUTLINE)) $(word 3,$(TIGNISH_OUTLINE)) $(word 3,$(TIGNISH_OUTLINE))
+export TIGNISH_SLOT_PITCH = $(word 4,$(TIGNISH_OUTLINE))
+export TIGNISH_FIRST_SLOT = $(word 5,$(TIGNISH_OUTLINE))
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/tignish/pad_ring.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/tignish/place_core.tcl
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tignish/rows.tcl
 export MAKE_TRACKS = $(PROJECT_ROOT)/flow/tignish/tracks.tcl

@@ -27,21 +27,23 @@ add_global_connection -net VSS -pin_pattern {^vss$} -ground
 add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
 add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 
-# pad rows, 140 um inside the die for the bond pads and the seal ring
-set pad_depth 180.0
-set ring_offset 140.0
+# pad rows inside the bond pads and the seal ring
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set pad_depth [expr {double([[[ord::get_db] findMaster sg13g2_Corner] getHeight]) / $dbu}]
+set ring_offset $::env(TIGNISH_RING_OFFSET)
 make_fake_io_site -name IOLibSite -width 1 -height $pad_depth
 make_fake_io_site -name IOLibCSite -width $pad_depth -height $pad_depth
 make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite -offset $ring_offset
 
-# 25 slots on each edge, one for each lead, on a whole-micron pitch
+# 25 slots on each edge, one for each lead, on the whole-micron pitch of the die outline
+set pitch $::env(TIGNISH_SLOT_PITCH)
+set first_slot $::env(TIGNISH_FIRST_SLOT)
 set die [ord::get_die_area]
-set die_edge [expr {[lindex $die 2] - [lindex $die 0]}]
-set row_start [expr {$ring_offset + $pad_depth}]
-set row_length [expr {$die_edge - 2 * $row_start}]
-set pitch [expr {floor($row_length / 25.0)}]
-set first_slot [expr {$row_start + floor(($row_length - 25 * $pitch) / 2.0)}]
-utl::info FLW 702 "pad slots: pitch $pitch um, row from $row_start um, first slot at $first_slot um"
+set row_end [expr {[lindex $die 2] - [lindex $die 0] - $ring_offset - $pad_depth}]
+if {$first_slot < $ring_offset + $pad_depth || $first_slot + 25 * $pitch > $row_end} {
+  utl::error FLW 708 "pad slots from $first_slot um at $pitch um leave the pad row of [expr {$ring_offset + $pad_depth}] to $row_end um"
+}
+utl::info FLW 702 "pad slots: pitch $pitch um, first slot at $first_slot um, row ends at $row_end um"
 
 set rows {west IO_WEST south IO_SOUTH east IO_EAST north IO_NORTH}
 set placed 0

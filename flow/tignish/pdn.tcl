@@ -21,9 +21,8 @@ add_pdn_ring -grid top -layers {TopMetal2 TopMetal1} -widths 18.0 -spacings 5.0 
 # the free band above the stubs of each slot, centred 25 um above its middle.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die_edge [expr {double([[$block getDieArea] dx]) / $dbu}]
-set slot_pitch [expr {floor(($die_edge - 640.0) / 25.0)}]
-set first_slot [expr {320.0 + floor(($die_edge - 640.0 - 25 * $slot_pitch) / 2.0)}]
+set slot_pitch $::env(TIGNISH_SLOT_PITCH)
+set first_slot $::env(TIGNISH_FIRST_SLOT)
 set core_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
 set strap_offset [expr {$first_slot + $slot_pitch / 2.0 + 25.0 - $core_bottom}]
 add_pdn_stripe -grid top -layer TopMetal2 -width 10.0 -spacing 10.0 -pitch $slot_pitch -offset $strap_offset \

@@ -12,9 +12,10 @@ set master [$partition getMaster]
 
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
-set channel [expr {([$die dx] - [$master getWidth]) / 2.0 / $dbu - 320.0}]
-if {$channel < 60.0 || [$master getWidth] != [$master getHeight]} {
-  utl::error FLW 713 "partition [$master getName] leaves a ring channel of $channel um, less than 60 um, or is not square"
+set pad_row [expr {$::env(TIGNISH_RING_OFFSET) + double([[[ord::get_db] findMaster sg13g2_Corner] getHeight]) / $dbu}]
+set channel [expr {([$die dx] - [$master getWidth]) / 2.0 / $dbu - $pad_row}]
+if {$channel < $::env(TIGNISH_RING_CHANNEL) || [$master getWidth] != [$master getHeight]} {
+  utl::error FLW 713 "partition [$master getName] leaves a ring channel of $channel um, less than $::env(TIGNISH_RING_CHANNEL) um, or is not square"
 }
 set center_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set center_y [expr {([$die yMin] + [$die yMax]) / 2}]

@@ -1,0 +1,127 @@
+#!/usr/bin/env python3
+"""Die outline of the chip top from the partition's LEF, the pad cells and the bond list.
+
+Prints "EDGE CORE_LOW CORE_HIGH SLOT_PITCH FIRST_SLOT" in um, or the derivation
+with --explain. Exits 1 when a file cannot be read or the outline misses a bound.
+"""
+import argparse
+import math
+import re
+import sys
+
+SLOTS_PER_EDGE = 25
+
+
+def fail(message):
+    print(f"DIE ERROR: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def macro_sizes(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(str(error))
+    sizes = {}
+    for name, body in re.findall(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\b", text, re.M | re.S):
+        size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body, re.M)
+        if size:
+            sizes[name] = (float(size[1]), float(size[2]))
+    if not sizes:
+        fail(f"{path} has no MACRO with a SIZE")
+    return sizes
+
+
+def bond_list_cells(path):
+    """Pad cell of every lead that has one, by edge."""
+    try:
+        lines = open(path).read().split("\n")
+    except OSError as error:
+        fail(str(error))
+    edges = {}
+    row = None
+    for line in lines:
+        lead = re.match(r"^   \* - (\d+)\s*$", line)
+        if lead:
+            row = []
+            continue
+        field = re.match(r"^     - ?(.*)$", line)
+        if row is not None and field:
+            row.append(field[1].strip().strip("`"))
+            if len(row) == 4:
+                edge, _, _, cell = row
+                if cell:
+                    edges.setdefault(edge, []).append(cell)
+                row = None
+    if sorted(edges) != ["east", "north", "south", "west"]:
+        fail(f"{path} gives pads on the edges {sorted(edges)}, not on all four")
+    return edges
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("partition_lef")
+    parser.add_argument("io_lef")
+    parser.add_argument("bond_list")
+    parser.add_argument("--ring-offset", type=float, required=True, help="bond pads and seal ring at each die edge")
+    parser.add_argument("--channel", type=float, required=True, help="ring channel between pads and partition")
+    parser.add_argument("--core-inset", type=float, required=True, help="core edge inside the pad cells")
+    parser.add_argument("--explain", action="store_true")
+    args = parser.parse_args()
+
+    partitions = macro_sizes(args.partition_lef)
+    if len(partitions) != 1:
+        fail(f"{args.partition_lef} holds {len(partitions)} macros, not one")
+    (partition_name, (partition_width, partition_height)), = partitions.items()
+    if partition_width != partition_height:
+        fail(f"{partition_name} is {partition_width} x {partition_height} um, not square")
+
+    io = macro_sizes(args.io_lef)
+    corner = io.get("sg13g2_Corner")
+    fillers = [size[0] for name, size in io.items() if name.startswith("sg13g2_Filler")]
+    if corner is None or not fillers:
+        fail(f"{args.io_lef} has no sg13g2_Corner or no filler")
+    pad_depth = corner[1]
+
+    edges = bond_list_cells(args.bond_list)
+    missing = sorted({cell for cells in edges.values() for cell in cells} - set(io))
+    if missing:
+        fail(f"bond list cells missing from {args.io_lef}: {' '.join(missing)}")
+    widest = max(io[cell][0] for cells in edges.values() for cell in cells)
+    fullest = max(edges, key=lambda edge: len(edges[edge]))
+
+    # Every pad keeps at least the smallest filler beside it, since some of
+    # the kit's supply pads break its rules where they abut another pad.
+    slot_min = math.ceil(widest + min(fillers))
+    pad_row = args.ring_offset + pad_depth
+    by_pads = 2 * pad_row + SLOTS_PER_EDGE * slot_min
+    by_partition = partition_width + 2 * (args.channel + pad_row)
+    edge = math.ceil(max(by_pads, by_partition))
+
+    pitch = math.floor((edge - 2 * pad_row) / SLOTS_PER_EDGE)
+    first_slot = pad_row + math.floor((edge - 2 * pad_row - SLOTS_PER_EDGE * pitch) / 2)
+    core_low = pad_row + args.core_inset
+    core_high = edge - core_low
+    if pitch < slot_min:
+        fail(f"slot pitch {pitch} um under {slot_min} um")
+    if core_high - core_low < partition_width:
+        fail(f"core of {core_high - core_low} um does not hold the {partition_width} um partition")
+
+    if args.explain:
+        print(f"partition {partition_name}: {partition_width:.3f} um square")
+        print(f"pad cells {pad_depth:g} um deep, widest {widest:g} um, smallest filler {min(fillers):g} um, "
+              f"fullest edge {fullest} with {len(edges[fullest])} pads")
+        print(f"set by the partition: {partition_width:.3f} + 2 x ({args.channel:g} + {pad_depth:g} + "
+              f"{args.ring_offset:g}) = {by_partition:.3f} um")
+        print(f"set by the pads: 2 x ({args.ring_offset:g} + {pad_depth:g}) + {SLOTS_PER_EDGE} x {slot_min} = {by_pads:.0f} um")
+        print(f"die edge {edge} um ({'partition' if by_partition >= by_pads else 'pads'}), "
+              f"area {edge * edge / 1e6:.4f} mm2")
+        print(f"slot pitch {pitch} um, first slot at {first_slot} um, core {core_low:g} to {core_high:g} um, "
+              f"ring channel {(edge - partition_width) / 2 - pad_row:.3f} um")
+    else:
+        print(f"{edge} {core_low:g} {core_high:g} {pitch} {first_slot:g}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
