@@ -23,13 +23,13 @@ signoff: signoff-core signoff-top signoff-own
 signoff-core:
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory views
-	signoff run signoff/tdi_core.toml --out $(BUILD)/signoff/tdi_core -j $(NUM_CORES)
+	signoff run signoff/tdi_core.toml --record --out $(BUILD)/signoff/tdi_core -j $(NUM_CORES)
 
 signoff-top: tignish-gds
-	signoff run signoff/tignish.toml --out $(BUILD)/signoff/tignish -j $(NUM_CORES)
+	signoff run signoff/tignish.toml --record --out $(BUILD)/signoff/tignish -j $(NUM_CORES)
 
 signoff-own:
-	$(MAKE) --no-print-directory own-checks own-checks-bad
+	$(MAKE) --no-print-directory -k -j 4 own-checks own-checks-bad
 
 # placed-partition views, so that CI can synthesize the chip top without a routed partition
 CI_VIEWS = $(CI_BUILD)/tdi_core_views

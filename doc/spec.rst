@@ -635,10 +635,24 @@ A 40 um channel between the two bank columns carries the clock trunk, the BIST
 bus and the register bus. Across the width, 1,990 um less two banks and the
 channel leaves 579 um for both bands and the 20 um halos. The four rows, two
 spines and the history take about 1,430 um of the height, which leaves about
-560 um for the north and south bands. The die is the partition plus a 60 um
-ring channel, the 180 um pads and 140 um of bond pad and seal ring on each
-side, about 2.75 mm square; the 25 west pads need 2.36 mm, so utilization and
-not the pad ring sets the edge.
+560 um for the north and south bands. 
+
+The die is square. Its edge is the partition's edge from its LEF plus, on each
+side, a 60 um ring channel, the 180 um pad cells and 140 um of bond pad and
+seal ring, rounded up to a whole micron, unless the pad ring needs more. Each
+edge has 25 pad slots on a whole-micron pitch, and every slot of the full west
+edge holds an 80 um pad and at least the kit's 1 um I/O filler, because some
+of the kit's supply pads break its rules where they abut another pad. For a
+partition edge P in micrometres the die edge is::
+
+   E = max(ceil(P + 760), 2,665) um
+   slot pitch = floor((E - 640) / 25) um
+
+so the pad ring sets the edge only for a partition under 1,905 um, and the die
+stays within the goal of 7.57 mm2 for a partition of up to 1,991 um. The
+partition's outline comes from 52% starting utilization of its synthesized
+area; at 32 lags its edge is 1,944.34 um, which gives a 2,705 um die
+(7.317 mm2) with an 82 um slot pitch (run route-2).
 
 Power
 -----
