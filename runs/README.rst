@@ -98,6 +98,24 @@ core area. Records of the runs follow the table.
      - 0
      - router 0; density M1 33.1%, M2 28.7% (35% needed)
      - die 2,750 x 2,750 um
+   * - route-2
+     - 0d9b378
+     - routed, ECO, sign-off slack and electrical (32 lags)
+     - +0.150
+     - 0
+     - +0.096
+     - 0
+     - 0 (main rules, before the ECO margin change)
+     - 3.78 mm2 die, 752,680 um2 of cells
+   * - top-2
+     - bb6307d
+     - top rebuilt to GDS on the full4 views, electrical and slack groups
+     - +0.340
+     - 0
+     - +0.936
+     - 0
+     - router 0; density M1 33.3%, M2 32.1% (partition without fill)
+     - die 2,745 x 2,745 um
 
 synth-1
 -------
@@ -287,3 +305,74 @@ the final testbench (ten runs): 27 checks pass, gatesim now 18 of 18, mutants
 the record row removed from the pending list, the partition's verdict is
 SIGNOFF OPEN on mutants alone. The added estimator case at 0.167 rows per
 frame did not catch the surviving inverted bit of ``u_corr.acc``.
+
+route-2
+-------
+
+Three faults of full4 were taken up at their causes, on both the 48-lag and the
+32-lag netlists, each from a clean build.
+
+Global routing overflowed by 10 to 11 tracks on 10 to 11 gcell edges of the
+centre channel. A routed cut across the channel crossed 84 vertical segments
+(39 on Metal2, 45 on Metal4), mostly the normalizer's and the banks' pipeline
+nets, none of BIST or the register bus. The cause was the power grid: the fixed
+TopMetal1 offset put a VDD strap inside the channel (x = 989.3 um, channel
+972.1 to 1,011.8 um), and a VSS strap joined it for the channel's own rails.
+Their via stacks at every rail left 8 of 15 vertical tracks in each gcell under
+them. The straps now stand in pairs whose offset follows from the placed banks,
+the rows in the channel are cut, and the rail vias take three cuts, which raised
+the Metal2 capacity from 384,610 to 422,468 tracks and Metal4 from 598,982 to
+658,598. Global routing then ends with no overflow at 48 and at 32 lags, also
+after the repairs; detailed routing ends with no violation. Keeping the channel
+rows left 1 to 4 tracks.
+
+The partition carried no metal fill, so the chip missed the kit's density
+rules over it. A fill stage now writes bars along each layer's routing
+direction into the final GDS, 0.5 to 0.6 um from drawn metal, clear of the
+SRAMs on Metal1 to Metal4. The kit's density deck on the partition's GDS:
+
+.. code-block:: text
+
+   layer      before (full4)   after (32 lags)
+   Metal1         27.03%          43.43%
+   Metal2         17.87%          39.19%
+   Metal3         20.90%          40.12%
+   Metal4         18.67%          41.05%
+   Metal5         11.70%          40.46%
+   TopMetal1      10.50%          41.37%
+
+55 density markers before, none on a metal after; Activ (32.8%) and TopMetal2
+are left to the chip, whose own area brings them. DRC with the main rules and
+LVS passed on the filled GDS. The fill is not in the extraction.
+
+The clock trees were longer than the allowances of the partition budgets, and
+cutting the channel rows lengthened the core tree further (mean arrival at the
+slow corner after extraction: ``core_clk`` 2.01 ns, ``pix_clk`` 1.33 ns,
+``spi_sclk`` 1.05 ns at 32 lags). The pixel and SPI clock muxes stand far from
+their pins. The budgets were derived again from the built trees (specification,
+Partition budgets), with L of 2.1, 1.4 and 1.1 ns. At 32 lags the longer tree
+left the reset fan-out of ``u_mbist.dp_reset`` into ``u_peak`` at -0.328 ns in
+sign-off, which the ECO's own extraction read 0.45 ns better, so the ECO now
+repairs setup to a 0.5 ns margin; sign-off then read +0.150 ns setup and
++0.096 ns hold, and every electrical item passed. Not done here: DRC and LVS
+after the margin change (checked in the closure run), and the clock muxes
+placed at their pins.
+
+top-2
+-----
+
+The chip top rebuilt on the full4 partition views with the changes of this
+pass. The die follows from the partition's LEF (specification, Floorplan):
+2,745 um for the 1,984.5 um partition, 7.535 mm2 against the 7.57 mm2 goal.
+``spi_miso`` carries the 5 pF of the limits. The pad nets are repaired after
+the antenna cells, which took ``u_pad_test_mode/p2c`` from 1.327 ns to 0.220 ns
+at the slow corner. Sign-off's electrical and slack groups passed every item
+(setup +0.340 ns, hold +0.936 ns); grid, IR (0.42% VDD, 0.35% VSS), routing,
+antenna and macros passed too. The strict antenna deck found no marker on the
+top's GDS (16 minutes on one core). The kit's main rules with its extra
+options found 1,072 recommended pad exit-length markers, each 145 um from the
+die edge where the kit's bond pad meets its I/O cell, and 8 off-grid Metal1
+pins inside the kit's SRAM cell ``RM_IHPSG13_1P_BLDRV``; the extra rule deck
+did not finish. With the partition still unfilled, the die read Metal1 33.3%
+and Metal2 32.1%, and GatPoly 15.5% against 15%: the top's own area holds
+7.4% GatPoly, in the pad cells, and passes only with the partition's share.
