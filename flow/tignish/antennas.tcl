@@ -73,6 +73,39 @@ foreach target $targets {
 }
 utl::info FLW 733 "$placed antenna cells at the partition's edge"
 
+# Each partition output that drives a pad gets a buffer beside the partition's
+# pin. The partition's drivers are sized for its 80 fF port budget, and the
+# wire to a pad slot at the die's edge is longer: at 100 fF the input slew of a
+# sort output pad rose to 0.63 ns and its pad delay by 0.6 ns, which took the
+# data past out_clk, whose net was shorter. The forwarded clock gets the same
+# buffer as its data.
+set pad_nets {}
+set partition [lindex [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} { continue }
+  set inst
+}] 0]
+foreach iterm [$partition getITerms] {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [[$iterm getMTerm] getIoType] ne "OUTPUT"} { continue }
+  foreach load [$net getITerms] {
+    if {[[[$load getInst] getMaster] getType] eq "PAD" || [string match "sg13g2_IOPad*" [[[$load getInst] getMaster] getName]]} {
+      lappend pad_nets [list $net $iterm]
+      break
+    }
+  }
+}
+foreach entry $pad_nets {
+  lassign $entry net iterm
+  lassign [pin_centre $iterm] x y
+  set site [nearest_site $block $x $y [[[ord::get_db] findMaster sg13g2_buf_4] getWidth]]
+  set name [regsub -all {[^A-Za-z0-9_]} [$net getName] _]
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
+    -location [list [expr {double([lindex $site 0]) / $dbu}] [expr {double([lindex $site 1]) / $dbu}]] \
+    -buffer_name pad_driver_$name -net_name ${name}_to_pad
+}
+utl::info FLW 734 "[llength $pad_nets] partition outputs buffered toward their pads"
+
 # The input pads allow 1.2 ns of slew at p2c, and a partition pin of half a
 # picofarad takes an input pad past it, so the pad nets are repaired with the
 # diodes in place. Placement estimates read about 15% under extraction here,
