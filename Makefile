@@ -180,7 +180,7 @@ final-copy:
 # func, then setup and hold in shift; written as a flow variant, whose final report and GDS follow
 ECO_RESULTS = $(CORE_BUILD)/orfs/results/ihp-sg13g2/tdi_core/eco
 eco_round = bash -c '. $(CORE_VARS) && $(if $(4),HOLD_SLACK_MARGIN=$(4)) ECO_ODB=$(1) ECO_SDC=constraints/tdi_core.$(2).sdc ECO_REPAIR="$(3)" \
-    ECO_OUT=$(CORE_BUILD)/eco/$(2) $(PIN) $(PNR_SCRIPT) scripts/eco.tcl > $(CORE_BUILD)/eco/$(2).log 2>&1'
+    ECO_OUT=$(CORE_BUILD)/eco/$(or $(5),$(2)) $(PIN) $(PNR_SCRIPT) scripts/eco.tcl > $(CORE_BUILD)/eco/$(or $(5),$(2)).log 2>&1'
 .PHONY: eco
 eco: final
 	@mkdir -p $(ECO_RESULTS) $(CORE_BUILD)/eco
@@ -188,11 +188,13 @@ eco: final
 	    --outputs $(CORE_BUILD)/eco/func.odb -- $(call eco_round,$(CORE_RESULTS)/6_final.odb,func,design setup hold)
 	@$(STAGE) eco_shift --after eco_func --files scripts/eco.tcl constraints/tdi_core.shift.sdc $(CORE_BUILD)/eco/func.odb \
 	    --outputs $(CORE_BUILD)/eco/shift.odb -- $(call eco_round,$(CORE_BUILD)/eco/func.odb,shift,setup hold,$(SHIFT_HOLD_MARGIN))
-	@grep -hE '^(before|after):' $(CORE_BUILD)/eco/func.log $(CORE_BUILD)/eco/shift.log
-	cp $(CORE_BUILD)/eco/shift.odb $(ECO_RESULTS)/6_1_fill.odb
+	@$(STAGE) eco_func_last --after eco_shift --files scripts/eco.tcl constraints/tdi_core.func.sdc $(CORE_BUILD)/eco/shift.odb \
+	    --outputs $(CORE_BUILD)/eco/func_last.odb -- $(call eco_round,$(CORE_BUILD)/eco/shift.odb,func,setup keep_hold,,func_last)
+	@grep -hE '^(before|after):' $(CORE_BUILD)/eco/func.log $(CORE_BUILD)/eco/shift.log $(CORE_BUILD)/eco/func_last.log
+	cp $(CORE_BUILD)/eco/func_last.odb $(ECO_RESULTS)/6_1_fill.odb
 	cp $(CORE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(CORE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	@$(STAGE) eco_report --after eco_shift --outputs $(ECO_RESULTS)/6_final.gds -- \
+	@$(STAGE) eco_report --after eco_func_last --outputs $(ECO_RESULTS)/6_final.gds -- \
 	    $(PIN) $(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 	@$(call metal_fill,eco_metal_fill,eco_report,$(ECO_RESULTS))
 	@$(MAKE) --no-print-directory final-copy FINAL_RESULTS=$(ECO_RESULTS)

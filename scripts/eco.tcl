@@ -35,9 +35,16 @@ remove_fillers
 global_route -start_incremental
 # the sign-off extracts the slow corner at 1.12 times the rules' capacitance, which this extraction lacks
 if {"design" in $::env(ECO_REPAIR)} { repair_design -slew_margin 20 -cap_margin 20 }
+# The last func round comes after shift's hold repair, whose delay cells share the scan inputs'
+# capture paths with func setup; those cells stay as they are, so shift keeps its hold.
+if {"keep_hold" in $::env(ECO_REPAIR)} {
+    set_dont_touch [get_cells hold*]
+}
 # The sign-off read the reset fan-out of u_mbist.dp_reset into u_peak 0.45 ns later than this
 # extraction does, so setup is repaired to 0.5 ns here.
-if {"setup" in $::env(ECO_REPAIR)} {
+if {"setup" in $::env(ECO_REPAIR) && "hold" ni $::env(ECO_REPAIR)} {
+    repair_timing -setup -setup_margin 0.5
+} elseif {"setup" in $::env(ECO_REPAIR)} {
     repair_timing -setup_margin 0.5 -hold_margin $::env(HOLD_SLACK_MARGIN)
 } elseif {"hold" in $::env(ECO_REPAIR)} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

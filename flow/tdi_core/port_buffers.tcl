@@ -16,8 +16,10 @@ foreach bterm [$block getBTerms] {
     set box [$bterm getBBox]
     set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2)) / double($units)}]
     set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2)) / double($units)}]
+    # bus brackets in an instance name break the parasitics' name map at sign-off
+    set base [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
     set buffer [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -location [list $x $y] \
-        -buffer_name [$bterm getName]_input -net_name [$bterm getName]_buffered]
+        -buffer_name ${base}_input -net_name ${base}_buffered]
     set_dont_touch $buffer
     lappend buffered [$bterm getName]
 }
