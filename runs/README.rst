@@ -116,6 +116,15 @@ core area. Records of the runs follow the table.
      - 0
      - router 0; density M1 33.3%, M2 32.1% (partition without fill)
      - die 2,745 x 2,745 um
+   * - closure-1
+     - 41d4f2c
+     - ``make signoff`` from a clean checkout, both levels and own checks
+     - -0.167 (partition), -0.044 (top)
+     - -0.238
+     - +0.012
+     - 0
+     - 0 (main rules and density, both levels)
+     - die 2,705 x 2,705 um, 35,273 synthesized cells
 
 synth-1
 -------
@@ -376,3 +385,41 @@ pins inside the kit's SRAM cell ``RM_IHPSG13_1P_BLDRV``; the extra rule deck
 did not finish. With the partition still unfilled, the die read Metal1 33.3%
 and Metal2 32.1%, and GatPoly 15.5% against 15%: the top's own area holds
 7.4% GatPoly, in the pad cells, and passes only with the partition's share.
+
+closure-1
+---------
+
+The first ``make signoff`` of the 32-lag design from a clean checkout, with the
+flow of route-2 and top-2. The partition reached SIGNOFF FAIL with 25 checks
+passing, mutants among them (tignish 26 of 30 and 17 of 20, tdi_core 28 of 30
+and 18 of 20):
+
+.. code-block:: text
+
+   FAIL  parasitics  2 of 43674 loaded nets have no or partial parasitics: pix_data[0], pix_data_0__buffered10817
+   FAIL  slack       setup/func/slow_1p08V_125C: -0.16677 ns, spi_mosi to u_spi.cmd_addr[0]$_DFFE_PN0P_/D; 4 of 13905 endpoints miss
+   FAIL  power, ir   the parasitics do not fit the layout (instance pix_data\[0\]_input10817:A not found)
+
+The input buffer that the flow adds beside ``pix_data[0]`` kept the port's
+brackets in its instance name, which the parasitics' name map cannot carry;
+the flow now names these buffers with underscores. The ``spi_mosi`` path into
+``u_spi`` holds the delay cells that shift-mode capture needs (its hold at the
+fast corner was +0.10 to +0.15 ns), and the last ECO round, in shift mode,
+added two of them after the func round had closed setup. A last func round now
+follows the shift round, repairing setup only with every hold cell kept.
+
+The chip top passed 29 checks, among them DRC with density (the partition's
+fill brought Metal1 and Metal2 over 35%), LVS, electrical, gatesim, mutants and
+the goals (die 7.317 mm2). It failed levels, since the partition's report said
+FAIL, and output setup by 0.044 ns on ``out_line_valid``: the partition's
+output drove 100 fF of top wire at 0.63 ns of slew, and its pad came 0.6 ns
+later than that of ``out_clk``. The top now buffers each partition output that
+drives a pad; on the same views its slack group then passed with +0.158 ns
+setup and +1.029 ns hold.
+
+The own checks passed on this build: floorplan and utilization (52.13%), SRAM
+paths (every group keeps 0.4 ns), four-state outputs, scan shift through all
+eight chains (803 and 804 flops, 11 lockup latches), TopMetal2 spacing (152
+shapes), the bond list (78 pads), and flat timing (func and bist +0.122 ns
+setup and +0.123 ns hold at the fast corner, shift +2.464 ns and +0.123 ns).
+The IR split failed, since the partition's report had no drop figure.
