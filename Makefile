@@ -177,10 +177,17 @@ final-copy:
 	@echo "final: $(FINAL_RESULTS)"
 
 # repairs on the routed database, each timed on an extraction of its own: electrical limits, setup and hold in
-# func, then setup and hold in shift; written as a flow variant, whose final report and GDS follow
+# func, setup and hold in shift, setup alone in func with the hold cells kept, then shift timed once more;
+# written as a flow variant, whose final report and GDS follow
 ECO_RESULTS = $(CORE_BUILD)/orfs/results/ihp-sg13g2/tdi_core/eco
-eco_round = bash -c '. $(CORE_VARS) && $(if $(4),HOLD_SLACK_MARGIN=$(4)) ECO_ODB=$(1) ECO_SDC=constraints/tdi_core.$(2).sdc ECO_REPAIR="$(3)" \
-    ECO_OUT=$(CORE_BUILD)/eco/$(or $(5),$(2)) $(PIN) $(PNR_SCRIPT) scripts/eco.tcl > $(CORE_BUILD)/eco/$(or $(5),$(2)).log 2>&1'
+eco_round = bash -c '. $(CORE_VARS) && $(if $(4),HOLD_SLACK_MARGIN=$(4)) $(if $(6),ECO_SETUP_MARGIN=$(6)) \
+    ECO_ODB=$(1) ECO_SDC=constraints/tdi_core.$(2).sdc ECO_REPAIR="$(3)" ECO_OUT=$(CORE_BUILD)/eco/$(or $(5),$(2)) \
+    $(PIN) $(PNR_SCRIPT) scripts/eco.tcl > $(CORE_BUILD)/eco/$(or $(5),$(2)).log 2>&1'
+
+# The sign-off read spi_mosi into u_spi.cmd_addr[0] 0.11 ns later at the slow corner than this extraction
+# did, so the last func round aims 0.15 ns past zero. A larger margin speeds up the shared path and costs
+# shift hold on the same pins.
+ECO_LAST_SETUP_MARGIN = 0.15
 .PHONY: eco
 eco: final
 	@mkdir -p $(ECO_RESULTS) $(CORE_BUILD)/eco
@@ -189,12 +196,16 @@ eco: final
 	@$(STAGE) eco_shift --after eco_func --files scripts/eco.tcl constraints/tdi_core.shift.sdc $(CORE_BUILD)/eco/func.odb \
 	    --outputs $(CORE_BUILD)/eco/shift.odb -- $(call eco_round,$(CORE_BUILD)/eco/func.odb,shift,setup hold,$(SHIFT_HOLD_MARGIN))
 	@$(STAGE) eco_func_last --after eco_shift --files scripts/eco.tcl constraints/tdi_core.func.sdc $(CORE_BUILD)/eco/shift.odb \
-	    --outputs $(CORE_BUILD)/eco/func_last.odb -- $(call eco_round,$(CORE_BUILD)/eco/shift.odb,func,setup keep_hold,,func_last)
-	@grep -hE '^(before|after):' $(CORE_BUILD)/eco/func.log $(CORE_BUILD)/eco/shift.log $(CORE_BUILD)/eco/func_last.log
+	    --outputs $(CORE_BUILD)/eco/func_last.odb -- \
+	    $(call eco_round,$(CORE_BUILD)/eco/shift.odb,func,setup keep_hold,,func_last,$(ECO_LAST_SETUP_MARGIN))
+	@$(STAGE) eco_shift_check --after eco_func_last --files scripts/eco.tcl constraints/tdi_core.shift.sdc \
+	    $(CORE_BUILD)/eco/func_last.odb --outputs $(CORE_BUILD)/eco/shift_check.hold.rpt -- \
+	    $(call eco_round,$(CORE_BUILD)/eco/func_last.odb,shift,,,shift_check)
+	@grep -hE '^(before|after):' $(addprefix $(CORE_BUILD)/eco/,func.log shift.log func_last.log shift_check.log)
 	cp $(CORE_BUILD)/eco/func_last.odb $(ECO_RESULTS)/6_1_fill.odb
 	cp $(CORE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(CORE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	@$(STAGE) eco_report --after eco_func_last --outputs $(ECO_RESULTS)/6_final.gds -- \
+	@$(STAGE) eco_report --after eco_shift_check --outputs $(ECO_RESULTS)/6_final.gds -- \
 	    $(PIN) $(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 	@$(call metal_fill,eco_metal_fill,eco_report,$(ECO_RESULTS))
 	@$(MAKE) --no-print-directory final-copy FINAL_RESULTS=$(ECO_RESULTS)

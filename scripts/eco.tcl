@@ -1,6 +1,6 @@
 # Repairs on the routed partition, timed on its own extraction: electrical limits, hold and setup as
 # ECO_REPAIR names them, in the mode of ECO_SDC; then incremental global and detailed routing of what
-# changed, fill and supplies.
+# changed, fill and supplies. With ECO_REPAIR empty the round only times the layout, and fails on a miss.
 set kit $::env(PLATFORM_DIR)
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set out $::env(ECO_OUT)
@@ -31,6 +31,16 @@ extracted $out.before.spef
 puts "before: setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out.before.limits
 
+if {$::env(ECO_REPAIR) eq ""} {
+    report_checks -path_delay min -group_path_count 20 -format end > $out.hold.rpt
+    report_checks -path_delay max -group_path_count 20 -format end > $out.setup.rpt
+    if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+        puts "ECO CHECK FAILED: $::env(ECO_SDC) misses setup or hold"
+        exit 1
+    }
+    exit
+}
+
 remove_fillers
 global_route -start_incremental
 # the sign-off extracts the slow corner at 1.12 times the rules' capacitance, which this extraction lacks
@@ -40,11 +50,13 @@ if {"design" in $::env(ECO_REPAIR)} { repair_design -slew_margin 20 -cap_margin 
 if {"keep_hold" in $::env(ECO_REPAIR)} {
     set_dont_touch [get_cells hold*]
 }
-# The sign-off read the reset fan-out of u_mbist.dp_reset into u_peak 0.45 ns later than this
-# extraction does, so setup is repaired to 0.5 ns here.
 if {"setup" in $::env(ECO_REPAIR) && "hold" ni $::env(ECO_REPAIR)} {
-    repair_timing -setup -setup_margin 0.5
+    # Cells are only sized in a setup round: new buffers on the shared spi_mosi path sped it up at the
+    # fast corner as well, and took shift hold on the same pins to 0.02 ns.
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning
 } elseif {"setup" in $::env(ECO_REPAIR)} {
+    # The sign-off read the reset fan-out of u_mbist.dp_reset into u_peak 0.45 ns later than this
+    # extraction does, so setup is repaired to 0.5 ns here.
     repair_timing -setup_margin 0.5 -hold_margin $::env(HOLD_SLACK_MARGIN)
 } elseif {"hold" in $::env(ECO_REPAIR)} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
