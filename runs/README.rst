@@ -125,6 +125,15 @@ core area. Records of the runs follow the table.
      - 0
      - 0 (main rules and density, both levels)
      - die 2,705 x 2,705 um, 35,273 synthesized cells
+   * - closure-2
+     - fa6866e
+     - ``make signoff``, stopped in the partition's sign-off after its slack group
+     - +0.111
+     - 0
+     - -0.029 (shift, fast)
+     - 0
+     - 0 (main rules)
+     - as closure-1
 
 synth-1
 -------
@@ -423,3 +432,23 @@ eight chains (803 and 804 flops, 11 lockup latches), TopMetal2 spacing (152
 shapes), the bond list (78 pads), and flat timing (func and bist +0.122 ns
 setup and +0.123 ns hold at the fast corner, shift +2.464 ns and +0.123 ns).
 The IR split failed, since the partition's report had no drop figure.
+
+closure-2
+---------
+
+The fixes of closure-1 in a second clean ``make signoff``. The partition's
+parasitics, power and IR passed with the renamed input buffers, and func setup
+passed (+0.111 ns, ``spi_cs_n`` into ``u_spi.shift_in``), but shift hold at the
+fast corner missed on three scan and capture inputs:
+
+.. code-block:: text
+
+   FAIL  slack  hold/shift/fast_1p32V_m40C: -0.029434 ns, pix_data[1] to u_fifo.g_entry[6].word[13]$_DFF_P_/SCD; 3 of 20365 endpoints miss
+
+The last func round had added buffers on input paths that shift capture shares
+(82 to 103 of them in trials), and they sped those paths up at the fast corner
+too. The round now only sizes cells, to a 0.15 ns margin, and a last shift
+round times the layout and stops the build on a miss. On the closure-1 layout
+that gave func setup +0.049 ns and shift hold +0.042 ns in sign-off's slack
+group, with parasitics, electrical, routing, DRC, LVS and antenna passing. The
+run was stopped after the slack group to make room for closure-3.
