@@ -23,34 +23,31 @@ pad, and its slot holds I/O filler cells.
      - value
      - derivation
    * - die edge
-     - 2,745 um
-     - the partition's 1,984.455 um, plus 60 um ring channel, 180 um pad cell
-       and 140 um of bond pad and seal ring on each side, rounded up to a whole
-       micron
+     - 2,705 um
+     - derived from the partition's edge in the specification, section
+       Floorplan (run route-2)
    * - corner cells
      - 180 x 180 um
      - at 140 um from each die edge
    * - pad row
-     - 2,105 um
-     - 2,745 um less two 140 um margins and two corner cells
+     - 2,065 um
+     - the die edge less two 140 um margins and two corner cells
    * - slot pitch
-     - 84 um
-     - the whole microns of a 25th of the pad row, an 80 um pad and a 4 um
-       filler, with 2 um left at the south or west end of each row and 3 um at
+     - 82 um
+     - the whole microns of a 25th of the pad row, an 80 um pad and a 2 um
+       filler, with 7 um left at the south or west end of each row and 8 um at
        the other
    * - west edge
      - 2,385 um
      - 25 pads with a 1 um filler beside each and two corners, the fullest
-       edge, inside 2,465 um
+       edge, inside 2,425 um
 
-The west edge is full. Its pads need a slot of at least 81 um, since some of
-the kit's supply pads break its rules where they abut another pad, so the ring
-alone would set the die (2,665 um) only if the partition were smaller than
-1,905 um. At 52% utilization the partition is larger and sets the die. The flow
-derives the die edge from the partition's LEF (``scripts/tignish_die.py``), so a
-change of the partition's outline moves the die edge by the same amount,
-rounded up to a whole micron, and the slot pitch by one 25th of it, rounded
-down. ``make tignish-bond-list`` holds the table below to the final layout.
+The west edge is full, and the partition, not the pad ring, sets the die
+(specification, section Floorplan). The flow derives the die edge from the
+partition's LEF, so a change of the partition's outline moves the die edge by
+the same amount, rounded up to a whole micron, and the slot pitch by one 25th
+of it, rounded down. ``make tignish-bond-list`` holds the table of leads to the
+final layout.
 
 Supply placement
 ----------------

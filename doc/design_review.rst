@@ -6,9 +6,10 @@ for one kind of failure: ordinary operation, limits and mode changes, and
 budgets. A second reading of the plan against the requirements added cases
 C1 to C4. The change of the lag count (R10) was reviewed in the same way, by a
 reader given only the requirements and the changed specification, and its
-findings stand as R10.1 to R10.7. Each finding is stated with its failing case and the fix that the
-specification now carries. The last column names the testbench run or check
-that covers it; runs are listed in ``tb/README.rst``.
+findings stand as R10.1 to R10.7. Each finding is stated with its failing case
+and the fix that the specification now carries. The last column names the
+testbench run or check that covers it. The runs are described in "Chip
+testbench", section Runs.
 
 .. list-table::
    :header-rows: 1
@@ -25,46 +26,47 @@ that covers it; runs are listed in ``tb/README.rst``.
        a fraction of 0.70 and a step moving from 0.28 to 0.32, a line is never
        sent or zeroed and later corrupts line l+32.
      - high
-     - The estimate of frame f sets the step from f+2 to f+3; the reciprocal
-       is computed a frame ahead (spec, Velocity estimator and Normalization).
-     - bench runs ``latency`` (step ramp) and ``estimator``: every line once,
-       128 beats, equal to the model; ``line_bank`` assertion on the zero
-       write-back
+     - The estimate of frame f sets the step from f+2 to f+3, and the
+       reciprocal is computed a frame ahead (specification, sections Velocity
+       estimator and Normalization).
+     - bench runs ``latency`` (step ramp) and ``estimator``, with every line
+       sent once in 128 beats and equal to the model, and the ``line_bank``
+       assertion on the zero write-back
    * - R2
-     - No frame marker crossed the FIFO: after the 512-cycle clear the port
+     - No frame marker crossed the FIFO, so after the 512-cycle clear the port
        opened mid-frame and column 56 was counted as column 0 for ever.
      - high
-     - The FIFO carries a frame-start bit; the write side waits for a frame
-       start after every clear; a misplaced marker restarts the core.
-     - bench runs ``resets`` and ``overflow`` (reset and soft reset mid-frame,
+     - The FIFO carries a frame-start bit, and the write side waits for a
+       frame start after every clear. A misplaced marker restarts the core.
+     - bench runs ``reset`` and ``overflow`` (reset and soft reset mid-frame,
        frame start mid-column and with ``pix_valid`` low)
    * - R3
-     - BIST entered and left mid-traffic: accesses around BIST_EN edges, FIFO
-       overflow during the run, March data on the east pads.
+     - BIST entered and left mid-traffic, with accesses around BIST_EN edges,
+       FIFO overflow during the run and March data on the east pads.
      - high
      - A mode sequencer closes the port, drains with ``out_line_valid`` low,
        flushes the FIFO, idles every MEN around each BIST_EN edge, and clears
        and reopens after the run.
-     - bench run ``bist`` (pin and SPI start mid-traffic, back to traffic);
-       assertion in ``mbist_ctrl`` on MEN around BIST_EN edges
+     - bench run ``bist`` (pin and SPI start mid-traffic, back to traffic) and
+       the assertion in ``mbist_ctrl`` on MEN around BIST_EN edges
    * - R4
      - The lag window missed both ends of the speed range, and the history
        was undefined after reset and BIST.
      - high
-     - 32 lags at the delays of the table (7 to 21, then 23 to 55 by two),
-       whose second and second-last entries hold the peaks of 1 and 0.15 row
-       per frame inside it (R10); history cleared with the banks; default
-       step until ``d(31) + 2`` frames and an interior peak above the
-       threshold; clamp to 0.15 to 1.
+     - The table of 32 delays (R10) holds the peaks of 1 and 0.15 row per
+       frame in its second and second-last entries. The history is cleared
+       with the banks. The default step holds until ``d(31) + 2`` frames and
+       an interior peak above the threshold, and the step is clamped to 0.15
+       to 1.
      - bench run ``estimator`` at 1.0, 0.96, 0.5, the join, 0.167 and 0.15
-       rows per frame, flat scene, after BIST; four-state simulation of the
-       control outputs
+       rows per frame, flat scene and after BIST, and the four-state
+       simulation of the control outputs
    * - R5
      - The SPI reset was released by a synchronizer on a stopped clock, so
        the first two bits of the first transfer after reset were lost.
      - high
      - Asynchronous reset while ``rst_n`` is low or ``spi_cs_n`` is high,
-       released by the falling ``spi_cs_n``; the received word is kept outside
+       released by the falling ``spi_cs_n``. The received word is kept outside
        that reset.
      - bench run ``spi`` (first transfer after each reset, back-to-back
        transfers, ``spi_cs_n`` rising right after a write)
@@ -72,48 +74,48 @@ that covers it; runs are listed in ``tb/README.rst``.
      - MISO launched on the falling edge has 2.75 ns against 4.35 ns of pad
        delay.
      - high
-     - MISO is launched at the rising edge and sampled a period later; reads
+     - MISO is launched at the rising edge and sampled a period later. Reads
        have a dummy byte and a holding register.
-     - sign-off timing of ``spi_miso`` in ``func``; bench run ``spi`` samples
-       MISO a full period after launch
+     - sign-off timing of ``spi_miso`` in ``func``, and bench run ``spi``,
+       which samples MISO a full period after launch
    * - R7
      - The forwarded clock leaves about 0.3 ns of skew budget, and the
        same-edge hold check on the east outputs fails by about 2 ns.
      - medium
-     - No scan mux after the output registers; registers and divider in one
-       cluster at the east pads; hold exception backed by the assertion that
-       east outputs change only where ``out_clk`` falls.
-     - sign-off timing of the east ports; bench assertions
+     - No scan mux follows the output registers, which stand with the divider
+       in one cluster at the east pads. The hold exception rests on the
+       assertion that east outputs change only where ``out_clk`` falls.
+     - sign-off timing of the east ports, and the bench assertions
        ``east_launch_check`` and ``east_launch_phase`` in every run
    * - R8
      - The SRAM read path has 0.74 ns for wire and skew, and 32 capture flops
        cannot share a macro's leaf net.
      - medium
      - Each macro gets its own sub-tree, clocked about 0.4 ns ahead of its
-       capture flops; skew within 0.2 ns of that offset.
-     - ``scripts/sram_paths.tcl`` (setup slack of every SRAM path in ``func``
-       at the slow corner against 0.4 ns): at least 1.31 ns, macros 0.41 to
-       0.60 ns ahead (run full4)
+       capture flops, with skew within 0.2 ns of that offset.
+     - ``make sram-paths``, the setup slack of every SRAM path in ``func`` at
+       the slow corner against 0.4 ns, at least 1.31 ns with the macros 0.41
+       to 0.60 ns ahead (run full4)
    * - R9
      - The bands did not fit the partition width (2,001 um against 1,990).
      - medium
      - Band widths follow from the outline, about 260 um each, with 20 um
        halos.
-     - ``scripts/check_floorplan.tcl`` in CI and the placed layout picture
+     - ``make check-floorplan`` in CI and the placed layout picture
    * - C1
      - After a lock, a gap in the flow drops the peak below the threshold and
-       the step returned to the default; the next lone cell is smeared over 12
-       of its 16 rows before it can be correlated.
+       the step returned to the default. The next lone cell was smeared over
+       12 of its 16 rows before it could be correlated.
      - high
      - The default step is used only until the first valid estimate after a
-       clear; later rejected peaks hold the last filtered step.
+       clear. Later rejected peaks hold the last filtered step.
      - model case ``sparse`` and bench run ``estimator`` (sparse objects after
        a lock)
    * - C2
      - A cut or dropped frame after column 49 left half-finished sums and
        weights that corrupt the lines reusing those words.
      - high
-     - An overflow or misplaced marker is a restart: output stops, banks,
+     - An overflow or misplaced marker is a restart. Output stops, the banks,
        history, weights, frame count and estimator are cleared, and the port
        reopens at the next frame start.
      - bench run ``overflow`` (lines equal to the model after the restart)
@@ -122,27 +124,27 @@ that covers it; runs are listed in ``tb/README.rst``.
        ``core_clk`` in test mode, was timed in no mode, because ``shift`` fixed
        ``scan_en`` at 1.
      - medium
-     - The ``shift`` constraints fix only ``test_mode``; capture paths,
+     - The ``shift`` constraints fix only ``test_mode``, so capture paths,
        including those between domains, are timed at 25 MHz.
-     - sign-off timing in ``shift``: setup +2.607 ns, hold +0.086 ns on the
-       routed partition (run full4)
+     - sign-off timing in ``shift``, with setup +2.607 ns and hold +0.086 ns
+       on the routed partition (run full4)
    * - C4
      - After a clear, the first lines had missed rows and the first one had
-       a zero weight, yet were sent as valid; after BIST the weights were not
+       a zero weight, yet were sent as valid. After BIST the weights were not
        cleared.
      - high
-     - Weights are cleared with the banks; no line is sent until the first
+     - Weights are cleared with the banks, and no line is sent until the first
        line that entered at row 0 after the clear has finished.
-     - model; every bench run compares the first line after each clear
+     - model, and every bench run compares the first line after each clear
    * - R10
      - At 48 lags one frame apart the partition placed 46,656 cells against
        the 31,000 that the size rule aims at, while the requirements accept
-       32 lags; the plan had read the range as 48 to 56.
+       32 lags. The plan had read the range as 48 to 56.
      - medium
      - 32 lags at the delays 7 to 21 and 23 to 55 by two, which keep the peaks
-       of 1 and 0.15 row per frame inside the table (spec, Velocity
-       estimator and Size).
-     - model self-checks of the table and the fit; bench run ``estimator``
+       of 1 and 0.15 row per frame inside the table (specification, sections
+       Velocity estimator and Size).
+     - model self-checks of the table and the fit, and bench run ``estimator``
        at 1.0, 0.96, 0.5, 0.364, 0.368, 0.167 and 0.15 rows per frame
    * - R10.1
      - At the join, lag 14 has neighbours one frame below and two above. A fit
@@ -150,24 +152,25 @@ that covers it; runs are listed in ``tb/README.rst``.
        21 frames (true 1,560) and 1,560 for one at 21.5 (true 1,524), up to
        2.4% fast.
      - medium
-     - The fit is the vertex of the parabola through the three delays;
-       at lag 14 it uses ``den' = 2(2X + Y)`` and ``num' = 4X - Y``.
-     - model check against the exact vertex (3,000 random cases a table);
+     - The fit is the vertex of the parabola through the three delays, and at
+       lag 14 it uses ``den' = 2(2X + Y)`` and ``num' = 4X - Y``.
+     - model check against the exact vertex (3,000 random cases a table), and
        bench cases ``estimator_0p364`` and ``estimator_0p368``
    * - R10.2
      - At about 390 cells a lag, 32 lags still leave the partition near 40,000
        placed cells, about 30% above 31,000, and 32 is the smallest count
        accepted.
      - medium
-     - The size and the deviation are stated in the spec's Size section and
-       in the README; nothing is cut or added to move it.
+     - The size and the deviation are stated in the specification, section
+       Size. Nothing is cut or added to move it.
      - runs synth-2 and the closure run's placement
    * - R10.3
      - The speed range was given as 0.151 to 1 row per frame, which leaves out
        the required 0.15, although its peak (53.3 frames) is interior.
      - low
-     - The range is stated as true delays of 7.5 to 54 frames, 0.148 to
-       1.067 rows per frame, which covers the clamp range.
+     - The range is stated as true delays of 7.5 to 54 frames
+       (specification, section Velocity estimator), which covers the clamp
+       range.
      - model check of interior peaks at 1.0 and 0.15 rows per frame
    * - R10.4
      - If the start rule used ``FRAME_COUNT``, which wraps at 65,536, 57
@@ -179,18 +182,18 @@ that covers it; runs are listed in ``tb/README.rst``.
      - The pass length of 17 cycles was not derived, and the write of one
        field into a word that holds three other frames was not stated.
      - low
-     - The spec gives the cycles and the bit-masked write.
-     - ``vel_history`` assertion that no pass overlaps the next group; every
-       estimator case equal to the model
+     - The specification gives the cycles and the bit-masked write.
+     - ``vel_history`` assertion that no pass overlaps the next group, and
+       every estimator case equal to the model
    * - R10.6
      - The history field was given as 16 bits, the gradient as 8.
      - low
      - The field holds the gradient in its low byte and zero above.
-     - spec, History capacity
+     - specification, section History capacity
    * - R10.7
      - ``PEAK_LAG`` was given as 0 to 31, but a valid estimate has 1 to 30.
      - low
-     - The register reads 1 to 30, and 0 until the first valid estimate; the
+     - The register reads 1 to 30, and 0 until the first valid estimate. The
        field stays six bits wide.
      - bench runs ``estimator`` and ``reset`` (``PEAK_LAG`` after each clear)
    * - R11

@@ -3,16 +3,15 @@ Tignish-TDI integration
 
 The die ``tignish`` is a ring of 78 pad cells around one hardened partition,
 ``tdi_core`` (instance ``u_core``), which holds the logic, the nine SRAMs,
-memory BIST and the scan chains. The die is 2,750 um square and is assembled in a
-100-lead LQFP. The top holds no registers, and each pad connects to a partition
+memory BIST and the scan chains. The die is square, with the edge that the
+specification derives in its section Floorplan, and is assembled in a 100-lead
+LQFP. The top holds no registers, and each pad connects to a partition
 pin placed opposite it. Pins, protocols and registers are given in
 "Tignish-TDI interface", the lead of each signal and supply in "Tignish-TDI bond
 list", section Leads, and the processing in "Tignish-TDI specification".
 
-The die is not signed off. The figures in this document name the run that gave
-them, as recorded in Runs. Each table of figures carries a comment line in its
-source naming that run, so that it can be replaced by the figures of the final
-run.
+The die is not signed off. Each table of figures names in its source the run
+that gave it, as recorded in Runs.
 
 Supplies and pads
 -----------------
@@ -255,10 +254,13 @@ static, and ``pix_clk`` and ``spi_sclk`` are held low.
      -
      - -1.5, 7.5
 
-The last whole sign-off run of the top passed all 51 slack items. The rebuild
-on the partition's final views and the flat timing of both levels gave the
-following worst slacks. The ``bist`` mode has the functional timing with
-``scan_en`` held high, and its flat figures were not recorded.
+In run closure-1, on the 32-lag design, the top missed output setup by
+0.044 ns on ``out_line_valid``, before it buffered each partition output that
+drives a pad. The last whole sign-off run of the top, on the 48-lag design,
+passed all 51 slack items, and the rebuild on the partition's final views and
+the flat timing of both levels gave the worst slacks below. The ``bist`` mode
+has the functional timing with ``scan_en`` held high, and its flat figures were
+not recorded.
 
 .. figures from run top-signoff-1
 
@@ -302,67 +304,48 @@ register is the last flop of the chain. Where a chain passes from one clock
 branch to another, a lockup latch holds the bit for half a cycle and adds no
 shift cycle.
 
-.. figures from run full4
-
 .. list-table::
    :header-rows: 1
 
    * - chain
      - scan in, lead
      - scan out, lead
-     - flops
-     - lockup latches
    * - 0
      - ``pix_data[0]``, 1
      - ``out_data[0]``, 56
-     - 875
-     - 1
    * - 1
      - ``pix_data[1]``, 2
      - ``out_data[1]``, 57
-     - 876
-     - 1
    * - 2
      - ``pix_data[2]``, 3
      - ``out_data[2]``, 58
-     - 876
-     - 1
    * - 3
      - ``pix_data[3]``, 4
      - ``out_data[3]``, 59
-     - 876
-     - 2
    * - 4
      - ``pix_data[4]``, 5
      - ``out_data[4]``, 65
-     - 875
-     - 2
    * - 5
      - ``pix_data[5]``, 6
      - ``out_data[5]``, 66
-     - 876
-     - 1
    * - 6
      - ``pix_data[6]``, 7
      - ``out_data[6]``, 67
-     - 876
-     - 1
    * - 7
      - ``pix_data[7]``, 8
      - ``out_data[7]``, 68
-     - 876
-     - 1
 
 The chains were traced on the routed layout, and a shift simulation of the
-routed chip passed through every chain.
+routed chip passed through every chain (run closure-1).
 
 ``test_mode`` must be raised before ``scan_en``, because a rising ``scan_en``
 with ``test_mode`` low starts memory BIST. With both high the chains shift at
-each rising edge of ``core_clk`` at 25 MHz, and 876 shift cycles load or unload
-the longest chain. Capture is taken with ``scan_en`` low and ``test_mode`` high,
-on ``core_clk`` at 25 MHz, at which every capture path is timed, including those
-between the three clock domains. In ``test_mode`` every reset follows ``rst_n``
-directly and the clock gates are open. ``rst_n`` is changed only while
+each rising edge of ``core_clk`` at 25 MHz, and 804 shift cycles load or unload
+the longest chain (specification, section Scan and clock trees). Capture is
+taken with ``scan_en`` low and ``test_mode`` high, on ``core_clk`` at 25 MHz, at
+which every capture path is timed, including those between the three clock
+domains. In ``test_mode`` every reset follows ``rst_n`` directly, and the clock
+gates are open while the chains shift. ``rst_n`` is changed only while
 ``core_clk`` is held still.
 
 Memory BIST
@@ -412,8 +395,9 @@ interface, sections Resets and Sensor port.
 Reuse of tdi_core
 -----------------
 
-``tdi_core`` is a block of 1,984 um square with eight
-``RM_IHPSG13_2P_512x32_c2_bm_bist`` and one ``RM_IHPSG13_1P_512x64_c2_bm_bist``.
+``tdi_core`` is a square block, with the edge given in the specification,
+section Floorplan, and holds eight ``RM_IHPSG13_2P_512x32_c2_bm_bist`` and one
+``RM_IHPSG13_1P_512x64_c2_bm_bist``.
 Its signal pins lie on Metal3 on the west and east edges and on Metal2 on the
 north edge, each opposite its pad in this ring, and ``core_clk`` enters at the
 middle of the north edge. Signals are routed on Metal1 to Metal5. The supply
@@ -437,9 +421,11 @@ resolved them, with the reference pin of each budget
 (``tdi_core.func.written.sdc``). The Liberty views are written from the
 functional constraints without the input drivers, so they model the functional
 mode, and ``shift`` across both levels is timed flat on the netlists and SPEF of
-both levels. The clock latencies inside the partition exceed the
-allowances that the budgets assumed, so a top must time its pins with the
-latencies that the Liberty views carry.
+both levels. The budgets allow for the clock latencies given in the
+specification, section Partition budgets, and a top times its pins with the
+real latencies that the Liberty views carry.
+
+The figures below are those of the 48-lag partition.
 
 .. figures from run full4
 
@@ -461,15 +447,6 @@ latencies that the Liberty views carry.
    * - hold slack, ``shift``
      - 0 ns
      - slow +0.319, typ +0.170, fast +0.086 ns
-   * - ``core_clk`` latency, slow
-     - 1.5 ns
-     - 1.53 to 1.62 ns
-   * - ``pix_clk`` latency, slow
-     - 0.5 ns
-     - 1.18 to 1.21 ns
-   * - ``spi_sclk`` latency, slow
-     - 0.5 ns
-     - 1.10 to 1.12 ns
    * - power
      -
      - 71.8 mW
@@ -545,11 +522,11 @@ pad nets as in its SPEF.
 Known limits
 ------------
 
-The partition's sign-off is open on mutants alone, and the top's last whole run
-failed on electrical, LVS and density, as below. The run record holds no row
-for the top until a whole run on the final partition is recorded. The
-partition's layout and its sign-off are older than its present RTL, so the
-final run will replace the figures of the partition, chain lengths included.
+The last whole sign-off runs were made on the 48-lag design. The partition's
+sign-off was open on mutants alone, and the top's last whole run failed on
+electrical, LVS and density, as below. The 32-lag design has not yet passed a
+whole ``make signoff`` (runs closure-1 and closure-2), and its final run will
+replace the figures of both levels.
 
 .. figures from run top-signoff-1
 
@@ -591,9 +568,6 @@ final run will replace the figures of the partition, chain lengths included.
      - 10 tracks of overflow on 10 gcell edges in the centre channel, with no
        violation after detailed routing
      - no overflow
-   * - clock latencies of the partition
-     - as in Reuse of tdi_core
-     - the budgets' allowances
    * - the kit's extra DRC rules and density on the partition
      - not run
      -
@@ -609,3 +583,6 @@ final run will replace the figures of the partition, chain lengths included.
    * - mutants caught by the testbench
      - 25 of 30 (83.3%)
      - 85%
+
+On the 32-lag RTL the testbench catches 28 of the partition's 30 mutants
+("Chip testbench", section Surviving mutants).

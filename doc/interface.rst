@@ -1,17 +1,16 @@
 Tignish-TDI interface
 =====================
 
-This document gives what is seen at the pins of the die (``tignish``) and of the
-partition (``tdi_core``), and the register map behind the SPI port. It is the
-reference for the chip testbench. The processing itself is specified in the
-specification (``doc/spec.rst``); timing budgets are derived there too.
+The die ``tignish`` and its partition ``tdi_core`` have the same signal ports,
+and a register file sits behind the SPI port. The processing and the timing
+budgets are given in "Tignish-TDI specification".
 
 Ports
 -----
 
-The partition has the signal ports of the chip, plus ``spi_miso_en``, which drives
-the enable of the tri-state MISO pad. Scan inputs share ``pix_data[7:0]`` and scan
-outputs share ``out_data[7:0]``; they exist only in the ``shift`` mode.
+The partition has the signal ports of the chip, plus ``spi_miso_en``, which
+drives the enable of the tri-state MISO pad. Scan inputs share ``pix_data[7:0]``
+and scan outputs share ``out_data[7:0]``. They act only in the ``shift`` mode.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +24,8 @@ outputs share ``out_data[7:0]``; they exist only in the ``shift`` mode.
      - in
      - 20
      - ``pix_clk``
-     - pixel pair: ``[9:0]`` row 2p, ``[19:10]`` row 2p+1; scan inputs on ``[7:0]``
+     - pixel pair, row 2p on ``[9:0]`` and row 2p+1 on ``[19:10]``, scan inputs
+       on ``[7:0]``
    * - ``pix_clk``
      - in
      - 1
@@ -45,7 +45,7 @@ outputs share ``out_data[7:0]``; they exist only in the ``shift`` mode.
      - out
      - 8
      - ``out_clk``
-     - normalized value of one column of a finished line; scan outputs
+     - normalized value of one column of a finished line, and the scan outputs
    * - ``out_clk``
      - out
      - 1
@@ -100,12 +100,13 @@ outputs share ``out_data[7:0]``; they exist only in the ``shift`` mode.
      - out
      - 1
      - 
-     - partition only: MISO pad enable
+     - MISO pad enable, on the partition only
    * - ``scan_en``
      - in
      - 1
      - static
-     - scan enable; with ``test_mode`` low, a rising edge starts memory BIST
+     - scan enable, whose rising edge starts memory BIST while ``test_mode`` is
+       low
    * - ``test_mode``
      - in
      - 1
@@ -144,23 +145,24 @@ Modes
    * - ``bist``
      - 0
      - 1
-     - as ``func``; memory BIST runs at 115 MHz
+     - as ``func``, with memory BIST at 115 MHz
    * - ``shift``
      - 1
      - 1 to shift, 0 to capture
      - ``core_clk`` at 25 MHz only
 
-In ``test_mode`` the pixel and SPI logic are clocked from ``core_clk``, every
-reset follows ``rst_n`` directly. Flip-flops shift when ``scan_en`` and
-``test_mode`` are both high, so a high ``scan_en`` alone never shifts, and the
-clock gates are open while they shift; in capture they follow their enables. The eight chains run from ``pix_data[i]`` to ``out_data[i]`` and differ
-in length by at most 5%.
+In ``test_mode`` the pixel and SPI logic are clocked from ``core_clk``, and
+every reset follows ``rst_n`` directly. Flip-flops shift when ``scan_en`` and
+``test_mode`` are both high, so a high ``scan_en`` alone never shifts. The clock
+gates are open while the flops shift and follow their enables in capture. The
+eight chains run from ``pix_data[i]`` to ``out_data[i]`` and differ in length
+by at most 5%.
 
 Sensor port
 -----------
 
 A pair is transferred at each rising edge of ``pix_clk`` at which ``pix_valid``
-is high. A frame is 1,024 pairs, column-major: column 0 pairs 0 to 7, then
+is high. A frame is 1,024 pairs in column order, column 0 pairs 0 to 7, then
 column 1, up to column 127. Pair p of a column carries rows 2p (``[9:0]``) and
 2p+1 (``[19:10]``). ``pix_frame_start`` is high with the first pair of every
 frame. ``pix_frame_start`` at an edge where ``pix_valid`` is low is ignored.
@@ -177,13 +179,13 @@ but the first pair of a frame, or a first pair without one, is a misplaced
 marker. A pair that arrives with the FIFO full is an overflow. Either event is
 a restart:
 
-#. the port closes, the FIFO is emptied, and output stops with
-   ``out_line_valid`` low from the next beat on;
+#. The port closes, the FIFO is emptied, and output stops with
+   ``out_line_valid`` low from the next beat on.
 #. ``out_overflow`` rises and stays high until the first pair of the next
-   accepted frame is read;
-#. the line buffer, history, line weights, frame count and estimator state are
-   cleared, which takes 512 cycles;
-#. the port reopens and waits for the next frame start.
+   accepted frame is read.
+#. The line buffer, history, line weights, frame count and estimator state are
+   cleared, which takes 512 cycles.
+#. The port reopens and waits for the next frame start.
 
 A frame start that arrives during a restart is discarded with its frame, so the
 first frame taken is the next one that starts after the port has reopened.
@@ -200,8 +202,8 @@ high. A finished line is 128 beats, for columns 0 to 127 in order, with
 least four ``out_clk`` periods apart. ``out_data`` is 0 outside beats.
 
 Each beat leaves exactly 12 core cycles after the FIFO read of the last pair
-(rows 14 and 15) of its column, for every line and every step; the rule that
-places the read is in the specification, section Input timing. The first lines
+(rows 14 and 15) of its column, for every line and every step. The rule that
+places the read is given in the specification, section Input timing. The first lines
 after every clear are held back (``out_line_valid`` stays low) until the first
 line that entered the sensor at row 0 after the clear has finished.
 
@@ -220,8 +222,8 @@ before the first rising edge, and stay high at least 50 ns between transfers.
      - write
      - read
    * - 1 to 8
-     - command: bit 7 = 0, bits 6:0 address
-     - command: bit 7 = 1, bits 6:0 address
+     - command, bit 7 = 0 and the address in bits 6:0
+     - command, bit 7 = 1 and the address in bits 6:0
    * - 9 to 16
      - data bits 15 to 8 on MOSI
      - dummy byte, MOSI ignored
@@ -232,8 +234,8 @@ before the first rising edge, and stay high at least 50 ns between transfers.
      - ignored
      - data bits 7 to 0 on MISO
 
-A write takes effect once edge 24 has been seen, whether ``spi_cs_n`` rises right
-after it or not; a transfer cut short before edge 24 writes nothing. For a read,
+A write takes effect once edge 24 has been seen, whether ``spi_cs_n`` rises
+right after it or not. A transfer cut short before edge 24 writes nothing. For a read,
 the chip launches data bit 15 on MISO at edge 16 and each following bit at the
 next rising edge, so the host samples bit 15 at edge 17 and bit 0 at edge 32,
 a full period after launch. The value read is the register as it stood at a
@@ -266,25 +268,25 @@ that are not listed read 0 and ignore writes.
      - 0
      - W1
      - 0
-     - ``SOFT_RESET``: resets the datapath and estimator, then clears and reopens
+     - ``SOFT_RESET`` resets the datapath and estimator, then clears and reopens
    * - 
      - 
      - 1
      - W1
      - 0
-     - ``BIST_START``: starts memory BIST; ignored while BIST runs
+     - ``BIST_START`` starts memory BIST, and is ignored while BIST runs
    * - 0x02
      - ``STATUS``
      - 0
      - RO
      - 0
-     - ``OPEN``: the sensor port is open (waiting for or taking frames)
+     - ``OPEN``, high while the sensor port is open (waiting for or taking frames)
    * - 
      - 
      - 1
      - RO
      - 1
-     - ``CLEARING``: the line buffer and history are being cleared
+     - ``CLEARING``, high while the line buffer and history are cleared
    * - 
      - 
      - 2
@@ -308,7 +310,8 @@ that are not listed read 0 and ignore writes.
      - 5
      - RO
      - 0
-     - ``LOCKED``: the estimator has given a valid estimate since the last clear
+     - ``LOCKED``, high once the estimator has given a valid estimate since the
+       last clear
    * - 0x03
      - ``GAIN``
      - 7:0
@@ -338,8 +341,8 @@ that are not listed read 0 and ignore writes.
      - 5:0
      - RO
      - 0
-     - lag index k of the last valid estimate, 0 to 31, whose delay is d(k)
-       frames (specification, Velocity estimator)
+     - lag index k* of the last valid estimate (1 to 30), or 0 until the first
+       valid estimate after a clear (specification, Velocity estimator)
    * - 0x08
      - ``FRAME_COUNT``
      - 15:0
@@ -351,7 +354,8 @@ that are not listed read 0 and ignore writes.
      - 8:0
      - RO
      - 0
-     - fail flag of each memory: bits 7:0 banks 0 to 7, bit 8 history
+     - fail flag of each memory, bits 7:0 for banks 0 to 7 and bit 8 for the
+       history
    * - 0x0A
      - ``BIST_INVERT``
      - 8:0
@@ -372,8 +376,8 @@ that are not listed read 0 and ignore writes.
      - ``irq`` is high while any enabled status bit is set
 
 ``STEP_DEFAULT`` is clamped to 615 to 4,096 (0.150 to 1 row per frame) where it
-is used; it reads back as written. A write of 1 to a ``CTRL`` bit acts once; the
-bits read 0.
+is used; it reads back as written. A write of 1 to a ``CTRL`` bit acts once, and
+the bits read 0.
 
 Where requests meet
 -------------------
@@ -386,19 +390,19 @@ Where requests meet
    * - SPI write of 1 to an ``IRQ_STATUS`` bit in the cycle the core sets it
      - the bit stays set
    * - SPI write to ``GAIN``, ``STEP_DEFAULT`` or ``THRESHOLD`` while frames run
-     - taken at the next use: ``GAIN`` and ``STEP_DEFAULT`` when the next step
-       or reciprocal is latched, ``THRESHOLD`` at the next peak test; which
-       frame first sees it is free
+     - taken at the next use, ``GAIN`` and ``STEP_DEFAULT`` when the next step
+       or reciprocal is latched and ``THRESHOLD`` at the next peak test. Which
+       frame first sees it is free.
    * - SPI read of a register that the core changes during the read
-     - the old or the new value; which one is free
+     - the old or the new value, either of which is allowed
    * - ``BIST_START`` while BIST runs
      - ignored
    * - ``SOFT_RESET`` while BIST runs
      - BIST is abandoned, ``BIST_DONE`` stays low, the datapath resets and clears
    * - ``BIST_START``, BIST pin start or ``SOFT_RESET`` during traffic
      - the port closes at once and ``out_line_valid`` is low from the next beat
-       on, so the line being sent ends early; lines that had not finished are
-       lost
+       on, so the line being sent ends early. Lines that had not finished are
+       lost.
    * - any of these during an SPI transfer
      - the transfer completes normally
    * - two consecutive pixel pairs of one column adding to one line word
@@ -410,8 +414,8 @@ Where requests meet
    * - overflow, or a frame start with a pair other than the first
      - restart, as in Sensor port
    * - frame start with ``pix_valid`` low
-     - ignored; if that was the only marker of a frame, the frame's first pair
-       has no marker and the core restarts
+     - ignored. If that was the only marker of a frame, the frame's first pair
+       has no marker and the core restarts.
 
 Resets
 ------
@@ -424,26 +428,27 @@ Resets
      - what it does
    * - ``rst_n`` low
      - 40 ns
-     - asynchronously resets every flip-flop of the die; released through
-       synchronizers in the core and pixel domains; after release the core
-       clears for 512 cycles and opens the port; the registers take their reset
-       values
+     - Every flip-flop of the die is reset asynchronously, and released
+       through synchronizers in the core and pixel domains. After the release
+       the core clears for 512 cycles and opens the port, and the registers
+       take their reset values.
    * - ``SOFT_RESET``
-     - set by the chip: 16 core cycles
-     - resets the datapath, estimator, FIFO read side and, through a synchronized
-       request, the FIFO write side; then clears and reopens; registers keep
-       their values, except the ``STATUS`` bits, ``PEAK_LAG`` and ``FRAME_COUNT``
+     - 16 core cycles, set by the chip
+     - The datapath, the estimator, the FIFO read side and, through a
+       synchronized request, the FIFO write side are reset, then cleared, and
+       the port reopens. The registers keep their values, except the
+       ``STATUS`` bits, ``PEAK_LAG`` and ``FRAME_COUNT``.
    * - ``spi_cs_n`` high
      - 50 ns
-     - resets the SPI shift logic; the last received word and its request are
-       kept, so a completed write still takes effect
+     - The SPI shift logic is reset. The last received word and its request are
+       kept, so a completed write still takes effect.
 
 The 40 ns of ``rst_n`` cover four periods of the pixel clock and four and a half
-of the core clock; every flip-flop is reset asynchronously, so no handshake is
+of the core clock. Every flip-flop is reset asynchronously, so no handshake is
 needed during it. The soft reset holds the FIFO write side in reset until the
 pixel domain acknowledges, so its 16 cycles only bound the core side. No port
-accepts a transfer while its logic is in reset or the line buffer is clearing:
-the sensor port stays closed, and the SPI port is held by ``rst_n``. An SPI
+accepts a transfer while its logic is in reset or the line buffer is clearing.
+The sensor port stays closed, and the SPI port is held by ``rst_n``. An SPI
 transfer may start right after ``rst_n`` rises, because the register file
 leaves reset two core cycles later, long before edge 8.
 
@@ -455,7 +460,7 @@ through a synchronizer), or by ``CTRL.BIST_START``. The chip then closes the
 sensor port, drains the pipeline with ``out_line_valid`` low, empties the FIFO
 and runs March C- on all nine memories at once, with two data backgrounds
 (all zeros, then 0101). Writes use port A and reads port B of the two-port
-banks, as in function; the history macro has one port.
+banks, as in function, and the history macro has one port.
 ``bist_done`` rises when all nine have finished, within 20,000 core cycles of
 the start, and stays high until the next start or reset. ``bist_fail`` is valid
 while ``bist_done`` is high, and is the OR of the nine sticky flags in

@@ -9,7 +9,7 @@ over all 16 rows at that speed, normalizes the finished line to 8 bits and sends
 it to the sort controller at a fixed latency. It is built in IHP SG13G2 at
 115 MHz, with nine SRAMs, memory BIST and full scan, in a 100-lead LQFP with the
 previous part's pinout. The ports, protocols and registers are given in
-``doc/interface.rst``.
+"Tignish-TDI interface".
 
 Data flow
 ---------
@@ -89,7 +89,7 @@ frame::
 
 ``Q`` is 0 in the first frame after every clear. A pixel of row r in frame f
 lies at line coordinate ``Q(f) - r``, which an object keeps while it moves at
-``s`` rows per frame. Lines are numbered in the order that objects enter: the
+``s`` rows per frame. Lines are numbered in the order that objects enter, so the
 newest line is at row 0 and the line that finishes leaves at row 15. Line
 indices are taken mod 32.
 
@@ -195,7 +195,7 @@ A pair p (rows r = 2p and r + 1, pixels ``p0`` and ``p1``) touches the five line
 Each addend goes to bank ``line(j) mod 8`` at address
 ``(line(j) div 8) * 128 + column``. Five consecutive lines fall in five
 different banks. The next pair of the same column touches three of the same
-words one cycle later and one two cycles later; no other pair of the frame
+words one cycle later and one two cycles later. No other pair of the frame
 touches them.
 
 A line finishes in frame f when ``N(f+1) != N(f)``. It is line
@@ -229,7 +229,7 @@ Word lengths
      - sensor
    * - coefficient
      - 8 unsigned
-     - at most 170; a phase sums to 256
+     - at most 170, and a phase sums to 256
    * - product
      - 18 unsigned
      - 1,023 x 170
@@ -272,8 +272,8 @@ Word lengths
 
 The partial sums keep every product bit, so summing is exact. The sensor's 10
 bits carry to the output through the reciprocal at about 13 significant bits.
-The estimator works on 8-bit gradients: the correlation only has to place its
-peak, and the fit and loop filter average the quantization out. The choice of
+The estimator works on 8-bit gradients, because the correlation only has to
+place its peak and the fit and loop filter average the quantization out. The choice of
 word lengths by the task's precision, rather than by the widest operand, follows
 the reasoning in "Du parallélisme connexionniste à une pratique de calcul
 distribué numérique bio-inspiré" (Girau, 2007), section 2.1.1, "Détermination de
@@ -329,7 +329,7 @@ per frame (53.3 frames).
 
 An estimate is made only when ``n(f) >= d(LAGS-1) + 2``, that is from the 57th
 frame after the clear. The count n is kept apart from ``FRAME_COUNT``, which
-wraps; it saturates at the start frame and restarts only at a clear. The peak
+wraps. It saturates at the start frame and restarts only at a clear. The peak
 ``k*`` of an estimate is the smallest k with the largest ``C(k)``. The
 estimate is valid when all of these hold::
 
@@ -356,7 +356,7 @@ with ``num = C(k*+1) - C(k*-1)``, so the hardware uses::
    k* = 14:   den' = 2 * (2X + Y),  num' = 4X - Y,  D = 21 * den' + num'
 
 Lag 14 is the join, whose neighbours lie one frame below and two above. The
-vertex moves the peak by at most half a spacing, so D is positive; at the join
+vertex moves the peak by at most half a spacing, so D is positive. At the join
 it lies between 20.5 and 22 frames. ``C`` fits 21 bits, ``den'`` 23 bits, ``D``
 stays below 2^28 and v below 2^13. The loop filter then sets its state E::
 
@@ -366,11 +366,11 @@ stays below 2^28 and v below 2^13. The loop filter then sets its state E::
 
 where ``clamp`` limits to 615 to 4,096 and ``>>>`` is an arithmetic shift.
 Until the first valid estimate after a clear, the step is ``STEP_DEFAULT``
-(clamped); after it, the step is E, which holds its last value whenever the peak
+(clamped). After it, the step is E, which holds its last value whenever the peak
 is rejected. An isolated object after a gap is therefore summed at the tracked
 speed and not at the default one. ``PEAK_LAG`` reads the lag index ``k*`` of
 the last valid estimate, 1 to 30, and 0 until the first valid estimate after a
-clear; its delay is ``d(k*)``.
+clear. Its delay is ``d(k*)``.
 
 The estimate of frame f sets the step from frame f+2 to f+3::
 
@@ -388,7 +388,7 @@ which covers the clamp range of 615 to 4,096.
 For each group of rows 4 and 12, the history is read newest frame first, one
 word of four frames a cycle, 14 words from delay 7 on. The words fill a chain
 of 52 gradients, delays 7 to 58 in order, and lag k multiplies chain position
-``d(k) - 7``; the gradients of delays 56 to 58 are read but never used. The
+``d(k) - 7``. The gradients of delays 56 to 58 are read but never used. The
 pass of one group takes 17 cycles, within the 32 cycles between groups: 14
 reads, the write of the current frame's row-4 gradient into its field of the
 word (a bit-masked write, since the word also holds three other frames), and
@@ -415,7 +415,7 @@ rising edges.
 #. The beat of the column, if its frame finishes a line, is loaded into the
    output registers at edge S + 7 + 12, an edge at which ``out_clk`` falls.
 
-The chip testbench knows S without looking inside the chip: it drives the pixel
+The chip testbench knows S without looking inside the chip. It drives the pixel
 clock at the core clock's period with its rising edges in the middle of the core
 cycle, records P for each pair, and takes the ``out_clk`` phase from the pin.
 
@@ -450,7 +450,7 @@ Pipeline
      - add and forwarding select (sum register, drives the write port)
      - spine
    * - +8
-     - SRAM write (the macro latches the sum); transport to the east band
+     - SRAM write (the macro latches the sum), transport to the east band
      - spine
    * - +9, +10
      - normalize
@@ -467,8 +467,8 @@ reads it at +6 and the pair two cycles later at +7, both before the write, so
 the add stage takes the sum of the access one or two cycles earlier when the
 address matches (the last two sums). Same-address accesses three cycles apart,
 where a read would meet the write in one cycle, never occur, and an assertion
-in ``line_bank`` checks it. The 12 cycles lie within the 17 allowed; the five
-left are reserve.
+in ``line_bank`` checks it. The 12 cycles lie within the 17 allowed, which
+leaves five in reserve.
 
 Throughput
 ----------
@@ -478,7 +478,7 @@ cycle for the ``out_clk`` phase, so a frame from a sensor at 100 MHz takes about
 1,178 core cycles of input, and the core reads it in at most 1,024 + 128 = 1,152
 cycles in the worst phase case and 1,024 when the FIFO holds data, against the
 1,150 required. The estimator and the weight unit work beside the datapath and
-never stall it; their per-frame work (peak search, fit, division, reciprocal)
+never stall it. Their per-frame work (peak search, fit, division, reciprocal)
 takes under 200 cycles.
 
 Clearing
@@ -527,7 +527,7 @@ Clocks and modes
      - logic
    * - ``core_clk``
      - pad, north
-     - 8.695 ns; 40 ns in ``shift``
+     - 8.695 ns, 40 ns in ``shift``
      - datapath, estimator, BIST, register file
    * - ``pix_clk``
      - pad, west
@@ -542,11 +542,11 @@ Clocks and modes
      - 17.39 ns
      - forwarded to the sort controller
 
-Three crossings join the asynchronous clocks: the FIFO's Gray pointers and its
-port-open, write-active and overflow levels between ``pix_clk`` and
-``core_clk``, and the SPI request toggles with their held words between
-``spi_sclk`` and ``core_clk``. Each level and toggle passes a two-flop
-synchronizer; the words it qualifies are stable while it crosses.
+The FIFO's Gray pointers and its port-open, write-active and overflow levels
+cross between ``pix_clk`` and ``core_clk``, and the SPI request toggles with
+their held words cross between ``spi_sclk`` and ``core_clk``. Each level and
+toggle passes a two-flop synchronizer, and the words it qualifies are stable
+while it crosses.
 
 In ``test_mode`` the pixel and SPI logic take ``core_clk`` through clock muxes
 and every reset follows ``rst_n``. The ``shift`` constraints fix only
@@ -588,14 +588,14 @@ Forwarded clock budget
 ----------------------
 
 The east data is launched at the core edge where ``out_clk`` falls and is
-sampled at the next rising edge, one core period later. 8.695 ns less the
-7.5 ns output delay leaves 1.2 ns; less 0.25 ns of uncertainty and 5% of the
-two pad paths of about 4.2 ns each, about 0.3 ns remains for skew between data
-and clock. The output registers and the divider therefore share one leaf
+sampled at the next rising edge, one core period later. The period of 8.695 ns
+less the 7.5 ns output delay leaves 1.2 ns. Less 0.25 ns of uncertainty and 5%
+of the two pad paths of about 4.2 ns each, about 0.3 ns remains for skew between
+data and clock. The output registers and the divider therefore share one leaf
 cluster beside the east pads, and no logic follows the output registers. The
-same-edge hold check is met by construction: data never changes at an edge
-where ``out_clk`` rises, which a testbench assertion checks in every run, and
-the constraints carry that as a written hold exception.
+same-edge hold check is met by construction, because data never changes at an
+edge where ``out_clk`` rises, which a testbench assertion checks in every run,
+and the constraints carry that as a written hold exception.
 
 Floorplan
 ---------
@@ -635,7 +635,7 @@ A 40 um channel between the two bank columns carries the clock trunk, the BIST
 bus and the register bus. Across the width, 1,990 um less two banks and the
 channel leaves 579 um for both bands and the 20 um halos. The four rows, two
 spines and the history take about 1,430 um of the height, which leaves about
-560 um for the north and south bands. 
+560 um for the north and south bands.
 
 The die is square. Its edge is the partition's edge from its LEF plus, on each
 side, a 60 um ring channel, the 180 um pad cells and 140 um of bond pad and
@@ -651,7 +651,7 @@ partition edge P in micrometres the die edge is::
 so the pad ring sets the edge only for a partition under 1,905 um, and the die
 stays within the goal of 7.57 mm2 for a partition of up to 1,991 um. The
 partition's outline comes from 52% starting utilization of its synthesized
-area; at 32 lags its edge is 1,944.34 um, which gives a 2,705 um die
+area. At 32 lags its edge is 1,944.34 um, which gives a 2,705 um die
 (7.317 mm2) with an 82 um slot pitch (run route-2).
 
 Power
@@ -669,13 +669,14 @@ Scan and clock trees
 --------------------
 
 Every flop of ``tdi_core`` becomes its scan twin (``sg13g2_sdfrbpq``) after the
-floorplan. The scan flops (6,430 at 32 lags) form eight chains, stitched by location after
-the first global placement. Chain i shifts in at ``pix_data[i]`` and out at
-``out_data[i]``: the output register of ``out_data[i]`` is the last flop of the
-chain, so no scan mux follows the output registers. The shift enable is the
-``scan_shift`` net of ``clk_rst`` (``scan_en`` and ``test_mode``), which also
-opens the clock gates in shift; the flow buffers it as a tree of its own with at
-most eight loads a net.
+floorplan. The 6,430 scan flops of the 32-lag design (run synth-2) form eight
+chains, stitched by location after the first global placement, of 803 and 804
+flops with 11 lockup latches in all (run closure-1). Chain i shifts in at
+``pix_data[i]`` and out at ``out_data[i]``. The output register of
+``out_data[i]`` is the last flop of the chain, so no scan mux follows the
+output registers. The shift enable is the ``scan_shift`` net of ``clk_rst``
+(``scan_en`` and ``test_mode``), which also opens the clock gates in shift. The
+flow buffers it as a tree of its own with at most eight loads a net.
 
 .. list-table::
    :header-rows: 1
@@ -683,48 +684,30 @@ most eight loads a net.
    * - chain
      - scan input
      - scan output
-     - flops
-     - lockup latches
    * - 0
      - ``pix_data[0]``
      - ``out_data[0]``
-     - 875
-     - 1
    * - 1
      - ``pix_data[1]``
      - ``out_data[1]``
-     - 876
-     - 1
    * - 2
      - ``pix_data[2]``
      - ``out_data[2]``
-     - 876
-     - 1
    * - 3
      - ``pix_data[3]``
      - ``out_data[3]``
-     - 876
-     - 2
    * - 4
      - ``pix_data[4]``
      - ``out_data[4]``
-     - 875
-     - 2
    * - 5
      - ``pix_data[5]``
      - ``out_data[5]``
-     - 876
-     - 1
    * - 6
      - ``pix_data[6]``
      - ``out_data[6]``
-     - 876
-     - 1
    * - 7
      - ``pix_data[7]``
      - ``out_data[7]``
-     - 876
-     - 1
 
 Each chain starts at the pixel-clock flop nearest its scan input. In
 functional mode that path is then timed against ``pix_clk`` with the sensor's
@@ -755,7 +738,7 @@ pin, on two leaf buffers of one net.
 Each SRAM macro has a sub-tree of its own, one buffer that drives its clock and
 BIST clock pins. It is hung on the core tree where the macro is clocked about
 0.4 ns ahead of the mean of its capture flops, which gives the read path that
-time and covers most of the macros' input hold; ``make sram-paths`` reports the
+time and covers most of the macros' input hold. ``make sram-paths`` reports the
 lead and the setup slack of every address, data and read pin group against the
 0.4 ns margin, and fails where one is under.
 
@@ -763,10 +746,13 @@ After the tree the functional constraints are read again, and setup and hold
 are repaired with a hold margin of 0.1 ns. Shift mode is then repaired in a
 session of its own with a margin of 0.05 ns, because the sort outputs' hold in
 shift and their setup against ``out_clk`` in func share one path. The routed
-layout gets one more round of each, timed on its own extraction (``make eco``),
-with setup repaired to a 0.5 ns margin, because that extraction read the reset
-fan-out of the BIST sequencer into the peak search 0.45 ns faster than the
-sign-off's.
+layout gets one more round of each, timed on its own extraction (``make eco``).
+Setup is repaired there to a 0.5 ns margin, because that extraction read the
+reset fan-out of the BIST sequencer into the peak search 0.45 ns faster than
+the sign-off's. A last func round then repairs setup to a 0.15 ns margin by
+sizing cells only, with the hold cells of the shift round kept, because new
+buffers on the scan inputs' capture paths took shift hold under its margin. A
+last shift round only times the layout and stops the build on a miss.
 
 The latency of each tree, which the port budgets allow for, is given once, in
 the section Partition budgets. The partition's port budgets count from the
@@ -774,14 +760,14 @@ registers' mean clock arrival, and the chip top times its pins with the
 partition's real latencies, which its timing views carry.
 
 Rows B and C stand one row height (3.78 um) apart, because the banks' Metal2 and
-n-wells at a shared edge break the kit's spacing rules, and the router keeps
-0.3 um more from the top and bottom edges of every macro on Metal1 than the LEF
-asks (rule M1.e). The TopMetal1 straps stand in VSS and VDD pairs whose offset
-is taken from the placed banks, so that the centre channel lies midway between
-two pairs, and the rows in the channel are cut away: the vias of rails under a
-strap cut the channel's vertical tracks, and global routing overflowed there.
-The rails join TopMetal1 through three cuts a via stack, which leaves Metal2
-and Metal4 tracks free under every strap.
+n-wells at a shared edge break the kit's spacing rules, and the router keeps 0.3
+um more from the top and bottom edges of every macro on Metal1 than the LEF asks
+(rule M1.e). The TopMetal1 straps stand in VSS and VDD pairs whose offset is
+taken from the placed banks, so that the centre channel lies midway between two
+pairs, and the rows in the channel are cut away, because the vias of rails under
+a strap cut the channel's vertical tracks, and global routing overflowed there.
+The rails join TopMetal1 through three cuts in each via stack, which leaves
+Metal2 and Metal4 tracks free under every strap.
 
 .. figure:: ../runs/tdi_core_clocks.png
    :width: 60%
@@ -883,16 +869,28 @@ for ``core_clk``, 1.33 ns for ``pix_clk`` and 1.05 ns for ``spi_sclk`` (run
 route-2), so L is 2.1, 1.4 and 1.1 ns. The clock muxes of the pixel and SPI
 clocks stand deep inside the partition, which puts most of their latency
 ahead of the tree. A clock reaches the partition through an input pad, so an
-input budget is the chip's delay plus the data pad, less the clock pad:
+input budget is the chip's delay plus the data pad, less the clock pad. The
+latency L is left out of the input maximum, which only makes it stricter.
 
-* input, max: chip max + data pad late - clock pad early, with L left out,
-  which only makes it stricter;
-* input, min: chip min + data pad early - clock pad late - L;
-* output to a port clock, max: chip max + output pad late + clock pad late + L;
-* output to a port clock, min: chip min - output pad early - clock pad early;
-* output to ``out_clk``, whose own pad matches the data's: max is the chip max
-  plus the late data pad less the early clock pad, min is the chip min less the
-  late clock pad plus the early data pad.
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - derivation
+   * - input, max
+     - chip max + data pad late - clock pad early
+   * - input, min
+     - chip min + data pad early - clock pad late - L
+   * - output to a port clock, max
+     - chip max + output pad late + clock pad late + L
+   * - output to a port clock, min
+     - chip min - output pad early - clock pad early
+   * - output to ``out_clk``, max
+     - chip max + data pad late - clock pad early
+   * - output to ``out_clk``, min
+     - chip min - clock pad late + data pad early
+
+The pad of ``out_clk`` matches that of the data, so the sort outputs take no L.
 
 Maxima are rounded up to 0.1 ns and minima down to 0.05 ns, so that every
 budget is at least as strict as its derivation.
@@ -904,58 +902,66 @@ budget is at least as strict as its derivation.
      - mode
      - clock
      - chip (min, max)
-     - derivation
+     - derivation of min
+     - derivation of max
      - partition (min, max)
    * - ``pix_data``, ``pix_valid``, ``pix_frame_start``
      - func, bist
      - ``pix_clk``
      - 1.0, 4.5
-     - 1.0 - 0.01 - 1.4; 4.5 + 0.78 - 0.10
+     - 1.0 - 0.01 - 1.4
+     - 4.5 + 0.78 - 0.10
      - -0.45, 5.2
    * - ``spi_mosi``, ``spi_cs_n``
      - func, bist
      - ``spi_sclk``, falling
      - 0.0, 20.0
-     - 0.0 - 0.01 - 1.1; 20.0 + 0.78 - 0.10
+     - 0.0 - 0.01 - 1.1
+     - 20.0 + 0.78 - 0.10
      - -1.15, 20.7
    * - ``spi_miso``, ``spi_miso_en``
      - func, bist
      - ``spi_sclk``
      - 0.0, 22.0
-     - 0.0 (stricter than -1.46); 22.0 + 4.51 + 0.11 + 1.1
+     - 0.0 (stricter than -1.46)
+     - 22.0 + 4.51 + 0.11 + 1.1
      - 0.0, 27.8
    * - ``out_data``, ``out_line_start``, ``out_line_valid``, ``out_overflow``
      - func, bist
      - ``out_clk``
      - -1.5, 7.5
-     - -1.5 - 4.51 + 3.85; 7.5 + 4.51 - 4.08
+     - -1.5 - 4.51 + 3.85
+     - 7.5 + 4.51 - 4.08
      - -2.2, 8.0
    * - ``bist_done``, ``bist_fail``, ``irq``
      - func, bist
      - ``core_clk``
      - 0.0, 0.0
-     - 0.0 (stricter than -1.46); 0.0 + 4.51 + 0.11 + 2.1
+     - 0.0 (stricter than -1.46)
+     - 0.0 + 4.51 + 0.11 + 2.1
      - 0.0, 6.8
    * - every input but the clocks, ``rst_n`` and ``test_mode``
      - shift
      - ``core_clk``
      - 1.0, 4.5
-     - 1.0 - 0.01 - 2.1; 4.5 + 0.78 - 0.10
+     - 1.0 - 0.01 - 2.1
+     - 4.5 + 0.78 - 0.10
      - -1.15, 5.2
    * - every output
      - shift
      - ``core_clk``
      - -1.5, 7.5
-     - -1.5 + 1.42 + 0.04; 7.5 + 4.51 + 0.11 + 2.1
+     - -1.5 + 1.42 + 0.04
+     - 7.5 + 4.51 + 0.11 + 2.1
      - -0.05, 14.3
 
 The chip's status pins have no budget of their own, and the chip constraints
 give them 0 ns outside the pads. The MISO enable follows ``spi_cs_n``, which
 falls before rising edge 1, and the host first samples MISO at edge 17, so the
 path from ``spi_cs_n`` to ``spi_miso_en`` has 16 periods of ``spi_sclk``.
-``rst_n`` has no budget: it is asynchronous and bounded to 8 ns, like every
-crossing between ``core_clk``, ``pix_clk`` and ``spi_sclk``.
+``rst_n`` has no budget, because it is asynchronous and bounded to 8 ns, like
+every crossing between ``core_clk``, ``pix_clk`` and ``spi_sclk``.
 
 Each input port is driven by ``sg13g2_buf_4``, as the chip's pins are, and each
-output port carries 80 fF: the output pad's ``c2p`` pin (at most 0.05 pF) and
-about 150 um of wire to it.
+output port carries 80 fF, which stands for the output pad's ``c2p`` pin (at
+most 0.05 pF) and about 150 um of wire to it.
