@@ -34,8 +34,8 @@ set_input_delay {*}$pixel -min -0.45 $sensor_inputs
 # host, which changes MOSI and select after the falling edge
 set host [at_mean_arrival spi_sclk]
 set_input_delay {*}$host -clock_fall -max 20.7 [get_ports {spi_mosi spi_cs_n}]
-set_input_delay {*}$host -clock_fall -min -1.15 [get_ports {spi_mosi spi_cs_n}]
-set_output_delay {*}$host -max 27.8 [get_ports {spi_miso spi_miso_en}]
+set_input_delay {*}$host -clock_fall -min -1.75 [get_ports {spi_mosi spi_cs_n}]
+set_output_delay {*}$host -max 28.4 [get_ports {spi_miso spi_miso_en}]
 set_output_delay {*}$host -min 0.0 [get_ports {spi_miso spi_miso_en}]
 
 # spi_miso_en is spi_cs_n inverted. spi_cs_n falls before rising edge 1 and the host first samples MISO

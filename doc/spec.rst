@@ -864,11 +864,13 @@ each input pad and 10 pF on each output pad:
 Every pad delay takes the 5% derate, late (x1.05) or early (x0.95) as the
 check needs. The budgets allow for the latency L of the partition's own clock
 trees, the mean clock arrival at the registers of each clock at the slow
-corner after extraction, rounded up to 0.1 ns. The built trees give 2.01 ns
-for ``core_clk``, 1.33 ns for ``pix_clk`` and 1.05 ns for ``spi_sclk`` (run
-route-2), so L is 2.1, 1.4 and 1.1 ns. The clock muxes of the pixel and SPI
+corner after extraction, rounded up to 0.1 ns over the largest that the
+layouts gave. Run route-2 gave 2.01 ns for ``core_clk``, 1.33 ns for
+``pix_clk`` and 1.05 ns for ``spi_sclk``, and run closure-3 1.91, 1.22 and
+1.68 ns, so L is 2.1, 1.4 and 1.7 ns. The clock muxes of the pixel and SPI
 clocks stand deep inside the partition, which puts most of their latency
-ahead of the tree. A clock reaches the partition through an input pad, so an
+ahead of the tree, and the SPI tree's latency moves with where the placer
+puts its mux. A clock reaches the partition through an input pad, so an
 input budget is the chip's delay plus the data pad, less the clock pad. The
 latency L is left out of the input maximum, which only makes it stricter.
 
@@ -916,16 +918,16 @@ budget is at least as strict as its derivation.
      - func, bist
      - ``spi_sclk``, falling
      - 0.0, 20.0
-     - 0.0 - 0.01 - 1.1
+     - 0.0 - 0.01 - 1.7
      - 20.0 + 0.78 - 0.10
-     - -1.15, 20.7
+     - -1.75, 20.7
    * - ``spi_miso``, ``spi_miso_en``
      - func, bist
      - ``spi_sclk``
      - 0.0, 22.0
      - 0.0 (stricter than -1.46)
-     - 22.0 + 4.51 + 0.11 + 1.1
-     - 0.0, 27.8
+     - 22.0 + 4.51 + 0.11 + 1.7
+     - 0.0, 28.4
    * - ``out_data``, ``out_line_start``, ``out_line_valid``, ``out_overflow``
      - func, bist
      - ``out_clk``

@@ -61,8 +61,8 @@ input_ns = [-0.45, 5.2]
 [[timing.port]]
 name = "spi_*"
 modes = ["func", "bist"]
-input_ns = [-1.15, 20.7]
-output_ns = [0.0, 27.8]
+input_ns = [-1.75, 20.7]
+output_ns = [0.0, 28.4]
 
 [[timing.port]]
 name = "out_*"
