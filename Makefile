@@ -210,7 +210,10 @@ eco: final
 	@$(call metal_fill,eco_metal_fill,eco_report,$(ECO_RESULTS))
 	@$(MAKE) --no-print-directory final-copy FINAL_RESULTS=$(ECO_RESULTS)
 
-# the kit's density deck on the final GDS: every layer's global and 800 um window density
+# the kit's density deck on the final GDS: every layer's global and 800 um window density. Activ lies
+# under the cells, where no fill may go, and TopMetal2 is the chip's layer; the chip's sign-off DRC
+# judges both over the whole die.
+CHIP_DENSITY_RULES = AFil.g TM2.c
 .PHONY: density
 density:
 	@mkdir -p $(CORE_BUILD)/density
@@ -218,12 +221,12 @@ density:
 	    --topcell=tdi_core --density_only --density_thr=$(NUM_CORES) --run_dir=$(abspath $(CORE_BUILD)/density) \
 	    > $(CORE_BUILD)/density.log 2>&1
 	@grep -h 'Density %' $(CORE_BUILD)/density/*.log | sed 's/.*: //'
-	python3 scripts/lyrdb_summary.py $$(ls $(CORE_BUILD)/density/*.lyrdb)
+	python3 scripts/lyrdb_summary.py $$(ls $(CORE_BUILD)/density/*.lyrdb) --left-to-chip $(CHIP_DENSITY_RULES)
 
 # the deck's report of a partition without fill, which the same summary must reject
 .PHONY: density-bad
 density-bad:
-	! python3 scripts/lyrdb_summary.py tests/cases/density_bad.lyrdb
+	! python3 scripts/lyrdb_summary.py tests/cases/density_bad.lyrdb --left-to-chip $(CHIP_DENSITY_RULES)
 
 # timing of a saved stage in every mode and corner, each in a session of its own
 TIMING_STAGE ?= 4_cts

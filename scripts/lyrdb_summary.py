@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Counts the markers of a KLayout report database by category.
 
-Exits 1 when there is a marker, and 2 when the file cannot be read.
+Exits 1 when there is a marker, and 2 when the file cannot be read. Rules named after
+--left-to-chip are listed but not counted.
 """
 import collections
 import sys
@@ -9,9 +10,10 @@ import xml.etree.ElementTree as ElementTree
 
 
 def main():
-    if len(sys.argv) != 2:
-        print("usage: lyrdb_summary.py REPORT.lyrdb")
+    if len(sys.argv) < 2 or (len(sys.argv) > 2 and sys.argv[2] != "--left-to-chip"):
+        print("usage: lyrdb_summary.py REPORT.lyrdb [--left-to-chip RULE ...]")
         return 2
+    left = set(sys.argv[3:])
     try:
         root = ElementTree.parse(sys.argv[1]).getroot()
     except (OSError, ElementTree.ParseError) as error:
@@ -22,8 +24,8 @@ def main():
         return 2
     counts = collections.Counter(item.findtext("category", "").strip("'") for item in root.iter("item"))
     for category, count in sorted(counts.items()):
-        print(f"{category}: {count}")
-    total = sum(counts.values())
+        print(f"{category}: {count}" + (", judged on the chip" if category in left else ""))
+    total = sum(count for category, count in counts.items() if category not in left)
     print(f"{total} markers in {len(counts)} categories")
     print("REPORT FAIL" if total else "REPORT PASS")
     return 1 if total else 0

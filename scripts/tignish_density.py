@@ -24,6 +24,10 @@ WINDOW = {"Activ": (25, 65)}
 for metal in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"):
     GLOBAL[metal] = (35, 60)
     WINDOW[metal] = (25, 75)
+# The top's own area is held to the global limits on the layers its fill reaches. Its Activ and
+# GatPoly lie mostly in the pad cells, where no fill may go, and the kit's rules for them are global,
+# so they are judged over the die alone.
+OWN_JUDGED = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
 # The top's own part of a window is judged where it is at least a quarter of
 # the window, since a sliver along the partition's edge weighs little in it.
 OWN_SHARE_MIN = 0.25
@@ -164,7 +168,7 @@ for name in LAYERS:
     if density < low_global or (high_global is not None and density > high_global):
         faults.append(f"{name}: global {density:.2f}% outside {low_global} to {high_global}%")
     own_density = 100 * own / own_area
-    if own_density < low_global or (high_global is not None and own_density > high_global):
+    if name in OWN_JUDGED and (own_density < low_global or (high_global is not None and own_density > high_global)):
         faults.append(f"{name}: top's own area {own_density:.2f}% outside {low_global} to {high_global}%")
     lowest = min(window_figures, key=lambda figure: figure[0])
     highest = max(window_figures, key=lambda figure: figure[0])
