@@ -10,8 +10,10 @@ pin placed opposite it. Pins, protocols and registers are given in
 "Tignish-TDI interface", the lead of each signal and supply in "Tignish-TDI bond
 list", section Leads, and the processing in "Tignish-TDI specification".
 
-The die is not signed off. Each table of figures names in its source the run
-that gave it, as recorded in Runs.
+Run closure-3, a whole ``make signoff`` at commit 1b1149c, passed the sign-off
+of both levels. Two of the project's own checks in that run failed on density,
+so the make target ended with an error (Known limits). Each table of figures names in its source the run that gave it,
+as recorded in Runs.
 
 Supplies and pads
 -----------------
@@ -94,10 +96,10 @@ I/O filler cells.
      - 1
      - ``spi_miso``, enabled while ``spi_cs_n`` is low
 
-The static drop of the top was analysed with the partition's power, in a rebuild
-of the top on the partition's final views.
+The static drop of the top was analysed by the sign-off with the partition's
+power from its own run.
 
-.. figures from run top-signoff-1
+.. figures from run closure-3
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +109,7 @@ of the top on the partition's final views.
      - measured
    * - ``VDD``
      - 1% of 1.2 V
-     - 0.42%
+     - 0.39%
    * - ``VSS``
      - 1% of 1.2 V
      - 0.35%
@@ -254,15 +256,15 @@ static, and ``pix_clk`` and ``spi_sclk`` are held low.
      -
      - -1.5, 7.5
 
-In run closure-1, on the 32-lag design, the top missed output setup by
-0.044 ns on ``out_line_valid``, before it buffered each partition output that
-drives a pad. The last whole sign-off run of the top, on the 48-lag design,
-passed all 51 slack items, and the rebuild on the partition's final views and
-the flat timing of both levels gave the worst slacks below. The ``bist`` mode
-has the functional timing with ``scan_en`` held high, and its flat figures were
-not recorded.
+In run closure-1 the top missed output setup by 0.044 ns on
+``out_line_valid``, before it buffered each partition output that drives a
+pad. In run closure-3 the top's sign-off passed all 51 slack items, with its
+worst setup path at ``out_line_valid`` in the slow corner. The sign-off times
+the top on the partition's Liberty views, and the flat timing of both levels
+is the project's own check. The ``bist`` mode has the functional timing with
+``scan_en`` held high, and its flat figures equal those of ``func``.
 
-.. figures from run top-signoff-1
+.. figures from run closure-3
 
 .. list-table::
    :header-rows: 1
@@ -273,24 +275,24 @@ not recorded.
      - hold
    * - top, on the partition's Liberty views
      - every mode and corner
-     - +0.341 ns
-     - +0.935 ns
+     - +0.158 ns
+     - +1.029 ns
    * - flat, both levels
      - ``func``, slow
-     - +0.323 ns
-     - +0.348 ns
+     - +0.321 ns
+     - +0.361 ns
    * - flat, both levels
      - ``func``, fast
-     - +0.827 ns
-     - +0.113 ns
+     - +0.680 ns
+     - +0.123 ns
    * - flat, both levels
      - ``shift``, slow
-     - +0.848 ns
-     - +0.319 ns
+     - +2.464 ns
+     - +0.361 ns
    * - flat, both levels
      - ``shift``, fast
-     - +4.873 ns
-     - +0.088 ns
+     - +5.642 ns
+     - +0.123 ns
 
 Test
 ----
@@ -335,8 +337,9 @@ shift cycle.
      - ``pix_data[7]``, 8
      - ``out_data[7]``, 68
 
-The chains were traced on the routed layout, and a shift simulation of the
-routed chip passed through every chain (run closure-1).
+The chains were traced on the routed layout, where they hold 803 or 804 flops
+each and 11 lockup latches in all, and a shift simulation of the routed chip
+passed through every chain (run closure-3).
 
 ``test_mode`` must be raised before ``scan_en``, because a rising ``scan_en``
 with ``test_mode`` low starts memory BIST. With both high the chains shift at
@@ -362,7 +365,7 @@ high and is the OR of the nine fail flags, which ``BIST_FAIL`` gives one by one.
 be shown on a sound part. A part passes when ``bist_done`` is high and
 ``bist_fail`` low.
 
-.. figures from run bench bist, c144e19
+.. figures from run closure-3
 
 .. list-table::
    :header-rows: 1
@@ -425,37 +428,35 @@ both levels. The budgets allow for the clock latencies given in the
 specification, section Partition budgets, and a top times its pins with the
 real latencies that the Liberty views carry.
 
-The figures below are those of the 48-lag partition.
-
-.. figures from run full4
+.. figures from run closure-3
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
-     - full4
+     - closure-3
    * - setup slack, ``func`` and ``bist``
      - 0 ns
-     - slow +0.431, typ +0.594, fast +0.529 ns
+     - slow +0.049, typ +0.371, fast +0.393 ns
    * - hold slack, ``func`` and ``bist``
      - 0 ns
-     - slow +0.348, typ +0.199, fast +0.112 ns
+     - slow +0.364, typ +0.207, fast +0.121 ns
    * - setup slack, ``shift``
      - 0 ns
-     - slow +2.607, typ +4.478, fast +5.464 ns
+     - slow +4.189, typ +5.532, fast +6.242 ns
    * - hold slack, ``shift``
      - 0 ns
-     - slow +0.319, typ +0.170, fast +0.086 ns
+     - slow +0.364, typ +0.200, fast +0.042 ns
    * - power
      -
-     - 71.8 mW
+     - 67.4 mW
    * - static drop
      - 2% of 1.2 V
-     - 0.054%
+     - ``VDD`` 0.116%, ``VSS`` 0.125%
    * - placed cells
      -
-     - 49,070
+     - 43,327
 
 Hand-off set
 ------------
@@ -522,13 +523,11 @@ pad nets as in its SPEF.
 Known limits
 ------------
 
-The last whole sign-off runs were made on the 48-lag design. The partition's
-sign-off was open on mutants alone, and the top's last whole run failed on
-electrical, LVS and density, as below. The 32-lag design has not yet passed a
-whole ``make signoff`` (runs closure-1 and closure-2), and its final run will
-replace the figures of both levels.
+The limits that remain are those that the sign-off's notes and the project's
+own checks show. The own checks of run closure-3 passed, except the density of
+the partition alone and of the top's own area, as in the first table.
 
-.. figures from run top-signoff-1
+.. figures from run closure-3
 
 .. list-table::
    :header-rows: 1
@@ -536,53 +535,109 @@ replace the figures of both levels.
    * - limit
      - figure
      - required
-   * - load of the MISO pad, with the board's 10 pF then assumed
-     - 10.25 pF, in every mode and corner
-     - 10 pF, where the tri-state tables end (board load now 5 pF)
-   * - slew at ``u_pad_test_mode/p2c``, slow corner
-     - 1.327 ns, cleared by a pad net buffer in a rebuild of the layout and
-       timing groups only
-     - 1.2 ns
-   * - LVS of the top
-     - the partition's GDS was replaced after the top had merged it
-     - top rebuilt on the final views, whole run repeated
-   * - Metal1 density
-     - 33.1% global, two 800 um windows at 24.8% and 24.9%
-     - 35% global, 25% a window
-   * - Metal2 density
-     - 28.7% global, five 800 um windows at 22.2% to 24.9%
-     - 35% global, 25% a window
-   * - antenna, stricter deck on the top's GDS
-     - not run
+   * - Activ density of the partition alone
+     - 32.84% global, 36.11% over the die
+     - 35% global
+   * - TopMetal2 density of the partition alone
+     - 0%, because the top places the TopMetal2 straps (46.65% over the die)
+     - 25% global
+   * - GatPoly density of the top's own area, outside the partition
+     - 7.19%, 15.14% over the die
+     - 15%
+   * - metal fill
+     - placed in the GDS alone, so the extraction of both levels holds no fill
+     -
+   * - the kit's extra DRC rules on the partition
+     - not run, because the sign-off leaves them out of a design of over
+       10,000 cells
+     -
+   * - DRC and LVS inside the SRAMs, pad cells, I/O fillers, bond pads and
+       corner cells
+     - not checked, because the sign-off takes the kit's cells as black boxes
+     -
+   * - antenna at the inputs of ``bondpad_70x70``, ``sg13g2_IOPadOut16mA`` and
+       ``sg13g2_IOPadTriOut16mA``
+     - not checked by the sign-off, because the LEF gives them no gate area
+     -
+   * - equivalence of the partition
+     - compared with ``scan_en`` at 0 only, and 528 of 22,087 compare points of
+       the RTL check rest on 20,000 random cycles
+     -
+   * - RC corners of the extraction
+     - nominal rules, with the maximum and minimum RC taken as 1.12 and 0.88
+       times their capacitance
      -
 
-.. figures from run full4
+The density over the die met the kit's rules in the top's sign-off, which ran
+them with its DRC. The strict antenna deck, in which only a diode counts as
+protection, found no marker on the top's GDS. Each level's sign-off draws its
+own mutants, and the testbench catches the counts below.
+
+.. figures from run closure-3
 
 .. list-table::
    :header-rows: 1
 
-   * - limit
-     - figure
+   * - level
+     - draw
+     - caught
      - required
-   * - global routing of the partition
-     - 10 tracks of overflow on 10 gcell edges in the centre channel, with no
-       violation after detailed routing
-     - no overflow
-   * - the kit's extra DRC rules and density on the partition
-     - not run
-     -
-
-.. figures from run record-1
-
-.. list-table::
-   :header-rows: 1
-
-   * - limit
-     - figure
-     - required
-   * - mutants caught by the testbench
-     - 25 of 30 (83.3%)
+   * - ``tdi_core``
+     - all modules
+     - 28 of 30 (93.3%)
      - 85%
+   * - ``tdi_core``
+     - control logic
+     - 18 of 20 (90.0%)
+     - 70%
+   * - ``tignish``
+     - all modules
+     - 26 of 30 (86.7%)
+     - 85%
+   * - ``tignish``
+     - control logic
+     - 17 of 20 (85.0%)
+     - 70%
 
-On the 32-lag RTL the testbench catches 28 of the partition's 30 mutants
-("Chip testbench", section Surviving mutants).
+No pin shows the surviving mutants, for the reasons given in "Chip testbench",
+section Surviving mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - level
+     - reason in short
+   * - FIFO entry 3, test enable of the clock gate stuck at 0
+     - ``tdi_core``
+     - acts only in shift, after which the entries are written before they
+       are read
+   * - peak search, ``dp_clear`` stuck at 0 in its hold
+     - ``tdi_core``
+     - ``dp_reset`` already holds the search in every clear but ``rst_n``
+   * - loop filter, ``apply`` set while held
+     - ``tdi_core``
+     - latches ``STEP_DEFAULT`` again, which the clear has just loaded
+   * - frame control, ``rd_pair`` loaded in every cycle
+     - ``tdi_core``
+     - every user of ``rd_pair`` qualifies it with ``rd_valid``
+   * - ``pix_capture``, ``cap_start`` never reset
+     - ``tignish``
+     - used only with ``cap_valid``, which is reset
+   * - pixel reset synchronizer, ``meta`` never reset
+     - ``tignish``
+     - the pixel domain leaves reset one edge early, while the sensor port is
+       still closed
+   * - compare of bank 6, bit 0 of the invert stuck at 0
+     - ``tignish``
+     - only a faulty macro would give another flag
+   * - bank 1, two-cycle forwarding select stuck at 0
+     - ``tignish``
+     - the one-cycle select always takes the shared word first
+   * - history, read enable stuck at 1, in two places
+     - ``tignish``
+     - the extra read reaches the correlator's operand chain after the load
+       that uses it
+   * - frame control, bit 10 of the frame count stuck at 0
+     - ``tignish``
+     - shows only after more frames than the bench runs
