@@ -143,6 +143,15 @@ core area. Records of the runs follow the table.
      - 0
      - 0 (main rules and density, both levels)
      - partition 1,944.2 um square, 43,327 placed cells; die 2,705 um
+   * - release-1.0
+     - 1b1149c
+     - ``signoff run --release`` at both levels on the closure-3 build
+     - +0.049 (partition), +0.158 (top)
+     - 0
+     - +0.042 (shift, fast)
+     - 0
+     - 0
+     - as closure-3
 
 synth-1
 -------
@@ -504,3 +513,27 @@ constrained and exceptions groups passed again on this layout with the new
 constraints, the SPI ports keeping over 19 ns.
 
 ``signoff run --release`` at both levels on this build: see release-1.0.
+
+release-1.0
+-----------
+
+``signoff run --release`` on the closure-3 build, with ``signoff/pending``
+empty, at both levels:
+
+.. code-block:: text
+
+   SIGNOFF PASS tdi_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tignish: 32 passed; not applicable: frozen, rebuilt
+
+Both runs compared their figures with ``runs/signoff.csv`` (record passed) and
+left out the kit's extra DRC rules, as a release of over 10,000 cells does.
+``make handoff`` on the same build wrote 25 files with their digests, among
+them the sealed and filled chip GDS (144.2 MB), the partition's GDS (84.8 MB),
+LEF, Liberty and SPEF at three corners, both netlists and the SDC of every
+mode. Release 1.0 is commit 1b1149c.
+
+The kit's DRC deck with its extra options, run alone on the partition's final
+GDS, found 8 ``metal1_pin_Offgrid`` markers, all inside the kit's SRAM cell
+``RM_IHPSG13_1P_BLDRV`` of the history macro; its extra rule table had not
+finished when this was written. On the top, top-2 records the same deck's
+main table; its extra rule table was not run to the end.
