@@ -152,6 +152,15 @@ core area. Records of the runs follow the table.
      - 0
      - 0
      - as closure-3
+   * - closure-4
+     - f3e6e30
+     - ``make signoff`` from a clean checkout, after release 1.0
+     - +0.023 (partition), -0.051 (top)
+     - -0.116 (top)
+     - +0.110
+     - 0
+     - see record
+     - as closure-3
 
 synth-1
 -------
@@ -537,3 +546,23 @@ GDS, found 8 ``metal1_pin_Offgrid`` markers, all inside the kit's SRAM cell
 ``RM_IHPSG13_1P_BLDRV`` of the history macro; its extra rule table had not
 finished when this was written. On the top, top-2 records the same deck's
 main table; its extra rule table was not run to the end.
+
+closure-4
+---------
+
+A clean ``make signoff`` at commit f3e6e30, which carries the SPI allowance of
+1.7 ns and the narrowed density checks. The partition's constraints changed,
+so synthesis and layout ran anew. ``tdi_core`` gave SIGNOFF PASS (29 checks,
+setup +0.023 ns, hold +0.110 ns, 67.5 mW). At the top:
+
+.. code-block:: text
+
+   FAIL  slack  output_setup/func/slow_1p08V_125C: -0.051298 ns, u_core/out_data[7] to out_data[7]; 4 of 15 endpoints miss, by 0.1155 ns in all
+
+The partition meets its 8.0 ns budget on the sort outputs, yet the top, timed
+with the real pad nets, had +0.158 ns in closure-3 and -0.051 ns here. The
+budget's derivation takes the data and ``out_clk`` pads under the same
+conditions, while their input slews and the partition's clock-to-output arcs
+differ by output. The next step is a margin on that budget for the top's pad
+nets, and a new run; the miss is listed in ``signoff/pending``. The rest of the
+run was still going when this was written.
