@@ -51,7 +51,7 @@ set_output_delay {*}$core -min 0.0 [get_ports {bist_done bist_fail irq}]
 
 # sort controller, against the forwarded clock at its port
 set sort_outputs [get_ports {out_data[*] out_line_start out_line_valid out_overflow}]
-set_output_delay -clock out_clk -max 8.0 $sort_outputs
+set_output_delay -clock out_clk -max 8.3 $sort_outputs
 set_output_delay -clock out_clk -min -2.2 $sort_outputs
 
 # East data is launched only at core edges where out_clk falls, which the chip testbench checks ("east

@@ -888,11 +888,21 @@ latency L is left out of the input maximum, which only makes it stricter.
    * - output to a port clock, min
      - chip min - output pad early - clock pad early
    * - output to ``out_clk``, max
-     - chip max + data pad late - clock pad early
+     - chip max + data pad late - clock pad early + D + C
    * - output to ``out_clk``, min
      - chip min - clock pad late + data pad early
 
 The pad of ``out_clk`` matches that of the data, so the sort outputs take no L.
+Between the partition's pin and its pad, each sort output and ``out_clk``
+passes one ``sg13g2_buf_4`` that the chip places beside the pin. D = 0.15 ns allows for the
+difference of these pad drivers, data late against clock early, whose wires
+and input slews are not alike: run closure-4 gave 0.31 ns for ``out_data[7]``
+against 0.18 ns for ``out_clk``. C = 0.15 ns allows for the common clock path
+that the partition's own timing credits between a data register and the
+``out_clk`` divider, and that the chip, which reads the partition as a timing
+model, cannot: closure-4 credited 0.17 ns inside the partition and 0.10 ns at
+the chip, where only the clock pad is common. Without D and C the budget of
+8.0 ns left the chip 0.05 to 0.16 ns, and closure-4 missed by 0.051 ns.
 
 Maxima are rounded up to 0.1 ns and minima down to 0.05 ns, so that every
 budget is at least as strict as its derivation.
@@ -933,8 +943,8 @@ budget is at least as strict as its derivation.
      - ``out_clk``
      - -1.5, 7.5
      - -1.5 - 4.51 + 3.85
-     - 7.5 + 4.51 - 4.08
-     - -2.2, 8.0
+     - 7.5 + 4.51 - 4.08 + 0.15 + 0.15
+     - -2.2, 8.3
    * - ``bist_done``, ``bist_fail``, ``irq``
      - func, bist
      - ``core_clk``
@@ -966,4 +976,7 @@ every crossing between ``core_clk``, ``pix_clk`` and ``spi_sclk``.
 
 Each input port is driven by ``sg13g2_buf_4``, as the chip's pins are, and each
 output port carries 80 fF, which stands for the output pad's ``c2p`` pin (at
-most 0.05 pF) and about 150 um of wire to it.
+most 0.05 pF) and about 150 um of wire to it. The port buffer of each sort
+output is ``sg13g2_buf_8``: the output registers stand in one block beside the
+``out_clk`` pin, up to 470 um from the sort outputs' pins, and the smallest
+buffer left 0.71 ns of slew at such a pin (closure-4).

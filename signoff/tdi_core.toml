@@ -67,7 +67,7 @@ output_ns = [0.0, 28.4]
 [[timing.port]]
 name = "out_*"
 modes = ["func", "bist"]
-output_ns = [-2.2, 8.0]
+output_ns = [-2.2, 8.3]
 against = "pin"
 
 [[timing.port]]

@@ -24,3 +24,28 @@ foreach bterm [$block getBTerms] {
     lappend buffered [$bterm getName]
 }
 puts "input buffers added: [join $buffered {, }]"
+
+# The sort outputs leave the register block beside out_clk for pins spread along the east edge, up to
+# 470 um away. The port buffer that the flow inserts is its smallest, which gave 0.71 ns of slew at the
+# pin and handed the chip a slow edge into its pad drivers. Each sort output's port buffer is sized up
+# to sg13g2_buf_8, which drives that wire and the 80 fF port load, and kept from later sizing.
+set sized {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "OUTPUT" || ![regexp {^out_(data\[[0-9]+\]|line_start|line_valid|overflow)$} $name]} continue
+    set net [$bterm getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match "sg13g2_buf_*" [[$driver getMaster] getName]]} {
+        utl::error FLW 741 "sort output $name is not driven by a port buffer"
+    }
+    replace_cell [get_cells [$driver getName]] sg13g2_buf_8
+    set_dont_touch [get_cells [$driver getName]]
+    lappend sized $name
+}
+if {[llength $sized] != 11} {
+    utl::error FLW 742 "[llength $sized] sort outputs sized, 11 expected"
+}
+puts "sort output buffers sized to sg13g2_buf_8: [join $sized {, }]"
