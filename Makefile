@@ -45,6 +45,7 @@ help:
 	@echo "make eco               repairs on the routed database, written as the final one"
 	@echo "make views             abstract, GDS, Liberty per corner, netlist, SPEF and SDC for the chip top"
 	@echo "make density           the kit's density deck on the final GDS, with its metal fill"
+	@echo "make drc-extra         the kit's extra rule deck on the final GDS"
 	@echo "make stage-timing      worst and total slack of every mode and corner on a saved stage (TIMING_STAGE)"
 	@echo "make placed-timing     worst and total slack of every mode and corner at placement"
 	@echo "make sram-paths        SRAM clock leads, and functional SRAM paths against their 0.4 ns margin"
@@ -56,7 +57,7 @@ help:
 	@echo "make picture           layout picture of the placed partition in runs/"
 	@echo "make picture-routed    layout pictures of the routed partition and of its clock trees in runs/"
 	@echo "make ci-flow           what CI runs for the partition"
-	@echo "check-placed-bad, check-floorplan-bad, scan-chains-bad, sram-paths-bad and density-bad run the checks on spoiled inputs"
+	@echo "check-placed-bad, check-floorplan-bad, scan-chains-bad, sram-paths-bad, density-bad and drc-extra-bad run the checks on spoiled inputs"
 	@echo "and pass when they fail"
 
 # synthesis
@@ -227,6 +228,26 @@ density:
 .PHONY: density-bad
 density-bad:
 	! python3 scripts/lyrdb_summary.py tests/cases/density_bad.lyrdb --left-to-chip $(CHIP_DENSITY_RULES)
+
+# the kit's extra rule deck on the final GDS, which sign-off leaves out; its log must show the end of the
+# deck, since an interrupted run still leaves a report
+KIT_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+.PHONY: drc-extra
+drc-extra:
+	@mkdir -p $(CORE_BUILD)/drc_extra
+	rm -f $(CORE_BUILD)/drc_extra/maximal.lyrdb $(CORE_BUILD)/drc_extra/maximal.log
+	$(PIN) klayout -b -r $(KIT_DECKS)/sg13g2_maximal.drc -rd input=$(abspath $(CORE_FINAL))/tdi_core.gds -rd topcell=tdi_core \
+	    -rd report=$(abspath $(CORE_BUILD))/drc_extra/maximal.lyrdb -rd log=$(abspath $(CORE_BUILD))/drc_extra/maximal.log \
+	    -rd threads=$(NUM_CORES) -rd run_mode=deep > $(CORE_BUILD)/drc_extra/run.log 2>&1
+	$(call drc_extra_verdict,$(CORE_BUILD)/drc_extra/maximal.log,$(CORE_BUILD)/drc_extra/maximal.lyrdb)
+
+drc_extra_verdict = grep -q 'completed in' $(1) || { echo "DRC EXTRA ERROR: $(1) does not show the end of the deck"; exit 2; }; \
+    python3 scripts/lyrdb_summary.py $(2)
+
+# an interrupted run's log with a report that holds no marker
+.PHONY: drc-extra-bad
+drc-extra-bad:
+	! ( $(call drc_extra_verdict,tests/cases/drc_extra_interrupted.txt,tests/cases/drc_extra_clean.lyrdb) )
 
 # timing of a saved stage in every mode and corner, each in a session of its own
 TIMING_STAGE ?= 4_cts

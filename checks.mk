@@ -20,7 +20,7 @@ own-checks: sram-paths check-utilization xstate scan-sim tignish-tm2 tignish-bon
 
 own-checks-bad: sram-paths-bad check-utilization-bad xstate-bad scan-sim-bad tignish-tm2-bad tignish-bond-list-bad \
   flat-timing-bad check-ir-split-bad density-bad tignish-density-bad tignish-antenna-bad tignish-die-bad \
-  tignish-core-report-bad
+  tignish-core-report-bad drc-extra-bad
 
 # starting utilization, with the floorplan check's other items
 check-utilization: check-floorplan

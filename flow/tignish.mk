@@ -164,14 +164,15 @@ tignish-density-deck:
 	grep -h -E 'Density %' $(TIGNISH_BUILD)/density/deck/*.log | sed 's/.*: //'
 	python3 scripts/lyrdb_summary.py $$(ls $(TIGNISH_BUILD)/density/deck/*.lyrdb)
 
-# the kit's main and extra rules, which run on one core for over an hour on this die
+# the kit's extra rule deck, which sign-off leaves out; its log must show the end of the deck, since an
+# interrupted run still leaves a report
 tignish-drc-extra:
 	@mkdir -p $(TIGNISH_BUILD)/drc_extra
-	$(TIGNISH_PIN) python3 $(TIGNISH_RUN_DRC) --path=$(TIGNISH_GDS) --topcell=tignish --mp=1 --no_density \
-	  --run_dir=$(TIGNISH_BUILD)/drc_extra > $(TIGNISH_BUILD)/drc_extra.log 2>&1 || true
-	@status=0; for report in main sg13g2_maximal; do echo "== $$report"; \
-	  python3 scripts/lyrdb_summary.py $(TIGNISH_BUILD)/drc_extra/$(basename $(notdir $(TIGNISH_GDS)))_tignish_$$report.lyrdb || status=1; \
-	done; exit $$status
+	rm -f $(TIGNISH_BUILD)/drc_extra/maximal.lyrdb $(TIGNISH_BUILD)/drc_extra/maximal.log
+	$(TIGNISH_PIN) klayout -b -r $(TIGNISH_DECKS)/sg13g2_maximal.drc -rd input=$(abspath $(TIGNISH_GDS)) -rd topcell=tignish \
+	  -rd report=$(abspath $(TIGNISH_BUILD))/drc_extra/maximal.lyrdb -rd log=$(abspath $(TIGNISH_BUILD))/drc_extra/maximal.log \
+	  -rd threads=$(TIGNISH_CORES) -rd run_mode=deep > $(TIGNISH_BUILD)/drc_extra/run.log 2>&1
+	$(call drc_extra_verdict,$(TIGNISH_BUILD)/drc_extra/maximal.log,$(TIGNISH_BUILD)/drc_extra/maximal.lyrdb)
 
 # The whole sign-off of the top takes over an hour, most of it in the decks,
 # so it runs in the background with its own folder. ONLY=group,... narrows it.
