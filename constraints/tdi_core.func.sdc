@@ -54,8 +54,8 @@ set sort_outputs [get_ports {out_data[*] out_line_start out_line_valid out_overf
 set_output_delay -clock out_clk -max 8.3 $sort_outputs
 set_output_delay -clock out_clk -min -2.2 $sort_outputs
 
-# East data is launched only at core edges where out_clk falls, which the chip testbench checks ("east
-# outputs change only where out_clk falls"), so the same-edge hold check is moved back one core cycle.
+# east data is launched only at core edges where out_clk falls, so the same-edge hold check is moved
+# back one core cycle. The chip testbench asserts this ("east outputs change only where out_clk falls").
 set_multicycle_path -hold -start 1 -from [get_clocks core_clk] -to $sort_outputs
 
 # rst_n is asynchronous and released through synchronizers, so it keeps only a bound on its delay.
@@ -63,7 +63,7 @@ set_max_delay 8.0 -from [get_ports rst_n]
 # rst_n has no hold relation to any clock
 set_false_path -hold -from [get_ports rst_n]
 
-# core_clk, pix_clk and spi_sclk are asynchronous: every crossing goes through a synchronizer or a
+# core_clk, pix_clk and spi_sclk are asynchronous. Every crossing goes through a synchronizer or a
 # word held behind one, so it is bounded in delay and has no hold relation.
 foreach launch {core_clk pix_clk spi_sclk} {
     foreach capture {core_clk pix_clk spi_sclk} {

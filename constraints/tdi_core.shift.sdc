@@ -8,7 +8,7 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# test clocking: the pixel and SPI logic run on core_clk through their clock muxes, resets follow rst_n
+# test mode runs the pixel and SPI logic on core_clk through their clock muxes, and resets follow rst_n
 set_case_analysis 1 [get_ports test_mode]
 
 # pad side

@@ -33,6 +33,7 @@ set_timing_derate -late 1.05
 
 # functional pin settings
 set_case_analysis 0 [get_ports test_mode]
+# scan_en low keeps the memory BIST sequencer idle
 set_case_analysis 0 [get_ports scan_en]
 
 # sensor port
@@ -43,19 +44,19 @@ set_input_delay -clock pix_clk -min 1.0 $sensor_inputs
 set_output_delay -clock out_clk -max 7.5 $sort_outputs
 set_output_delay -clock out_clk -min -1.5 $sort_outputs
 
-# The sort outputs change only at the core_clk edge where out_clk falls, so the
-# hold check of the rising edge against itself is moved back one core_clk cycle.
-# The chip testbench must assert that they never change at a rising edge of out_clk.
+# the sort outputs change only at the core_clk edge where out_clk falls, so the hold check of the
+# rising edge against itself is moved back one core_clk cycle. The chip testbench must assert that
+# they never change at a rising edge of out_clk.
 set_multicycle_path -hold -start 1 -from [get_clocks core_clk] -to [get_clocks out_clk]
 
-# host port, the host changes MOSI and select after the falling edge
+# host port, with MOSI and select changing after the falling edge
 set_input_delay -clock spi_sclk -clock_fall -max 20.0 $host_inputs
 set_input_delay -clock spi_sclk -clock_fall -min 0.0 $host_inputs
 set_output_delay -clock spi_sclk -max 22.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
-# The MISO pad is enabled straight from spi_cs_n, and the host first samples
-# MISO at edge 17, so the enable has 16 spi_sclk periods after select falls.
+# the MISO pad is enabled straight from spi_cs_n, and the host first samples MISO at edge 17, so the
+# enable has 16 spi_sclk periods after select falls.
 set_multicycle_path -setup 16 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 # hold of the select to MISO path stays at the launching edge
 set_multicycle_path -hold 15 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
@@ -64,8 +65,8 @@ set_multicycle_path -hold 15 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 set_output_delay -clock core_clk -max 0.0 $status_outputs
 set_output_delay -clock core_clk -min 0.0 $status_outputs
 
-# The chip reset is asynchronous and enters every domain through its own
-# synchronizer, so only its delay to those is bounded.
+# the chip reset is asynchronous and enters every domain through its own synchronizer, so only its
+# delay to those is bounded.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
-# no hold check on the asynchronous reset, its release is synchronized
+# no hold check on the asynchronous reset, whose release is synchronized
 set_false_path -hold -from [get_ports rst_n]

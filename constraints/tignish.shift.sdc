@@ -14,10 +14,10 @@ set_load 5.0 [get_ports spi_miso]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# test mode clocks the pixel and spi logic from core_clk, scan_en stays free
+# test mode clocks the pixel and SPI logic from core_clk, and scan_en stays free
 set_case_analysis 1 [get_ports test_mode]
-# The tester holds the sensor and SPI clocks low, since test mode replaces them by
-# core_clk inside the partition, whose timing model cannot show that mux.
+# the tester holds the sensor and SPI clocks low, since test mode replaces them by core_clk inside the
+# partition, whose timing model cannot show that mux.
 set_case_analysis 0 [get_ports pix_clk]
 # SPI clock held low by the tester, as pix_clk above
 set_case_analysis 0 [get_ports spi_sclk]
@@ -28,8 +28,8 @@ set_input_delay -clock core_clk -min 1.0 $scan_inputs
 set_output_delay -clock core_clk -max 7.5 $scan_outputs
 set_output_delay -clock core_clk -min -1.5 $scan_outputs
 
-# In test mode every reset follows rst_n directly, and the tester holds it
-# still around capture, so only its delay is bounded.
+# in test mode every reset follows rst_n directly, and the tester holds it still around capture, so
+# only its delay is bounded.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
 # no hold check on the asynchronous reset
 set_false_path -hold -from [get_ports rst_n]

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the bond list to the pad ring of a final DEF.
-
-Each pad of the list must stand in the DEF as the stated cell, on its edge, in
-the slot of its lead and in the list's order, and carry its signal's port.
-Exits 1 on a mismatch and 2 when a file cannot be read.
-"""
+"""Holds the bond list to the pad ring of a final DEF."""
 import re
 import sys
 

@@ -21,7 +21,7 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
-# starting utilization: the synthesized cells and macros over the core
+# starting utilization of the synthesized cells and macros
 set planned 52
 if {$::env(CORE_UTILIZATION) != $planned} { fail "CORE_UTILIZATION is $::env(CORE_UTILIZATION), not $planned" }
 set start [expr {100.0 * $::env(SYNTH_AREA) / $core_area}]
@@ -92,7 +92,7 @@ if {[$history_inst getOrient] ne "MX"} { fail "history macro is [$history_inst g
 if {[[$history_inst getBBox] yMin] != [$core yMin]} { fail "history macro is not flush with the south edge of the core" }
 if {$failures == $before} { pass [format "macros: channel %.2f um, spines %.2f and %.2f um, history %s on the south edge" $channel $spine_1 $spine_2 [$history_inst getOrient]] }
 
-# keep-outs: no cell within 20 um of a macro, but on the banks' channel side
+# keep-outs of 20 um round every macro, open on the banks' channel side
 set halo [expr {20.0 * $units}]
 set core_mid [expr {([$core xMin] + [$core xMax]) / 2}]
 set intruders 0
@@ -158,7 +158,7 @@ foreach term [$block getBTerms] {
 }
 if {$failures == $before} { pass "layers: signals $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), supply pins on TopMetal1" }
 
-# scan flops; make scan-chains traces and checks the chains
+# scan flops only, the chains are traced and checked by make scan-chains
 set plain 0
 set scan 0
 foreach cell $cells {

@@ -17,7 +17,7 @@ proc fail {text} {
     incr ::failures
 }
 
-# unconstrained endpoints; a forwarded clock's own port is the clock, not an endpoint
+# unconstrained endpoints, except a forwarded clock's own port, which is the clock
 set forwarded {}
 foreach clock [all_clocks] {
     if {[$clock is_generated]} { foreach source [get_property $clock sources] { lappend forwarded [get_full_name $source] } }

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side over 50 um.
-
-Reads the special wiring of a DEF. Exits 2, not 0, when the DEF cannot be read
-or holds no TopMetal2 wiring.
-"""
+"""TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side over 50 um."""
 import re
 import sys
 

@@ -1,6 +1,3 @@
-# Repairs on the routed partition, timed on its own extraction: electrical limits, hold and setup as
-# ECO_REPAIR names them, in the mode of ECO_SDC; then incremental global and detailed routing of what
-# changed, fill and supplies. With ECO_REPAIR empty the round only times the layout, and fails on a miss.
 set kit $::env(PLATFORM_DIR)
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set out $::env(ECO_OUT)
@@ -31,6 +28,7 @@ extracted $out.before.spef
 puts "before: setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out.before.limits
 
+# with ECO_REPAIR empty the round only times the layout, and fails on a miss
 if {$::env(ECO_REPAIR) eq ""} {
     report_checks -path_delay min -group_path_count 20 -format end > $out.hold.rpt
     report_checks -path_delay max -group_path_count 20 -format end > $out.setup.rpt
@@ -43,20 +41,21 @@ if {$::env(ECO_REPAIR) eq ""} {
 
 remove_fillers
 global_route -start_incremental
-# the sign-off extracts the slow corner at 1.12 times the rules' capacitance, which this extraction lacks
+# the margins cover the sign-off's slow-corner extraction at 1.12 times the rules' capacitance, which
+# this extraction lacks
 if {"design" in $::env(ECO_REPAIR)} { repair_design -slew_margin 20 -cap_margin 20 }
-# The last func round comes after shift's hold repair, whose delay cells share the scan inputs'
-# capture paths with func setup; those cells stay as they are, so shift keeps its hold.
+# the last func round leaves shift's hold cells as they are, so that shift keeps its hold. Those delay
+# cells share the scan inputs' capture paths with func setup.
 if {"keep_hold" in $::env(ECO_REPAIR)} {
     set_dont_touch [get_cells hold*]
 }
 if {"setup" in $::env(ECO_REPAIR) && "hold" ni $::env(ECO_REPAIR)} {
-    # Cells are only sized in a setup round: new buffers on the shared spi_mosi path sped it up at the
-    # fast corner as well, and took shift hold on the same pins to 0.02 ns.
+    # cells are only sized in a setup round, because new buffers on the shared spi_mosi path also sped
+    # it up at the fast corner and took shift hold on the same pins to 0.02 ns
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning
 } elseif {"setup" in $::env(ECO_REPAIR)} {
-    # The sign-off read the reset fan-out of u_mbist.dp_reset into u_peak 0.45 ns later than this
-    # extraction does, so setup is repaired to 0.5 ns here.
+    # setup is repaired to 0.5 ns here, because the sign-off read the reset fan-out of u_mbist.dp_reset
+    # into u_peak 0.45 ns later than this extraction does
     repair_timing -setup_margin 0.5 -hold_margin $::env(HOLD_SLACK_MARGIN)
 } elseif {"hold" in $::env(ECO_REPAIR)} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

@@ -1,6 +1,3 @@
-# Flat timing of the chip: the top's and the partition's final netlists, each
-# with its own parasitics, in one mode at one corner. Exits 1 on a negative
-# slack and 2 when an input is missing or nothing is timed.
 proc need {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "flat $::env(FLAT_MODE) $::env(FLAT_CORNER): ERROR $name is not set"
@@ -73,8 +70,8 @@ foreach sdc [need FLAT_SDC] {
 }
 set_propagated_clock [all_clocks]
 
-# The SPEF readers annotate what they match, so an unannotated net means a
-# netlist and a SPEF that belong to different layouts.
+# the SPEF readers annotate what they match, so an unannotated net means a netlist and a SPEF from
+# different layouts
 report_parasitic_annotation -report_unannotated > $out.annotation.rpt
 set annotation [read [set file [open $out.annotation.rpt]]]
 close $file
@@ -83,8 +80,8 @@ if {![regexp -line {^Found (\d+) unannotated drivers} $annotation -> missing]
   puts "flat $mode $corner: ERROR the annotation report $out.annotation.rpt was not understood"
   exit 2
 }
-# A port's net ends on its pad's pin and has no wire, and a driver with no
-# load has none either. Any other driver without parasitics fails the run.
+# a port's net ends on its pad's pin with no wire, and a driver with no load has none either. Any
+# other driver without parasitics fails the run.
 set unexplained {}
 foreach line [split $annotation "\n"] {
   if {![regexp {^ (\S+)$} $line -> name]} { continue }

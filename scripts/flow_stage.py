@@ -133,8 +133,8 @@ def main():
         lines.append(f"{path} {file_digest(path)}")
     if args.orfs:
         lines.extend(orfs_inputs(args.stage, *args.orfs))
-    # The previous stage's key stands for everything before it, so an edit restarts the flow at the
-    # first stage that reads it, whatever the files' dates.
+    # the previous stage's key stands for everything before it, so an edit restarts the flow at the
+    # first stage that reads it, whatever the files' dates
     key = hashlib.sha256("\n".join(lines).encode()).hexdigest()
 
     os.makedirs(args.keys, exist_ok=True)

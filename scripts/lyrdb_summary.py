@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Counts the markers of a KLayout report database by category.
-
-Exits 1 when there is a marker, and 2 when the file cannot be read. Rules named after
---left-to-chip are listed but not counted.
-"""
+"""Counts the markers of a KLayout report database by category."""
 import collections
 import sys
 import xml.etree.ElementTree as ElementTree

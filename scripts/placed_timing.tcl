@@ -29,7 +29,7 @@ if {[info exists ::env(TIMING_SPEF)] && $::env(TIMING_SPEF) ne ""} {
     estimate_parasitics -placement
 }
 
-# the placed database has no electrical repair yet; the flow's next step makes it
+# electrical repair, which the placed database lacks until the flow's next step
 if {$::env(TIMING_REPAIR)} {
     repair_design
     estimate_parasitics -placement

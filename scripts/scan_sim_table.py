@@ -86,7 +86,7 @@ if failures:
     print(f"SCAN TABLE FAILED: {len(failures)}")
     sys.exit(1)
 
-# chain i runs from pix_data[i] to out_data[i]; a lockup latch adds no shift cycle
+# chain i runs from pix_data[i] to out_data[i], and a lockup latch adds no shift cycle
 with open(args.table, "w") as table:
     table.write(f"// written by scripts/scan_sim_table.py from {args.chain_list}\n")
     for chain in range(CHAINS):

@@ -1,7 +1,3 @@
-# Repair in shift mode, behind the functional repair of the tree step. Scan inputs, the shift enable
-# and the SPI enable feed-through meet hold only against the test clock, and rst_n reaches every
-# register through the reset muxes within its 8 ns bound only in test mode; the functional constraints
-# time neither.
 set kit $::env(PLATFORM_DIR)
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 define_corners slow fast
@@ -21,6 +17,10 @@ source $kit/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
+# repair in shift mode, after the functional repair of the tree step. Scan inputs, the shift enable and
+# the SPI enable feed-through meet hold only against the test clock, and rst_n reaches every register
+# through the reset muxes within its 8 ns bound only in test mode. The functional constraints time
+# neither.
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
 foreach inst [[ord::get_db_block] getInsts] { set before([$inst getName]) 1 }

@@ -31,7 +31,7 @@ if {[info exists ::env(SRAM_SPEF)] && $::env(SRAM_SPEF) ne ""} {
     estimate_parasitics -placement
 }
 
-# clock lead of each macro on its capture flops: the registers that its data outputs reach through
+# clock lead of each macro on its capture flops, the registers that its data outputs reach through
 # buffers alone
 proc passes {inst} { regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName] }
 proc capture_flops {inst} {
@@ -61,7 +61,7 @@ proc clock_arrival {pin} {
     expr {[string is double -strict $value] ? $value : ""}
 }
 
-# pin groups that carry the function; those that must be timed come first
+# pin groups that carry the function, timed ones first
 set groups {
     RM_IHPSG13_2P_512x32_c2_bm_bist {
         timed {A_ADDR A_DIN B_ADDR B_DOUT}

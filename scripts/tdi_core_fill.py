@@ -25,7 +25,7 @@ LAYERS = {
     "TopMetal1": (126, "y", 5.0, 5.0, 10.0, 3.0, 3.0, 4.9),
 }
 
-# The SRAMs' arrays lie on Metal1 to Metal4, which stay unfilled over them.
+# no fill on Metal1 to Metal4 over the SRAMs, whose arrays lie on those layers
 MACRO_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4"}
 MACRO_KEEP_OUT = 1.0
 

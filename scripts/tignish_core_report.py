@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the partition's sign-off report to the GDS that the chip top merged.
-
-The report must name a GDS whose digest is that of the partition's views, the
-top's flow keys must record that same digest, and every RTL file that the report
-read must be unchanged. Exits 1 on a mismatch and 2 when a file cannot be read.
-"""
+"""Holds the partition's sign-off report to the GDS that the chip top merged."""
 import hashlib
 import json
 import os

@@ -1,11 +1,8 @@
-# Density of the chip GDS by layer, split into the partition's outline and the top's own area.
-# Layers are taken as the kit's density deck takes them: drawn and fill (and
-# Activ's mask datatype), less slits. Windows are 800 um at a 400 um step from
-# the die's corner, with a last row and column flush with the far edges.
 import sys
 
 import klayout.db as db
 
+# layers as the kit's density deck takes them: drawn and fill (and Activ's mask datatype), less slits
 LAYERS = {
     "Activ": ((1, 0), (1, 20), (1, 22)),
     "GatPoly": ((5, 0), (5, 22)),
@@ -24,13 +21,15 @@ WINDOW = {"Activ": (25, 65)}
 for metal in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"):
     GLOBAL[metal] = (35, 60)
     WINDOW[metal] = (25, 75)
-# The top's own area is held to the global limits on the layers its fill reaches. Its Activ and
+# the top's own area is held to the global limits on the layers its fill reaches. Its Activ and
 # GatPoly lie mostly in the pad cells, where no fill may go, and the kit's rules for them are global,
 # so they are judged over the die alone.
 OWN_JUDGED = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
-# The top's own part of a window is judged where it is at least a quarter of
-# the window, since a sliver along the partition's edge weighs little in it.
+# the top's own part of a window is judged where it is at least a quarter of the window, since a
+# sliver along the partition's edge weighs little in it
 OWN_SHARE_MIN = 0.25
+# windows of 800 um at a 400 um step from the die's corner, the last row and column flush with the
+# far edges
 WINDOW_UM = 800.0
 STEP_UM = 400.0
 BOUNDARY_LAYER = (189, 0)
@@ -125,8 +124,8 @@ x_starts = window_starts(die_um.left, die_um.right)
 y_starts = window_starts(die_um.bottom, die_um.top)
 windows = [db.DBox(x, y, x + WINDOW_UM, y + WINDOW_UM) for x in x_starts for y in y_starts]
 
-# Each window is four 400 um tiles of one of four grids, aligned to the die's
-# near or far edges, so four passes of a layer give every window.
+# each window is four 400 um tiles of one of four grids, aligned to the die's near or far edges, so
+# four passes of a layer give every window
 grids = {}
 for x_origin in sorted({die_um.left, die_um.right - WINDOW_UM - STEP_UM * ((die_um.width() - WINDOW_UM) // STEP_UM)}):
     for y_origin in sorted({die_um.bottom, die_um.top - WINDOW_UM - STEP_UM * ((die_um.height() - WINDOW_UM) // STEP_UM)}):

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Die outline of the chip top from the partition's LEF, the pad cells and the bond list.
-
-Prints "EDGE CORE_LOW CORE_HIGH SLOT_PITCH FIRST_SLOT" in um, or the derivation
-with --explain. Exits 1 when a file cannot be read or the outline misses a bound.
-"""
+"""Die outline of the chip top from the partition's LEF, the pad cells and the bond list."""
 import argparse
 import math
 import re
@@ -90,7 +86,7 @@ def main():
     widest = max(io[cell][0] for cells in edges.values() for cell in cells)
     fullest = max(edges, key=lambda edge: len(edges[edge]))
 
-    # Every pad keeps at least the smallest filler beside it, since some of
+    # every pad keeps at least the smallest filler beside it, since some of
     # the kit's supply pads break its rules where they abut another pad.
     slot_min = math.ceil(widest + min(fillers))
     pad_row = args.ring_offset + pad_depth

@@ -1,4 +1,3 @@
-# Adds the seal ring and the fill to the top cell of the merged chip GDS.
 import re
 import sys
 import time
@@ -18,13 +17,12 @@ METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
 TOP_METALS = {"TopMetal1": 126, "TopMetal2": 134}
 UPRIGHT = {"Metal2", "Metal4", "TopMetal1"}
 
-# Fill keeps 10 um inside the seal ring, whose corners are cut at 45 degrees.
+# fill keeps 10 um inside the seal ring, whose corners are cut at 45 degrees
 SEAL_CLEARANCE = 10.0
 
-# Activ squares with a row of GatPoly bars above each row of them. The kit's
-# spacing rules for both fills count only drawn shapes, so the two rows are
-# packed 0.3 um apart, and the fill keeps 1.2 um from every drawn device shape,
-# over the 1.1 um that AFil.c and GFil.d ask.
+# Activ squares with a row of GatPoly bars above each row of them. The kit's spacing rules for both
+# fills count only drawn shapes, so the two rows are packed 0.3 um apart, and the fill keeps 1.2 um
+# from every drawn device shape, over the 1.1 um that AFil.c and GFil.d ask.
 ACTIV_SIZE = 4.6
 DEVICE_PITCH_X = 5.2
 POLY_SIZE = (4.4, 2.6)
@@ -32,18 +30,16 @@ DEVICE_GAP = 0.3
 DEVICE_PITCH_Y = ACTIV_SIZE + POLY_SIZE[1] + 2 * DEVICE_GAP
 DEVICE_KEEP_OUT = 1.2
 
-# Metal bars of 5 x 2 um, 1.2 um apart, 0.7 um from drawn metal (Mn.f asks
-# 0.6 um beside lines over 10 um wide), and top
-# metal bars of 10 x 5 um, 3 um apart, 7.5 um from it. Each runs along its
-# layer's routing direction, so that it fits between the partition's wires.
+# metal bars of 5 x 2 um, 1.2 um apart and 0.7 um from drawn metal (Mn.f asks 0.6 um beside lines
+# over 10 um wide), and top metal bars of 10 x 5 um, 3 um apart and 7.5 um from it. Each runs along
+# its layer's routing direction, so that it fits between the partition's wires.
 METAL_SIZE = (5.0, 2.0)
 METAL_SPACE = 1.2
 METAL_KEEP_OUT = 0.7
 
-# Outside the partition the pad cells' own metal sets the density: they hold
-# little Metal2, which gets 5 um squares 0.6 um apart there, and over 80% of
-# Metal3 to Metal5, whose bars keep 2.4 um apart there so that the top's own
-# area stays under the 60% global maximum.
+# outside the partition the pad cells' own metal sets the density. They hold little Metal2, which
+# gets 5 um squares 0.6 um apart there, and over 80% of Metal3 to Metal5, whose bars keep 2.4 um
+# apart there so that the top's own area stays under the 60% global maximum.
 OWN_METAL_FILL = {
     "Metal1": (METAL_SIZE, METAL_SPACE),
     "Metal2": ((5.0, 5.0), 0.6),
@@ -180,10 +176,10 @@ poly = grid(device_allowed, *POLY_SIZE, DEVICE_PITCH_X, DEVICE_PITCH_Y, (ACTIV_S
             ACTIV_SIZE + DEVICE_GAP)
 say(f"fill Activ: {add(ACTIV, activ)} squares, GatPoly: {add(GATPOLY, poly)} bars")
 
-# Metal fill also goes over the partition, clear of its own shapes, because the
-# density rules count the whole die and the partition is half of it. Metal1
-# stays out of every row cell, the partition's too, and no fill enters a pad.
-# The SRAMs inside it are kept out whole up to Metal4, on which their arrays lie.
+# metal fill also goes over the partition, clear of its own shapes, because the density rules count
+# the whole die and the partition is half of it. Metal1 stays out of every row cell, the partition's
+# too, and no fill enters a pad. The SRAMs inside it are kept out whole up to Metal4, on which their
+# arrays lie.
 row_cells = rows.dup()
 memories = db.Region()
 memory_cells = set()

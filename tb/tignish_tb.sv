@@ -338,7 +338,7 @@ module tignish_tb;
     captured_tag = sensor_tag;
   end
 
-  // called at pixel edge P+1 of a tracked pair; C1 and C2 are the next two core edges
+  // called at pixel edge P+1 of a tracked pair, with C1 and C2 the next two core edges
   task automatic pair_written(input pair_tag_t tag);
     int pair;
     longint second;
@@ -569,7 +569,7 @@ module tignish_tb;
   bit     east_changed;
   longint east_change_edge;
 
-  // east_launch_check: the hold exception on the east outputs rests on this and the block below
+  // east_launch_check, on which the hold exception of the east outputs rests with the block below
   always @(out_data or out_line_start or out_line_valid or out_overflow) begin : east_launch_check
     if (east_check_on && rst_n === 1'b1) begin
       if ($realtime != core_edge_time)
@@ -601,7 +601,7 @@ module tignish_tb;
 
   int       spi_transfers;
 
-  // a transfer of a given number of rising edges; cut_edge > 0 raises spi_cs_n right after that edge
+  // a transfer of a given number of rising edges. A cut_edge above 0 raises spi_cs_n right after that edge.
   typedef struct {
     logic [7:0] command;
     logic [15:0] data_out;
@@ -687,7 +687,7 @@ module tignish_tb;
     #(SPI_CS_SETUP - 0.002);
     for (int edge_number = 1; edge_number <= edges; edge_number++) begin
       probe_miso(sampled, driven);
-      // spi_miso_drive_check: the timing exception on the pad enable rests on this
+      // spi_miso_drive_check, on which the timing exception of the pad enable rests
       if (!driven)
         fail($sformatf("spi_miso not driven before rising edge %0d with spi_cs_n low",
                        edge_number));
@@ -786,7 +786,7 @@ module tignish_tb;
     return value;
   endfunction
 
-  // FRAME_COUNT may count frame f from its first pair or from its end; one choice per run
+  // FRAME_COUNT may count frame f from its first pair or from its end, with one choice per run
   int frame_count_lead;
 
   task automatic frame_count_check(input logic [15:0] value, input int seg_frame, input int f);
@@ -936,7 +936,7 @@ module tignish_tb;
       frame_in_progress = 0;
       sensor_completed++;
       ->sensor_done;
-      // frames follow back to back; the pins go idle only when no frame follows
+      // frames follow back to back, and the pins go idle only when no frame follows
       fork
         begin
           @(negedge pix_clk);
@@ -975,7 +975,7 @@ module tignish_tb;
         return;
       end
 
-      // gaps; the last cycle of one may carry a frame start that pix_valid low voids
+      // gaps. The last cycle of one may carry a frame start that pix_valid low voids.
       gap = 0;
       if (gap_percent > 0 && pair > 0 && int'($urandom_range(99)) < gap_percent)
         gap = int'($urandom_range(gap_max, 1));
@@ -1107,7 +1107,7 @@ module tignish_tb;
     endcase
   endtask
 
-  // rst_n low for its minimum length; the next pixel edge carries a frame start
+  // rst_n low for its minimum length, and the next pixel edge carries a frame start
   int  reset_step_default;
 
   task automatic pulse_reset(input real delay, input bit first_access, input bit with_transfer);
@@ -1234,9 +1234,9 @@ module tignish_tb;
     #(core_period + pix_high + pix_low);
   endtask
 
-  // rst_n for its minimum length with the clocks stopped, then the first core cycles; in
-  // test_mode the core leaves reset at the first edge, and test_mode falls again with the
-  // clocks stopped before the SPI port is used
+  // rst_n for its minimum length with the clocks stopped, then the first core cycles. In test_mode
+  // the core leaves reset at the first edge, and test_mode falls again with the clocks stopped
+  // before the SPI port is used.
   task automatic stopped_reset(input bit in_test_mode, input string what);
     stop_clocks();
     cut_expected(core_edge, 4);
@@ -1604,7 +1604,7 @@ module tignish_tb;
       fail($sformatf("the last line stopped after %0d beats", line_beats));
   endtask
 
-  // power-up from the random start state: rst_n low for its minimum length
+  // power-up from the random start state, with rst_n low for its minimum length
   task automatic power_up(input int step_default);
     // an asynchronous reset acts in simulation only on an edge, so rst_n and the SPI reset
     // (rst_n low or spi_cs_n high) both fall at 1 ps, before the first clock edge
@@ -2062,7 +2062,7 @@ module tignish_tb;
     expect_irq(3'b000, 3'b001, "after clearing the BIST event");
     spi_write(REG_IRQ_ENABLE, 16'h0002);
 
-    // clamping where STEP_DEFAULT is used; the clear before frame 4 is a misplaced marker
+    // clamping where STEP_DEFAULT is used, with a misplaced marker as the clear before frame 4
     load_case("spi_clamp");
     poll_level = 1;
     play_options_restart_marker();
@@ -2203,8 +2203,8 @@ module tignish_tb;
     first_access_after_reset();
     poll_level = 1;
 
-    // the clock stops at pair 300 of a frame the chip takes and resumes 2000 cycles into BIST;
-    // the pairs that the write side still takes then must not reach the next frame
+    // the clock stops at pair 300 of a frame the chip takes and resumes 2000 cycles into BIST. The
+    // pairs that the write side still takes then must not reach the next frame.
     wait_port_open();
     plan = filler_plan();
     plan.action = CLEAR_PIX_STOP;
@@ -2216,8 +2216,8 @@ module tignish_tb;
     play_case(0, 2, plain());
     drain();
 
-    // the soft reset lands about 18 cycles into the 24-cycle drain of a pin start; it cancels
-    // BIST and the port reopens no earlier than 16 + 512 cycles after the write crossed
+    // the soft reset lands about 18 cycles into the 24-cycle drain of a pin start. It cancels BIST,
+    // and the port reopens no earlier than 16 + 512 cycles after the write crossed.
     hold_segment++;
     fork
       begin
@@ -2384,8 +2384,8 @@ module tignish_tb;
     if (bist_done !== 1'b0)
       fail("bist_done high after scan_en and test_mode rose");
 
-    // test_mode reset and write; the shift above left the line weights undefined, so this
-    // reset clears them
+    // test_mode reset and write. The shift above left the line weights undefined, so this reset
+    // clears them.
     @(negedge core_clk);
     test_mode = 1'b1;
     wait_core(2);

@@ -1,3 +1,3 @@
-# diodes once the global routes are known, with a margin on the ratio so that detailed routes keep to it
+# antenna diodes from the global routes. The ratio margin keeps the detailed routes within the limit.
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement

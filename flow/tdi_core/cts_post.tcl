@@ -1,11 +1,8 @@
-# Pins held out of the tree build (cts_pre.tcl) are hung on the core clock tree where it reaches them at
-# a chosen time. Each SRAM gets a sub-tree of its own, one buffer, that clocks it about 0.4 ns ahead of
-# its capture flops: the read path gains that much, and the macro's input hold of up to 1 ns needs that
-# much less padding. The test inputs of the pixel and SPI clock muxes are hung where their local trees
-# then bring the core clock to those registers at the core registers' mean time, for shift mode.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set units [expr {double([$block getDbUnitsPerMicron])}]
+# every SRAM gets one buffer of its own that clocks it about 0.4 ns ahead of its capture flops. The read
+# path gains that much, and the macro's input hold of up to 1 ns needs that much less padding.
 set ::macro_lead 0.4
 set ::tap_tolerance 0.06
 
@@ -29,7 +26,7 @@ proc mean_arrival {pins} {
     expr {$count ? $sum / $count : ""}
 }
 
-# register and latch clock pins below a net, through buffers, inverters and clock gates
+# register and latch clock pins below a net
 proc tree_sinks {net} {
     set pins {}
     set queue [list $net]
@@ -51,7 +48,7 @@ proc tree_sinks {net} {
     return $pins
 }
 
-# capture flops: the registers that read the macro's data outputs
+# clock pins of the macro's capture flops
 proc capture_clock_pins {inst} {
     set pins {}
     foreach iterm [$inst getITerms] {
@@ -67,7 +64,7 @@ proc capture_clock_pins {inst} {
     return $pins
 }
 
-# nets of the core clock tree below the port, with the arrival at their driver
+# core tree nets with the arrival at their driver
 proc core_tree_nets {} {
     set found {}
     set queue [list [[[ord::get_db_block] findBTerm core_clk] getNet]]
@@ -86,8 +83,7 @@ proc core_tree_nets {} {
     return $found
 }
 
-# Connects an input pin to the tap of the core tree that brings the clock there closest to a target
-# time, trying the taps whose estimate is nearest first; returns the time reached.
+# hang a pin on the core tree tap closest to a target arrival
 proc hang_on_tree {iterm target x y extra} {
     set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
     set candidates {}
@@ -123,7 +119,7 @@ dict for {name pins} $::macro_clock_pins {
     set capture [mean_arrival [capture_clock_pins $inst]]
     if {$capture eq ""} { error "$name: no capture flop with a clock arrival" }
 
-    # the new buffer stands by the clock pins, outside the macro
+    # buffer beside the clock pins, outside the macro
     set box [[$inst findITerm [lindex $pins 0]] getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2 / $units}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2 / $units}]
@@ -147,7 +143,9 @@ dict for {name pins} $::macro_clock_pins {
     lappend results [format "%s lead %.3f" $name [expr {$capture - $reached}]]
 }
 
-# the tree builder may have copied a clock mux to split its loads; each copy is hung like the original
+# the clock mux test inputs are hung where their local trees bring the core clock to the registers at
+# the core registers' mean time, for shift mode. The tree builder may have copied a mux to split its
+# loads, and each copy is hung like the original.
 set muxes {}
 foreach inst [$block getInsts] {
     if {![string match "sg13g2_mux2*" [[$inst getMaster] getName]]} continue
@@ -167,7 +165,7 @@ puts "taps on the core tree, core registers at [format %.3f $core_mean] ns:\n  [
 
 detailed_placement
 
-# the port budgets follow the built tree, so the constraints are read again before repair
+# constraints read again before repair, because the port budgets follow the built tree
 set ::clock_tree_built 1
 source $::env(TDI_CORE_SDC)
 set_propagated_clock [all_clocks]

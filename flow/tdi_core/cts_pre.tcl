@@ -1,5 +1,4 @@
-# The SRAMs' clock pins leave the tree for its build, and come back ahead of their capture flops
-# afterwards (cts_post.tcl).
+# SRAM clock pins held out of the tree build
 set block [ord::get_db_block]
 set ::macro_clock_pins {}
 foreach inst [$block getInsts] {
@@ -13,8 +12,8 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins held out of the tree: [dict size $::macro_clock_pins] macros"
 
-# The pixel and SPI registers get local trees from their own clocks: the clock muxes' test inputs, which
-# take the core clock in test mode, leave the tree for its build and are hung back on it afterwards.
+# the test inputs of the pixel and SPI clock muxes take the core clock in test mode. They leave the
+# tree for its build, so those registers get local trees from their own clocks, and are hung back later.
 set core_net [[$block findBTerm core_clk] getNet]
 set ::clock_mux_tests {}
 foreach iterm [$core_net getITerms] {
@@ -24,8 +23,7 @@ foreach iterm [$core_net getITerms] {
 }
 puts "clock mux test inputs held out of the tree: [join $::clock_mux_tests {, }]"
 
-# The output registers and the out_clk divider share one sub-tree beside the east pins: two leaf
-# buffers, each for at most eight sinks, on the core clock.
+# leaf buffers of the east cluster
 set east {}
 foreach inst [$block getInsts] {
     if {[string match "u_out.out_*" [$inst getName]] && [$inst findITerm CLK] ne "NULL"} { lappend east $inst }

@@ -1,5 +1,3 @@
-# The banks' pins are all on one edge, so rows A and C (R0) face the spine below them and rows B and D
-# (MX) the spine above; B and C stand back to back.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set units [$block getDbUnitsPerMicron]
@@ -17,7 +15,7 @@ set halo 20.0
 
 proc snap {value step} { expr {round($value / $step) * $step} }
 
-# banks in the order of the index in their instance name
+# banks in index order
 set banks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "RM_IHPSG13_2P_512x32_c2_bm_bist"} continue
@@ -37,18 +35,20 @@ set bank_width [expr {[[[lindex $banks 0] getMaster] getWidth] / double($units)}
 set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / double($units)}]
 set history_width [expr {[[[lindex $history 0] getMaster] getWidth] / double($units)}]
 
-# columns, centred on the core, on the Metal2 pitch so that the bottom-edge pins sit on tracks
+# columns on the Metal2 pitch, so that the bottom-edge pins sit on tracks
 set west_x [snap [expr {($core_x0 + $core_x1 - 2 * $bank_width - $channel) / 2}] $site_width]
 set east_x [snap [expr {$west_x + $bank_width + $channel}] $site_width]
 
-# rows from the north edge down, on the row grid
+# rows from the north edge down
 set row_a [expr {$core_y0 + [snap [expr {$core_y1 - $north_band - $bank_height - $core_y0}] $row_height]}]
 set row_b [expr {$row_a - $spine - $bank_height}]
-# rows B and C keep one row height apart: abutted, the banks' Metal2 and n-wells at their shared edge
-# break the kit's spacing rules (M2.b, NW.b1)
+# rows B and C are one row height apart, because abutted banks break the Metal2 and n-well spacing
+# rules at their shared edge (M2.b, NW.b1)
 set back_to_back_gap 3.78
 set row_c [expr {$row_b - $bank_height - $back_to_back_gap}]
 set row_d [expr {$row_c - $spine - $bank_height}]
+# every bank pin is on one edge, so rows A and C (R0) face the spine below and rows B and D (MX) the
+# spine above
 set rows [list $row_a R0 $row_a R0 $row_b MX $row_b MX $row_c R0 $row_c R0 $row_d MX $row_d MX]
 
 # banks by their instance names: 0, 2, 4, 6 west and 1, 3, 5, 7 east
@@ -60,8 +60,8 @@ foreach inst $banks {y orientation} $rows column {west east west east west east 
 set history_x [snap [expr {($core_x0 + $core_x1 - $history_width) / 2}] $site_width]
 place_macro -macro_name [[lindex $history 0] getName] -location [list $history_x $core_y0] -orientation MX -exact
 
-# keep-outs: 20 um round every macro, but none in the centre channel, which holds the clock trunk
-# and the repeaters of the BIST and register buses; the placer is only kept out of it (soft)
+# keep-outs of 20 um round every macro, except towards the centre channel. The channel holds the clock
+# trunk and the repeaters of the BIST and register buses, so it only gets a soft blockage.
 proc dbu {value} { expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }
 foreach inst [concat $banks $history] {
     set box [$inst getBBox]
@@ -84,8 +84,8 @@ foreach inst [concat $banks $history] {
     set y1 [expr {min($y1, $core_y1)}]
     odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
 }
-# Metal1 strips on the top and bottom edges of every macro: the router keeps the LEF's Metal1 spacing
-# from a macro's obstruction, which is less than the kit's rule for wide metal (M1.e, 0.22 um)
+# Metal1 strips on the top and bottom edges of every macro. The router keeps only the LEF's Metal1
+# spacing from a macro obstruction, which is less than the kit's wide-metal rule (M1.e, 0.22 um).
 set metal1 [[ord::get_db_tech] findLayer Metal1]
 foreach inst [concat $banks $history] {
     set box [$inst getBBox]

@@ -1,10 +1,10 @@
-# The output registers and the out_clk divider stand in one block beside the out_clk pin, so that
-# one small sub-tree clocks them all and the forwarded clock keeps within 0.3 ns of its data.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set gap [expr {round(6.0 * $units)}]
 
+# the output registers and the out_clk divider stand together beside the out_clk pin, so that one
+# small sub-tree clocks them and the forwarded clock stays within 0.3 ns of its data
 set east {}
 foreach inst [$block getInsts] {
     if {[string match "u_out.out_*" [$inst getName]] && [$inst findITerm CLK] ne "NULL"} { lappend east $inst }
@@ -12,7 +12,7 @@ foreach inst [$block getInsts] {
 set east [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $east]
 set pin_y [[[$block findBTerm out_clk] getBBox] yMin]
 
-# rows nearest the pin, two registers to a row; rows split by macros are taken at their east segment
+# rows nearest the pin, two registers each. A row split by macros is used at its east segment.
 set rows [lsort -integer -index 0 [lmap row [$block getRows] {
     if {[[$row getBBox] xMax] < [$core xMax] - $gap} continue
     list [expr {abs([[$row getBBox] yMin] - $pin_y)}] $row

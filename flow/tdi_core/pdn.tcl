@@ -11,11 +11,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # cell rows: Metal1 rails, Metal5 straps, TopMetal1 straps that are the partition's supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-# Metal5 pairs sit in the middle of rows: over a rail, or at 2.2 um wide, they block the rails' vias
+# Metal5 pairs are centred between rails, because over a rail, or at 2.2 um wide, they block the rail vias
 add_pdn_stripe -grid core -layer Metal5 -width 1.0 -spacing 2.78 -pitch 52.92 -offset 1.39
-# TopMetal1 straps in VSS and VDD pairs, placed so that the centre channel lies midway between two
-# pairs: the rail vias under a strap there cut the channel's Metal2 and Metal4 tracks, and global
-# routes overflowed in it. The channel is found from the placed banks, so the straps follow the floorplan.
+# TopMetal1 pairs are placed with the centre channel midway between two of them. Rail vias under a strap
+# there cut the channel's Metal2 and Metal4 tracks, and global routes overflowed in it.
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 set core_x0 [expr {[[$block getCoreArea] xMin] / $units}]
@@ -45,12 +44,12 @@ if {$strap_offset < $strap_width} { set strap_offset [expr {$strap_offset + $str
 set strap_offset [expr {round($strap_offset * 100) / 100.0}]
 puts [format "TopMetal1 pairs at offset %.2f, centre channel %.2f to %.2f" $strap_offset $channel_x0 $channel_x1]
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
-# Three cuts a rail are plenty for the rails' current, and the narrower via stack leaves the Metal2 and
-# Metal4 tracks under each strap free; a full stack takes 7 of the 15 tracks of a routing cell.
+# three cuts a rail carry the rail current, and the narrower via stack leaves the Metal2 and Metal4
+# tracks under each strap free. A full stack takes 7 of the 15 tracks of a routing cell.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 3
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
-# SRAMs: their supply pins run upright on Metal4, so Metal5 straps cross them
+# SRAM supply pins run vertically on Metal4, so Metal5 straps cross them
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} \
     -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch 20.16 -offset 5.0

@@ -1,5 +1,3 @@
-# Each partition pin faces its pad: pads stand at 25 lead slots a side, so a pin takes its pad's slot
-# along the partition edge. Leads run down the west side, up the east side and leftward on the north.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set units [$block getDbUnitsPerMicron]
@@ -10,7 +8,8 @@ set die_y1 [expr {[$die yMax] / double($units)}]
 set slot_x [expr {($die_x1 - $die_x0) / 25.0}]
 set slot_y [expr {($die_y1 - $die_y0) / 25.0}]
 
-# lead slots from the first lead of each side; supply leads keep their slots
+# each pin faces its pad, so it takes the pad's lead slot (25 a side). Slots count down the west side,
+# up the east side and leftward on the north, and supply leads keep their slots.
 set west {
     0 pix_data[0] 1 pix_data[1] 2 pix_data[2] 3 pix_data[3] 4 pix_data[4] 5 pix_data[5] 6 pix_data[6]
     7 pix_data[7] 8 pix_data[8] 9 pix_data[9] 10 pix_data[10] 11 pix_data[11] 12 pix_data[12]

@@ -1,3 +1,3 @@
-# scan chains from the first global placement, then the east cluster, ahead of the second
+# after the first global placement, before the second
 source $::env(SCAN_CHAINS_TCL)
 source $::env(EAST_CLUSTER_TCL)

@@ -1,5 +1,5 @@
-# The flow's port buffering skips the inputs under case analysis in func, such as scan_en, whose
-# nets then meet logic straight from the pin. Every such input gets a buffer of its own beside its pin.
+# a buffer beside every input under case analysis in func (scan_en). The flow's port buffering skips
+# those, and their nets would meet logic straight from the pin.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -25,10 +25,9 @@ foreach bterm [$block getBTerms] {
 }
 puts "input buffers added: [join $buffered {, }]"
 
-# The sort outputs leave the register block beside out_clk for pins spread along the east edge, up to
-# 470 um away. The port buffer that the flow inserts is its smallest, which gave 0.71 ns of slew at the
-# pin and handed the chip a slow edge into its pad drivers. Each sort output's port buffer is sized up
-# to sg13g2_buf_8, which drives that wire and the 80 fF port load, and kept from later sizing.
+# sort output port buffers sized up to sg13g2_buf_8 and kept from later sizing. The pins lie up to
+# 470 um from the register block beside out_clk, and the flow's smallest buffer gave 0.71 ns of slew
+# at the pin, a slow edge into the chip's pad drivers.
 set sized {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]

@@ -1,15 +1,10 @@
-# Eight chains over every scan flop, stitched by where the first global placement put the flops.
-# Chain i runs from pix_data[i] to the register of out_data[i], whose output is the scan output. Each
-# chain starts at the pixel-clock flop nearest its scan input. In func that path is then timed against
-# the pixel clock with the sensor's budget, not by the 8 ns crossing bound into the core clock, and so
-# leaves room for the hold padding that the scan input needs in shift.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 set chain_count 8
 set column_width 60.0
 
-# the root of a clock pin's net: a port, or the clock mux that feeds a branch; gates and buffers are crossed
+# clock root of a net, a port or a clock mux, crossing gates and buffers
 proc scan_clock_root {net} {
     for {set depth 0} {$depth < 16} {incr depth} {
         foreach bterm [$net getBTerms] {
@@ -42,7 +37,7 @@ foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] ne "NULL"} { lappend flops $inst }
 }
 
-# the register behind an output port, through the buffers and inverter pairs that repair put there
+# register behind an output port, through the buffers and inverter pairs of repair
 proc scan_port_register {net} {
     for {set depth 0} {$depth < 16} {incr depth} {
         set driver ""
@@ -57,6 +52,7 @@ proc scan_port_register {net} {
     return ""
 }
 
+# tails on the registers of out_data[i], the scan outputs
 set tails {}
 for {set i 0} {$i < $chain_count} {incr i} {
     set tail [scan_port_register [[$block findBTerm "out_data\[$i\]"] getNet]]
@@ -64,7 +60,7 @@ for {set i 0} {$i < $chain_count} {incr i} {
     lappend tails $tail
 }
 
-# a synchronizer's first stage and the flop behind it stay together, first stage first
+# synchronizer stages stay together, first stage first
 set partner {}
 foreach inst $flops {
     if {![string match "*.meta\$*" [$inst getName]]} continue
@@ -77,7 +73,7 @@ foreach inst $flops {
 }
 set second [dict values $partner]
 
-# units to order: single flops, or a synchronizer's two stages
+# units to order: single flops or synchronizer pairs
 set units_list {}
 foreach inst $flops {
     if {$inst in $tails || $inst in $second} continue
@@ -87,7 +83,7 @@ foreach inst $flops {
     lappend units_list [list $x $y $root $members]
 }
 
-# the clock branch of the registers that an input port feeds, through buffers and inverters
+# clock branch of the registers behind an input port
 proc scan_port_root {port} {
     set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
     while {[llength $nets]} {
@@ -108,7 +104,9 @@ proc scan_port_root {port} {
 set pixel_root [scan_port_root pix_data\[0\]]
 set spi_root [scan_port_root spi_mosi]
 
-# heads: the single pixel-clock flop nearest each scan input pin
+# each chain starts at the pixel-clock flop nearest its scan input. In func that path is then timed
+# on the pixel clock with the sensor's budget instead of the 8 ns crossing bound into the core clock,
+# which leaves room for the hold padding that the scan input needs in shift.
 set heads {}
 for {set i 0} {$i < $chain_count} {incr i} {
     set box [[$block findBTerm "pix_data\[$i\]"] getBBox]
@@ -132,7 +130,7 @@ for {set i 0} {$i < $chain_count} {incr i} {
     set units_list [lreplace $units_list $best $best]
 }
 
-# stripes from north to south with equal flop counts, heads and tails included
+# north-to-south stripes of equal flop count, heads and tails included
 set total [llength $flops]
 set ordered [lsort -integer -decreasing -index 1 $units_list]
 set stripes {}
@@ -151,8 +149,8 @@ foreach unit $ordered {
 }
 lappend stripes $stripe
 
-# within a stripe: the pixel and SPI branches first, then the core; each swept west to east in columns
-# that alternate down and up
+# pixel, SPI, then core branch in each stripe, swept west to east in columns that alternate down
+# and up
 set chains {}
 foreach stripe $stripes {
     set groups {}
@@ -176,7 +174,7 @@ foreach stripe $stripes {
     lappend chains $sequence
 }
 
-# stitch: SCD of each flop from the one before; a lockup latch where the clock branch changes
+# stitching, with a lockup latch where the clock branch changes
 set tie_master [$db findMaster sg13g2_tiehi]
 set latch_master [$db findMaster sg13g2_dllrq_1]
 set latches 0
@@ -224,5 +222,5 @@ for {set i 0} {$i < $chain_count} {incr i} {
 }
 puts "scan: $chain_count chains of [join $report {, }] flops, $latches lockup latches"
 
-# the latches and their ties on the supplies
+# supplies of the latches and ties
 global_connect

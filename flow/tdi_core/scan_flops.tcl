@@ -1,5 +1,3 @@
-# Every flop becomes its scan twin here, so that placement and timing see the scan mux. The chains are
-# stitched later. Until then each SCD reads the flop's own output, a stand-in load of one neighbour.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set twins {
@@ -9,7 +7,7 @@ set twins {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 
-# shift enable: the net that opens the clock gates in shift, else scan_en and test_mode anew
+# shift enable from the clock gates, else scan_en and test_mode
 set shift NULL
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
@@ -25,7 +23,8 @@ if {$shift eq "NULL"} {
     [$gate findITerm X] connect $shift
 }
 
-# the twins have two pins more, which swapMaster refuses, so each flop is made anew under its name
+# each flop is made anew under its name, because swapMaster refuses the twins' two extra pins. Until
+# the chains are stitched, SCD reads the flop's own output as a stand-in load.
 set swapped 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]

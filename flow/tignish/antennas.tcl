@@ -1,7 +1,3 @@
-# The router knows the gates behind the partition's pins only as far as its
-# abstract states them, and those of the pads not at all. A diode goes beside
-# each input pin of the partition, and beside each pad gate that the partition
-# drives, at the nearest row position, since the rows end at the pad ring.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_width [$diode getWidth]
@@ -30,6 +26,9 @@ proc pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# a diode beside each partition input pin and each pad gate that the partition drives, at the
+# nearest row position, since the rows end at the pad ring. The router knows the partition's gates
+# only as far as its abstract states them, and those of the pads not at all.
 set targets {}
 foreach partition [$block getInsts] {
   if {[[$partition getMaster] getType] ne "BLOCK"} { continue }
@@ -73,12 +72,10 @@ foreach target $targets {
 }
 utl::info FLW 733 "$placed antenna cells at the partition's edge"
 
-# Each partition output that drives a pad gets a buffer beside the partition's
-# pin. The partition's drivers are sized for its 80 fF port budget, and the
-# wire to a pad slot at the die's edge is longer: at 100 fF the input slew of a
-# sort output pad rose to 0.63 ns and its pad delay by 0.6 ns, which took the
-# data past out_clk, whose net was shorter. The forwarded clock gets the same
-# buffer as its data.
+# a buffer beside each partition output pin that drives a pad, the forwarded clock included. The
+# partition's drivers are sized for its 80 fF port budget, and on the longer wire to a pad slot at
+# 100 fF a sort output pad saw 0.63 ns of input slew and 0.6 ns more pad delay. That took the data
+# past out_clk, whose net was shorter.
 set pad_nets {}
 set partition [lindex [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} { continue }
@@ -106,10 +103,9 @@ foreach entry $pad_nets {
 }
 utl::info FLW 734 "[llength $pad_nets] partition outputs buffered toward their pads"
 
-# The input pads allow 1.2 ns of slew at p2c, and a partition pin of half a
-# picofarad takes an input pad past it, so the pad nets are repaired with the
-# diodes in place. Placement estimates read about 15% under extraction here,
-# hence the margin.
+# pad nets repaired with the diodes in place, because a partition pin of half a picofarad takes an
+# input pad past its 1.2 ns slew limit at p2c. The margins cover placement estimates that read about
+# 15% under extraction here.
 global_connect
 detailed_placement
 estimate_parasitics -placement

@@ -35,7 +35,7 @@ make_fake_io_site -name IOLibSite -width 1 -height $pad_depth
 make_fake_io_site -name IOLibCSite -width $pad_depth -height $pad_depth
 make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite -offset $ring_offset
 
-# 25 slots on each edge, one for each lead, on the whole-micron pitch of the die outline
+# 25 lead slots an edge, on the whole-micron pitch of the die outline
 set pitch $::env(TIGNISH_SLOT_PITCH)
 set first_slot $::env(TIGNISH_FIRST_SLOT)
 set die [ord::get_die_area]
@@ -87,8 +87,8 @@ place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} [get_cells -filter "ref_na
 
 remove_io_rows
 
-# Signal ports stay on Metal5, so each one is moved from its bond pad to the
-# Metal5 shape of its pad cell's pad pin, which the bond pad abuts.
+# each signal port moves from its bond pad to the Metal5 shape of its pad pin, which the bond pad
+# abuts, so that the port stays on Metal5
 set block [ord::get_db_block]
 set metal5 [[ord::get_db_tech] findLayer Metal5]
 foreach bterm [$block getBTerms] {

@@ -8,17 +8,16 @@ add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core ring in the channel, joined to the supply rails of every pad cell and so to the core supply pads
-# Lines of TopMetal2 wider than 5 um keep 5 um apart along runs over 50 um, so
-# the two rings are spaced 5 um although TopMetal1 alone would allow less.
+# core ring in the channel, joined to the supply rails of every pad cell. The rings are 5 um apart,
+# because TopMetal2 lines wider than 5 um keep 5 um apart along runs over 50 um, although TopMetal1
+# alone would allow less.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_ring -grid top -layers {TopMetal2 TopMetal1} -widths 18.0 -spacings 5.0 -core_offsets 4.0 \
   -connect_to_pads
 
-# straps across the partition, between the ring's east and west sides
-# The ring meets every pad cell's supply rails in TopMetal2 stubs near the
-# middle of each pad slot, so the straps keep to the pad slot pitch and lie in
-# the free band above the stubs of each slot, centred 25 um above its middle.
+# TopMetal2 straps across the partition at the pad slot pitch. The ring meets the pad cells' supply
+# rails in TopMetal2 stubs near the middle of each slot, so the straps lie in the free band above
+# the stubs, centred 25 um above the slot's middle.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set slot_pitch $::env(TIGNISH_SLOT_PITCH)
@@ -29,7 +28,7 @@ add_pdn_stripe -grid top -layer TopMetal2 -width 10.0 -spacing 10.0 -pitch $slot
   -starts_with POWER -extend_to_core_ring
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
-# rails of the rows around the partition, for its antenna cells, joined to the ring's TopMetal1 sides
+# row rails for the antenna cells round the partition, joined to the ring's TopMetal1 sides
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 

@@ -1,4 +1,3 @@
-# the hardened partition in the middle of the die, unrotated so its pins face their pads
 set block [ord::get_db_block]
 set partitions {}
 foreach inst [$block getInsts] {
@@ -19,12 +18,13 @@ if {$channel < $::env(TIGNISH_RING_CHANNEL) || [$master getWidth] != [$master ge
 }
 set center_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set center_y [expr {([$die yMin] + [$die yMax]) / 2}]
-# The partition's pins lie on its own tracks, which start at its origin, so the
-# origin goes onto the top's track grid (0.48 um across, 0.42 um up).
+# origin on the top's track grid (0.48 um across, 0.42 um up), because the partition's pins lie on
+# its own tracks, which start at its origin
 set x_pitch [expr {round(0.48 * $dbu)}]
 set y_pitch [expr {round(0.42 * $dbu)}]
 set x [expr {round(($center_x - [$master getWidth] / 2.0) / $x_pitch) * $x_pitch}]
 set y [expr {round(($center_y - [$master getHeight] / 2.0) / $y_pitch) * $y_pitch}]
+# unrotated, so that the pins face their pads
 $partition setOrient R0
 $partition setLocation $x $y
 $partition setPlacementStatus FIRM

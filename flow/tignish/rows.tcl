@@ -1,6 +1,3 @@
-# Rows are cut by hand around the partition, because cut_rows also dropped the
-# full rows in the narrow bands above and below it, where the antenna cells of
-# the north pins must stand.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round(1.0 * $dbu)}]
@@ -13,6 +10,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+# rows cut by hand round the partition, because cut_rows also dropped the full rows in the narrow
+# bands above and below it, where the antenna cells of the north pins must stand
 set cut 0
 foreach row [$block getRows] {
   set box [$row getBBox]

@@ -1,4 +1,4 @@
-# the cells' grid of 0.48 by 0.42 on Metal1 to Metal5, as inside the partition
+# cell grid on Metal1 to Metal5, as inside the partition
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }

@@ -115,7 +115,7 @@ module scan_tb;
     end
     scan_en = 1'b0;
 
-    // each chain: its delay from input to output, and the pattern behind it
+    // delay of each chain from input to output, and the pattern behind it
     for (int chain = 0; chain < CHAINS; chain++) begin
       unknown = 0;
       measured = -1;
