@@ -22,21 +22,16 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.08 [all_outputs]
 
-# port budgets against the registers' mean clock arrival
-source /opt/signoff/sdc.tcl
-
 # sensor
-set pixel [at_mean_arrival pix_clk]
 set sensor_inputs [get_ports {pix_data[*] pix_valid pix_frame_start}]
-set_input_delay {*}$pixel -max 5.2 $sensor_inputs
-set_input_delay {*}$pixel -min -0.45 $sensor_inputs
+set_input_delay -clock pix_clk -max 5.2 $sensor_inputs
+set_input_delay -clock pix_clk -min 0.95 $sensor_inputs
 
 # host, which changes MOSI and select after the falling edge
-set host [at_mean_arrival spi_sclk]
-set_input_delay {*}$host -clock_fall -max 20.7 [get_ports {spi_mosi spi_cs_n}]
-set_input_delay {*}$host -clock_fall -min -1.75 [get_ports {spi_mosi spi_cs_n}]
-set_output_delay {*}$host -max 28.4 [get_ports {spi_miso spi_miso_en}]
-set_output_delay {*}$host -min 0.0 [get_ports {spi_miso spi_miso_en}]
+set_input_delay -clock spi_sclk -clock_fall -max 20.7 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock spi_sclk -clock_fall -min -0.05 [get_ports {spi_mosi spi_cs_n}]
+set_output_delay -clock spi_sclk -max 26.7 [get_ports {spi_miso spi_miso_en}]
+set_output_delay -clock spi_sclk -min 0.0 [get_ports {spi_miso spi_miso_en}]
 
 # spi_miso_en is spi_cs_n inverted. spi_cs_n falls before rising edge 1 and the host first samples MISO
 # at edge 17 (interface, SPI port), so the pad enable has 16 spi_sclk periods.
@@ -45,9 +40,8 @@ set_multicycle_path -setup 16 -from [get_ports spi_cs_n] -to [get_ports spi_miso
 set_multicycle_path -hold 15 -from [get_ports spi_cs_n] -to [get_ports spi_miso_en]
 
 # control
-set core [at_mean_arrival core_clk]
-set_output_delay {*}$core -max 6.8 [get_ports {bist_done bist_fail irq}]
-set_output_delay {*}$core -min 0.0 [get_ports {bist_done bist_fail irq}]
+set_output_delay -clock core_clk -max 4.7 [get_ports {bist_done bist_fail irq}]
+set_output_delay -clock core_clk -min 0.0 [get_ports {bist_done bist_fail irq}]
 
 # sort controller, against the forwarded clock at its port
 set sort_outputs [get_ports {out_data[*] out_line_start out_line_valid out_overflow}]

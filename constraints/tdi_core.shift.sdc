@@ -15,19 +15,15 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.08 [all_outputs]
 
-# port budgets against the registers' mean clock arrival
-source /opt/signoff/sdc.tcl
-set core [at_mean_arrival core_clk]
-
 # scan inputs and the other tester-driven pins
 set tester_inputs [get_ports {pix_data[*] pix_valid pix_frame_start spi_mosi spi_cs_n scan_en}]
-set_input_delay {*}$core -max 5.2 $tester_inputs
-set_input_delay {*}$core -min -1.15 $tester_inputs
+set_input_delay -clock core_clk -max 5.2 $tester_inputs
+set_input_delay -clock core_clk -min 0.95 $tester_inputs
 
 # scan outputs and the other pins the tester samples
 set tester_outputs [get_ports {out_data[*] out_clk out_line_start out_line_valid out_overflow spi_miso spi_miso_en bist_done bist_fail irq}]
-set_output_delay {*}$core -max 14.3 $tester_outputs
-set_output_delay {*}$core -min -0.05 $tester_outputs
+set_output_delay -clock core_clk -max 12.2 $tester_outputs
+set_output_delay -clock core_clk -min -0.05 $tester_outputs
 
 # rst_n is asynchronous and reaches every register directly in test mode, so it keeps only a bound on its delay.
 set_max_delay 8.0 -from [get_ports rst_n]

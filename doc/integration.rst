@@ -412,21 +412,17 @@ Power.
 The port budgets are derived from this chip's pin budgets and pads in the
 specification, section Partition budgets, where the input driver and output load
 of every port are given as well. A chip with other pads or other pin budgets
-must derive them again. The budgets count from the mean clock arrival at the
-partition's registers, except those of the sort outputs, which count from the
-``out_clk`` port.
+must derive them again. Every budget counts from the clock edge at the
+partition's clock port, and those of the sort outputs from the ``out_clk``
+port, so the partition's own clock latency lies inside them.
 
-The mode constraints (``tdi_core.func.sdc``, ``tdi_core.bist.sdc`` and
-``tdi_core.shift.sdc``) find that mean arrival through a procedure of the
-sign-off setup (``at_mean_arrival``), which a receiving flow must supply or
-replace. The views stage also writes the functional constraints as the timer
-resolved them, with the reference pin of each budget
-(``tdi_core.func.written.sdc``). The Liberty views are written from the
-functional constraints without the input drivers, so they model the functional
-mode, and ``shift`` across both levels is timed flat on the netlists and SPEF of
-both levels. The budgets allow for the clock latencies given in the
-specification, section Partition budgets, and a top times its pins with the
-real latencies that the Liberty views carry.
+The mode constraints are ``tdi_core.func.sdc``, ``tdi_core.bist.sdc`` and
+``tdi_core.shift.sdc``. The views stage also writes the functional constraints
+as the timer resolved them (``tdi_core.func.written.sdc``). The Liberty views
+are written from the functional constraints without the input drivers, so they
+model the functional mode, and ``shift`` across both levels is timed flat on the
+netlists and SPEF of both levels. A top times its pins with the real latencies
+that the Liberty views carry.
 
 .. figures from run closure-3
 

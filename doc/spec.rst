@@ -754,10 +754,9 @@ sizing cells only, with the hold cells of the shift round kept, because new
 buffers on the scan inputs' capture paths took shift hold under its margin. A
 last shift round only times the layout and stops the build on a miss.
 
-The latency of each tree, which the port budgets allow for, is given once, in
-the section Partition budgets. The partition's port budgets count from the
-registers' mean clock arrival, and the chip top times its pins with the
-partition's real latencies, which its timing views carry.
+The port budgets count from the partition's clock ports (section Partition
+budgets), so the latency of each tree lies inside them. The chip top times its
+pins with the partition's real latencies, which its timing views carry.
 
 Rows B and C stand one row height (3.78 um) apart, because the banks' Metal2 and
 n-wells at a shared edge break the kit's spacing rules, and the router keeps 0.3
@@ -830,9 +829,11 @@ min on the sensor, 7.5 ns and -1.5 ns on the sort controller against
 ``out_clk``, 20 ns on the SPI inputs after the falling edge of ``spi_sclk``,
 22 ns on ``spi_miso``, and the shift mode's pin timing against ``core_clk``)
 and from the pads between each chip pin and the partition port. A partition
-that meets them lets the chip meet its own. Each budget counts from the mean
-clock arrival at the partition's registers, except the sort outputs, which
-count from the ``out_clk`` port, where ``out_clk`` is a generated clock.
+that meets them lets the chip meet its own. Each budget counts from the clock
+edge at the partition's clock port (for the sort outputs the ``out_clk`` port,
+where ``out_clk`` is a generated clock), which is how the chip times the
+partition through its timing model. The partition's own clock latency lies
+inside every budget and takes no allowance.
 
 The pad delays are read from the kit's Liberty, with ``sg13g2_buf_4`` driving
 each input pad and 10 pF on each output pad:
@@ -862,17 +863,15 @@ each input pad and 10 pF on each output pad:
      - 0.88 ns
 
 Every pad delay takes the 5% derate, late (x1.05) or early (x0.95) as the
-check needs. The budgets allow for the latency L of the partition's own clock
-trees, the mean clock arrival at the registers of each clock at the slow
-corner after extraction, rounded up to 0.1 ns over the largest that the
-layouts gave. Run route-2 gave 2.01 ns for ``core_clk``, 1.33 ns for
-``pix_clk`` and 1.05 ns for ``spi_sclk``, and run closure-3 1.91, 1.22 and
-1.68 ns, so L is 2.1, 1.4 and 1.7 ns. The clock muxes of the pixel and SPI
-clocks stand deep inside the partition, which puts most of their latency
-ahead of the tree, and the SPI tree's latency moves with where the placer
-puts its mux. A clock reaches the partition through an input pad, so an
-input budget is the chip's delay plus the data pad, less the clock pad. The
-latency L is left out of the input maximum, which only makes it stricter.
+check needs. A clock reaches the partition through an input pad, so an input
+budget is the chip's delay plus the data pad, less the clock pad.
+
+Budgets that counted from the mean clock arrival at the registers had to take
+the slow corner's latency from each minimum (2.1 ns for ``core_clk``). At the
+fast corner, where the trees are about 0.8 ns, that asked some 1.2 ns more
+hold delay on every input than the chip needs. On ``spi_mosi`` the hold cells
+for it took setup at the slow corner to -0.10 ns (closure-5), so the budgets
+count from the clock port instead.
 
 .. list-table::
    :header-rows: 1
@@ -882,9 +881,9 @@ latency L is left out of the input maximum, which only makes it stricter.
    * - input, max
      - chip max + data pad late - clock pad early
    * - input, min
-     - chip min + data pad early - clock pad late - L
+     - chip min + data pad early - clock pad late
    * - output to a port clock, max
-     - chip max + output pad late + clock pad late + L
+     - chip max + output pad late + clock pad late
    * - output to a port clock, min
      - chip min - output pad early - clock pad early
    * - output to ``out_clk``, max
@@ -892,7 +891,6 @@ latency L is left out of the input maximum, which only makes it stricter.
    * - output to ``out_clk``, min
      - chip min - clock pad late + data pad early
 
-The pad of ``out_clk`` matches that of the data, so the sort outputs take no L.
 Between the partition's pin and its pad, each sort output and ``out_clk``
 passes one ``sg13g2_buf_4`` that the chip places beside the pin. D = 0.15 ns allows for the
 difference of these pad drivers, data late against clock early, whose wires
@@ -921,23 +919,23 @@ budget is at least as strict as its derivation.
      - func, bist
      - ``pix_clk``
      - 1.0, 4.5
-     - 1.0 - 0.01 - 1.4
+     - 1.0 - 0.01
      - 4.5 + 0.78 - 0.10
-     - -0.45, 5.2
+     - 0.95, 5.2
    * - ``spi_mosi``, ``spi_cs_n``
      - func, bist
      - ``spi_sclk``, falling
      - 0.0, 20.0
-     - 0.0 - 0.01 - 1.7
+     - 0.0 - 0.01
      - 20.0 + 0.78 - 0.10
-     - -1.75, 20.7
+     - -0.05, 20.7
    * - ``spi_miso``, ``spi_miso_en``
      - func, bist
      - ``spi_sclk``
      - 0.0, 22.0
      - 0.0 (stricter than -1.46)
-     - 22.0 + 4.51 + 0.11 + 1.7
-     - 0.0, 28.4
+     - 22.0 + 4.51 + 0.11
+     - 0.0, 26.7
    * - ``out_data``, ``out_line_start``, ``out_line_valid``, ``out_overflow``
      - func, bist
      - ``out_clk``
@@ -950,22 +948,22 @@ budget is at least as strict as its derivation.
      - ``core_clk``
      - 0.0, 0.0
      - 0.0 (stricter than -1.46)
-     - 0.0 + 4.51 + 0.11 + 2.1
-     - 0.0, 6.8
+     - 0.0 + 4.51 + 0.11
+     - 0.0, 4.7
    * - every input but the clocks, ``rst_n`` and ``test_mode``
      - shift
      - ``core_clk``
      - 1.0, 4.5
-     - 1.0 - 0.01 - 2.1
+     - 1.0 - 0.01
      - 4.5 + 0.78 - 0.10
-     - -1.15, 5.2
+     - 0.95, 5.2
    * - every output
      - shift
      - ``core_clk``
      - -1.5, 7.5
      - -1.5 + 1.42 + 0.04
-     - 7.5 + 4.51 + 0.11 + 2.1
-     - -0.05, 14.3
+     - 7.5 + 4.51 + 0.11
+     - -0.05, 12.2
 
 The chip's status pins have no budget of their own, and the chip constraints
 give them 0 ns outside the pads. The MISO enable follows ``spi_cs_n``, which

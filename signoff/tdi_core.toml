@@ -56,13 +56,15 @@ load_ff = 80
 [[timing.port]]
 name = "pix_*"
 modes = ["func", "bist"]
-input_ns = [-0.45, 5.2]
+input_ns = [0.95, 5.2]
+against = "pin"
 
 [[timing.port]]
 name = "spi_*"
 modes = ["func", "bist"]
-input_ns = [-1.75, 20.7]
-output_ns = [0.0, 28.4]
+input_ns = [-0.05, 20.7]
+output_ns = [0.0, 26.7]
+against = "pin"
 
 [[timing.port]]
 name = "out_*"
@@ -73,18 +75,21 @@ against = "pin"
 [[timing.port]]
 name = "bist_*"
 modes = ["func", "bist"]
-output_ns = [0.0, 6.8]
+output_ns = [0.0, 4.7]
+against = "pin"
 
 [[timing.port]]
 name = "irq"
 modes = ["func", "bist"]
-output_ns = [0.0, 6.8]
+output_ns = [0.0, 4.7]
+against = "pin"
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [-1.15, 5.2]
-output_ns = [-0.05, 14.3]
+input_ns = [0.95, 5.2]
+output_ns = [-0.05, 12.2]
+against = "pin"
 
 # resets
 [[crossing]]
