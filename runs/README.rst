@@ -161,6 +161,16 @@ core area. Records of the runs follow the table.
      - 0
      - see record
      - as closure-3
+   * - closure-5
+     - e72baf6
+     - ``make signoff`` from a clean checkout, stopped after the partition's
+       sign-off
+     - -0.103 (partition)
+     - -0.334 (partition)
+     - n/a
+     - 0
+     - 0 (partition)
+     - as closure-3
 
 synth-1
 -------
@@ -566,3 +576,35 @@ conditions, while their input slews and the partition's clock-to-output arcs
 differ by output. The next step is a margin on that budget for the top's pad
 nets, and a new run; the miss is listed in ``signoff/pending``. The rest of the
 run was still going when this was written.
+
+closure-5
+---------
+
+A clean ``make signoff`` at commit e72baf6. The sort outputs' port buffers were
+``sg13g2_buf_1``, which left 0.71 ns of slew at a pin up to 470 um from the
+register block beside ``out_clk``. They are now ``sg13g2_buf_8``, and the
+budget on the sort outputs went from 8.0 to 8.3 ns, with allowances for the
+chip's pad drivers and for the common clock credit that the partition takes and
+the chip's timing model cannot (specification, Partition budgets). The
+partition then failed one group of its sign-off:
+
+.. code-block:: text
+
+   FAIL  slack  setup/func/slow_1p08V_125C: -0.10259 ns (at least 0), spi_mosi to u_spi.cmd_addr[0]$_DFFE_PN0P_/D; 4 of 13905 endpoints miss, by 0.3342 ns in all
+
+Five delay cells stood on that path, 3.4 ns at the slow corner, put there for
+hold. The budgets counted from the mean clock arrival at the registers and took
+the slow corner's latency L from each minimum (``spi_*`` -1.75 ns, shift
+-1.15 ns). At the fast corner the trees are about 0.8 ns, so every input was
+asked some 1.2 ns more hold delay than the chip needs, and that delay, about
+2.5 ns at the slow corner, came out of the SPI inputs' setup. The ECO's last
+setup round, which only sizes cells, took its own extraction from -0.661 ns to
+-0.049 ns and could go no further.
+
+Commit 58d9fcb makes every budget count from the clock port, as the chip sees
+the partition through its timing model, and derives them again without L:
+sensor inputs 0.95 to 5.2 ns, SPI inputs -0.05 to 20.7 ns, ``spi_miso`` 0.0
+to 26.7 ns, status outputs 0.0 to 4.7 ns, and in shift 0.95 to 5.2 ns on the
+inputs and -0.05 to 12.2 ns on the outputs. The run was stopped after the
+partition's sign-off, so the top was not built on these views.
+
