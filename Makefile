@@ -217,17 +217,23 @@ eco: final
 CHIP_DENSITY_RULES = AFil.g TM2.c
 .PHONY: density
 density:
+	rm -rf $(CORE_BUILD)/density
 	@mkdir -p $(CORE_BUILD)/density
+	# the kit's runner exits 1 on any marker, the chip's rules included, so the summary below judges
 	$(PIN) python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(CORE_FINAL)/tdi_core.gds \
 	    --topcell=tdi_core --density_only --density_thr=$(NUM_CORES) --run_dir=$(abspath $(CORE_BUILD)/density) \
-	    > $(CORE_BUILD)/density.log 2>&1
+	    > $(CORE_BUILD)/density.log 2>&1 || true
 	@grep -h 'Density %' $(CORE_BUILD)/density/*.log | sed 's/.*: //'
-	python3 scripts/lyrdb_summary.py $$(ls $(CORE_BUILD)/density/*.lyrdb) --left-to-chip $(CHIP_DENSITY_RULES)
+	$(call density_verdict,$(CORE_BUILD)/density.log,$$(ls $(CORE_BUILD)/density/*.lyrdb))
 
-# the deck's report of a partition without fill, which the same summary must reject
+density_verdict = grep -q 'density table completed' $(1) || { echo "DENSITY ERROR: $(1) does not show the end of the deck"; exit 2; }; \
+    python3 scripts/lyrdb_summary.py $(2) --left-to-chip $(CHIP_DENSITY_RULES)
+
+# the deck's report of a partition without fill, and a run cut off before the end of the deck
 .PHONY: density-bad
 density-bad:
-	! python3 scripts/lyrdb_summary.py tests/cases/density_bad.lyrdb --left-to-chip $(CHIP_DENSITY_RULES)
+	! ( $(call density_verdict,tests/cases/density_completed.txt,tests/cases/density_bad.lyrdb) )
+	! ( $(call density_verdict,tests/cases/drc_extra_interrupted.txt,tests/cases/drc_extra_clean.lyrdb) )
 
 # the kit's extra rule deck on the final GDS, which sign-off leaves out; its log must show the end of the
 # deck, since an interrupted run still leaves a report
