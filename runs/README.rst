@@ -171,6 +171,24 @@ core area. Records of the runs follow the table.
      - 0
      - 0 (partition)
      - as closure-3
+   * - closure-6
+     - 58d9fcb
+     - ``make signoff`` from a clean checkout
+     - +0.268 (partition, fast), +0.457 (top)
+     - 0
+     - +0.083 (shift, fast)
+     - 0
+     - 0 (main rules and density, both levels)
+     - partition 1,944.2 um square, 42,742 placed cells; die 2,705 um
+   * - closure-7
+     - 9576903
+     - ``make signoff`` from a clean checkout, stopped in the own checks
+     - as closure-6
+     - 0
+     - as closure-6
+     - 0
+     - 0
+     - as closure-6
 
 synth-1
 -------
@@ -607,4 +625,41 @@ sensor inputs 0.95 to 5.2 ns, SPI inputs -0.05 to 20.7 ns, ``spi_miso`` 0.0
 to 26.7 ns, status outputs 0.0 to 4.7 ns, and in shift 0.95 to 5.2 ns on the
 inputs and -0.05 to 12.2 ns on the outputs. The run was stopped after the
 partition's sign-off, so the top was not built on these views.
+
+closure-6
+---------
+
+A clean ``make signoff`` at commit 58d9fcb, with the budgets counted from the
+clock ports. Without the needless hold delay the partition met setup before
+its ECO: the first func round found +0.288 ns of setup slack on its own
+extraction, and the delay cells fell from 503 (closure-5) to 284.
+``tdi_core`` gave SIGNOFF PASS (29 checks) with setup +0.268 ns, at the fast
+corner, and +0.547 ns at the slow corner, hold +0.083 ns in shift at the fast
+corner, and 67.4 mW. At the top the sort outputs now keep their margin:
+
+.. code-block:: text
+
+   out_data[7]  slow, func  -0.051 ns (closure-4)  ->  +0.485 ns
+                partition arc 2.50 ns -> 2.28 ns, against 2.31 ns for out_clk
+                pad driver    0.31 ns -> 0.21 ns, against 0.18 ns for out_clk
+
+The top passed every group but slack, which failed only because the pending
+row of closure-4 matched nothing any more (``nothing fails under the pending
+row tignish:slack:output_setup/*: remove the row``). Its setup slack was
++0.457 ns and its hold slack +0.680 ns. Every own check passed but ``make
+density``, which stopped at the exit status of the kit's runner. The runner
+exits 1 on any marker, the two rules left to the chip included, so the
+summary that judges the partition was never reached. Commit 7095a0f lets the
+summary judge once the log shows the end of the deck. Run by hand on the same
+GDS, the check then passed (``AFil.g`` and ``TM2.c`` judged on the chip).
+
+closure-7
+---------
+
+A clean ``make signoff`` at commit 9576903, which empties ``signoff/pending``.
+``tdi_core`` and ``tignish`` both gave SIGNOFF PASS (29 and 31 checks). The
+layout equals that of closure-6: the DEF and netlist are the same byte for
+byte, and the GDS differ only in their time stamps. The run was stopped in the
+own checks, whose density check would have failed as in closure-6, to start
+closure-8 at commit 7095a0f.
 
