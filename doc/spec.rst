@@ -892,14 +892,14 @@ count from the clock port instead.
      - chip min - clock pad late + data pad early
 
 Between the partition's pin and its pad, each sort output and ``out_clk``
-passes one ``sg13g2_buf_4`` that the chip places beside the pin. D = 0.15 ns allows for the
-difference of these pad drivers, data late against clock early, whose wires
-and input slews are not alike: run closure-4 gave 0.31 ns for ``out_data[7]``
-against 0.18 ns for ``out_clk``. C = 0.15 ns allows for the common clock path
-that the partition's own timing credits between a data register and the
-``out_clk`` divider, and that the chip, which reads the partition as a timing
-model, cannot: closure-4 credited 0.17 ns inside the partition and 0.10 ns at
-the chip, where only the clock pad is common. Without D and C the budget of
+passes one ``sg13g2_buf_4`` that the chip places beside the pin. D = 0.15 ns
+allows for the difference of these pad drivers, data late against clock early,
+whose wires and input slews are not alike. Run closure-4 gave 0.31 ns for
+``out_data[7]`` against 0.18 ns for ``out_clk``. C = 0.15 ns allows for the
+common clock path that the partition's own timing credits between a data
+register and the ``out_clk`` divider. The chip reads the partition as a timing
+model, in which only the clock pad is common, and closure-4 credited 0.17 ns
+inside the partition against 0.10 ns at the chip. Without D and C the budget of
 8.0 ns left the chip 0.05 to 0.16 ns, and closure-4 missed by 0.051 ns.
 
 Maxima are rounded up to 0.1 ns and minima down to 0.05 ns, so that every
