@@ -238,13 +238,15 @@ density-bad:
 # the kit's extra rule deck on the final GDS, which sign-off leaves out; its log must show the end of the
 # deck, since an interrupted run still leaves a report
 KIT_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+# the latch-up rules run for hours on a whole layout; false leaves them out, and the run's record must say so
+DRC_EXTRA_LATCHUP ?= true
 .PHONY: drc-extra
 drc-extra:
 	@mkdir -p $(CORE_BUILD)/drc_extra
 	rm -f $(CORE_BUILD)/drc_extra/maximal.lyrdb $(CORE_BUILD)/drc_extra/maximal.log
 	$(PIN) klayout -b -r $(KIT_DECKS)/sg13g2_maximal.drc -rd input=$(abspath $(CORE_FINAL))/tdi_core.gds -rd topcell=tdi_core \
 	    -rd report=$(abspath $(CORE_BUILD))/drc_extra/maximal.lyrdb -rd log=$(abspath $(CORE_BUILD))/drc_extra/maximal.log \
-	    -rd threads=$(NUM_CORES) -rd run_mode=deep > $(CORE_BUILD)/drc_extra/run.log 2>&1
+	    -rd threads=$(NUM_CORES) -rd run_mode=deep -rd latchUpRules=$(DRC_EXTRA_LATCHUP) > $(CORE_BUILD)/drc_extra/run.log 2>&1
 	$(call drc_extra_verdict,$(CORE_BUILD)/drc_extra/maximal.log,$(CORE_BUILD)/drc_extra/maximal.lyrdb)
 
 drc_extra_verdict = grep -q 'completed in' $(1) || { echo "DRC EXTRA ERROR: $(1) does not show the end of the deck"; exit 2; }; \

@@ -171,7 +171,7 @@ tignish-drc-extra:
 	rm -f $(TIGNISH_BUILD)/drc_extra/maximal.lyrdb $(TIGNISH_BUILD)/drc_extra/maximal.log
 	$(TIGNISH_PIN) klayout -b -r $(TIGNISH_DECKS)/sg13g2_maximal.drc -rd input=$(abspath $(TIGNISH_GDS)) -rd topcell=tignish \
 	  -rd report=$(abspath $(TIGNISH_BUILD))/drc_extra/maximal.lyrdb -rd log=$(abspath $(TIGNISH_BUILD))/drc_extra/maximal.log \
-	  -rd threads=$(TIGNISH_CORES) -rd run_mode=deep > $(TIGNISH_BUILD)/drc_extra/run.log 2>&1
+	  -rd threads=$(TIGNISH_CORES) -rd run_mode=deep -rd latchUpRules=$(DRC_EXTRA_LATCHUP) > $(TIGNISH_BUILD)/drc_extra/run.log 2>&1
 	$(call drc_extra_verdict,$(TIGNISH_BUILD)/drc_extra/maximal.log,$(TIGNISH_BUILD)/drc_extra/maximal.lyrdb)
 
 # The whole sign-off of the top takes over an hour, most of it in the decks,
