@@ -10,10 +10,9 @@ pin placed opposite it. Pins, protocols and registers are given in
 "Tignish-TDI interface", the lead of each signal and supply in "Tignish-TDI bond
 list", section Leads, and the processing in "Tignish-TDI specification".
 
-Run closure-3, a whole ``make signoff`` at commit 1b1149c, passed the sign-off
-of both levels. Two of the project's own checks in that run failed on density,
-so the make target ended with an error (Known limits). Each table of figures names in its source the run that gave it,
-as recorded in Runs.
+Run closure-8, a whole ``make signoff`` at commit 7095a0f, passed the sign-off
+of both levels and every own check of the project. Each table of figures names
+in its source the run that gave it, as recorded in Runs.
 
 Supplies and pads
 -----------------
@@ -99,7 +98,7 @@ I/O filler cells.
 The static drop of the top was analysed by the sign-off with the partition's
 power from its own run.
 
-.. figures from run closure-3
+.. figures from run closure-8
 
 .. list-table::
    :header-rows: 1
@@ -258,13 +257,16 @@ static, and ``pix_clk`` and ``spi_sclk`` are held low.
 
 In run closure-1 the top missed output setup by 0.044 ns on
 ``out_line_valid``, before it buffered each partition output that drives a
-pad. In run closure-3 the top's sign-off passed all 51 slack items, with its
-worst setup path at ``out_line_valid`` in the slow corner. The sign-off times
+pad. In run closure-4 it missed output setup by 0.051 ns on ``out_data[7]``,
+which the partition's budget on the sort outputs and their port buffers now
+cover (specification, section Partition budgets). In run closure-8 the top's
+sign-off passed all 51 slack items, with its worst setup path at
+``out_line_valid`` in the slow corner. The sign-off times
 the top on the partition's Liberty views, and the flat timing of both levels
 is the project's own check. The ``bist`` mode has the functional timing with
 ``scan_en`` held high, and its flat figures equal those of ``func``.
 
-.. figures from run closure-3
+.. figures from run closure-8
 
 .. list-table::
    :header-rows: 1
@@ -275,24 +277,24 @@ is the project's own check. The ``bist`` mode has the functional timing with
      - hold
    * - top, on the partition's Liberty views
      - every mode and corner
-     - +0.158 ns
-     - +1.029 ns
+     - +0.457 ns
+     - +0.680 ns
    * - flat, both levels
      - ``func``, slow
-     - +0.321 ns
-     - +0.361 ns
+     - +0.603 ns
+     - +0.320 ns
    * - flat, both levels
      - ``func``, fast
-     - +0.680 ns
-     - +0.123 ns
+     - +0.775 ns
+     - +0.127 ns
    * - flat, both levels
      - ``shift``, slow
-     - +2.464 ns
-     - +0.361 ns
+     - +0.493 ns
+     - +0.320 ns
    * - flat, both levels
      - ``shift``, fast
-     - +5.642 ns
-     - +0.123 ns
+     - +4.912 ns
+     - +0.112 ns
 
 Test
 ----
@@ -338,8 +340,8 @@ shift cycle.
      - ``out_data[7]``, 68
 
 The chains were traced on the routed layout, where they hold 803 or 804 flops
-each and 11 lockup latches in all, and a shift simulation of the routed chip
-passed through every chain (run closure-3).
+each and 10 lockup latches in all, and a shift simulation of the routed chip
+passed through every chain (run closure-8).
 
 ``test_mode`` must be raised before ``scan_en``, because a rising ``scan_en``
 with ``test_mode`` low starts memory BIST. With both high the chains shift at
@@ -365,7 +367,7 @@ high and is the OR of the nine fail flags, which ``BIST_FAIL`` gives one by one.
 be shown on a sound part. A part passes when ``bist_done`` is high and
 ``bist_fail`` low.
 
-.. figures from run closure-3
+.. figures from run closure-8
 
 .. list-table::
    :header-rows: 1
@@ -424,35 +426,35 @@ model the functional mode, and ``shift`` across both levels is timed flat on the
 netlists and SPEF of both levels. A top times its pins with the real latencies
 that the Liberty views carry.
 
-.. figures from run closure-3
+.. figures from run closure-8
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
-     - closure-3
+     - closure-8
    * - setup slack, ``func`` and ``bist``
      - 0 ns
-     - slow +0.049, typ +0.371, fast +0.393 ns
+     - slow +0.547, typ +0.368, fast +0.268 ns
    * - hold slack, ``func`` and ``bist``
      - 0 ns
-     - slow +0.364, typ +0.207, fast +0.121 ns
+     - slow +0.366, typ +0.214, fast +0.103 ns
    * - setup slack, ``shift``
      - 0 ns
-     - slow +4.189, typ +5.532, fast +6.242 ns
+     - slow +2.519, typ +4.575, fast +5.750 ns
    * - hold slack, ``shift``
      - 0 ns
-     - slow +0.364, typ +0.200, fast +0.042 ns
+     - slow +0.324, typ +0.176, fast +0.083 ns
    * - power
      -
      - 67.4 mW
    * - static drop
      - 2% of 1.2 V
-     - ``VDD`` 0.116%, ``VSS`` 0.125%
+     - ``VDD`` 0.113%, ``VSS`` 0.108%
    * - placed cells
      -
-     - 43,327
+     - 42,742
 
 Hand-off set
 ------------
@@ -520,10 +522,12 @@ Known limits
 ------------
 
 The limits that remain are those that the sign-off's notes and the project's
-own checks show. The own checks of run closure-3 passed, except the density of
-the partition alone and of the top's own area, as in the first table.
+own checks show. The own checks of run closure-8 passed. The density of the
+partition alone and of the top's own area is below the kit's floors on the
+layers listed below, and the chip's sign-off DRC meets those floors over the
+die.
 
-.. figures from run closure-3
+.. figures from run closure-8
 
 .. list-table::
    :header-rows: 1
@@ -532,13 +536,13 @@ the partition alone and of the top's own area, as in the first table.
      - figure
      - required
    * - Activ density of the partition alone
-     - 32.84% global, 36.11% over the die
+     - 32.80% global, 35.99% over the die
      - 35% global
    * - TopMetal2 density of the partition alone
-     - 0%, because the top places the TopMetal2 straps (46.65% over the die)
+     - 0%, because the top places the TopMetal2 straps (46.67% over the die)
      - 25% global
    * - GatPoly density of the top's own area, outside the partition
-     - 7.19%, 15.14% over the die
+     - 7.17%, 15.16% over the die
      - 15%
    * - metal fill
      - placed in the GDS alone, so the extraction of both levels holds no fill
@@ -569,7 +573,7 @@ them with its DRC. The strict antenna deck, in which only a diode counts as
 protection, found no marker on the top's GDS. Each level's sign-off draws its
 own mutants, and the testbench catches the counts below.
 
-.. figures from run closure-3
+.. figures from run closure-8
 
 .. list-table::
    :header-rows: 1

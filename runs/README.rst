@@ -189,6 +189,15 @@ core area. Records of the runs follow the table.
      - 0
      - 0
      - as closure-6
+   * - closure-8
+     - 7095a0f
+     - ``make signoff`` from a clean checkout, with the own checks
+     - +0.268 (partition, fast), +0.457 (top)
+     - 0
+     - +0.083 (shift, fast)
+     - 0
+     - 0 (main rules and density, both levels)
+     - partition 1,944.2 um square, 42,742 placed cells; die 2,705 um
 
 synth-1
 -------
@@ -662,4 +671,58 @@ layout equals that of closure-6: the DEF and netlist are the same byte for
 byte, and the GDS differ only in their time stamps. The run was stopped in the
 own checks, whose density check would have failed as in closure-6, to start
 closure-8 at commit 7095a0f.
+
+closure-8
+---------
+
+A clean ``make signoff`` at commit 7095a0f, 58 minutes on eight pinned
+threads, with ``--record`` at both levels. It gave SIGNOFF PASS at
+``tdi_core`` (29 checks) and at ``tignish`` (31 checks, levels included), and
+every own check passed. ``runs/signoff.csv`` and the excerpts
+``runs/tdi_core_signoff.txt`` and ``runs/tignish_signoff.txt`` come from this
+run, and so do the layout pictures. The layout equals that of closure-6 and
+closure-7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - closure-3 (release 1.0)
+     - closure-8
+   * - partition setup, worst corner
+     - +0.049 ns (slow)
+     - +0.268 ns (fast), +0.547 ns at slow
+   * - partition hold
+     - +0.042 ns
+     - +0.083 ns
+   * - top setup and hold
+     - +0.158 ns, +1.029 ns
+     - +0.457 ns, +0.680 ns
+   * - flat timing, worst setup and hold
+     - +0.321 ns, +0.123 ns
+     - +0.493 ns, +0.112 ns
+   * - delay cells in the partition
+     - 503 (closure-5)
+     - 284
+   * - placed cells
+     - 43,327
+     - 42,742
+   * - static drop, partition and top
+     - 0.125%, 0.393%
+     - 0.113%, 0.393%
+   * - power, partition and chip
+     - 67.4 mW, 76.7 mW
+     - 67.4 mW, 76.7 mW
+   * - mutants, partition and top
+     - 28 and 18, 26 and 17
+     - 28 and 18, 26 and 17
+
+The own checks on this layout: flat timing in every mode at both corners,
+static drop shares 0.113% and 0.393% (0.505% together), TopMetal2 spacing,
+scan shift through eight chains of 803 and 804 flops with 10 lockup latches,
+four-state outputs after reset, every SRAM pin group at 0.4 ns, starting
+utilization 52.13%, the pin sides, the bond list, the die and the partition
+report, the partition's density with ``AFil.g`` and ``TM2.c`` judged on the
+chip, the top's density split and the strict antenna deck. Each also rejected
+its spoiled input.
 

@@ -3,36 +3,36 @@ tdi_core,bench_bist_cycles,10274
 tdi_core,bench_cycles,95717
 tdi_core,bench_frame_cycles,1148
 tdi_core,bench_latency_cycles,12
-tdi_core,cell_area_um2,759940
-tdi_core,core_area_um2,3.73923e+06
-tdi_core,die_area_um2,3.77989e+06
-tdi_core,excepted_endpoints,5656
+tdi_core,cell_area_um2,750075
+tdi_core,core_area_um2,3.7383e+06
+tdi_core,die_area_um2,3.77908e+06
+tdi_core,excepted_endpoints,5652
 tdi_core,exceptions,21
-tdi_core,hold_slack_ns,0.041638
+tdi_core,hold_slack_ns,0.082801
 tdi_core,max_delays_ns,8
 tdi_core,multicycles,32
 tdi_core,period_ns,8.695
-tdi_core,power_mw,67.4189
-tdi_core,setup_slack_ns,0.048981
-tdi_core,synth_cells,35273
-tdi_core,timed_endpoints,55353
-tdi_core,wire_length_um,2.34047e+06
+tdi_core,power_mw,67.4133
+tdi_core,setup_slack_ns,0.267616
+tdi_core,synth_cells,35283
+tdi_core,timed_endpoints,55350
+tdi_core,wire_length_um,2.2583e+06
 tignish,bench_bist_cycles,10274
 tignish,bench_cycles,95717
 tignish,bench_frame_cycles,1148
 tignish,bench_latency_cycles,12
 tignish,cell_area_um2,502.589
-tignish,core_area_um2,3.85427e+06
-tignish,die_area_um2,7.31702e+06
+tignish,core_area_um2,3.85239e+06
+tignish,die_area_um2,7.31162e+06
 tignish,excepted_endpoints,44
 tignish,exceptions,13
-tignish,hold_slack_ns,1.02934
+tignish,hold_slack_ns,0.680095
 tignish,latency_spread_cycles,0
 tignish,max_delays_ns,8
 tignish,multicycles,32
 tignish,period_ns,8.695
-tignish,power_mw,76.7282
-tignish,setup_slack_ns,0.15778
+tignish,power_mw,76.7059
+tignish,setup_slack_ns,0.457452
 tignish,synth_cells,46
 tignish,timed_endpoints,103
-tignish,wire_length_um,8881.84
+tignish,wire_length_um,8863.57
