@@ -198,6 +198,15 @@ core area. Records of the runs follow the table.
      - 0
      - 0 (main rules and density, both levels)
      - partition 1,944.2 um square, 42,742 placed cells; die 2,705 um
+   * - release-1.1
+     - 7095a0f
+     - ``signoff run --release`` at both levels on the closure-8 build
+     - +0.268 (partition, fast), +0.457 (top)
+     - 0
+     - +0.083 (shift, fast)
+     - 0
+     - 0
+     - as closure-8
 
 synth-1
 -------
@@ -725,4 +734,45 @@ utilization 52.13%, the pin sides, the bond list, the die and the partition
 report, the partition's density with ``AFil.g`` and ``TM2.c`` judged on the
 chip, the top's density split and the strict antenna deck. Each also rejected
 its spoiled input.
+
+release-1.1
+-----------
+
+``signoff run --release`` on the closure-8 build, with ``signoff/pending``
+empty, at both levels:
+
+.. code-block:: text
+
+   SIGNOFF PASS tdi_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tignish: 32 passed; not applicable: frozen, rebuilt
+
+Both compared their figures with ``runs/signoff.csv`` of closure-8. ``make
+handoff`` on the same build, at commit f33001d, wrote the 25 files of the set,
+among them the chip GDS (144.7 MB) and the partition's GDS (85.4 MB). The
+commits after 7095a0f change documents, run records and the extra DRC target
+only, so the committed constraints and bond list in the set equal those of
+7095a0f. Release 1.1 is commit 7095a0f.
+
+extra-drc-8
+-----------
+
+The kit's extra rule deck (``make drc-extra``, ``make tignish-drc-extra``) on
+the final GDS of closure-8, in deep mode. The latch-up rules (``LU.*``) were
+left out with ``DRC_EXTRA_LATCHUP=false``. A whole run on the closure-3
+partition had gone through every other rule in 61 minutes on 15 threads and was
+still in the latch-up rules when it was stopped.
+
+On the partition the deck ran 267 rules in 36 minutes on eight threads and
+reported:
+
+.. code-block:: text
+
+   M2.c1: 4
+   4 markers in 1 categories
+   REPORT FAIL
+
+All four lie inside the kit's SRAM cell ``RM_IHPSG13_2P_ROWDEC7`` of the bank
+macros, two in each of its placements (Metal2 endcap enclosure of Via1, rule
+M2.c1), where the layout cannot change. The same four were found on the
+closure-3 GDS.
 
