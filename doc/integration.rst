@@ -547,9 +547,16 @@ die.
    * - metal fill
      - placed in the GDS alone, so the extraction of both levels holds no fill
      -
-   * - the kit's extra DRC rules on the partition
-     - not run, because the sign-off leaves them out of a design of over
-       10,000 cells
+   * - the kit's extra DRC rules, run by the project (``make drc-extra``,
+       ``make tignish-drc-extra``), latch-up rules left out
+     - partition 4 markers (``M2.c1``) inside the kit's SRAM cell
+       ``RM_IHPSG13_2P_ROWDEC7``. The top adds 576 ``Pad.kR`` inside the kit's
+       bond pad cell and 30 ``Pad.d1R``, each bond pad 8.14 um from the
+       Activ of the I/O cell that it abuts (run extra-drc-8)
+     - no marker. ``Pad.kR`` and ``Pad.d1R`` are recommended rules,
+       ``Pad.d1R`` asks 11.2 um
+   * - the kit's latch-up rules
+     - not finished on either level
      -
    * - DRC and LVS inside the SRAMs, pad cells, I/O fillers, bond pads and
        corner cells

@@ -776,3 +776,23 @@ macros, two in each of its placements (Metal2 endcap enclosure of Via1, rule
 M2.c1), where the layout cannot change. The same four were found on the
 closure-3 GDS.
 
+On the chip top the deck ran the same rules in 77 minutes on seven threads:
+
+.. code-block:: text
+
+   M2.c1: 4
+   Pad.d1R: 30
+   Pad.kR: 576
+   610 markers in 3 categories
+   REPORT FAIL
+
+``M2.c1`` holds the partition's four. ``Pad.kR`` (TopVia2 under a pad, a
+recommended rule) marks the TopVia2 arrays inside the kit's bond pad cell, 144
+in each of its four placements. ``Pad.d1R`` (recommended pad to Activ space of
+11.2 um) marks every bond pad against the Activ of the kit I/O cell that it
+abuts, 8.14 um away. The deck reports the west edge's 27 in the top cell and
+one for each orientation of the other edges. Moving each bond pad 3.1 um
+outward, with a Metal bridge to its I/O cell, would clear it. That change to
+the pad ring and a new whole run did not fit into the session, so the 30
+markers stand, as do the 576 inside the kit's cell.
+
