@@ -214,29 +214,29 @@ eco: final
 # the kit's density deck on the final GDS: every layer's global and 800 um window density. Activ lies
 # under the cells, where no fill may go, and TopMetal2 is the chip's layer; the chip's sign-off DRC
 # judges both over the whole die.
+# The kit's runner exits 1 on any marker, the chip's rules included, so the summary judges instead.
 CHIP_DENSITY_RULES = AFil.g TM2.c
 .PHONY: density
 density:
 	rm -rf $(CORE_BUILD)/density
 	@mkdir -p $(CORE_BUILD)/density
-	# the kit's runner exits 1 on any marker, the chip's rules included, so the summary below judges
 	$(PIN) python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(CORE_FINAL)/tdi_core.gds \
 	    --topcell=tdi_core --density_only --density_thr=$(NUM_CORES) --run_dir=$(abspath $(CORE_BUILD)/density) \
 	    > $(CORE_BUILD)/density.log 2>&1 || true
 	@grep -h 'Density %' $(CORE_BUILD)/density/*.log | sed 's/.*: //'
-	$(call density_verdict,$(CORE_BUILD)/density.log,$$(ls $(CORE_BUILD)/density/*.lyrdb))
+	$(call deck_verdict,density table completed,$(CORE_BUILD)/density.log,$$(ls $(CORE_BUILD)/density/*.lyrdb) --left-to-chip $(CHIP_DENSITY_RULES))
 
-density_verdict = grep -q 'density table completed' $(1) || { echo "DENSITY ERROR: $(1) does not show the end of the deck"; exit 2; }; \
-    python3 scripts/lyrdb_summary.py $(2) --left-to-chip $(CHIP_DENSITY_RULES)
+# a deck's log must show its last line, since an interrupted run still leaves a report
+deck_verdict = grep -q '$(1)' $(2) || { echo "DECK ERROR: $(2) does not show the end of the deck"; exit 2; }; \
+    python3 scripts/lyrdb_summary.py $(3)
 
 # the deck's report of a partition without fill, and a run cut off before the end of the deck
 .PHONY: density-bad
 density-bad:
-	! ( $(call density_verdict,tests/cases/density_completed.txt,tests/cases/density_bad.lyrdb) )
-	! ( $(call density_verdict,tests/cases/drc_extra_interrupted.txt,tests/cases/drc_extra_clean.lyrdb) )
+	! ( $(call deck_verdict,density table completed,tests/cases/density_completed.txt,tests/cases/density_bad.lyrdb --left-to-chip $(CHIP_DENSITY_RULES)) )
+	! ( $(call deck_verdict,density table completed,tests/cases/drc_extra_interrupted.txt,tests/cases/drc_extra_clean.lyrdb) )
 
-# the kit's extra rule deck on the final GDS, which sign-off leaves out; its log must show the end of the
-# deck, since an interrupted run still leaves a report
+# the kit's extra rule deck on the final GDS, which sign-off leaves out
 KIT_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 # the latch-up rules run for hours on a whole layout; false leaves them out, and the run's record must say so
 DRC_EXTRA_LATCHUP ?= true
@@ -247,15 +247,12 @@ drc-extra:
 	$(PIN) klayout -b -r $(KIT_DECKS)/sg13g2_maximal.drc -rd input=$(abspath $(CORE_FINAL))/tdi_core.gds -rd topcell=tdi_core \
 	    -rd report=$(abspath $(CORE_BUILD))/drc_extra/maximal.lyrdb -rd log=$(abspath $(CORE_BUILD))/drc_extra/maximal.log \
 	    -rd threads=$(NUM_CORES) -rd run_mode=deep -rd latchUpRules=$(DRC_EXTRA_LATCHUP) > $(CORE_BUILD)/drc_extra/run.log 2>&1
-	$(call drc_extra_verdict,$(CORE_BUILD)/drc_extra/maximal.log,$(CORE_BUILD)/drc_extra/maximal.lyrdb)
-
-drc_extra_verdict = grep -q 'completed in' $(1) || { echo "DRC EXTRA ERROR: $(1) does not show the end of the deck"; exit 2; }; \
-    python3 scripts/lyrdb_summary.py $(2)
+	$(call deck_verdict,completed in,$(CORE_BUILD)/drc_extra/maximal.log,$(CORE_BUILD)/drc_extra/maximal.lyrdb)
 
 # an interrupted run's log with a report that holds no marker
 .PHONY: drc-extra-bad
 drc-extra-bad:
-	! ( $(call drc_extra_verdict,tests/cases/drc_extra_interrupted.txt,tests/cases/drc_extra_clean.lyrdb) )
+	! ( $(call deck_verdict,completed in,tests/cases/drc_extra_interrupted.txt,tests/cases/drc_extra_clean.lyrdb) )
 
 # timing of a saved stage in every mode and corner, each in a session of its own
 TIMING_STAGE ?= 4_cts
