@@ -556,7 +556,7 @@ die.
      - no marker. ``Pad.kR`` and ``Pad.d1R`` are recommended rules,
        ``Pad.d1R`` asks 11.2 um
    * - the kit's latch-up rules
-     - not finished on either level
+     - no marker on the partition; not run on the top (run extra-drc-8)
      -
    * - DRC and LVS inside the SRAMs, pad cells, I/O fillers, bond pads and
        corner cells

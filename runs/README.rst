@@ -757,10 +757,10 @@ extra-drc-8
 -----------
 
 The kit's extra rule deck (``make drc-extra``, ``make tignish-drc-extra``) on
-the final GDS of closure-8, in deep mode. The latch-up rules (``LU.*``) were
-left out with ``DRC_EXTRA_LATCHUP=false``. A whole run on the closure-3
-partition had gone through every other rule in 61 minutes on 15 threads and was
-still in the latch-up rules when it was stopped.
+the final GDS of closure-8, in deep mode. The first runs left the latch-up
+rules (``LU.*``) out with ``DRC_EXTRA_LATCHUP=false``, because a whole run on
+the closure-3 partition had gone through every other rule in 61 minutes on 15
+threads and was still in the latch-up rules when it was stopped.
 
 On the partition the deck ran 267 rules in 36 minutes on eight threads and
 reported:
@@ -795,4 +795,10 @@ one for each orientation of the other edges. Moving each bond pad 3.1 um
 outward, with a Metal bridge to its I/O cell, would clear it. That change to
 the pad ring and a new whole run did not fit into the session, so the 30
 markers stand, as do the 576 inside the kit's cell.
+
+The whole deck, latch-up rules included, then ran on the partition in 65
+minutes on eight threads. ``LU.a``, ``LU.c``, ``LU.c1``, ``LU.d`` and
+``LU.d1`` found nothing, and the report held the same four ``M2.c1`` markers
+alone. The latch-up rules were not run on the chip top, whose run without them
+took 77 minutes.
 
