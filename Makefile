@@ -240,13 +240,15 @@ density-bad:
 KIT_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 # the latch-up rules run for hours on a whole layout; false leaves them out, and the run's record must say so
 DRC_EXTRA_LATCHUP ?= true
+# arguments: GDS, top cell, run folder, threads
+extra_rules = klayout -b -r $(KIT_DECKS)/sg13g2_maximal.drc -rd input=$(abspath $(1)) -rd topcell=$(2) \
+    -rd report=$(abspath $(3))/maximal.lyrdb -rd log=$(abspath $(3))/maximal.log -rd threads=$(4) -rd run_mode=deep \
+    -rd latchUpRules=$(DRC_EXTRA_LATCHUP) > $(3)/run.log 2>&1
 .PHONY: drc-extra
 drc-extra:
 	@mkdir -p $(CORE_BUILD)/drc_extra
 	rm -f $(CORE_BUILD)/drc_extra/maximal.lyrdb $(CORE_BUILD)/drc_extra/maximal.log
-	$(PIN) klayout -b -r $(KIT_DECKS)/sg13g2_maximal.drc -rd input=$(abspath $(CORE_FINAL))/tdi_core.gds -rd topcell=tdi_core \
-	    -rd report=$(abspath $(CORE_BUILD))/drc_extra/maximal.lyrdb -rd log=$(abspath $(CORE_BUILD))/drc_extra/maximal.log \
-	    -rd threads=$(NUM_CORES) -rd run_mode=deep -rd latchUpRules=$(DRC_EXTRA_LATCHUP) > $(CORE_BUILD)/drc_extra/run.log 2>&1
+	$(PIN) $(call extra_rules,$(CORE_FINAL)/tdi_core.gds,tdi_core,$(CORE_BUILD)/drc_extra,$(NUM_CORES))
 	$(call deck_verdict,completed in,$(CORE_BUILD)/drc_extra/maximal.log,$(CORE_BUILD)/drc_extra/maximal.lyrdb)
 
 # an interrupted run's log with a report that holds no marker

@@ -162,15 +162,13 @@ tignish-density-deck:
 	$(TIGNISH_PIN) python3 $(TIGNISH_RUN_DRC) --path=$(TIGNISH_GDS) --topcell=tignish --density_only \
 	  --density_thr=$(TIGNISH_CORES) --run_dir=$(TIGNISH_BUILD)/density/deck > $(TIGNISH_BUILD)/density/deck.log 2>&1 || true
 	grep -h -E 'Density %' $(TIGNISH_BUILD)/density/deck/*.log | sed 's/.*: //'
-	python3 scripts/lyrdb_summary.py $$(ls $(TIGNISH_BUILD)/density/deck/*.lyrdb)
+	$(call deck_verdict,density table completed,$(TIGNISH_BUILD)/density/deck.log,$$(ls $(TIGNISH_BUILD)/density/deck/*.lyrdb))
 
 # the kit's extra rule deck, which sign-off leaves out
 tignish-drc-extra:
 	@mkdir -p $(TIGNISH_BUILD)/drc_extra
 	rm -f $(TIGNISH_BUILD)/drc_extra/maximal.lyrdb $(TIGNISH_BUILD)/drc_extra/maximal.log
-	$(TIGNISH_PIN) klayout -b -r $(TIGNISH_DECKS)/sg13g2_maximal.drc -rd input=$(abspath $(TIGNISH_GDS)) -rd topcell=tignish \
-	  -rd report=$(abspath $(TIGNISH_BUILD))/drc_extra/maximal.lyrdb -rd log=$(abspath $(TIGNISH_BUILD))/drc_extra/maximal.log \
-	  -rd threads=$(TIGNISH_CORES) -rd run_mode=deep -rd latchUpRules=$(DRC_EXTRA_LATCHUP) > $(TIGNISH_BUILD)/drc_extra/run.log 2>&1
+	$(TIGNISH_PIN) $(call extra_rules,$(TIGNISH_GDS),tignish,$(TIGNISH_BUILD)/drc_extra,$(TIGNISH_CORES))
 	$(call deck_verdict,completed in,$(TIGNISH_BUILD)/drc_extra/maximal.log,$(TIGNISH_BUILD)/drc_extra/maximal.lyrdb)
 
 # The whole sign-off of the top takes over an hour, most of it in the decks,
