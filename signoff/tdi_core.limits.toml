@@ -49,7 +49,7 @@ uncertainty_ns = [0.05, 0.25]
 name = "*"
 uncertainty_ns = [0.05, 0.25]
 
-# outline from 52% starting utilization, at RTL freeze
+# outline from 52% starting utilization at 32 lags (edge 1,944 um), at RTL freeze
 [[goal]]
 figure = "die_area_um2"
-max = 3950000
+max = 3800000

@@ -140,7 +140,8 @@ max = 0
 figure = "bench_max_bist_cycles"
 max = 20000
 
-# outline from 52% starting core utilization, at RTL freeze
+# outline from the partition's edge plus the pad ring (2,705 um), with room to set the bond pads
+# clear of the I/O cells
 [[goal]]
 figure = "die_area_um2"
-max = 7570000
+max = 7400000
