@@ -88,22 +88,30 @@ tignish-early: tignish-synth
 # die outline from the partition's LEF, as the flow's configuration derives it
 tignish-die:
 	@python3 scripts/tignish_die.py $(TDI_CORE_VIEWS)/tdi_core.lef $(TIGNISH_PLATFORM)/lef/sg13g2_io.lef doc/bond_list.rst \
-	  --ring-offset $$($(TIGNISH_ORFS) print-TIGNISH_RING_OFFSET | sed -n 's/^TIGNISH_RING_OFFSET: //p') \
+	  $(TIGNISH_PLATFORM)/lef/bondpad_70x70.lef \
 	  --channel $$($(TIGNISH_ORFS) print-TIGNISH_RING_CHANNEL | sed -n 's/^TIGNISH_RING_CHANNEL: //p') \
 	  --core-inset $$($(TIGNISH_ORFS) print-TIGNISH_CORE_INSET | sed -n 's/^TIGNISH_CORE_INSET: //p') --explain
 
 # a partition that is not square, which the outline must refuse
 tignish-die-bad:
 	! python3 scripts/tignish_die.py tests/cases/tignish_die_not_square.lef $(TIGNISH_PLATFORM)/lef/sg13g2_io.lef \
-	  doc/bond_list.rst --ring-offset 140 --channel 60 --core-inset 50
+	  doc/bond_list.rst $(TIGNISH_PLATFORM)/lef/bondpad_70x70.lef --channel 60 --core-inset 50
 
-# the bond list against the final DEF, and a copy with two leads swapped, which it must reject
+# The bond list and the bond pads against the final DEF. It must reject a copy of the list with two
+# leads swapped, and a copy of the DEF with the first lead's bond pad moved 7 um onto its pad cell.
 TIGNISH_IO_LEF = $(TIGNISH_PLATFORM)/lef/sg13g2_io.lef
+TIGNISH_BOND_LEF = $(TIGNISH_PLATFORM)/lef/bondpad_70x70.lef
 tignish-bond-list:
-	python3 scripts/check_bond_list.py doc/bond_list.rst $(TIGNISH_IO_LEF) $(TIGNISH_DEF)
+	python3 scripts/check_bond_list.py doc/bond_list.rst $(TIGNISH_IO_LEF) $(TIGNISH_BOND_LEF) $(TIGNISH_DEF)
 
 tignish-bond-list-bad:
-	! python3 scripts/check_bond_list.py tests/cases/bond_list_swapped.rst $(TIGNISH_IO_LEF) $(TIGNISH_DEF)
+	! python3 scripts/check_bond_list.py tests/cases/bond_list_swapped.rst $(TIGNISH_IO_LEF) $(TIGNISH_BOND_LEF) $(TIGNISH_DEF)
+	@mkdir -p $(TIGNISH_BUILD)/bond_list
+	perl -pe 's/^(\s*- IO_BOND_u_pad_pix_data_0 bondpad_70x70 \+ FIXED \( )(\d+)/$$1.($$2 + 7000)/e' $(TIGNISH_DEF) \
+	  > $(TIGNISH_BUILD)/bond_list/bond_pad_moved.def
+	! cmp -s $(TIGNISH_DEF) $(TIGNISH_BUILD)/bond_list/bond_pad_moved.def
+	! python3 scripts/check_bond_list.py doc/bond_list.rst $(TIGNISH_IO_LEF) $(TIGNISH_BOND_LEF) \
+	  $(TIGNISH_BUILD)/bond_list/bond_pad_moved.def
 
 # the partition's sign-off report against the GDS in its views and the one the top merged
 TIGNISH_MERGED_KEY = $(TIGNISH_BUILD)/keys/1_synth.inputs

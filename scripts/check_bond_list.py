@@ -1,12 +1,19 @@
 #!/usr/bin/env python3
-"""Holds the bond list to the pad ring of a final DEF."""
+"""Holds the bond list to the pad ring of a final DEF, and each bond pad to its pad cell."""
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from tignish_die import bond_clearance  # noqa: E402
 
 SLOTS = 25
 EDGES = ("west", "south", "east", "north")
 FIRST_LEAD = {"west": 1, "south": 26, "east": 51, "north": 76}
 SUPPLIES = {"VDD", "VSS", "IOVDD", "IOVSS"}
+# the metals of the pad pins and the bond pads, each of which carries the bridge between them
+BRIDGE_LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
+SLACK = 0.001
 
 
 def error(message):
@@ -48,14 +55,14 @@ def bond_list(path):
     return leads
 
 
-def macro_sizes(path):
+def macro_sizes(path, needed="sg13g2_Corner"):
     sizes = {}
     for name, body in re.findall(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\b", read(path), re.M | re.S):
         size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body, re.M)
         if size:
             sizes[name] = (float(size[1]), float(size[2]))
-    if "sg13g2_Corner" not in sizes:
-        error(f"{path} has no sg13g2_Corner")
+    if needed and needed not in sizes:
+        error(f"{path} has no {needed}")
     return sizes
 
 
@@ -65,8 +72,9 @@ def read_def(path):
     die = re.search(r"^\s*DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;", text, re.M)
     components = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
     pins = re.search(r"^PINS\s+\d+\s*;(.*?)^END PINS", text, re.M | re.S)
-    if not (units and die and components and pins):
-        error(f"{path} lacks UNITS, DIEAREA, COMPONENTS or PINS")
+    special = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if not (units and die and components and pins and special):
+        error(f"{path} lacks UNITS, DIEAREA, COMPONENTS, PINS or SPECIALNETS")
     scale = float(units[1])
     die = [int(value) / scale for value in die.groups()]
 
@@ -97,7 +105,27 @@ def read_def(path):
                 ports.setdefault(name[2], []).append(((x + x1) / scale, (y + y1) / scale, (x + x2) / scale, (y + y2) / scale))
             elif layer or where:
                 error(f"pin {name[1]}: a port with a rotated or missing placement is not read")
-    return die, placed, ports
+    # straight special wires by net and layer, with flush ends
+    wiring = {}
+    for statement in special[1].split(";"):
+        name = re.match(r"\s*-\s+(\S+)", statement)
+        if not name:
+            continue
+        for layer, width, x1, y1, x2, y2 in re.findall(
+                r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)(?:\s+\+\s*SHAPE\s+\S+)?\s+\(\s*(\S+)\s+(\S+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)",
+                statement):
+            x2 = x1 if x2 == "*" else x2
+            y2 = y1 if y2 == "*" else y2
+            half = int(width) / 2.0
+            x1, y1, x2, y2 = (int(value) for value in (x1, y1, x2, y2))
+            if y1 == y2:
+                box = (min(x1, x2), y1 - half, max(x1, x2), y1 + half)
+            elif x1 == x2:
+                box = (x1 - half, min(y1, y2), x1 + half, max(y1, y2))
+            else:
+                continue
+            wiring.setdefault((name[1], layer), []).append(tuple(value / scale for value in box))
+    return die, placed, ports, wiring
 
 
 def box_of(master, x, y, orient, sizes):
@@ -112,12 +140,43 @@ def inside(inner, outer, slack=0.001):
             inner[2] <= outer[2] + slack and inner[3] <= outer[3] + slack)
 
 
+def bond_pad_faults(instance, box, edge, net, placed, wiring, bond_name, bond_width, bond_height, gap):
+    """The bond pad stands the gap outside the pad cell's outer edge, centred on it, and a bridge on
+    each pad metal of the pad's net spans the gap across the bond pad's width."""
+    name = f"IO_BOND_{instance}"
+    if name not in placed or placed[name][0] != bond_name:
+        return [f"no {bond_name} {name}"]
+    _, x, y, orient = placed[name]
+    width, height = (bond_height, bond_width) if orient in ("E", "W", "FE", "FW") else (bond_width, bond_height)
+    found = (x, y, x + width, y + height)
+    middle_x, middle_y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+    expected, span = {
+        "west": ((box[0] - gap - bond_height, middle_y - bond_width / 2, box[0] - gap, middle_y + bond_width / 2),
+                 (box[0] - gap, middle_y - bond_width / 2, box[0], middle_y + bond_width / 2)),
+        "east": ((box[2] + gap, middle_y - bond_width / 2, box[2] + gap + bond_height, middle_y + bond_width / 2),
+                 (box[2], middle_y - bond_width / 2, box[2] + gap, middle_y + bond_width / 2)),
+        "south": ((middle_x - bond_width / 2, box[1] - gap - bond_height, middle_x + bond_width / 2, box[1] - gap),
+                  (middle_x - bond_width / 2, box[1] - gap, middle_x + bond_width / 2, box[1])),
+        "north": ((middle_x - bond_width / 2, box[3] + gap, middle_x + bond_width / 2, box[3] + gap + bond_height),
+                  (middle_x - bond_width / 2, box[3], middle_x + bond_width / 2, box[3] + gap)),
+    }[edge]
+    if any(abs(a - b) > SLACK for a, b in zip(found, expected)):
+        return [f"{name} at {found}, not {gap} um outside {instance} at {expected}"]
+    return [f"no {layer} bridge of {net} from {name} to {instance}" for layer in BRIDGE_LAYERS
+            if not any(inside(span, shape) for shape in wiring.get((net, layer), []))]
+
+
 def main():
-    if len(sys.argv) != 4:
-        error("usage: check_bond_list.py BOND_LIST.rst IO.lef FINAL.def")
+    if len(sys.argv) != 5:
+        error("usage: check_bond_list.py BOND_LIST.rst IO.lef BOND_PAD.lef FINAL.def")
     leads = bond_list(sys.argv[1])
     sizes = macro_sizes(sys.argv[2])
-    die, placed, ports = read_def(sys.argv[3])
+    bonds = {name: size for name, size in macro_sizes(sys.argv[3], "").items()}
+    if len(bonds) != 1:
+        error(f"{sys.argv[3]} holds {len(bonds)} macros, not one bond pad")
+    (bond_name, (bond_width, bond_height)), = bonds.items()
+    gap = bond_clearance(bond_height)[0]
+    die, placed, ports, wiring = read_def(sys.argv[4])
     faults = []
 
     # pad rows from the corner cells
@@ -191,6 +250,8 @@ def main():
                 faults.append(f"lead {number}: no {signal} port on {instance} or its bond pad")
         elif not any(inside(port, box) for port in ports.get(signal, [])):
             faults.append(f"lead {number}: the port {signal} does not lie on {instance}")
+        faults.extend(f"lead {number}: {fault}" for fault in bond_pad_faults(
+            instance, box, edge, signal, placed, wiring, bond_name, bond_width, bond_height, gap))
 
     # order along each edge, in the direction of the lead numbers
     for edge in EDGES:
@@ -210,7 +271,8 @@ def main():
     for fault in faults:
         print(f"mismatch: {fault}")
     pads = sum(1 for lead in leads.values() if lead["instance"])
-    print(f"{pads} pads of {len(leads)} leads, slot pitch {pitch} um from {first_slot:g} um, {len(faults)} mismatches")
+    print(f"{pads} pads of {len(leads)} leads, slot pitch {pitch} um from {first_slot:g} um, "
+          f"bond pads {gap} um outside with bridges on {len(BRIDGE_LAYERS)} metals, {len(faults)} mismatches")
     print("BOND LIST FAIL" if faults else "BOND LIST PASS")
     return 1 if faults else 0
 

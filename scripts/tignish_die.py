@@ -7,10 +7,32 @@ import sys
 
 SLOTS_PER_EDGE = 25
 
+# Bond pad clearances (spec, Floorplan). The kit recommends 11.2 um from a pad opening to Activ inside
+# the chip (Pad.d1R) and 25 um from it to the seal ring for wire bonding (Pad.dR), and both keep
+# CLEARANCE_MARGIN more here. The other figures are the kit cells' own layouts: the pad cells' Activ
+# begins 6.0 um inside their outer edge, the opening of bondpad_70x70 lies 2.135 um inside its
+# outline, and the seal ring, at its default edge, ends 36.4 um inside the die edge.
+PAD_TO_ACTIV = 11.2
+PAD_TO_SEAL = 25.0
+CLEARANCE_MARGIN = 3.0
+IO_ACTIV_INSET = 6.0
+OPENING_INSET = 2.135
+SEAL_REACH = 36.4
+
 
 def fail(message):
     print(f"DIE ERROR: {message}", file=sys.stderr)
     sys.exit(1)
+
+
+def bond_clearance(bond_height):
+    """Gap between bond pad and pad cell, and the band of bond pads and seal ring at each die edge, in
+    whole microns, with the spaces from the pad opening to the pad cell's Activ and to the seal ring."""
+    gap = math.ceil(PAD_TO_ACTIV + CLEARANCE_MARGIN - IO_ACTIV_INSET - OPENING_INSET)
+    ring_offset = math.ceil(SEAL_REACH + PAD_TO_SEAL + CLEARANCE_MARGIN - OPENING_INSET + bond_height + gap)
+    to_activ = gap + IO_ACTIV_INSET + OPENING_INSET
+    to_seal = ring_offset - gap - bond_height + OPENING_INSET - SEAL_REACH
+    return gap, ring_offset, to_activ, to_seal
 
 
 def macro_sizes(path):
@@ -59,7 +81,7 @@ def main():
     parser.add_argument("partition_lef")
     parser.add_argument("io_lef")
     parser.add_argument("bond_list")
-    parser.add_argument("--ring-offset", type=float, required=True, help="bond pads and seal ring at each die edge")
+    parser.add_argument("bond_lef")
     parser.add_argument("--channel", type=float, required=True, help="ring channel between pads and partition")
     parser.add_argument("--core-inset", type=float, required=True, help="core edge inside the pad cells")
     parser.add_argument("--explain", action="store_true")
@@ -79,6 +101,13 @@ def main():
         fail(f"{args.io_lef} has no sg13g2_Corner or no filler")
     pad_depth = corner[1]
 
+    bonds = macro_sizes(args.bond_lef)
+    if len(bonds) != 1:
+        fail(f"{args.bond_lef} holds {len(bonds)} macros, not one bond pad")
+    (bond_name, (bond_width, bond_height)), = bonds.items()
+
+    gap, ring_offset, to_activ, to_seal = bond_clearance(bond_height)
+
     edges = bond_list_cells(args.bond_list)
     missing = sorted({cell for cells in edges.values() for cell in cells} - set(io))
     if missing:
@@ -89,7 +118,7 @@ def main():
     # every pad keeps at least the smallest filler beside it, since some of
     # the kit's supply pads break its rules where they abut another pad.
     slot_min = math.ceil(widest + min(fillers))
-    pad_row = args.ring_offset + pad_depth
+    pad_row = ring_offset + pad_depth
     by_pads = 2 * pad_row + SLOTS_PER_EDGE * slot_min
     by_partition = partition_width + 2 * (args.channel + pad_row)
     edge = math.ceil(max(by_pads, by_partition))
@@ -104,18 +133,21 @@ def main():
         fail(f"core of {core_high - core_low} um does not hold the {partition_width} um partition")
 
     if args.explain:
+        print(f"bond pad {bond_name}: {bond_height:g} um, {gap} um outside its pad cell; opening {to_activ:.3f} um "
+              f"from the pad cell's Activ ({PAD_TO_ACTIV:g} recommended), {to_seal:.3f} um from the seal ring "
+              f"({PAD_TO_SEAL:g} recommended); ring offset {ring_offset} um")
         print(f"partition {partition_name}: {partition_width:.3f} um square")
         print(f"pad cells {pad_depth:g} um deep, widest {widest:g} um, smallest filler {min(fillers):g} um, "
               f"fullest edge {fullest} with {len(edges[fullest])} pads")
         print(f"set by the partition: {partition_width:.3f} + 2 x ({args.channel:g} + {pad_depth:g} + "
-              f"{args.ring_offset:g}) = {by_partition:.3f} um")
-        print(f"set by the pads: 2 x ({args.ring_offset:g} + {pad_depth:g}) + {SLOTS_PER_EDGE} x {slot_min} = {by_pads:.0f} um")
+              f"{ring_offset:g}) = {by_partition:.3f} um")
+        print(f"set by the pads: 2 x ({ring_offset:g} + {pad_depth:g}) + {SLOTS_PER_EDGE} x {slot_min} = {by_pads:.0f} um")
         print(f"die edge {edge} um ({'partition' if by_partition >= by_pads else 'pads'}), "
               f"area {edge * edge / 1e6:.4f} mm2")
         print(f"slot pitch {pitch} um, first slot at {first_slot} um, core {core_low:g} to {core_high:g} um, "
               f"ring channel {(edge - partition_width) / 2 - pad_row:.3f} um")
     else:
-        print(f"{edge} {core_low:g} {core_high:g} {pitch} {first_slot:g}")
+        print(f"{edge} {core_low:g} {core_high:g} {pitch} {first_slot:g} {ring_offset} {gap}")
     return 0
 
 

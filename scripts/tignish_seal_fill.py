@@ -52,6 +52,10 @@ TOP_METAL_SIZE = (10.0, 5.0)
 TOP_METAL_SPACE = 3.0
 TOP_METAL_KEEP_OUT = 7.5
 
+# The pad cells and bond pads are closed over gaps up to twice this, which joins each bond pad to its
+# pad cell across the 7 um gap but leaves the 12 um between neighbouring bond pads open.
+BOND_GAP_CLOSE = 4.0
+
 
 def say(text):
     print(f"{text} [{time.time() - started:.0f} s]", flush=True)
@@ -164,6 +168,9 @@ for child in top.each_inst():
         partitions.insert(box)
         partition_cells.add(name)
 skip = sorted(partition_cells)
+# no fill in the gap between each bond pad and its pad cell, which its bridge spans (spec, Floorplan)
+pads = pads.merged().sized(um(BOND_GAP_CLOSE)).sized(-um(BOND_GAP_CLOSE))
+outlines += pads
 say(f"fill region: {inside.area() * layout.dbu ** 2 / 1e6:.3f} mm2 inside the seal ring, "
       f"{len(partition_cells)} partition(s), {pads.count()} pad and bond pad cells, {rows.count()} row cells")
 

@@ -115,7 +115,13 @@ says = "TM2 SPACING FAIL"
 [[fault]]
 name = "bond_list_pair_swapped"
 build = "cp tests/cases/bond_list_swapped.rst doc/bond_list.rst"
-command = "python3 scripts/check_bond_list.py doc/bond_list.rst $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef build/tignish/flow/results/ihp-sg13g2/tignish/base/6_final.def"
+command = "python3 scripts/check_bond_list.py doc/bond_list.rst $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef $FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef build/tignish/flow/results/ihp-sg13g2/tignish/base/6_final.def"
+says = "BOND LIST FAIL"
+
+[[fault]]
+name = "bond_pad_on_its_pad_cell"
+build = '''perl -pi -e 's/^(\s*- IO_BOND_u_pad_pix_data_0 bondpad_70x70 \+ FIXED \( )(\d+)/$1.($2 + 7000)/e' build/tignish/flow/results/ihp-sg13g2/tignish/base/6_final.def'''
+command = "python3 scripts/check_bond_list.py doc/bond_list.rst $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef $FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef build/tignish/flow/results/ihp-sg13g2/tignish/base/6_final.def"
 says = "BOND LIST FAIL"
 
 # code that no input reaches

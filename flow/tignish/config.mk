@@ -22,22 +22,26 @@ export CORNERS = slow fast
 
 # floorplan
 # The square die follows the partition's LEF, unless the 25 pad slots of an
-# edge need more. The core begins 50 um inside the pads, so the core ring
-# fills the channel outside it and 10 um of rows surround the partition.
+# edge need more. The bond pads stand off their pad cells, and the band of bond
+# pads and seal ring follows from the kit's recommended pad clearances. The
+# core begins 50 um inside the pads, so the core ring fills the channel outside
+# it and 10 um of rows surround the partition.
 export TIGNISH_BOND_LIST = $(PROJECT_ROOT)/doc/bond_list.rst
-export TIGNISH_RING_OFFSET = 140
 export TIGNISH_RING_CHANNEL = 60
 TIGNISH_CORE_INSET = 50
 TIGNISH_OUTLINE := $(shell python3 $(PROJECT_ROOT)/scripts/tignish_die.py $(TDI_CORE_VIEWS)/tdi_core.lef \
-  $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_io.lef $(TIGNISH_BOND_LIST) --ring-offset $(TIGNISH_RING_OFFSET) \
+  $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_io.lef $(TIGNISH_BOND_LIST) \
+  $(FLOW_HOME)/platforms/$(PLATFORM)/lef/bondpad_70x70.lef \
   --channel $(TIGNISH_RING_CHANNEL) --core-inset $(TIGNISH_CORE_INSET))
-ifneq ($(words $(TIGNISH_OUTLINE)),5)
+ifneq ($(words $(TIGNISH_OUTLINE)),7)
   $(error no die outline from $(TDI_CORE_VIEWS)/tdi_core.lef, see scripts/tignish_die.py)
 endif
 export DIE_AREA = 0 0 $(word 1,$(TIGNISH_OUTLINE)) $(word 1,$(TIGNISH_OUTLINE))
 export CORE_AREA = $(word 2,$(TIGNISH_OUTLINE)) $(word 2,$(TIGNISH_OUTLINE)) $(word 3,$(TIGNISH_OUTLINE)) $(word 3,$(TIGNISH_OUTLINE))
 export TIGNISH_SLOT_PITCH = $(word 4,$(TIGNISH_OUTLINE))
 export TIGNISH_FIRST_SLOT = $(word 5,$(TIGNISH_OUTLINE))
+export TIGNISH_RING_OFFSET = $(word 6,$(TIGNISH_OUTLINE))
+export TIGNISH_BOND_GAP = $(word 7,$(TIGNISH_OUTLINE))
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/tignish/pad_ring.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/tignish/place_core.tcl
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tignish/rows.tcl

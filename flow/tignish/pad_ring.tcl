@@ -19,6 +19,102 @@ proc read_bond_list {path} {
   return $leads
 }
 
+# The pad pin of a pad cell: the one pin whose shapes reach the cell's outer edge (y = 0 in the
+# master), as a dictionary of its term and its box on each layer, in the master's coordinates.
+proc outer_pad_pin {master} {
+  set term ""
+  set boxes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box yMin] != 0 || [$box getTechLayer] eq "NULL"} { continue }
+        if {$term ne "" && $term ne $mterm} {
+          utl::error FLW 709 "[$master getName]: pins [$term getName] and [$mterm getName] both reach the outer edge"
+        }
+        set term $mterm
+        dict set boxes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  if {$term eq ""} {
+    utl::error FLW 710 "[$master getName] has no pin on its outer edge"
+  }
+  return [list $term $boxes]
+}
+
+# a box in a master's coordinates, placed as the instance is
+proc placed_box {inst box} {
+  set rect [odb::Rect]
+  $rect init {*}$box
+  [$inst getTransform] apply $rect
+  return [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+}
+
+# One bond pad outside each pad cell, centred on the cell's pad pin, its inner edge the gap away from
+# the cell's outer edge. The bridge spans the gap and the pin on every layer that both the pin and the
+# bond pad carry, at the width of the pin, as special wiring of the pin's net.
+proc place_bond_pads {block bond_name gap_um} {
+  set bond [[ord::get_db] findMaster $bond_name]
+  if {$bond eq "NULL"} {
+    utl::error FLW 711 "no bond pad master $bond_name"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set gap [expr {round($gap_um * $dbu)}]
+  set bond_layers {}
+  foreach mpin [[$bond findMTerm pad] getMPins] {
+    foreach box [$mpin getGeometry] { lappend bond_layers [[$box getTechLayer] getName] }
+  }
+  set tech [ord::get_db_tech]
+  set placed 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match sg13g2_IOPad* [$master getName]]} { continue }
+    lassign [outer_pad_pin $master] term boxes
+    set net [[$inst findITerm [$term getName]] getNet]
+    if {$net eq "NULL"} {
+      utl::error FLW 712 "[$inst getName]: pad pin [$term getName] is on no net"
+    }
+    # the pin's extent along the edge, the same on every layer, is the bond pad's
+    set spans {}
+    set depth 0
+    foreach {layer box} $boxes {
+      lappend spans [list [lindex $box 0] [lindex $box 2]]
+      set depth [expr {max($depth, [lindex $box 3])}]
+    }
+    lassign [lindex $spans 0] x0 x1
+    if {[llength [lsort -unique $spans]] != 1 || $x1 - $x0 != [$bond getWidth]} {
+      utl::error FLW 713 "[$inst getName]: pad pin spans $spans, the bond pad is [$bond getWidth] wide"
+    }
+    set pad_box [placed_box $inst [list $x0 [expr {-$gap - [$bond getHeight]}] $x1 [expr {-$gap}]]]
+    set bond_inst [odb::dbInst_create $block $bond "IO_BOND_[$inst getName]"]
+    $bond_inst setOrient [$inst getOrient]
+    $bond_inst setLocation [lindex $pad_box 0] [lindex $pad_box 1]
+    $bond_inst setPlacementStatus FIRM
+    set got [$bond_inst getBBox]
+    if {[list [$got xMin] [$got yMin] [$got xMax] [$got yMax]] ne $pad_box} {
+      utl::error FLW 714 "[$bond_inst getName] landed at [$got xMin] [$got yMin], not at $pad_box"
+    }
+    set bond_pin [$bond_inst findITerm pad]
+    $bond_pin connect $net
+    # the bridge, as wiring that the router leaves alone
+    $net setSpecial
+    $bond_pin setSpecial
+    set wire [odb::dbSWire_create $net ROUTED]
+    set layers 0
+    foreach {layer box} $boxes {
+      if {$layer ni $bond_layers} { continue }
+      lassign [placed_box $inst [list $x0 [expr {-$gap}] $x1 $depth]] bx0 by0 bx1 by1
+      odb::dbSBox_create $wire [$tech findLayer $layer] $bx0 $by0 $bx1 $by1 STRIPE
+      incr layers
+    }
+    if {$layers == 0} {
+      utl::error FLW 715 "[$inst getName]: its pad pin and the bond pad share no layer"
+    }
+    incr placed
+  }
+  utl::info FLW 716 "$placed bond pads [expr {double($gap) / $dbu}] um outside their pad cells, each with a bridge"
+}
+
 set leads [read_bond_list $::env(TIGNISH_BOND_LIST)]
 
 # supplies of the ring
@@ -82,8 +178,10 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 }
 connect_by_abutment
 
-# bond pads outside every pad cell
-place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} [get_cells -filter "ref_name =~ sg13g2_IOPad*"]
+# Bond pads outside every pad cell, set off from it by a gap that keeps the pad opening clear of the
+# pad cell's Activ, and joined to the cell's pad pin by a bridge (spec, Floorplan).
+global_connect
+place_bond_pads [ord::get_db_block] bondpad_70x70 $::env(TIGNISH_BOND_GAP)
 
 remove_io_rows
 
