@@ -51,8 +51,10 @@ proc placed_box {inst box} {
 }
 
 # One bond pad outside each pad cell, centred on the cell's pad pin, its inner edge the gap away from
-# the cell's outer edge. The bridge spans the gap and the pin on every layer that both the pin and the
-# bond pad carry, at the width of the pin, as special wiring of the pin's net.
+# the cell's outer edge. The bridge spans the gap and the pin at the width of the pin, as special
+# wiring of the pin's net, on every layer that both the pin and the bond pad carry and that allows a
+# shape as wide as the bond pad: joined to the bond pad, a bridge on Metal2, whose maximum width is
+# 30 um, would make one 70 um wide shape outside the pad opening.
 proc place_bond_pads {block bond_name gap_um} {
   set bond [[ord::get_db] findMaster $bond_name]
   if {$bond eq "NULL"} {
@@ -62,7 +64,12 @@ proc place_bond_pads {block bond_name gap_um} {
   set gap [expr {round($gap_um * $dbu)}]
   set bond_layers {}
   foreach mpin [[$bond findMTerm pad] getMPins] {
-    foreach box [$mpin getGeometry] { lappend bond_layers [[$box getTechLayer] getName] }
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {![$layer hasMaxWidth] || [$layer getMaxWidth] >= [$bond getWidth]} {
+        lappend bond_layers [$layer getName]
+      }
+    }
   }
   set tech [ord::get_db_tech]
   set placed 0
