@@ -11,9 +11,8 @@ SLOTS = 25
 EDGES = ("west", "south", "east", "north")
 FIRST_LEAD = {"west": 1, "south": 26, "east": 51, "north": 76}
 SUPPLIES = {"VDD", "VSS", "IOVDD", "IOVSS"}
-# the metals of the pad pins and the bond pads without a maximum width, each of which carries the
-# bridge between them
-BRIDGE_LAYERS = ("Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
+# the metals of the pad pins and the bond pads, each of which carries the bridge between them
+BRIDGE_LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
 SLACK = 0.001
 
 

@@ -71,3 +71,7 @@ export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/tignish/route_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/tignish/antennas.tcl
 # plain fill cells only, decap cells break Metal1 spacing
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# final report
+# The bridges between bond pads and pad cells are drawn once the router is done.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/tignish/bond_bridges.tcl

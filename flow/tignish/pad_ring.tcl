@@ -51,10 +51,12 @@ proc placed_box {inst box} {
 }
 
 # One bond pad outside each pad cell, centred on the cell's pad pin, its inner edge the gap away from
-# the cell's outer edge. The bridge spans the gap and the pin at the width of the pin, as special
-# wiring of the pin's net, on every layer that both the pin and the bond pad carry and that allows a
-# shape as wide as the bond pad: joined to the bond pad, a bridge on Metal2, whose maximum width is
-# 30 um, would make one 70 um wide shape outside the pad opening.
+# the cell's outer edge. Its bridge spans the gap and the pin at the width of the pin, on every layer
+# that both the pin and the bond pad carry. The bridge is only recorded here, as a property of the
+# bond pad, and drawn before the final report (bond_bridges.tcl): the router counts the bond pad's
+# Metal2 with a Metal2 bridge as one shape over the layer's 30 um maximum width, which the kit's rule
+# (Slt.c.M2) does not, since it leaves out the pad. The net becomes special, so that the router
+# leaves it alone meanwhile.
 proc place_bond_pads {block bond_name gap_um} {
   set bond [[ord::get_db] findMaster $bond_name]
   if {$bond eq "NULL"} {
@@ -64,14 +66,8 @@ proc place_bond_pads {block bond_name gap_um} {
   set gap [expr {round($gap_um * $dbu)}]
   set bond_layers {}
   foreach mpin [[$bond findMTerm pad] getMPins] {
-    foreach box [$mpin getGeometry] {
-      set layer [$box getTechLayer]
-      if {![$layer hasMaxWidth] || [$layer getMaxWidth] >= [$bond getWidth]} {
-        lappend bond_layers [$layer getName]
-      }
-    }
+    foreach box [$mpin getGeometry] { lappend bond_layers [[$box getTechLayer] getName] }
   }
-  set tech [ord::get_db_tech]
   set placed 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -103,23 +99,20 @@ proc place_bond_pads {block bond_name gap_um} {
     }
     set bond_pin [$bond_inst findITerm pad]
     $bond_pin connect $net
-    # the bridge, as wiring that the router leaves alone
     $net setSpecial
     $bond_pin setSpecial
-    set wire [odb::dbSWire_create $net ROUTED]
-    set layers 0
+    set bridge {}
     foreach {layer box} $boxes {
       if {$layer ni $bond_layers} { continue }
-      lassign [placed_box $inst [list $x0 [expr {-$gap}] $x1 $depth]] bx0 by0 bx1 by1
-      odb::dbSBox_create $wire [$tech findLayer $layer] $bx0 $by0 $bx1 $by1 STRIPE
-      incr layers
+      lappend bridge $layer {*}[placed_box $inst [list $x0 [expr {-$gap}] $x1 $depth]]
     }
-    if {$layers == 0} {
+    if {$bridge eq ""} {
       utl::error FLW 715 "[$inst getName]: its pad pin and the bond pad share no layer"
     }
+    odb::dbStringProperty_create $bond_inst tignish_bridge $bridge
     incr placed
   }
-  utl::info FLW 716 "$placed bond pads [expr {double($gap) / $dbu}] um outside their pad cells, each with a bridge"
+  utl::info FLW 716 "$placed bond pads [expr {double($gap) / $dbu}] um outside their pad cells"
 }
 
 set leads [read_bond_list $::env(TIGNISH_BOND_LIST)]
