@@ -17,8 +17,9 @@ METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
 TOP_METALS = {"TopMetal1": 126, "TopMetal2": 134}
 UPRIGHT = {"Metal2", "Metal4", "TopMetal1"}
 
-# fill keeps 10 um inside the seal ring, whose corners are cut at 45 degrees
-SEAL_CLEARANCE = 10.0
+# Fill keeps 5 um inside the seal ring, whose corners are cut at 45 degrees. With the bond pads set
+# off their pad cells, 10 um left GatPoly at 14.99% of the die, under the kit's 15% minimum.
+SEAL_CLEARANCE = 5.0
 
 # Activ squares with a row of GatPoly bars above each row of them. The kit's spacing rules for both
 # fills count only drawn shapes, so the two rows are packed 0.3 um apart, and the fill keeps 1.2 um
