@@ -23,31 +23,36 @@ pad, and its slot holds I/O filler cells.
      - value
      - derivation
    * - die edge
-     - 2,705 um
+     - 2,704 um
      - derived from the partition's edge in the specification, section
-       Floorplan (run route-2)
+       Floorplan (run closure-8)
    * - corner cells
      - 180 x 180 um
      - at 140 um from each die edge
    * - pad row
-     - 2,065 um
+     - 2,064 um
      - the die edge less two 140 um margins and two corner cells
    * - slot pitch
      - 82 um
      - the whole microns of a 25th of the pad row, an 80 um pad and a 2 um
-       filler, with 7 um left at the south or west end of each row and 8 um at
-       the other
+       filler, with 7 um left at each end of each row
    * - west edge
      - 2,385 um
      - 25 pads with a 1 um filler beside each and two corners, the fullest
-       edge, inside 2,425 um
+       edge, inside 2,424 um
+   * - bond pads
+     - 70 x 70 um, 7 um outside the pad cell
+     - centred on the pad cell's pad pin and joined to it by a bridge on
+       Metal2 to TopMetal2, so that the pad opening keeps 15.1 um from the
+       pad cell's Activ and 28.7 um from the seal ring (specification,
+       section Floorplan)
 
 The west edge is full, and the partition, not the pad ring, sets the die
 (specification, section Floorplan). The flow derives the die edge from the
 partition's LEF, so a change of the partition's outline moves the die edge by
 the same amount, rounded up to a whole micron, and the slot pitch by one 25th
-of it, rounded down. ``make tignish-bond-list`` holds the table of leads to the
-final layout.
+of it, rounded down. ``make tignish-bond-list`` holds the table of leads, and
+each bond pad and its bridge, to the final layout.
 
 Supply placement
 ----------------

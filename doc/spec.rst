@@ -638,21 +638,44 @@ spines and the history take about 1,430 um of the height, which leaves about
 560 um for the north and south bands.
 
 The die is square. Its edge is the partition's edge from its LEF plus, on each
-side, a 60 um ring channel, the 180 um pad cells and 140 um of bond pad and
-seal ring, rounded up to a whole micron, unless the pad ring needs more. Each
-edge has 25 pad slots on a whole-micron pitch, and every slot of the full west
-edge holds an 80 um pad and at least the kit's 1 um I/O filler, because some
-of the kit's supply pads break its rules where they abut another pad. For a
-partition edge P in micrometres the die edge is::
+side, a 60 um ring channel, the 180 um pad cells and a 140 um band of bond
+pads and seal ring, rounded up to a whole micron, unless the pad ring needs
+more. Each edge has 25 pad slots on a whole-micron pitch, and every slot of the
+full west edge holds an 80 um pad and at least the kit's 1 um I/O filler,
+because some of the kit's supply pads break its rules where they abut another
+pad. For a partition edge P in micrometres the die edge is::
 
    E = max(ceil(P + 760), 2,665) um
    slot pitch = floor((E - 640) / 25) um
 
 so the pad ring sets the edge only for a partition under 1,905 um, and the die
-stays within the goal of 7.57 mm2 for a partition of up to 1,991 um. The
+stays within the goal of 7.40 mm2 for a partition of up to 1,960 um. The
 partition's outline comes from 52% starting utilization of its synthesized
-area. At 32 lags its edge is 1,944.34 um, which gives a 2,705 um die
-(7.317 mm2) with an 82 um slot pitch (run route-2).
+area. At 32 lags its edge is 1,943.985 um, which gives a 2,704 um die
+(7.312 mm2) with an 82 um slot pitch (run closure-8).
+
+Each 70 um bond pad stands off the outer edge of its pad cell by a gap g and
+is joined to the cell's 70 by 3 um pad pin by a bridge as wide as the pin. The
+part is wire-bonded, and the kit recommends 11.2 um from a pad opening to
+Activ inside the chip (``Pad.d1R``) and 25 um from it to the seal ring for wire
+bonding (``Pad.dR``). Both keep a further 3 um here. The pad cells' Activ begins
+6.0 um inside their outer edge, the opening of ``bondpad_70x70`` lies 2.135 um
+inside its outline, and the kit's seal ring ends 36.4 um inside the die edge.
+So, in whole microns::
+
+   g = ceil(11.2 + 3 - 6.0 - 2.135) = 7 um
+   band = ceil(36.4 + 25 + 3 - 2.135 + 70 + g) = 140 um
+
+The opening then lies 15.135 um from the pad cell's Activ and 28.735 um from
+the seal ring. Before release 1.2 the bond pads abutted their pad cells, 8.135
+um from the Activ, in the same 140 um band, so the band and the die edge stay
+as they were. The bridge is drawn on Metal2 to TopMetal2, the metals that both
+the pad pin and the bond pad carry. Its cross-section on TopMetal1 alone,
+70 um at the kit's 15 mA per um, carries about 1 A, far above the 16 mA
+drivers' and the supply pads' currents. Outside the pad opening it is 10 um
+deep (gap and pin), under the 30 um width above which the kit asks for slits
+(``Slt.c``). Neighbouring bridges lie 12 um apart and run side by side for 10
+um only, so the TopMetal2 spacing below holds.
 
 Power
 -----

@@ -101,6 +101,22 @@ proc place_bond_pads {block bond_name gap_um} {
     $bond_pin connect $net
     $net setSpecial
     $bond_pin setSpecial
+    # A supply gets a port of its own name, with a pin on each of its bond pads on the top metal. The
+    # netlist has no supply ports.
+    if {[$net getSigType] in {POWER GROUND}} {
+      set bterm [$block findBTerm [$net getName]]
+      if {$bterm eq "NULL"} {
+        set bterm [odb::dbBTerm_create $net [$net getName]]
+        $bterm setIoType INPUT
+        $bterm setSigType [$net getSigType]
+        $bterm setSpecial
+      } elseif {[$bterm getNet] ne $net} {
+        utl::error FLW 717 "port [$net getName] is not on the supply [$net getName]"
+      }
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin [[ord::get_db_tech] findLayer TopMetal2] {*}$pad_box
+      $bpin setPlacementStatus FIRM
+    }
     set bridge {}
     foreach {layer box} $boxes {
       if {$layer ni $bond_layers} { continue }
@@ -185,8 +201,8 @@ place_bond_pads [ord::get_db_block] bondpad_70x70 $::env(TIGNISH_BOND_GAP)
 
 remove_io_rows
 
-# each signal port moves from its bond pad to the Metal5 shape of its pad pin, which the bond pad
-# abuts, so that the port stays on Metal5
+# each signal port lies on the Metal5 shape of its pad pin, which the bridge joins to the bond pad,
+# so that the port stays on Metal5
 set block [ord::get_db_block]
 set metal5 [[ord::get_db_tech] findLayer Metal5]
 foreach bterm [$block getBTerms] {
