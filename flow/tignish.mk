@@ -25,7 +25,7 @@ tignish_stage = python3 scripts/tignish_stage.py $(TIGNISH_BUILD)/keys $(1) $(if
   bash -c '$(TIGNISH_PIN) $(TIGNISH_ORFS) $(4) > $(TIGNISH_LOGS)/$(1).log 2>&1'
 
 .PHONY: tignish-vars tignish-synth tignish-floorplan tignish-place tignish-route tignish-final tignish-gds
-.PHONY: tignish-picture tignish-early tignish-tm2 tignish-tm2-bad tignish-antenna tignish-signoff
+.PHONY: tignish-picture tignish-pad-picture tignish-early tignish-tm2 tignish-tm2-bad tignish-antenna tignish-signoff
 .PHONY: tignish-antenna-bad tignish-flat-timing tignish-flat-timing-bad tignish-clean tignish-die tignish-die-bad
 .PHONY: tignish-bond-list tignish-bond-list-bad tignish-core-report tignish-core-report-bad
 .PHONY: tignish-density tignish-density-bad tignish-density-deck tignish-drc-extra
@@ -81,6 +81,14 @@ tignish-picture:
 	  TIGNISH_PICTURE=$(TIGNISH_BUILD)/routed.png $(TIGNISH_PIN) openroad -no_init -exit flow/tignish/picture.tcl \
 	  > $(TIGNISH_LOGS)/picture.log 2>&1
 	convert $(TIGNISH_BUILD)/routed.png -colors 32 runs/tignish_routed.png
+
+# the sealed and filled GDS around the bond pad of lead 1, with its bridge to the pad cell
+tignish-pad-picture:
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(TIGNISH_PIN) klayout -zz \
+	  -r scripts/bond_pad_picture.py -rd gds=$(TIGNISH_GDS) -rd def=$(TIGNISH_DEF) -rd instance=IO_BOND_u_pad_pix_data_0 \
+	  -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd png=$(TIGNISH_BUILD)/bond_pad.png \
+	  > $(TIGNISH_LOGS)/pad_picture.log 2>&1 || { cat $(TIGNISH_LOGS)/pad_picture.log; exit 1; }
+	convert $(TIGNISH_BUILD)/bond_pad.png -colors 32 runs/tignish_bond_pad.png
 
 tignish-early: tignish-synth
 	$(TIGNISH_PIN) signoff run signoff/tignish.toml --early $(TIGNISH_RESULTS)/1_2_yosys.v --out $(TIGNISH_BUILD)/early
