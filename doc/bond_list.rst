@@ -43,7 +43,8 @@ pad, and its slot holds I/O filler cells.
    * - bond pads
      - 70 x 70 um, 7 um outside the pad cell
      - centred on the pad cell's pad pin and joined to it by a bridge on
-       Metal2 to TopMetal2, so that the pad opening keeps 15.1 um from the
+       Metal2 to Metal5 (a supply pad's also on TopMetal1 and TopMetal2), so
+       that the pad opening keeps 15.1 um from the
        pad cell's Activ and 28.7 um from the seal ring (specification,
        section Floorplan)
 

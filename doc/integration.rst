@@ -75,7 +75,8 @@ characterized at -55 C.
 
 The signal pads are of three types. Each signal and supply pad has a 70 um bond
 pad (``bondpad_70x70``) outside it, 7 um off the pad cell's outer edge and
-joined to its 70 um pad pin by a bridge on Metal2 to TopMetal2. Each pad
+joined to its 70 um pad pin by a bridge on Metal2 to Metal5, and for a supply
+pad also on TopMetal1 and TopMetal2. Each pad
 opening keeps 15.1 um from the Activ of its pad cell and 28.7 um from the seal
 ring, against the kit's recommended 11.2 um (``Pad.d1R``) and 25 um for wire
 bonding (``Pad.dR``); the specification derives the gap in its section

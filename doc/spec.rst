@@ -669,10 +669,13 @@ So, in whole microns::
 The opening then lies 15.135 um from the pad cell's Activ and 28.735 um from
 the seal ring. Before release 1.2 the bond pads abutted their pad cells, 8.135
 um from the Activ, in the same 140 um band, so the band and the die edge stay
-as they were. The bridge is drawn on Metal2 to TopMetal2, the metals that both
-the pad pin and the bond pad carry. Its cross-section on TopMetal1 alone,
-70 um at the kit's 15 mA per um, carries about 1 A, far above the 16 mA
-drivers' and the supply pads' currents. Outside the pad opening it is 10 um
+as they were. The bridge is drawn on the metals that both the pad pin and the
+bond pad carry: Metal2 to TopMetal2 for a supply pad, and Metal2 to Metal5 for
+a signal pad, whose wiring stays on the routing layers. At the kit's current
+densities (2 mA per um on Metal2 to Metal5, 15 mA per um on TopMetal1) the 70
+um bridge carries about 0.56 A on the four lower metals and 1 A more on
+TopMetal1, far above the 16 mA drivers and the supply pads' share of the
+chip's current. Outside the pad opening it is 10 um
 deep (gap and pin), under the 30 um width above which the kit asks for slits
 (``Slt.c``). Neighbouring bridges lie 12 um apart and run side by side for 10
 um only, so the TopMetal2 spacing below holds.

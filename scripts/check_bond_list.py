@@ -11,8 +11,10 @@ SLOTS = 25
 EDGES = ("west", "south", "east", "north")
 FIRST_LEAD = {"west": 1, "south": 26, "east": 51, "north": 76}
 SUPPLIES = {"VDD", "VSS", "IOVDD", "IOVSS"}
-# the metals of the pad pins and the bond pads, each of which carries the bridge between them
-BRIDGE_LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
+# the metals of the pad pins and the bond pads, each of which carries the bridge between them, for a
+# signal only up to the top routing layer
+SIGNAL_BRIDGE_LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5")
+SUPPLY_BRIDGE_LAYERS = SIGNAL_BRIDGE_LAYERS + ("TopMetal1", "TopMetal2")
 SLACK = 0.001
 
 
@@ -162,8 +164,13 @@ def bond_pad_faults(instance, box, edge, net, placed, wiring, bond_name, bond_wi
     }[edge]
     if any(abs(a - b) > SLACK for a, b in zip(found, expected)):
         return [f"{name} at {found}, not {gap} um outside {instance} at {expected}"]
-    return [f"no {layer} bridge of {net} from {name} to {instance}" for layer in BRIDGE_LAYERS
-            if not any(inside(span, shape) for shape in wiring.get((net, layer), []))]
+    layers = SUPPLY_BRIDGE_LAYERS if net in SUPPLIES else SIGNAL_BRIDGE_LAYERS
+    faults = [f"no {layer} bridge of {net} from {name} to {instance}" for layer in layers
+              if not any(inside(span, shape) for shape in wiring.get((net, layer), []))]
+    if net not in SUPPLIES:
+        faults += [f"{layer} bridge of {net}, above the signal layers" for layer in SUPPLY_BRIDGE_LAYERS[len(layers):]
+                   if any(inside(span, shape) for shape in wiring.get((net, layer), []))]
+    return faults
 
 
 def main():
@@ -272,7 +279,7 @@ def main():
         print(f"mismatch: {fault}")
     pads = sum(1 for lead in leads.values() if lead["instance"])
     print(f"{pads} pads of {len(leads)} leads, slot pitch {pitch} um from {first_slot:g} um, "
-          f"bond pads {gap} um outside with bridges on {len(BRIDGE_LAYERS)} metals, {len(faults)} mismatches")
+          f"bond pads {gap} um outside with bridges, {len(faults)} mismatches")
     print("BOND LIST FAIL" if faults else "BOND LIST PASS")
     return 1 if faults else 0
 

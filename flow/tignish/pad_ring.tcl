@@ -52,7 +52,8 @@ proc placed_box {inst box} {
 
 # One bond pad outside each pad cell, centred on the cell's pad pin, its inner edge the gap away from
 # the cell's outer edge. Its bridge spans the gap and the pin at the width of the pin, on every layer
-# that both the pin and the bond pad carry. The bridge is only recorded here, as a property of the
+# that both the pin and the bond pad carry, and for a signal only on the routing layers, since signal
+# wiring stays below the top metals (MAX_ROUTING_LAYER). The bridge is only recorded here, as a property of the
 # bond pad, and drawn before the final report (bond_bridges.tcl): the router counts the bond pad's
 # Metal2 with a Metal2 bridge as one shape over the layer's 30 um maximum width, which the kit's rule
 # (Slt.c.M2) does not, since it leaves out the pad. The net becomes special, so that the router
@@ -68,6 +69,7 @@ proc place_bond_pads {block bond_name gap_um} {
   foreach mpin [[$bond findMTerm pad] getMPins] {
     foreach box [$mpin getGeometry] { lappend bond_layers [[$box getTechLayer] getName] }
   }
+  set top_signal [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
   set placed 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -118,8 +120,10 @@ proc place_bond_pads {block bond_name gap_um} {
       $bpin setPlacementStatus FIRM
     }
     set bridge {}
+    set signal [expr {[$net getSigType] ni {POWER GROUND}}]
     foreach {layer box} $boxes {
       if {$layer ni $bond_layers} { continue }
+      if {$signal && [[[ord::get_db_tech] findLayer $layer] getRoutingLevel] > $top_signal} { continue }
       lappend bridge $layer {*}[placed_box $inst [list $x0 [expr {-$gap}] $x1 $depth]]
     }
     if {$bridge eq ""} {
