@@ -9,8 +9,11 @@ TIGNISH_CONFIG = $(CURDIR)/flow/tignish/config.mk
 TIGNISH_VARS = $(TIGNISH_WORK)/objects/ihp-sg13g2/tignish/base/vars.sh
 TDI_CORE_VIEWS ?= $(CURDIR)/build/tdi_core/abstract
 TDI_CORE_REPORT ?= $(CURDIR)/build/signoff/tdi_core/report.json
+# The flow's final report estimates the top's parasitics (RCX_RULES empty, on the command line since
+# the platform sets it after the design): its extraction counts a signal's bond pad bridge, which has
+# no via between its layers, as metal that reaches no pin, and the top's sign-off extracts on its own.
 TIGNISH_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TIGNISH_CONFIG) \
-  WORK_HOME=$(TIGNISH_WORK) NUM_CORES=$(TIGNISH_CORES) TDI_CORE_VIEWS=$(TDI_CORE_VIEWS) $(ORFS_TOOL_VARS)
+  WORK_HOME=$(TIGNISH_WORK) NUM_CORES=$(TIGNISH_CORES) TDI_CORE_VIEWS=$(TDI_CORE_VIEWS) RCX_RULES= $(ORFS_TOOL_VARS)
 TIGNISH_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 TIGNISH_LEFS = $(addprefix $(TIGNISH_PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
   $(TDI_CORE_VIEWS)/tdi_core.lef
