@@ -1,5 +1,4 @@
-# The bridge from each bond pad to its pad cell's pin, as the pad ring recorded it on the bond pad
-# (pad_ring.tcl), drawn as special wiring of the pad's net once the router is done.
+# bond pad bridges, as the pad ring recorded them
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set pads 0

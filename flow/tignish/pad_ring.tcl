@@ -19,8 +19,7 @@ proc read_bond_list {path} {
   return $leads
 }
 
-# The pad pin of a pad cell: the one pin whose shapes reach the cell's outer edge (y = 0 in the
-# master), as a dictionary of its term and its box on each layer, in the master's coordinates.
+# pad pin on the cell's outer edge, its box by layer
 proc outer_pad_pin {master} {
   set term ""
   set boxes {}
@@ -42,7 +41,7 @@ proc outer_pad_pin {master} {
   return [list $term $boxes]
 }
 
-# a box in a master's coordinates, placed as the instance is
+# master box to die coordinates
 proc placed_box {inst box} {
   set rect [odb::Rect]
   $rect init {*}$box
@@ -50,14 +49,9 @@ proc placed_box {inst box} {
   return [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
 }
 
-# One bond pad outside each pad cell, centred on the cell's pad pin, its inner edge the gap away from
-# the cell's outer edge. Its bridge spans the gap and the pin at the width of the pin, on every layer
-# that both the pin and the bond pad carry, and for a signal only on the routing layers, since signal
-# wiring stays below the top metals (MAX_ROUTING_LAYER). The bridge is only recorded here, as a property of the
-# bond pad, and drawn before the final report (bond_bridges.tcl): the router counts the bond pad's
-# Metal2 with a Metal2 bridge as one shape over the layer's 30 um maximum width, which the kit's rule
-# (Slt.c.M2) does not, since it leaves out the pad. The net becomes special, so that the router
-# leaves it alone meanwhile.
+# The bridges are only recorded here and drawn after detailed routing, because the router counts a
+# Metal2 bridge with the bond pad as one shape over the 30 um maximum width. The pad nets are made
+# special so that the router leaves the gap alone.
 proc place_bond_pads {block bond_name gap_um} {
   set bond [[ord::get_db] findMaster $bond_name]
   if {$bond eq "NULL"} {
@@ -79,7 +73,7 @@ proc place_bond_pads {block bond_name gap_um} {
     if {$net eq "NULL"} {
       utl::error FLW 712 "[$inst getName]: pad pin [$term getName] is on no net"
     }
-    # the pin's extent along the edge, the same on every layer, is the bond pad's
+    # pin span along the edge
     set spans {}
     set depth 0
     foreach {layer box} $boxes {
@@ -103,8 +97,7 @@ proc place_bond_pads {block bond_name gap_um} {
     $bond_pin connect $net
     $net setSpecial
     $bond_pin setSpecial
-    # A supply gets a port of its own name, with a pin on each of its bond pads on the top metal. The
-    # netlist has no supply ports.
+    # supply port pins on the bond pads
     if {[$net getSigType] in {POWER GROUND}} {
       set bterm [$block findBTerm [$net getName]]
       if {$bterm eq "NULL"} {
@@ -119,6 +112,7 @@ proc place_bond_pads {block bond_name gap_um} {
       odb::dbBox_create $bpin [[ord::get_db_tech] findLayer TopMetal2] {*}$pad_box
       $bpin setPlacementStatus FIRM
     }
+    # bridge layers, a signal's only up to the top routing layer
     set bridge {}
     set signal [expr {[$net getSigType] ni {POWER GROUND}}]
     foreach {layer box} $boxes {
@@ -198,15 +192,13 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 }
 connect_by_abutment
 
-# Bond pads outside every pad cell, set off from it by a gap that keeps the pad opening clear of the
-# pad cell's Activ, and joined to the cell's pad pin by a bridge (spec, Floorplan).
+# bond pads and bridges
 global_connect
 place_bond_pads [ord::get_db_block] bondpad_70x70 $::env(TIGNISH_BOND_GAP)
 
 remove_io_rows
 
-# each signal port lies on the Metal5 shape of its pad pin, which the bridge joins to the bond pad,
-# so that the port stays on Metal5
+# signal ports on the pad pins' Metal5
 set block [ord::get_db_block]
 set metal5 [[ord::get_db_tech] findLayer Metal5]
 foreach bterm [$block getBTerms] {
