@@ -10,8 +10,8 @@ pin placed opposite it. Pins, protocols and registers are given in
 "Tignish-TDI interface", the lead of each signal and supply in "Tignish-TDI bond
 list", section Leads, and the processing in "Tignish-TDI specification".
 
-Run closure-8, a whole ``make signoff`` at commit 7095a0f, passed the sign-off
-of both levels and every own check of the project. Each table of figures names
+Run closure-9, a whole ``make signoff`` at commit 94ea136 (release 1.2), passed
+the sign-off of both levels and every own check of the project. Each table of figures names
 in its source the run that gave it, as recorded in Runs.
 
 Supplies and pads
@@ -103,7 +103,7 @@ I/O filler cells.
 The static drop of the top was analysed by the sign-off with the partition's
 power from its own run.
 
-.. figures from run closure-8
+.. figures from run closure-9
 
 .. list-table::
    :header-rows: 1
@@ -264,14 +264,14 @@ In run closure-1 the top missed output setup by 0.044 ns on
 ``out_line_valid``, before it buffered each partition output that drives a
 pad. In run closure-4 it missed output setup by 0.051 ns on ``out_data[7]``,
 which the partition's budget on the sort outputs and their port buffers now
-cover (specification, section Partition budgets). In run closure-8 the top's
+cover (specification, section Partition budgets). In run closure-9 the top's
 sign-off passed all 51 slack items, with its worst setup path at
 ``out_line_valid`` in the slow corner. The sign-off times
 the top on the partition's Liberty views, and the flat timing of both levels
 is the project's own check. The ``bist`` mode has the functional timing with
 ``scan_en`` held high, and its flat figures equal those of ``func``.
 
-.. figures from run closure-8
+.. figures from run closure-9
 
 .. list-table::
    :header-rows: 1
@@ -346,7 +346,7 @@ shift cycle.
 
 The chains were traced on the routed layout, where they hold 803 or 804 flops
 each and 10 lockup latches in all, and a shift simulation of the routed chip
-passed through every chain (run closure-8).
+passed through every chain (run closure-9).
 
 ``test_mode`` must be raised before ``scan_en``, because a rising ``scan_en``
 with ``test_mode`` low starts memory BIST. With both high the chains shift at
@@ -372,7 +372,7 @@ high and is the OR of the nine fail flags, which ``BIST_FAIL`` gives one by one.
 be shown on a sound part. A part passes when ``bist_done`` is high and
 ``bist_fail`` low.
 
-.. figures from run closure-8
+.. figures from run closure-9
 
 .. list-table::
    :header-rows: 1
@@ -431,14 +431,14 @@ model the functional mode, and ``shift`` across both levels is timed flat on the
 netlists and SPEF of both levels. A top times its pins with the real latencies
 that the Liberty views carry.
 
-.. figures from run closure-8
+.. figures from run closure-9
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
-     - closure-8
+     - closure-9
    * - setup slack, ``func`` and ``bist``
      - 0 ns
      - slow +0.547, typ +0.368, fast +0.268 ns
@@ -527,12 +527,12 @@ Known limits
 ------------
 
 The limits that remain are those that the sign-off's notes and the project's
-own checks show. The own checks of run closure-8 passed. The density of the
+own checks show. The own checks of run closure-9 passed. The density of the
 partition alone and of the top's own area is below the kit's floors on the
 layers listed below, and the chip's sign-off DRC meets those floors over the
 die.
 
-.. figures from run closure-8
+.. figures from run closure-9
 
 .. list-table::
    :header-rows: 1
@@ -541,28 +541,27 @@ die.
      - figure
      - required
    * - Activ density of the partition alone
-     - 32.80% global, 35.99% over the die
+     - 32.80% global, 35.86% over the die
      - 35% global
    * - TopMetal2 density of the partition alone
-     - 0%, because the top places the TopMetal2 straps (46.67% over the die)
+     - 0%, because the top places the TopMetal2 straps (46.56% over the die)
      - 25% global
    * - GatPoly density of the top's own area, outside the partition
-     - 7.17%, 15.16% over the die
+     - 7.36%, 15.25% over the die
      - 15%
    * - metal fill
      - placed in the GDS alone, so the extraction of both levels holds no fill
      -
-   * - the kit's extra DRC rules, run by the project (``make drc-extra``,
-       ``make tignish-drc-extra``), latch-up rules left out
-     - partition 4 markers (``M2.c1``) inside the kit's SRAM cell
-       ``RM_IHPSG13_2P_ROWDEC7``. The top adds 576 ``Pad.kR`` inside the kit's
-       bond pad cell and 30 ``Pad.d1R``, each bond pad 8.14 um from the
-       Activ of the I/O cell that it abuts (run extra-drc-8)
-     - no marker. ``Pad.kR`` and ``Pad.d1R`` are recommended rules,
-       ``Pad.d1R`` asks 11.2 um
-   * - the kit's latch-up rules
-     - no marker on the partition; not run on the top (run extra-drc-8)
-     -
+   * - the kit's extra DRC rules, latch-up rules included, run by the project
+       (``make drc-extra``, ``make tignish-drc-extra``)
+     - partition: 4 markers (``M2.c1``) inside the kit's SRAM cell
+       ``RM_IHPSG13_2P_ROWDEC7``, none from the latch-up rules (run
+       extra-drc-9). Top: no result, since the deck was stopped after 4 hours
+       20 minutes in rule ``M2.c1``. The top of release 1.1 held 576
+       ``Pad.kR`` inside the kit's bond pad cell and 30 ``Pad.d1R``. The 7 um
+       bond pad gap clears ``Pad.d1R`` as measured (15.14 um from each
+       opening to Activ, run extra-drc-9), but the deck has not judged it
+     - no marker outside the kit's cells
    * - DRC and LVS inside the SRAMs, pad cells, I/O fillers, bond pads and
        corner cells
      - not checked, because the sign-off takes the kit's cells as black boxes
@@ -585,7 +584,7 @@ them with its DRC. The strict antenna deck, in which only a diode counts as
 protection, found no marker on the top's GDS. Each level's sign-off draws its
 own mutants, and the testbench catches the counts below.
 
-.. figures from run closure-8
+.. figures from run closure-9
 
 .. list-table::
    :header-rows: 1

@@ -179,7 +179,7 @@ core area. Records of the runs follow the table.
      - +0.083 (shift, fast)
      - 0
      - 0 (main rules and density, both levels)
-     - partition 1,944.2 um square, 42,742 placed cells; die 2,705 um
+     - partition 1,943.985 um square, 42,742 placed cells; die 2,704 um
    * - closure-7
      - 9576903
      - ``make signoff`` from a clean checkout, stopped in the own checks
@@ -197,7 +197,7 @@ core area. Records of the runs follow the table.
      - +0.083 (shift, fast)
      - 0
      - 0 (main rules and density, both levels)
-     - partition 1,944.2 um square, 42,742 placed cells; die 2,705 um
+     - partition 1,943.985 um square, 42,742 placed cells; die 2,704 um
    * - release-1.1
      - 7095a0f
      - ``signoff run --release`` at both levels on the closure-8 build
@@ -207,6 +207,44 @@ core area. Records of the runs follow the table.
      - 0
      - 0
      - as closure-8
+   * - ring-1
+     - 7ba8ea5 to 94ea136
+     - chip top alone on the closure-8 partition, bond pads set off with
+       bridges, then the top's sign-off
+     - +0.457 (top)
+     - 0
+     - +0.680 (top)
+     - 0
+     - 0 (top)
+     - die 2,704 um
+   * - closure-9
+     - 94ea136
+     - ``make signoff`` from a clean checkout, with the own checks
+     - +0.268 (partition, fast), +0.457 (top)
+     - 0
+     - +0.083 (shift, fast)
+     - 0
+     - 0 (main rules and density, both levels)
+     - partition 1,943.985 um square, 42,742 placed cells; die 2,704 um
+   * - release-1.2
+     - 94ea136
+     - ``signoff run --release`` at both levels on the closure-9 build
+     - +0.268 (partition, fast), +0.457 (top)
+     - 0
+     - +0.083 (shift, fast)
+     - 0
+     - 0
+     - as closure-9
+   * - extra-drc-9
+     - 94ea136
+     - the kit's whole extra deck, latch-up included, on the closure-9 GDS;
+       stopped on the top
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - partition 4 (inside a kit SRAM cell); top no result
+     - as closure-9
 
 synth-1
 -------
@@ -802,3 +840,179 @@ minutes on eight threads. ``LU.a``, ``LU.c``, ``LU.c1``, ``LU.d`` and
 alone. The latch-up rules were not run on the chip top, whose run without them
 took 77 minutes.
 
+
+ring-1
+------
+
+The chip top alone, rebuilt on the closure-8 partition's views after the pad
+ring change, in its own build, with the top's sign-off after each layout. The
+bond pads stand 7 um off their pad cells, with a bridge to each pad pin
+(specification, section Floorplan). Each layout taught one thing:
+
+- With the bridge on Metal2 as well and drawn in the floorplan, detailed
+  routing left 78 ``Max Width`` markers on Metal2: the router counts the bond
+  pad's Metal2 with the bridge as one shape over the layer's 30 um maximum
+  width, which the kit's rule (``Slt.c.M2``) does not, since it leaves out the
+  pad. Without Metal2, the flow's own extraction rejected the 46 signal pad
+  nets as metal that reaches no pin. The bridges are now drawn after detailed
+  routing, before the final report.
+- Without a bond pad from the flow's own command, the supply ports lost their
+  pins; the bond list check found 32 leads without a supply port on their
+  bond pad. The pad ring now gives each supply its port with a pin on each of
+  its bond pads, as before.
+- Fill that kept 10 um inside the seal ring left GatPoly at 14.99% of the die
+  (``make tignish-density``), since the bond pads took 7 um of the band
+  between them and the seal ring. It now keeps 5 um: 15.25%.
+- The top's sign-off (commit 7ba8ea5's layout, bridges on every pad metal)
+  failed only ``routing``: 46 signal nets had wiring above Metal5, the bridges'
+  TopMetal1 and TopMetal2. A signal pad's bridge now stays on Metal2 to Metal5,
+  and the flow's final report estimates the top's parasitics, since its
+  extraction does not join bridge layers that have no via between them. The
+  top's sign-off extracts on its own.
+
+The top's sign-off at commit 94ea136 then gave SIGNOFF PASS (32 checks), with
+the timing and static drop of closure-8 (setup +0.457 ns, hold +0.680 ns, VDD
+0.393%).
+
+closure-9
+---------
+
+A clean ``make signoff`` at commit 94ea136, 56 minutes on eight pinned threads
+(cores 7 to 14, while the kit's extra deck ran on the others), with
+``--record`` at both levels. It gave SIGNOFF PASS at ``tdi_core`` (29 checks)
+and at ``tignish`` (31 checks, levels included), and every own check passed,
+each also rejecting its spoiled input. ``runs/tdi_core_signoff.txt``,
+``runs/tignish_signoff.txt``, ``runs/tignish_routed.png`` and
+``runs/tignish_bond_pad.png`` come from this run; the record found every
+figure equal to ``runs/signoff.csv``. The partition's GDS holds the same
+layout as closure-8's (``strmcmp``, exit 0; it exits 1 on closure-8's top
+against this one), and its DEF is identical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - closure-8 (release 1.1)
+     - closure-9 (release 1.2)
+   * - die edge and area
+     - 2,704 um, 7.3116 mm2
+     - 2,704 um, 7.3116 mm2
+   * - bond pad off its pad cell
+     - 0 (abutting)
+     - 7 um, with a bridge
+   * - pad opening to the pad cell's Activ (``Pad.d1R``, 11.2 um)
+     - 8.135 um
+     - 15.135 um
+   * - pad opening to the seal ring (``Pad.dR``, 25 um)
+     - 35.735 um
+     - 28.735 um
+   * - ``Pad.d1R`` markers of the kit's extra deck on the top
+     - 30 (extra-drc-8)
+     - see extra-drc-9
+   * - latch-up rules of the kit's extra deck
+     - partition clean, top not run
+     - see extra-drc-9
+   * - top setup and hold, every mode and corner
+     - +0.457 ns, +0.680 ns
+     - +0.457 ns, +0.680 ns
+   * - flat timing, worst setup and hold
+     - +0.493 ns, +0.112 ns
+     - +0.493 ns, +0.112 ns
+   * - top static drop, VDD and VSS
+     - 0.393%, 0.351%
+     - 0.393%, 0.352%
+   * - Activ and GatPoly over the die
+     - 35.99%, 15.16%
+     - 35.86%, 15.25%
+   * - power, partition and chip
+     - 67.4 mW, 76.7 mW
+     - 67.4 mW, 76.7 mW
+   * - mutants, partition and top
+     - 28 and 18, 26 and 17
+     - 28 and 18, 26 and 17
+
+The pad nets' bridges are special wiring, which the sign-off's extraction
+leaves out as it left out the abutting bond pads before, so the top's timing
+is unchanged to the picosecond. Each bridge is a 70 by 10 um plate, whose
+capacitance (not extracted) is small against the board's 10 pF. The own
+checks on this layout are those of closure-8, and the bond list check now also
+holds each bond pad 7 um outside its pad cell and its bridge on each metal.
+The fill keeps out of the bridge gaps by closing the pad ring's outlines over
+gaps up to 8 um, which leaves the 12 um between neighbouring bond pads open; a
+larger bond pad gap would need that closing raised.
+
+release-1.2
+-----------
+
+``signoff run --release`` on the closure-9 build, with ``signoff/pending``
+empty, at both levels, pinned to six cores:
+
+.. code-block:: text
+
+   SIGNOFF PASS tdi_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tignish: 32 passed; not applicable: frozen, rebuilt
+
+Both compared their figures with ``runs/signoff.csv``. ``make handoff`` on the
+same build wrote the 25 files of the set, with the manifest at commit
+94ea136, among them the chip GDS (145.0 MB) and the partition's GDS (85.4
+MB). Release 1.2 is commit 94ea136.
+
+extra-drc-9
+-----------
+
+The kit's whole extra rule deck (``make drc-extra``, ``make
+tignish-drc-extra``), latch-up rules included, in deep mode, on the final GDS
+of release 1.2.
+
+On the partition (closure-9's GDS) it ran 276 rule categories in 64 minutes on
+eight threads (cores 7 to 14) and reported:
+
+.. code-block:: text
+
+   Rule LU.a: 0 error(s)
+   Rule LU.c: 0 error(s)
+   Rule LU.c1: 0 error(s)
+   Rule LU.d: 0 error(s)
+   Rule LU.d1: 0 error(s)
+   Rule M2.c1: 4 error(s)
+   KLayout DRC run for maximum ruleSet completed in 3828.26 seconds
+   M2.c1: 4
+   4 markers in 1 categories
+
+The four ``M2.c1`` markers lie in the kit's SRAM cell ``RM_IHPSG13_2P_ROWDEC7``,
+two in each of its two placements (``r0`` and ``m90``), as on the closure-3
+and closure-8 GDS. No other rule reports anything.
+
+On the chip top (closure-9's GDS, the same layout as the run's input by
+``strmcmp``) the whole deck gave no result. It ran from 19:49 to 00:09, 4 hours
+20 minutes on seven threads (cores 0 to 6, about one core busy most of the
+time), and was stopped to land. KLayout buffers the deck's output, so no rule
+line reached the log. A Ruby backtrace taken from the running process just
+before the stop showed it in rule ``M2.c1`` (line 2331 of the kit's
+``sg13g2_maximal.drc``), about a third of the way through its rules. The
+closure-8 top, whose bond pads abutted their pad cells, had run every rule but
+the latch-up ones in 77 minutes. The Metal2 bridges now join each bond pad's
+Metal2 to its pad cell's as shapes of the top cell, which may make the deck's
+deep mode work out each pad cell's Metal2 in its own surroundings; that cause
+was not checked. So neither ``Pad.d1R`` nor the latch-up rules have a verdict
+from the kit's deck on the release 1.2 top.
+
+In its place, a short KLayout script run by hand (not a committed check)
+measured the spaces from the 78 pad openings (``Passiv`` and ``dfpad``) to
+drawn Activ on both GDS files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - opening to Activ, least
+     - openings within 11.2 um of Activ (edge pairs)
+     - opening to the seal ring's Activ, least
+   * - closure-8
+     - 8.14 um
+     - 80
+     - 35.735 um
+   * - closure-9
+     - 15.14 um
+     - 0
+     - 28.735 um
