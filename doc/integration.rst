@@ -11,7 +11,8 @@ pin placed opposite it. Pins, protocols and registers are given in
 list", section Leads, and the processing in "Tignish-TDI specification".
 
 Run closure-9, a whole ``make signoff`` at commit 94ea136 (release 1.2), passed
-the sign-off of both levels and every own check of the project. Each table of figures names
+the sign-off of both levels and every own check of the project. Each table of
+figures names
 in its source the run that gave it, as recorded in Runs.
 
 Supplies and pads
@@ -559,8 +560,9 @@ die.
        extra-drc-9). Top: no result, since the deck was stopped after 4 hours
        20 minutes in rule ``M2.c1``. The top of release 1.1 held 576
        ``Pad.kR`` inside the kit's bond pad cell and 30 ``Pad.d1R``. The 7 um
-       bond pad gap clears ``Pad.d1R`` as measured (15.14 um from each
-       opening to Activ, run extra-drc-9), but the deck has not judged it
+       bond pad gap clears ``Pad.d1R`` as measured by ``make
+       tignish-pad-spaces`` (15.14 um from each opening to Activ, run
+       extra-drc-9), but the deck has not judged it
      - no marker outside the kit's cells
    * - DRC and LVS inside the SRAMs, pad cells, I/O fillers, bond pads and
        corner cells

@@ -30,7 +30,7 @@ tignish_stage = python3 scripts/tignish_stage.py $(TIGNISH_BUILD)/keys $(1) $(if
 .PHONY: tignish-vars tignish-synth tignish-floorplan tignish-place tignish-route tignish-final tignish-gds
 .PHONY: tignish-picture tignish-pad-picture tignish-early tignish-tm2 tignish-tm2-bad tignish-antenna tignish-signoff
 .PHONY: tignish-antenna-bad tignish-flat-timing tignish-flat-timing-bad tignish-clean tignish-die tignish-die-bad
-.PHONY: tignish-bond-list tignish-bond-list-bad tignish-core-report tignish-core-report-bad
+.PHONY: tignish-pad-spaces tignish-pad-spaces-bad tignish-bond-list tignish-bond-list-bad tignish-core-report tignish-core-report-bad
 .PHONY: tignish-density tignish-density-bad tignish-density-deck tignish-drc-extra
 
 tignish-vars:
@@ -135,6 +135,18 @@ tignish-core-report-bad:
 
 # make signoff reads the sealed and filled GDS, and the report of the partition that it merged
 signoff-top: tignish-gds tignish-core-report
+
+# least spaces from the pad openings to Activ and to the seal ring, and a layout that breaks the first
+KLAYOUT_PYTHON = $(or $(PYTHON_EXE),$(error PYTHON_EXE names no Python with the klayout module))
+tignish-pad-spaces:
+	$(TIGNISH_PIN) $(KLAYOUT_PYTHON) scripts/check_pad_spaces.py $(TIGNISH_GDS)
+
+tignish-pad-spaces-bad:
+	@mkdir -p $(TIGNISH_BUILD)/pad_spaces
+	$(KLAYOUT_PYTHON) tests/cases/pad_spaces_bad.py $(TIGNISH_BUILD)/pad_spaces/bad.gds
+	! $(KLAYOUT_PYTHON) scripts/check_pad_spaces.py $(TIGNISH_BUILD)/pad_spaces/bad.gds > $(TIGNISH_BUILD)/pad_spaces/bad.log
+	cat $(TIGNISH_BUILD)/pad_spaces/bad.log
+	grep -q '^PAD SPACES FAIL' $(TIGNISH_BUILD)/pad_spaces/bad.log
 
 tignish-tm2:
 	python3 scripts/check_tm2_spacing.py $(TIGNISH_DEF)

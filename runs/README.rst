@@ -997,9 +997,11 @@ deep mode work out each pad cell's Metal2 in its own surroundings; that cause
 was not checked. So neither ``Pad.d1R`` nor the latch-up rules have a verdict
 from the kit's deck on the release 1.2 top.
 
-In its place, a short KLayout script run by hand (not a committed check)
-measured the spaces from the 78 pad openings (``Passiv`` and ``dfpad``) to
-drawn Activ on both GDS files:
+In its place, the own check ``make tignish-pad-spaces``
+(``scripts/check_pad_spaces.py``), written after the stop from the script that
+first measured them by hand, gives the spaces from the 78 pad openings
+(``Passiv`` and ``dfpad``) to drawn Activ on both GDS files. It fails on the
+closure-8 GDS and on the layout of ``tests/cases/pad_spaces_bad.py``:
 
 .. list-table::
    :header-rows: 1
