@@ -240,8 +240,9 @@ density-bad:
 KIT_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 # the latch-up rules run for hours on a whole layout; false leaves them out, and the run's record must say so
 DRC_EXTRA_LATCHUP ?= true
-# arguments: GDS, top cell, run folder, threads
-extra_rules = klayout -b -r $(KIT_DECKS)/sg13g2_maximal.drc -rd input=$(abspath $(1)) -rd topcell=$(2) \
+# arguments: GDS, top cell, run folder, threads; scripts/deck_progress.rb writes each rule's
+# result line to run.log as it comes, with its time
+extra_rules = klayout -b -rm $(abspath scripts/deck_progress.rb) -r $(KIT_DECKS)/sg13g2_maximal.drc -rd input=$(abspath $(1)) -rd topcell=$(2) \
     -rd report=$(abspath $(3))/maximal.lyrdb -rd log=$(abspath $(3))/maximal.log -rd threads=$(4) -rd run_mode=deep \
     -rd latchUpRules=$(DRC_EXTRA_LATCHUP) > $(3)/run.log 2>&1
 .PHONY: drc-extra
