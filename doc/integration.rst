@@ -557,12 +557,16 @@ die.
        (``make drc-extra``, ``make tignish-drc-extra``)
      - partition: 4 markers (``M2.c1``) inside the kit's SRAM cell
        ``RM_IHPSG13_2P_ROWDEC7``, none from the latch-up rules (run
-       extra-drc-9). Top: no result, since the deck was stopped after 4 hours
-       20 minutes in rule ``M2.c1``. The top of release 1.1 held 576
-       ``Pad.kR`` inside the kit's bond pad cell and 30 ``Pad.d1R``. The 7 um
-       bond pad gap clears ``Pad.d1R`` as measured by ``make
-       tignish-pad-spaces`` (15.14 um from each opening to Activ, run
-       extra-drc-9), but the deck has not judged it
+       extra-drc-9). Top: 580 markers, all inside kit cells: the
+       partition's 4 ``M2.c1`` and 576 ``Pad.kR`` (TopVia2 under a pad) in
+       ``bondpad_CDNS_701964819630`` of the kit's ``bondpad_70x70``, 144 in
+       each of its four placements. ``Pad.d1R`` and the latch-up rules
+       report none (run extra-drc-10, 115 minutes on seven threads). A run
+       on four threads without the latch-up rules also reported 3 ``M1.d``
+       in ``tdi_core``, on Via1 Metal1 that lies inside a cell's pin shape,
+       and crashed on exit. No other run reports them, so the deck's deep
+       mode gave different results on the same GDS at two thread counts
+       (extra-drc-10)
      - no marker outside the kit's cells
    * - DRC and LVS inside the SRAMs, pad cells, I/O fillers, bond pads and
        corner cells

@@ -245,6 +245,17 @@ core area. Records of the runs follow the table.
      - n/a
      - partition 4 (inside a kit SRAM cell); top no result
      - as closure-9
+   * - extra-drc-10
+     - 4030f9d
+     - the kit's whole extra deck, latch-up included, on the release 1.2
+       chip GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top 580, all inside kit cells (4 ``M2.c1``, 576 ``Pad.kR``); 0
+       ``Pad.d1R``, latch-up 0
+     - as closure-9
 
 synth-1
 -------
@@ -908,10 +919,10 @@ against this one), and its DEF is identical.
      - 28.735 um
    * - ``Pad.d1R`` markers of the kit's extra deck on the top
      - 30 (extra-drc-8)
-     - see extra-drc-9
+     - 0 (extra-drc-10)
    * - latch-up rules of the kit's extra deck
      - partition clean, top not run
-     - see extra-drc-9
+     - partition clean (extra-drc-9), top clean (extra-drc-10)
    * - top setup and hold, every mode and corner
      - +0.457 ns, +0.680 ns
      - +0.457 ns, +0.680 ns
@@ -1018,3 +1029,100 @@ closure-8 GDS and on the layout of ``tests/cases/pad_spaces_bad.py``:
      - 15.14 um
      - 0
      - 28.735 um
+
+The top's verdict came from a new whole run, record extra-drc-10. That run
+and two shorter ones also showed that the suspected cause was wrong: the deck
+went through the closure-8 and the closure-9 tops at the same pace, and
+``M2.c1`` took seconds on both.
+
+extra-drc-10
+------------
+
+The kit's whole extra rule deck, latch-up rules included, on the release 1.2
+chip GDS: ``make tignish-drc-extra`` at commit 4030f9d, deep mode, seven
+threads pinned to cores 8 to 14, on closure-9's ``tignish.gds``. That file is
+byte for byte the hand-off's (``cmp``; SHA-256 ``ebebeb46...`` in the
+manifest). Commit 4030f9d loads ``scripts/deck_progress.rb`` before the deck.
+The module writes each rule's line to ``run.log`` as soon as it is written,
+with the time. It changes no rule.
+
+The deck ran 272 rule categories in 115 minutes (00:57 to 02:52, ``completed
+in 6913.98 seconds``). The lines of its log that decide it:
+
+.. code-block:: text
+
+   Rule M1.d: 0 error(s)
+   Rule M2.c1: 4 error(s)
+   Rule Pad.d1R: 0 error(s)
+   Rule Pad.kR: 576 error(s)
+   Rule LU.a: 0 error(s)
+   Rule LU.c: 0 error(s)
+   Rule LU.c1: 0 error(s)
+   Rule LU.d: 0 error(s)
+   Rule LU.d1: 0 error(s)
+   Number of DRC errors for maximum rule set: 580
+   KLayout DRC run for maximum ruleSet completed in 6913.98 seconds
+   M2.c1: 4
+   Pad.kR: 576
+   580 markers in 2 categories
+   REPORT FAIL
+
+Every marker lies inside a kit cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - markers
+     - kit cell (placement)
+   * - ``M2.c1``, Metal2 endcap enclosure of Via1
+     - 4
+     - ``RM_IHPSG13_2P_ROWDEC7`` of the SRAM macros (2 in ``r0``, 2 in
+       ``m90``), the partition's four of extra-drc-9
+   * - ``Pad.kR``, TopVia2 under a pad (recommended)
+     - 576
+     - ``bondpad_CDNS_701964819630`` inside the kit's ``bondpad_70x70``, 144
+       in each of its placements ``r0``, ``r90``, ``m0`` and ``m45``
+
+``Pad.d1R`` reports nothing: the 7 um bond pad gap clears the 11.2 um. On the
+closure-8 top this rule marked 30 bond pads (extra-drc-8). The latch-up rules
+report nothing on the top. They took 45 of the 115 minutes: ``LU.d`` 15
+minutes, ``LU.a`` 12, ``LU.d1`` 10 and ``LU.c`` 8. So the aim of no marker
+outside the kit's own cells holds at both levels of release 1.2.
+
+Two more runs of the deck compared its pace on the two tops. Each left the
+latch-up rules out and ran on four threads. Each loaded an earlier form of the
+progress module, which was not committed but wrote the same lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - time
+     - markers
+   * - closure-8 top (release 1.1)
+     - 4,213 s
+     - ``M2.c1`` 4, ``Pad.d1R`` 30, ``Pad.kR`` 576 (as extra-drc-8)
+   * - closure-9 top (release 1.2)
+     - 4,219 s
+     - ``M1.d`` 3, ``M2.c1`` 4, ``Pad.kR`` 576
+
+The two logs wrote each rule within ten seconds of each other, and ``M2.c1``
+took 5 seconds in both (7 seconds in the whole run above). So the bridges do not slow the deck. It is
+not known why the run of extra-drc-9 stayed in ``M2.c1`` for hours. That run
+had the same GDS and deck, on seven threads, beside a ``make signoff`` and
+the partition's deck.
+
+The closure-9 run on four threads also differs from the whole run in another
+way. It reported three ``M1.d`` markers (Metal1 area under 0.09 um2) in
+``tdi_core``. Each is the 0.21 by 0.29 um Metal1 of a ``Via1`` that lies
+wholly inside the input pin shape of an ``sg13g2_and3_2``: merged, that shape
+is 0.79 um2. The layout was read with KLayout's Python module. The rule's expression,
+run alone on the top in deep mode and in flat mode, reported none. Neither
+of these two diagnostic scripts is committed. The whole deck on seven threads, the
+partition's whole deck and the closure-8 top's run reported none. That run
+also crashed with a segmentation fault while freeing its data, after it had
+written its report. So the deck's deep mode did not give the same result on
+the same GDS at two thread counts, and ``M1.d`` on the top rests on the
+seven-thread run. This is a listed weakness of the kit's deck as it runs
+here. It is not a marker of the layout.
