@@ -561,11 +561,12 @@ die.
        partition's 4 ``M2.c1`` and 576 ``Pad.kR`` (TopVia2 under a pad) in
        ``bondpad_CDNS_701964819630`` of the kit's ``bondpad_70x70``, 144 in
        each of its four placements. ``Pad.d1R`` and the latch-up rules
-       report none (run extra-drc-10, 115 minutes on seven threads). A run
-       on four threads without the latch-up rules also reported 3 ``M1.d``
-       in ``tdi_core``, on Via1 Metal1 that lies inside a cell's pin shape,
-       and crashed on exit. No other run reports them, so the deck's deep
-       mode gave different results on the same GDS at two thread counts
+       report none (run extra-drc-10, 115 minutes on seven threads, the
+       same in a second whole run). One run on four threads without the
+       latch-up rules also reported 3 ``M1.d`` in ``tdi_core``, on Via1
+       Metal1 that lies inside a cell's pin shape, and crashed on exit. The
+       same setting run again reported none, so the deck's deep mode once
+       gave a different result on the same input, for a reason not known
        (extra-drc-10)
      - no marker outside the kit's cells
    * - DRC and LVS inside the SRAMs, pad cells, I/O fillers, bond pads and

@@ -254,7 +254,7 @@ core area. Records of the runs follow the table.
      - n/a
      - n/a
      - top 580, all inside kit cells (4 ``M2.c1``, 576 ``Pad.kR``); 0
-       ``Pad.d1R``, latch-up 0
+       ``Pad.d1R``, latch-up 0; the same in a second whole run
      - as closure-9
 
 synth-1
@@ -1084,6 +1084,10 @@ Every marker lies inside a kit cell:
      - ``bondpad_CDNS_701964819630`` inside the kit's ``bondpad_70x70``, 144
        in each of its placements ``r0``, ``r90``, ``m0`` and ``m45``
 
+A second whole run with the same settings on cores 0 to 6 (04:02, ``completed
+in 6920.07 seconds``) wrote the same rule lines and the same 580 markers at
+the same places.
+
 ``Pad.d1R`` reports nothing: the 7 um bond pad gap clears the 11.2 um. On the
 closure-8 top this rule marked 30 bond pads (extra-drc-8). The latch-up rules
 report nothing on the top. They took 45 of the 115 minutes: ``LU.d`` 15
@@ -1106,6 +1110,10 @@ progress module, which was not committed but wrote the same lines:
    * - closure-9 top (release 1.2)
      - 4,219 s
      - ``M1.d`` 3, ``M2.c1`` 4, ``Pad.kR`` 576
+   * - closure-9 top again, ``make tignish-drc-extra DRC_EXTRA_LATCHUP=false
+       TIGNISH_CORES=4`` at commit b62d597
+     - 4,213 s
+     - ``M2.c1`` 4, ``Pad.kR`` 576 (the whole run's markers)
 
 The two logs wrote each rule within ten seconds of each other, and ``M2.c1``
 took 5 seconds in both (7 seconds in the whole run above). So the bridges do not slow the deck. It is
@@ -1122,7 +1130,10 @@ run alone on the top in deep mode and in flat mode, reported none. Neither
 of these two diagnostic scripts is committed. The whole deck on seven threads, the
 partition's whole deck and the closure-8 top's run reported none. That run
 also crashed with a segmentation fault while freeing its data, after it had
-written its report. So the deck's deep mode did not give the same result on
-the same GDS at two thread counts, and ``M1.d`` on the top rests on the
-seven-thread run. This is a listed weakness of the kit's deck as it runs
-here. It is not a marker of the layout.
+written its report. The same setting run again (the third row above) reported
+no ``M1.d``, the same 580 markers as the whole run, and ended cleanly. So the
+deck's deep mode once gave a different result on the same GDS, deck and
+thread count, and the cause is not known. The three ``M1.d`` are not markers
+of the layout, but a single run of the deck is not proof against such a miss
+or a false marker. This is a listed weakness of the kit's deck as it runs
+here.
