@@ -1094,9 +1094,10 @@ report nothing on the top. They took 45 of the 115 minutes: ``LU.d`` 15
 minutes, ``LU.a`` 12, ``LU.d1`` 10 and ``LU.c`` 8. So the aim of no marker
 outside the kit's own cells holds at both levels of release 1.2.
 
-Two more runs of the deck compared its pace on the two tops. Each left the
-latch-up rules out and ran on four threads. Each loaded an earlier form of the
-progress module, which was not committed but wrote the same lines:
+Three more runs of the deck compared its pace on the two tops. Each left the
+latch-up rules out and ran on four threads. The first two loaded an earlier
+form of the progress module, which was not committed but wrote the same
+lines; the third ran the committed target:
 
 .. list-table::
    :header-rows: 1
@@ -1115,20 +1116,22 @@ progress module, which was not committed but wrote the same lines:
      - 4,213 s
      - ``M2.c1`` 4, ``Pad.kR`` 576 (the whole run's markers)
 
-The two logs wrote each rule within ten seconds of each other, and ``M2.c1``
-took 5 seconds in both (7 seconds in the whole run above). So the bridges do not slow the deck. It is
-not known why the run of extra-drc-9 stayed in ``M2.c1`` for hours. That run
+The first two logs wrote each rule within ten seconds of each other, and
+``M2.c1`` took 5 seconds in both (7 seconds in the whole run above). So the
+bridges do not slow the deck. It is not known why the run of extra-drc-9
+stayed in ``M2.c1`` for hours. That run
 had the same GDS and deck, on seven threads, beside a ``make signoff`` and
 the partition's deck.
 
-The closure-9 run on four threads also differs from the whole run in another
-way. It reported three ``M1.d`` markers (Metal1 area under 0.09 um2) in
+The first closure-9 run on four threads also differs from the whole run in
+another way. It reported three ``M1.d`` markers (Metal1 area under 0.09 um2) in
 ``tdi_core``. Each is the 0.21 by 0.29 um Metal1 of a ``Via1`` that lies
 wholly inside the input pin shape of an ``sg13g2_and3_2``: merged, that shape
-is 0.79 um2. The layout was read with KLayout's Python module. The rule's expression,
-run alone on the top in deep mode and in flat mode, reported none. Neither
-of these two diagnostic scripts is committed. The whole deck on seven threads, the
-partition's whole deck and the closure-8 top's run reported none. That run
+is 0.79 um2. The layout was read with KLayout's Python module. The rule's
+expression, run alone on the top in deep mode and in flat mode, reported
+none. Neither of these two diagnostic scripts is committed. The whole deck on
+seven threads, the partition's whole deck and the closure-8 top's run
+reported none. That run
 also crashed with a segmentation fault while freeing its data, after it had
 written its report. The same setting run again (the third row above) reported
 no ``M1.d``, the same 580 markers as the whole run, and ended cleanly. So the
