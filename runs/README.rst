@@ -1140,3 +1140,31 @@ thread count, and the cause is not known. The three ``M1.d`` are not markers
 of the layout, but a single run of the deck is not proof against such a miss
 or a false marker. This is a listed weakness of the kit's deck as it runs
 here.
+
+ci-1.2
+------
+
+Two rehearsals of ``.ci/run`` (``make ci``) on a fresh clone of commit
+b62d597 with an empty home, each pinned with ``taskset``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - threads and cores
+     - beside it
+     - result
+   * - 3, cores 12 to 14
+     - two runs of the kit's extra deck on seven and four threads
+     - failed after 39 minutes: the equivalence of the placed netlist with
+       the RTL ended ``INCONCLUSIVE`` (its search used up its share at 1,435
+       s of 1,800), so ``make equiv`` exited 2
+   * - 4, cores 0 to 5
+     - one run of the kit's extra deck on four threads
+     - CI PASS in 17 minutes, the equivalence ``EQUIVALENT``
+
+The failed run is kept here as a listed miss. A proof that is not reached is
+not a pass. Whether the placed netlist at three threads differed from the one
+at four was not checked, since the first build folder was emptied for the
+second run. ``make ci`` takes ``NUM_CORES`` (8 by default); at 4 it has
+passed each time it ran here.
+
