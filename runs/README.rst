@@ -1165,6 +1165,6 @@ b62d597 with an empty home, each pinned with ``taskset``:
 The failed run is kept here as a listed miss. A proof that is not reached is
 not a pass. Whether the placed netlist at three threads differed from the one
 at four was not checked, since the first build folder was emptied for the
-second run. ``make ci`` takes ``NUM_CORES`` (8 by default); at 4 it has
-passed each time it ran here.
+second run. ``make ci`` takes ``NUM_CORES`` (8 by default). At four threads it
+passed here and in the rehearsal at commit 94ea136 (17.2 minutes).
 
