@@ -1031,7 +1031,8 @@ closure-8 GDS and on the layout of ``tests/cases/pad_spaces_bad.py``:
      - 28.735 um
 
 The top's verdict came from a new whole run, record extra-drc-10. That run
-and two shorter ones also showed that the suspected cause was wrong: the deck
+and the shorter runs beside it also showed that the suspected cause was
+wrong: the deck
 went through the closure-8 and the closure-9 tops at the same pace, and
 ``M2.c1`` took seconds on both.
 
@@ -1116,12 +1117,11 @@ lines; the third ran the committed target:
      - 4,213 s
      - ``M2.c1`` 4, ``Pad.kR`` 576 (the whole run's markers)
 
-The first two logs wrote each rule within ten seconds of each other, and
-``M2.c1`` took 5 seconds in both (7 seconds in the whole run above). So the
-bridges do not slow the deck. It is not known why the run of extra-drc-9
-stayed in ``M2.c1`` for hours. That run
-had the same GDS and deck, on seven threads, beside a ``make signoff`` and
-the partition's deck.
+The first two logs wrote each of their 287 rule lines within 12 seconds of
+each other, and ``M2.c1`` took 5 seconds in both (7 seconds in the whole run
+above). So the bridges do not slow the deck. It is not known why the run of
+extra-drc-9 stayed in ``M2.c1`` for hours. That run had the same GDS and deck,
+on seven threads, beside a ``make signoff`` and the partition's deck.
 
 The first closure-9 run on four threads also differs from the whole run in
 another way. It reported three ``M1.d`` markers (Metal1 area under 0.09 um2) in
@@ -1131,9 +1131,9 @@ is 0.79 um2. The layout was read with KLayout's Python module. The rule's
 expression, run alone on the top in deep mode and in flat mode, reported
 none. Neither of these two diagnostic scripts is committed. The whole deck on
 seven threads, the partition's whole deck and the closure-8 top's run
-reported none. That run
-also crashed with a segmentation fault while freeing its data, after it had
-written its report. The same setting run again (the third row above) reported
+reported none. The first closure-9 run on four threads also crashed with a
+segmentation fault while freeing its data, after it had written its
+report. The same setting run again (the third row above) reported
 no ``M1.d``, the same 580 markers as the whole run, and ended cleanly. So the
 deck's deep mode once gave a different result on the same GDS, deck and
 thread count, and the cause is not known. The three ``M1.d`` are not markers
