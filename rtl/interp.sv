@@ -1,6 +1,7 @@
 module interp (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_shift,
   input  logic        dp_reset,
   input  logic        in_valid,
   input  logic [19:0] in_pix,
@@ -34,6 +35,10 @@ module interp (
   logic [17:0] product2 [2][4];
 
   logic [4:0]  line3 [5];
+
+  logic        stage1_clk;
+  logic        stage2_clk;
+  logic        stage3_clk;
 
   // coefficient table, cubic b-spline by phase
   always_comb begin
@@ -81,7 +86,29 @@ module interp (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // each stage loads only with the valid that it carries
+  cell_clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_shift),
+    .gated_clk   (stage1_clk)
+  );
+
+  cell_clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (valid1),
+    .test_enable (scan_shift),
+    .gated_clk   (stage2_clk)
+  );
+
+  cell_clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (valid2),
+    .test_enable (scan_shift),
+    .gated_clk   (stage3_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
     column1 <= in_column;
     line1 <= base_line;
     for (int x = 0; x < 2; x++) begin
@@ -106,7 +133,7 @@ module interp (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage2_clk) begin
     column2 <= column1;
     line2 <= line1;
     for (int x = 0; x < 2; x++) begin
@@ -134,7 +161,7 @@ module interp (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage3_clk) begin
     out_data[17:0] <= product2[1][0];
     out_data[35:18] <= product2[1][1] + product2[0][0];
     out_data[53:36] <= product2[1][2] + product2[0][1];
@@ -143,6 +170,18 @@ module interp (
     for (int j = 0; j < 5; j++) begin
       out_bank[3 * j +: 3] <= line3[j][2:0];
       out_addr[9 * j +: 9] <= {line3[j][4:3], column2};
+    end
+  end
+
+  // a stage in use was loaded through an open gate
+  always @(posedge clk) begin
+    if (rst_n && valid2) begin
+      assert ($past(valid1) && $past(in_valid, 2))
+        else $error("interpolator used a stage its gate held");
+    end
+    if (rst_n && out_valid) begin
+      assert ($past(valid2))
+        else $error("interpolator sent a word its gate held");
     end
   end
 

@@ -3,6 +3,7 @@ module line_bank #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_shift,
   input  logic        dp_reset,
   input  logic        dp_clear,
   input  logic [8:0]  clear_addr,
@@ -63,6 +64,19 @@ module line_bank #(
   logic [27:0] sum8;
   logic [31:0] write_data;
 
+  logic        stage4_clk;
+  logic        stage5_clk;
+  logic        stage6_clk;
+  logic        stage7_open;
+  logic        stage7_clk;
+  logic        stage8_clk;
+  logic        capture_open;
+  logic        capture_clk;
+  logic        read_select;
+  logic        read5;
+  logic        rewrite7;
+  logic        write_select;
+
   // transport register takes the addend of this bank
   always_comb begin
     pick_data = 18'd0;
@@ -112,24 +126,70 @@ module line_bank #(
   assign near5 = valid5 && valid6 && addr5 == addr6;
   assign far5 = !near5 && valid5 && valid7 && addr5 == addr7;
 
-  always_ff @(posedge clk) begin
+  // each stage loads only with the valid that it carries
+  cell_clock_gate u_stage4_gate (
+    .clk         (clk),
+    .enable      (|hit),
+    .test_enable (scan_shift),
+    .gated_clk   (stage4_clk)
+  );
+
+  cell_clock_gate u_stage5_gate (
+    .clk         (clk),
+    .enable      (valid4),
+    .test_enable (scan_shift),
+    .gated_clk   (stage5_clk)
+  );
+
+  cell_clock_gate u_stage6_gate (
+    .clk         (clk),
+    .enable      (valid5),
+    .test_enable (scan_shift),
+    .gated_clk   (stage6_clk)
+  );
+
+  always_ff @(posedge stage4_clk) begin
     addend4 <= pick_data;
     addr4 <= pick_addr;
+  end
+
+  always_ff @(posedge stage5_clk) begin
     addend5 <= addend4;
     addr5 <= addr4;
+  end
+
+  always_ff @(posedge stage6_clk) begin
     addend6 <= addend5;
     addr6 <= addr5;
+  end
+
+  // skip the read when the next stage forwards the sum in its place, and
+  // the write when the word is written again in the next cycle
+  assign read_select = valid4 && !(valid5 && addr4 == addr5);
+  assign write_select = valid7 && !(rewrite7 && !dp_reset && !dp_clear);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read5 <= 1'b0;
+      rewrite7 <= 1'b0;
+    end else if (dp_reset) begin
+      read5 <= 1'b0;
+      rewrite7 <= 1'b0;
+    end else begin
+      read5 <= read_select;
+      rewrite7 <= near5 && !dp_clear;
+    end
   end
 
   // read on port b at +5, capture beside the macro at +6
   bank_ram u_ram (
     .clk          (clk),
-    .a_men        (valid7),
-    .a_wen        (valid7),
+    .a_men        (write_select),
+    .a_wen        (write_select),
     .a_addr       (addr7),
     .a_din        (write_data),
-    .b_men        (valid4),
-    .b_ren        (valid4),
+    .b_men        (read_select),
+    .b_ren        (read_select),
     .b_addr       (addr4),
     .b_dout       (dout),
     .bist_en      (bist_en),
@@ -140,7 +200,16 @@ module line_bank #(
     .bist_pattern (bist_pattern)
   );
 
-  always_ff @(posedge clk) begin
+  assign capture_open = read5 || bist_en;
+
+  cell_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_open),
+    .test_enable (scan_shift),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     capture6 <= dout;
   end
 
@@ -173,7 +242,23 @@ module line_bank #(
   end
 
   // the clear writes zero through the add stage
-  always_ff @(posedge clk) begin
+  assign stage7_open = valid6 || dp_clear;
+
+  cell_clock_gate u_stage7_gate (
+    .clk         (clk),
+    .enable      (stage7_open),
+    .test_enable (scan_shift),
+    .gated_clk   (stage7_clk)
+  );
+
+  cell_clock_gate u_stage8_gate (
+    .clk         (clk),
+    .enable      (valid7),
+    .test_enable (scan_shift),
+    .gated_clk   (stage8_clk)
+  );
+
+  always_ff @(posedge stage7_clk) begin
     if (dp_clear) begin
       sum7 <= 28'd0;
       addr7 <= clear_addr;
@@ -181,7 +266,43 @@ module line_bank #(
       sum7 <= sum_next;
       addr7 <= addr6;
     end
+  end
+
+  always_ff @(posedge stage8_clk) begin
     sum8 <= sum7;
+  end
+
+  // gates and skipped accesses: a stage in use was loaded through an open
+  // gate, a skipped read is never taken, and a skipped write is made again
+  // to the same word in the next cycle, unless a reset in between has
+  // started the clear of every word
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (valid5) begin
+        assert ($past(|hit, 2) && $past(valid4))
+          else $error("bank %0d: stage 5 used a word its gate held", BANK);
+      end
+      if (valid6) begin
+        assert ($past(valid5))
+          else $error("bank %0d: stage 6 used a word its gate held", BANK);
+      end
+      if (valid7) begin
+        assert ($past(stage7_open))
+          else $error("bank %0d: stage 7 used a word its gate held", BANK);
+      end
+      if (far6) begin
+        assert ($past(valid7))
+          else $error("bank %0d: forwarded a sum its gate held", BANK);
+      end
+      if (valid6 && read6) begin
+        assert ($past(read_select, 2) && $past(capture_open))
+          else $error("bank %0d: took a read that was skipped", BANK);
+      end
+      if ($past(rst_n && valid7 && !write_select)) begin
+        assert ((valid7 && addr7 == $past(addr7)) || dp_clear)
+          else $error("bank %0d: skipped a write that was not made again", BANK);
+      end
+    end
   end
 
   // write at +8, zero for a finished line

@@ -122,6 +122,7 @@ module tdi_core #(
   logic        grad12_valid;
   logic [4:0]  grad_group;
   logic [31:0] hist_entry;
+  logic        corr_pass;
   logic        corr_load;
   logic        frame_done;
   logic        est_enable;
@@ -303,6 +304,7 @@ module tdi_core #(
   interp u_interp (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .scan_shift  (scan_shift),
     .dp_reset    (dp_reset),
     .in_valid    (rd_valid),
     .in_pix      (rd_pix),
@@ -323,6 +325,7 @@ module tdi_core #(
     line_bank #(.BANK(3'(b))) u_bank (
       .clk              (core_clk),
       .rst_n            (core_rst_n),
+      .scan_shift       (scan_shift),
       .dp_reset         (dp_reset),
       .dp_clear         (dp_clear),
       .clear_addr       (clear_addr),
@@ -422,6 +425,7 @@ module tdi_core #(
     .grad12_valid     (grad12_valid),
     .grad_group       (grad_group),
     .hist_entry       (hist_entry),
+    .corr_pass        (corr_pass),
     .corr_load        (corr_load),
     .frame_done       (frame_done),
     .est_enable       (est_enable),
@@ -441,7 +445,9 @@ module tdi_core #(
   vel_corr #(.LAGS(LAGS)) u_corr (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
+    .scan_shift (scan_shift),
     .hist_entry (hist_entry),
+    .corr_pass  (corr_pass),
     .corr_load  (corr_load),
     .grad12     (grad12),
     .corr_shift (corr_shift),

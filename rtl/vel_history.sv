@@ -10,6 +10,7 @@ module vel_history #(
   input  logic        grad12_valid,
   input  logic [4:0]  grad_group,
   output logic [31:0] hist_entry,
+  output logic        corr_pass,
   output logic        corr_load,
   output logic        frame_done,
   output logic        est_enable,
@@ -120,6 +121,8 @@ module vel_history #(
     end
   end
 
+  assign corr_pass = pass_busy;
+
   // macro inputs from flops
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -130,11 +133,9 @@ module vel_history #(
       ram_data <= '0;
       ram_field <= '0;
     end else if (dp_clear) begin
-      // read while clearing too, so that the macro output and the correlator
-      // are known in four-state simulation from the clear on
       ram_men <= 1'b1;
       ram_wen <= 1'b1;
-      ram_ren <= 1'b1;
+      ram_ren <= 1'b0;
       ram_addr <= clear_addr;
       ram_data <= '0;
       ram_field <= 4'b1111;
