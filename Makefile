@@ -407,3 +407,20 @@ views: final
 
 # the earlier name of the views
 abstract: views
+
+# insertion delay and skew of the core clock on a routed partition, at one corner a run
+CLOCK_ODB ?= $(CORE_BUILD)/final/tdi_core.odb
+CLOCK_SPEF_DIR ?= $(BUILD)/signoff/tdi_core/parasitics
+clock_report = CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(2) CLOCK_CORNER=$(1) CLOCK_SDC=constraints/tdi_core.func.sdc \
+    PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 $(PIN) $(PNR_SCRIPT) scripts/clock_report.tcl > $(3) 2>&1; status=$$?; \
+    grep -E '^CLOCK|Error|ERROR' $(3); exit $$status
+
+.PHONY: clock-report clock-report-bad
+clock-report:
+	@mkdir -p $(CORE_BUILD)
+	@$(call clock_report,slow,$(CLOCK_SPEF_DIR)/slow_1p08V_125C.spef,$(CORE_BUILD)/clock_slow.log)
+	@$(call clock_report,typ,$(CLOCK_SPEF_DIR)/typ_1p20V_25C.spef,$(CORE_BUILD)/clock_typ.log)
+
+clock-report-bad:
+	@mkdir -p $(CORE_BUILD)
+	@! ( $(call clock_report,slow,tests/cases/missing.spef,$(CORE_BUILD)/clock_bad.log) )

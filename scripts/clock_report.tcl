@@ -1,0 +1,104 @@
+set kit $::env(PLATFORM_DIR)
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set corner $::env(CLOCK_CORNER)
+set views {
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+    typ  {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+if {![dict exists $views $corner]} { error "CLOCK_CORNER must be slow, typ or fast, not '$corner'" }
+lassign [dict get $views $corner] cells macros
+foreach file [list $::env(CLOCK_ODB) $::env(CLOCK_SPEF)] {
+    if {![file readable $file]} { error "cannot read $file" }
+}
+
+read_lef $kit/lef/sg13g2_tech.lef
+read_lef $kit/lef/sg13g2_stdcell.lef
+read_lef $sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+read_lef $sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_liberty $kit/lib/$cells.lib
+read_liberty $sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$macros.lib
+read_liberty $sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$macros.lib
+read_db $::env(CLOCK_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(CLOCK_SPEF)
+
+proc arrival {pin} {
+    set value [get_property $pin arrival_max_rise]
+    expr {[string is double -strict $value] && abs($value) < 1e20 ? $value : ""}
+}
+
+# walk the core tree: buffers and inverters pass, gates open a branch
+set block [ord::get_db_block]
+set root [[$block findBTerm core_clk] getNet]
+if {$root eq "NULL"} { error "no core_clk net" }
+set queue [list [list $root top]]
+set sinks {}
+set gates {}
+set buffers 0
+while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item net branch
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        set next ""
+        if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            incr buffers
+            set next $branch
+        } elseif {[string match "sg13g2_slgcp*" $master] && $pin eq "CLK"} {
+            lappend gates [$inst getName]
+            set next [$inst getName]
+        } elseif {[string match "sg13g2_mux2*" $master]} {
+            continue
+        } elseif {[[$inst getMaster] isBlock]} {
+            continue
+        } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            dict lappend sinks $branch "[$inst getName]/$pin"
+            continue
+        } else {
+            continue
+        }
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [list [$out getNet] $next] }
+        }
+    }
+}
+if {![dict size $sinks]} { error "no clock pins below core_clk" }
+
+# insertion delay and skew over the registers, SRAMs aside, and within each gated branch
+set all {}
+set gated 0
+set branch_skew 0.0
+set missing 0
+dict for {branch pins} $sinks {
+    set values {}
+    foreach name $pins {
+        set value [arrival [get_pins $name]]
+        if {$value eq ""} { incr missing; continue }
+        lappend values $value
+    }
+    if {![llength $values]} continue
+    lappend all {*}$values
+    if {$branch ne "top"} {
+        incr gated [llength $pins]
+        set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+        if {$spread > $branch_skew} { set branch_skew $spread }
+    }
+}
+if {$missing} { error "$missing clock pins below core_clk have no arrival" }
+set low [tcl::mathfunc::min {*}$all]
+set high [tcl::mathfunc::max {*}$all]
+set sum 0.0
+foreach value $all { set sum [expr {$sum + $value}] }
+set mean [expr {$sum / [llength $all]}]
+puts [format "CLOCK corner %s" $corner]
+puts [format "CLOCK registers %d, under a gate %d, gates %d, tree buffers and inverters %d" \
+    [llength $all] $gated [llength $gates] $buffers]
+puts [format "CLOCK insertion min %.3f mean %.3f max %.3f ns" $low $mean $high]
+puts [format "CLOCK skew %.3f ns over all registers, %.3f ns at most within one gated branch" \
+    [expr {$high - $low}] $branch_skew]
