@@ -17,6 +17,7 @@ include flow/tignish.mk
 include ci.mk
 include handoff.mk
 include checks.mk
+include power.mk
 
 # partition sources, as the design description lists them
 CORE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tdi_core.json"))["files"]))')
