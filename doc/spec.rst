@@ -513,7 +513,9 @@ The RTL was first frozen at commit 95d70b8, after the first full pass through
 layout and sign-off. The freeze was lifted once, for the change to 32 lags
 (finding R10 of the design review), and the RTL is frozen again at commit
 f520cc3. A later change to ``rtl/`` needs a reason from a sign-off report, a
-review finding or a failing test, named in its commit.
+review finding or a failing test, named in its commit. The freeze was lifted a
+second time for the changes of section Power alone, with the power report of
+run power-1 as their reason.
 
 Clocks and modes
 ----------------
@@ -682,6 +684,156 @@ um only, so the TopMetal2 spacing below holds.
 
 Power
 -----
+
+The partition's power is taken at the workload, the testbench run
+``test=workload``, on the final netlist with its extracted parasitics at the
+typical corner (1.2 V, 25 C). Release 1.2 drew 67.41 mW there and the chip
+76.71 mW (run closure-9). The goal for the partition is 57.0 mW, 15% less, with
+every other figure of release 1.2 held.
+
+Run power-1 splits the 67.41 mW of release 1.2 by unit. The clock network is the
+tree's buffers, all of them placed at the top level of the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - registers mW
+     - macros mW
+     - total mW
+   * - banks (8)
+     - 1,520
+     - 9.96
+     - 21.68
+     - 32.75
+   * - clock network and repair buffers
+     - 10
+     - 0.01
+     -
+     - 12.16
+   * - correlator
+     - 1,636
+     - 7.67
+     -
+     - 7.99
+   * - interpolator
+     - 580
+     - 3.77
+     -
+     - 4.63
+   * - history
+     - 151
+     - 0.74
+     - 1.26
+     - 2.01
+   * - FIFO
+     - 773
+     - 1.95
+     -
+     - 2.00
+   * - peak fit, loop filter, frame control, register file, BIST
+     - 633
+     - 2.92
+     -
+     - 3.02
+   * - the rest
+     - 1,137
+     - 2.72
+     -
+     - 2.85
+
+A flop that never changes still costs about 4.7 uW, the register file's 90
+flops at 0.44 mW, because its clock pin toggles in every cycle. Most of the
+sequential power is therefore clock, and a register group saves in proportion
+to the share of cycles in which a gate keeps its clock off.
+
+The SRAM figures rest on the kit's typical-corner Liberty of each macro
+(1.2 V, 25 C), which gives a fixed energy for each clock edge by the state of
+the select, write and read pins: 42.3 pJ for a write and 36.0 pJ for a read on a
+bank's port, 80.0 pJ and 68.9 pJ on the history macro, and nearly nothing with
+the select low. The power analysis weights each state by the product of its
+pins' duties, as if the pins were independent. A port whose select and write
+enable come from one net at duty d is therefore counted at d squared rather
+than d, so the macro figures of both releases lie below the energy that the
+tables give for the accesses made, about 2.7 mW a bank against 4.8 mW at
+release 1.2. The saving of a skipped access is counted the same way.
+
+In the workload each bank's write port is selected in 54.0% of the cycles and
+its read port in 53.5%, and in 28.2% of the cycles a bank forwards the sum of
+the word it wrote one cycle before in place of the read. That read is not
+used, and the write before it is overwritten in the next cycle before any read
+can reach the word. The correlator takes a load in 32 of the 1,148 cycles of a
+frame, and its operand chain is only needed during the 17 cycles of each
+history pass (44% of the cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - registers or pins
+     - open share
+     - estimated saving
+   * - bank read skipped where the sum is forwarded
+     - port B select and read enable
+     - 53.5% to 25.3%
+     - 7.4 mW
+   * - bank write skipped where the word is written again next cycle
+     - port A select and write enable
+     - 54.0% to 25.8%
+     - 8.8 mW
+   * - correlator chain clocked in history passes
+     - 416 flops
+     - 44%
+     - 1.1 mW
+   * - correlator factors, products and sums clocked after a load and in shifts
+     - 1,195 flops
+     - about 6%
+     - 5.3 mW
+   * - bank stages 4 to 8 and the read capture loaded with their valid
+     - 178 flops a bank
+     - 53.5%, capture 25.3%
+     - 3.5 mW
+   * - interpolator stages loaded with their valid
+     - 542 flops
+     - 85.6%
+     - 0.4 mW
+   * - peak fit, loop filter, frame control, register file and BIST controller
+       behind their own gates
+     - about 500 flops
+     - under 5%
+     - 2 mW
+   * - history reads no longer issued while the banks are cleared
+     - history read enable
+     - 512 cycles a clear
+     - under 0.1 mW
+
+The estimates add up to about 29 mW, less the clock gates' own power of about
+2 uW each, and the tree below a closed gate saves a further share of the
+clock network that is not counted here. The memory figures follow the
+analysis's way of counting the tables, described above. The result is given in
+the Power record of release 2.0.
+
+Every gate is an instance of the clock gate wrapper, a latch-based gate
+(``sg13g2_slgcp_1``) whose test enable is ``scan_shift``, so every gate is open
+in ``shift`` and follows its enable in ``func``, ``bist`` and scan capture. A
+gate's enable is the OR of every condition under which its group loads,
+synchronous clears included. Each gated group has an assertion in the RTL that
+its gate never closes in a cycle whose new value is used. For a pipeline stage
+this reads that a stage in use was loaded through an open gate. For the
+correlator's factors, products and sums it reads that a closed gate holds the
+value that the free clock would have loaded (zero products, no shift), and for
+the chain that a load finds it shifted in each of the 13 cycles before. The
+skipped bank accesses have assertions that a skipped read is never taken and
+that a skipped write is made again to the same word in the next cycle, unless a
+reset in between has started the clear. The testbench runs them all.
+
+The clock tree is built with the gates as its branch points. The gate cells are
+placed with their flop groups by the placer, and the clock gating checks of
+the gates are timed in every mode at the slow and fast corners.
+
+Power grid
+----------
 
 ``VDD`` is 1.2 V. The partition has Metal1 rails, Metal5 straps across the
 SRAMs' Metal4 supply pins and the rows, and TopMetal1 straps that are its supply

@@ -183,3 +183,9 @@ reason = "the write side takes no pair while armed until a frame start, and the 
 module = "vel_peak"
 text = ["default: begin"]
 reason = "the peak search uses six of the eight codes of its state register, and no input leads to the other two"
+
+# power recovery: 15% below release 1.2's 67.41 mW at the workload, typical corner
+# (specification, section Power)
+[[goal]]
+figure = "power_mw"
+max = 57.0
