@@ -475,6 +475,7 @@ module tdi_core #(
     .rst_n           (core_rst_n),
     .dp_reset        (dp_reset),
     .dp_clear        (dp_clear),
+    .scan_shift      (scan_shift),
     .est_done        (est_done),
     .est_valid       (est_valid),
     .est_speed       (est_speed),

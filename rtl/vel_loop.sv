@@ -3,6 +3,7 @@ module vel_loop (
   input  logic        rst_n,
   input  logic        dp_reset,
   input  logic        dp_clear,
+  input  logic        scan_shift,
   input  logic        est_done,
   input  logic        est_valid,
   input  logic [12:0] est_speed,
@@ -27,6 +28,8 @@ module vel_loop (
   logic signed [13:0] target;
   logic [12:0]        target_clamped;
   logic [12:0]        estimate;
+  logic               load;
+  logic               load_clk;
 
   assign hold = dp_reset | dp_clear;
 
@@ -43,49 +46,74 @@ module vel_loop (
     end
   end
 
+  // pipeline flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update <= 1'b0;
       apply <= 1'b0;
       finish <= 1'b0;
-      speed <= '0;
-      delta <= '0;
-      estimate <= '0;
-      locked <= 1'b0;
-      peak_lag <= '0;
       evt_lock <= 1'b0;
-      step_next <= '0;
       step_next_valid <= 1'b0;
     end else if (hold) begin
       update <= 1'b0;
       apply <= 1'b0;
       finish <= 1'b0;
+      evt_lock <= 1'b0;
+      step_next_valid <= 1'b0;
+    end else begin
+      update <= est_done & est_valid;
+      apply <= est_done;
+      evt_lock <= update & ~locked;
+      finish <= apply;
+      step_next_valid <= finish;
+    end
+  end
+
+  // filter registers
+  assign load = hold | est_done | update | finish;
+
+  cell_clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_shift),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
+    if (!rst_n) begin
       speed <= '0;
       delta <= '0;
       estimate <= '0;
       locked <= 1'b0;
       peak_lag <= '0;
-      evt_lock <= 1'b0;
       step_next <= '0;
-      step_next_valid <= 1'b0;
+    end else if (hold) begin
+      speed <= '0;
+      delta <= '0;
+      estimate <= '0;
+      locked <= 1'b0;
+      peak_lag <= '0;
+      step_next <= '0;
     end else begin
-      update <= est_done & est_valid;
-      apply <= est_done;
       if (est_done) begin
         speed <= est_speed;
         delta <= $signed({1'b0, est_speed}) - $signed({1'b0, estimate});
       end
-      evt_lock <= update & ~locked;
       if (update) begin
         estimate <= target_clamped;
         locked <= 1'b1;
         peak_lag <= est_lag;
       end
-      finish <= apply;
-      step_next_valid <= finish;
       if (finish) begin
         step_next <= locked ? estimate : step_default;
       end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && !load) begin
+      assert (!hold && !est_done && !update && !finish)
+        else $error("loop filter loaded behind its closed clock gate");
     end
   end
 
