@@ -459,6 +459,7 @@ module tdi_core #(
     .rst_n      (core_rst_n),
     .dp_reset   (dp_reset),
     .dp_clear   (dp_clear),
+    .scan_shift (scan_shift),
     .frame_done (frame_done),
     .est_enable (est_enable),
     .threshold  (threshold),

@@ -5,6 +5,7 @@ module vel_peak #(
   input  logic        rst_n,
   input  logic        dp_reset,
   input  logic        dp_clear,
+  input  logic        scan_shift,
   input  logic        frame_done,
   input  logic        est_enable,
   input  logic [15:0] threshold,
@@ -62,11 +63,26 @@ module vel_peak #(
   logic [28:0]        trial;
   logic [12:0]        quotient;
   logic [3:0]         step_count;
+  logic               search_enable;
+  logic               search_clk;
+  logic               fit_enable;
+  logic               fit_clk;
 
   assign hold = dp_reset | dp_clear;
 
+  // search clock, from the frame's shift requests to its last lag; head and
+  // look_lag are not loaded outside it, since they are read only with look
+  assign search_enable = hold | frame_done | corr_shift | look;
+
+  cell_clock_gate u_search_gate (
+    .clk         (clk),
+    .enable      (search_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (search_clk)
+  );
+
   // shift requests, also while clearing so the correlator empties
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       corr_shift <= 1'b0;
       request_count <= '0;
@@ -85,7 +101,7 @@ module vel_peak #(
   end
 
   // C(k) reaches head two cycles after shift request k
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       look_wait <= 1'b0;
       look <= 1'b0;
@@ -109,7 +125,7 @@ module vel_peak #(
   end
 
   // smallest lag of the largest value, its rise from the lag below and fall to the lag above
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       last <= '0;
       best <= '0;
@@ -135,6 +151,17 @@ module vel_peak #(
         fall <= 22'(best) - 22'(head);
         want_above <= 1'b0;
       end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && !search_enable) begin
+      assert (!hold && !frame_done && !corr_shift && !look_wait && !look)
+        else $error("peak search register changed behind its closed clock gate");
+    end
+    if (rst_n && look) begin
+      assert (head == $past(corr_head) && look_lag == ($past(look) ? $past(look_lag) + 6'd1 : 6'd0))
+        else $error("peak search read a head or lag that missed its load");
     end
   end
 
@@ -165,39 +192,16 @@ module vel_peak #(
   // rem < D < 2^28, so 2 * rem - D fits 29 bits with its sign
   assign trial = {rem, 1'b0} - divisor;
 
+  // sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       enabled <= 1'b0;
-      lag_ok <= 1'b0;
-      peak_ok <= 1'b0;
-      den <= '0;
-      addend <= '0;
-      delay <= '0;
-      divisor <= '0;
-      rem <= '0;
-      quotient <= '0;
-      step_count <= '0;
       est_done <= 1'b0;
-      est_valid <= 1'b0;
-      est_speed <= '0;
-      est_lag <= '0;
     end else if (hold) begin
       state <= IDLE;
       enabled <= 1'b0;
-      lag_ok <= 1'b0;
-      peak_ok <= 1'b0;
-      den <= '0;
-      addend <= '0;
-      delay <= '0;
-      divisor <= '0;
-      rem <= '0;
-      quotient <= '0;
-      step_count <= '0;
       est_done <= 1'b0;
-      est_valid <= 1'b0;
-      est_speed <= '0;
-      est_lag <= '0;
     end else begin
       est_done <= 1'b0;
       case (state)
@@ -213,6 +217,69 @@ module vel_peak #(
           end
         end
         FIT: begin
+          state <= SCALE;
+        end
+        SCALE: begin
+          if (step_count == 4'd5) begin
+            state <= DIVIDE;
+          end
+        end
+        DIVIDE: begin
+          if (step_count == 4'd12) begin
+            state <= DONE;
+          end
+        end
+        DONE: begin
+          est_done <= 1'b1;
+          state <= IDLE;
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // fit, division and result
+  assign fit_enable = hold | (state != IDLE && state != SCAN);
+
+  cell_clock_gate u_fit_gate (
+    .clk         (clk),
+    .enable      (fit_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (fit_clk)
+  );
+
+  always_ff @(posedge fit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lag_ok <= 1'b0;
+      peak_ok <= 1'b0;
+      den <= '0;
+      addend <= '0;
+      delay <= '0;
+      divisor <= '0;
+      rem <= '0;
+      quotient <= '0;
+      step_count <= '0;
+      est_valid <= 1'b0;
+      est_speed <= '0;
+      est_lag <= '0;
+    end else if (hold) begin
+      lag_ok <= 1'b0;
+      peak_ok <= 1'b0;
+      den <= '0;
+      addend <= '0;
+      delay <= '0;
+      divisor <= '0;
+      rem <= '0;
+      quotient <= '0;
+      step_count <= '0;
+      est_valid <= 1'b0;
+      est_speed <= '0;
+      est_lag <= '0;
+    end else begin
+      case (state)
+        FIT: begin
           lag_ok <= (best_lag != 6'd0) && (best_lag <= HIGH_LAG);
           peak_ok <= best > $signed({5'd0, threshold});
           den <= den_next;
@@ -220,7 +287,6 @@ module vel_peak #(
           delay <= peak_delay;
           divisor <= 29'(num_next);
           step_count <= '0;
-          state <= SCALE;
         end
         SCALE: begin
           divisor <= divisor_next;
@@ -231,7 +297,6 @@ module vel_peak #(
             rem <= {2'b00, den[23:0], 2'b00};
             quotient <= '0;
             step_count <= '0;
-            state <= DIVIDE;
           end
         end
         DIVIDE: begin
@@ -242,21 +307,20 @@ module vel_peak #(
           end
           quotient <= {quotient[11:0], ~trial[28]};
           step_count <= step_count + 4'd1;
-          if (step_count == 4'd12) begin
-            state <= DONE;
-          end
         end
         DONE: begin
-          est_done <= 1'b1;
           est_valid <= enabled && lag_ok && peak_ok && (den > 24'sd0);
           est_speed <= quotient;
           est_lag <= best_lag;
-          state <= IDLE;
-        end
-        default: begin
-          state <= IDLE;
         end
       endcase
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && !fit_enable) begin
+      assert (!hold && (state == IDLE || state == SCAN))
+        else $error("peak fit loaded behind its closed clock gate");
     end
   end
 
