@@ -4,6 +4,7 @@ module frame_ctrl (
   input  logic        dp_reset,
   input  logic        dp_clear,
   input  logic        fifo_flush,
+  input  logic        scan_shift,
   input  logic        col_ready,
   input  logic        col_phase,
   input  logic [20:0] fifo_data,
@@ -48,6 +49,9 @@ module frame_ctrl (
   logic [4:0]  finished_lines;
   logic        out_enable;
   logic        marker_bad;
+  logic        take_default;
+  logic        pointer_enable;
+  logic        pointer_clk;
 
   // reads stop one cycle after a reset, clear or flush request; a read in
   // that cycle is dropped by the reset of the pipeline and the flush
@@ -143,28 +147,46 @@ module frame_ctrl (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      finish <= 1'b0;
+      out_enable <= 1'b0;
+    end else if (dp_reset || dp_clear) begin
+      finish <= 1'b0;
+      out_enable <= 1'b0;
+    end else begin
+      finish <= q_next[16:12] != q[16:12];
+      out_enable <= finished_lines == FIRST_SENT;
+    end
+  end
+
+  // the first two frames take the default at their first read
+  assign take_default = frame_begin && early != 2'd2;
+
+  assign pointer_enable = dp_reset || dp_clear || frame_end || take_default || step_next_valid;
+
+  cell_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (pointer_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
       q <= 17'd0;
       s_cur <= 13'd0;
       s_next <= 13'd0;
       n <= 16'd0;
       early <= 2'd0;
-      finish <= 1'b0;
       finished_lines <= 5'd0;
-      out_enable <= 1'b0;
     end else if (dp_reset || dp_clear) begin
       q <= 17'd0;
       s_cur <= step_default;
       s_next <= step_default;
       n <= 16'd0;
       early <= 2'd0;
-      finish <= 1'b0;
       finished_lines <= 5'd0;
-      out_enable <= 1'b0;
     end else begin
-      finish <= q_next[16:12] != q[16:12];
-      out_enable <= finished_lines == FIRST_SENT;
-      // the first two frames take the default at their first read
-      if (frame_begin && early != 2'd2) begin
+      if (take_default) begin
         s_cur <= step_default;
       end
       if (frame_end) begin
@@ -181,6 +203,13 @@ module frame_ctrl (
       if (step_next_valid) begin
         s_next <= step_next;
       end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && !pointer_enable) begin
+      assert (!dp_reset && !dp_clear && !frame_end && !take_default && !step_next_valid)
+        else $error("line pointer loaded behind its closed clock gate");
     end
   end
 

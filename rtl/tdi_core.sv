@@ -277,6 +277,7 @@ module tdi_core #(
     .dp_reset        (dp_reset),
     .dp_clear        (dp_clear),
     .fifo_flush      (fifo_flush),
+    .scan_shift      (scan_shift),
     .col_ready       (col_ready),
     .col_phase       (col_phase),
     .fifo_data       (fifo_data),
