@@ -1,6 +1,7 @@
 module reg_file (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_shift,
   input  logic        wr_toggle,
   input  logic [6:0]  wr_addr,
   input  logic [15:0] wr_data,
@@ -58,6 +59,10 @@ module reg_file (
   logic [2:0]  irq_clear;
   logic [2:0]  irq_set;
   logic [15:0] read_value;
+  logic [12:0] step_clamped;
+  logic        step_change;
+  logic        host_enable;
+  logic        host_clk;
 
   // request toggles from the spi domain
   sync_bit #(.RESET_VALUE(1'b0)) u_wr_sync (
@@ -87,8 +92,20 @@ module reg_file (
   assign write_strobe = wr_sync ^ wr_seen;
   assign read_strobe = rd_sync ^ rd_seen;
 
+  // host registers, clocked at a host request or a new step default, and in
+  // the clear: a core reset that starts low gives the simulator no edge, and
+  // these registers then take their reset at the clock once st_clearing is set
+  assign host_enable = st_clearing || write_strobe || read_strobe || step_change;
+
+  cell_clock_gate u_host_gate (
+    .clk         (clk),
+    .enable      (host_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (host_clk)
+  );
+
   // writable registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge host_clk or negedge rst_n) begin
     if (!rst_n) begin
       gain <= 8'h10;
       step_raw <= 13'h0800;
@@ -119,15 +136,23 @@ module reg_file (
   end
 
   // step default, clamped where used
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    if (step_raw < STEP_MIN) begin
+      step_clamped = STEP_MIN;
+    end else if (step_raw > STEP_MAX) begin
+      step_clamped = STEP_MAX;
+    end else begin
+      step_clamped = step_raw;
+    end
+  end
+
+  assign step_change = step_clamped != step_default;
+
+  always_ff @(posedge host_clk or negedge rst_n) begin
     if (!rst_n) begin
       step_default <= 13'h0800;
-    end else if (step_raw < STEP_MIN) begin
-      step_default <= STEP_MIN;
-    end else if (step_raw > STEP_MAX) begin
-      step_default <= STEP_MAX;
     end else begin
-      step_default <= step_raw;
+      step_default <= step_clamped;
     end
   end
 
@@ -164,11 +189,18 @@ module reg_file (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge host_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_hold <= 16'd0;
     end else if (read_strobe) begin
       rd_hold <= read_value;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && !host_enable) begin
+      assert (!write_strobe && !read_strobe && step_default == step_clamped)
+        else $error("host register loaded behind its closed clock gate");
     end
   end
 

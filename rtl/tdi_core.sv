@@ -175,6 +175,7 @@ module tdi_core #(
   reg_file u_regs (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
+    .scan_shift      (scan_shift),
     .wr_toggle       (wr_toggle),
     .wr_addr         (wr_addr),
     .wr_data         (wr_data),
