@@ -3,6 +3,7 @@ module mbist_ctrl #(
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_shift,
   input  logic       soft_reset,
   input  logic       bist_start,
   input  logic       bist_pin_start,
@@ -83,6 +84,11 @@ module mbist_ctrl #(
 
   logic [READ_DELAY-1:0] read_pipe;
   logic [1:0]  pattern_pipe [READ_DELAY];
+
+  logic        clearing;
+  logic        clear_clk;
+  logic        bist_active;
+  logic        bist_clk;
 
   // requests
   assign start_req = bist_start | bist_pin_start;
@@ -187,7 +193,6 @@ module mbist_ctrl #(
       dp_reset <= 1'b0;
       fifo_flush <= 1'b1;
       dp_clear <= 1'b1;
-      clear_addr <= 9'd0;
       evt_restart <= 1'b0;
     end else begin
       port_open <= state_next == S_OPEN;
@@ -195,14 +200,34 @@ module mbist_ctrl #(
       dp_reset <= state_next != S_OPEN && state_next != S_CLEAR;
       fifo_flush <= state_next != S_OPEN && state_next != S_CLOSE;
       dp_clear <= state_next == S_CLEAR;
-
-      if (state == S_CLEAR && state_next == S_CLEAR) begin
-        clear_addr <= clear_addr + 9'd1;
-      end else begin
-        clear_addr <= 9'd0;
-      end
-
       evt_restart <= state == S_OPEN && restart_req;
+    end
+  end
+
+  // clear address, zero outside the clear
+  assign clearing = state == S_CLEAR;
+
+  cell_clock_gate u_clear_gate (
+    .clk         (clk),
+    .enable      (clearing),
+    .test_enable (scan_shift),
+    .gated_clk   (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_addr <= 9'd0;
+    end else if (state == S_CLEAR && state_next == S_CLEAR) begin
+      clear_addr <= clear_addr + 9'd1;
+    end else begin
+      clear_addr <= 9'd0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && !clearing) begin
+      assert (clear_addr == 9'd0)
+        else $error("clear address not zero behind its closed clock gate");
     end
   end
 
@@ -229,7 +254,19 @@ module mbist_ctrl #(
   // background 0 is all zeros, background 1 is 0101
   assign op_pattern = {op_invert, march_background ^ op_invert};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // march, bist bus and compare pipe, clocked in bist mode and in the clear: a
+  // core reset that starts low gives the simulator no edge, and these registers
+  // then take their reset at the clock once dp_clear is set
+  assign bist_active = bist_mode || dp_clear;
+
+  cell_clock_gate u_bist_gate (
+    .clk         (clk),
+    .enable      (bist_active),
+    .test_enable (scan_shift),
+    .gated_clk   (bist_clk)
+  );
+
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       march_background <= 1'b0;
       march_element <= 3'd0;
@@ -262,7 +299,7 @@ module mbist_ctrl #(
   end
 
   // bist bus
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_en <= 1'b0;
       bist_addr <= 9'd0;
@@ -287,7 +324,7 @@ module mbist_ctrl #(
   end
 
   // compare strobe, aligned with the read capture registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pipe <= '0;
       for (int i = 0; i < READ_DELAY; i++) begin
@@ -305,6 +342,21 @@ module mbist_ctrl #(
 
   assign bist_cmp_en = read_pipe[READ_DELAY - 1];
   assign bist_exp_pattern = pattern_pipe[READ_DELAY - 1];
+
+  // the hold and tail cycles of bist mode empty the compare pipe
+  always @(posedge clk) begin
+    if (rst_n && !bist_active) begin
+      assert (state_next != S_ENTER && state_next != S_MARCH && state_next != S_HOLD
+              && !bist_en && !bist_men && !bist_wen && !bist_ren && read_pipe == '0
+              && march_background == 1'b0 && march_element == 3'd0 && march_phase == 1'b0
+              && march_addr == 9'd0 && march_done == 1'b0)
+        else $error("bist register changed behind its closed clock gate");
+      for (int i = 0; i < READ_DELAY; i++) begin
+        assert (pattern_pipe[i] == bist_pattern)
+          else $error("bist compare pattern changed behind its closed clock gate");
+      end
+    end
+  end
 
   // results
   always_ff @(posedge clk or negedge rst_n) begin

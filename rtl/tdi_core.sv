@@ -210,6 +210,7 @@ module tdi_core #(
   mbist_ctrl u_mbist (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_shift       (scan_shift),
     .soft_reset       (soft_reset),
     .bist_start       (bist_start),
     .bist_pin_start   (bist_pin_start),
