@@ -91,6 +91,30 @@ dict for {branch pins} $sinks {
     }
 }
 if {$missing} { error "$missing clock pins below core_clk have no arrival" }
+
+# each gate against the middle of its registers
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set far_gate ""
+set far_distance 0.0
+set distance_sum 0.0
+foreach gate $gates {
+    if {![dict exists $sinks $gate]} continue
+    lassign [[$block findInst $gate] getLocation] gate_x gate_y
+    set x 0.0
+    set y 0.0
+    set pins [dict get $sinks $gate]
+    foreach name $pins {
+        lassign [[$block findInst [string map {\\ {}} [file dirname $name]]] getLocation] sink_x sink_y
+        set x [expr {$x + $sink_x}]
+        set y [expr {$y + $sink_y}]
+    }
+    set distance [expr {(abs($x / [llength $pins] - $gate_x) + abs($y / [llength $pins] - $gate_y)) / $units}]
+    set distance_sum [expr {$distance_sum + $distance}]
+    if {$distance > $far_distance} {
+        set far_distance $distance
+        set far_gate $gate
+    }
+}
 set low [tcl::mathfunc::min {*}$all]
 set high [tcl::mathfunc::max {*}$all]
 set sum 0.0
@@ -102,3 +126,7 @@ puts [format "CLOCK registers %d, under a gate %d, gates %d, tree buffers and in
 puts [format "CLOCK insertion min %.3f mean %.3f max %.3f ns" $low $mean $high]
 puts [format "CLOCK skew %.3f ns over all registers, %.3f ns at most within one gated branch" \
     [expr {$high - $low}] $branch_skew]
+if {[llength $gates]} {
+    puts [format "CLOCK gate to the middle of its registers: mean %.1f um, at most %.1f um (%s)" \
+        [expr {$distance_sum / [llength $gates]}] $far_distance $far_gate]
+}
