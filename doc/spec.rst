@@ -803,10 +803,6 @@ history pass (44% of the cycles).
      - about 500 flops
      - under 5%
      - 2 mW
-   * - history reads no longer issued while the banks are cleared
-     - history read enable
-     - 512 cycles a clear
-     - under 0.1 mW
 
 The estimates add up to about 29 mW, less the clock gates' own power of about
 2 uW each, and the tree below a closed gate saves a further share of the
@@ -818,7 +814,10 @@ Every gate is an instance of the clock gate wrapper, a latch-based gate
 (``sg13g2_slgcp_1``) whose test enable is ``scan_shift``, so every gate is open
 in ``shift`` and follows its enable in ``func``, ``bist`` and scan capture. A
 gate's enable is the OR of every condition under which its group loads,
-synchronous clears included. Each gated group has an assertion in the RTL that
+synchronous clears included. The correlator's gates are also open in the clear
+that follows every reset, so that a reset that a simulation starts without an
+edge still reaches their registers through the clock, and the history is read
+while it is cleared, as before, so that the chain holds known zeros. Each gated group has an assertion in the RTL that
 its gate never closes in a cycle whose new value is used. For a pipeline stage
 this reads that a stage in use was loaded through an open gate. For the
 correlator's factors, products and sums it reads that a closed gate holds the

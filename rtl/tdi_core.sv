@@ -451,6 +451,7 @@ module tdi_core #(
     .scan_shift (scan_shift),
     .hist_entry (hist_entry),
     .corr_pass  (corr_pass),
+    .corr_clear (dp_clear),
     .corr_load  (corr_load),
     .grad12     (grad12),
     .corr_shift (corr_shift),

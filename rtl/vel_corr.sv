@@ -6,6 +6,7 @@ module vel_corr #(
   input  logic        scan_shift,
   input  logic [31:0] hist_entry,
   input  logic        corr_pass,
+  input  logic        corr_clear,
   input  logic        corr_load,
   input  logic [7:0]  grad12,
   input  logic        corr_shift,
@@ -24,20 +25,25 @@ module vel_corr #(
   logic signed [7:0]  operand [CHAIN];
   logic signed [7:0]  factor [COPIES];
   logic               shift [COPIES];
-  logic signed [15:0] product [LAGS];
-  logic signed [20:0] acc [LAGS];
-
   logic               factor_live;
   logic               product_live;
+  logic               chain_open;
+  logic               factor_open;
+  logic               product_open;
   logic               chain_clk;
   logic               factor_clk;
-  logic [COPIES-1:0]  product_clk;
-  logic [COPIES-1:0]  acc_clk;
+  logic signed [20:0] acc_next [COPIES];
 
-  // the chain runs only in a history pass, which refills all of it
+  // the gates also open in the clear, so that the registers behind them see
+  // edges while a reset holds them
+  assign chain_open = corr_pass || corr_clear;
+  assign factor_open = corr_load || factor_live || corr_clear;
+  assign product_open = factor_live || product_live || corr_clear;
+
+  // the chain runs in a history pass, which refills all of it
   cell_clock_gate u_chain_gate (
     .clk         (clk),
-    .enable      (corr_pass),
+    .enable      (chain_open),
     .test_enable (scan_shift),
     .gated_clk   (chain_clk)
   );
@@ -65,7 +71,7 @@ module vel_corr #(
 
   cell_clock_gate u_factor_gate (
     .clk         (clk),
-    .enable      (corr_load || factor_live),
+    .enable      (factor_open),
     .test_enable (scan_shift),
     .gated_clk   (factor_clk)
   );
@@ -95,123 +101,84 @@ module vel_corr #(
     end
   end
 
-  // products and sums of eight lags behind their own gates
+  // eight lags a group, their products and sums behind the group's own gates
   for (genvar g = 0; g < COPIES; g++) begin : g_lags
+    localparam int FIRST = 8 * g;
+    localparam int COUNT = (LAGS - FIRST < 8) ? LAGS - FIRST : 8;
+
+    logic signed [15:0] product [COUNT];
+    logic signed [20:0] acc [COUNT];
+    logic               acc_open;
+    logic               product_clk;
+    logic               acc_clk;
+
+    assign acc_open = product_live || shift[g] || corr_clear;
+
     cell_clock_gate u_product_gate (
       .clk         (clk),
-      .enable      (factor_live || product_live),
+      .enable      (product_open),
       .test_enable (scan_shift),
-      .gated_clk   (product_clk[g])
+      .gated_clk   (product_clk)
     );
 
     cell_clock_gate u_acc_gate (
       .clk         (clk),
-      .enable      (product_live || shift[g]),
+      .enable      (acc_open),
       .test_enable (scan_shift),
-      .gated_clk   (acc_clk[g])
+      .gated_clk   (acc_clk)
     );
-  end
 
-  // lag k at chain position d(k) - 7, factor zero outside a load
-  always_ff @(posedge product_clk[0] or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 0; k < 8; k++) begin
-        product[k] <= '0;
+    // lag k at chain position d(k) - 7, factor zero outside a load
+    always_ff @(posedge product_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int k = 0; k < COUNT; k++) begin
+          product[k] <= '0;
+        end
+      end else begin
+        for (int k = 0; k < COUNT; k++) begin
+          product[k] <= operand[lag_delay(FIRST + k) - 7] * factor[g];
+        end
       end
-    end else begin
-      for (int k = 0; k < 8; k++) begin
-        product[k] <= operand[lag_delay(k) - 7] * factor[0];
+    end
+
+    // accumulate, or shift toward lag 0 with the next group's first sum
+    // entering at the top, and zeros above the last lag
+    always_ff @(posedge acc_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int k = 0; k < COUNT; k++) begin
+          acc[k] <= '0;
+        end
+      end else begin
+        for (int k = 0; k < COUNT - 1; k++) begin
+          acc[k] <= (shift[g] ? acc[k + 1] : acc[k]) + 21'(product[k]);
+        end
+        acc[COUNT - 1] <= (shift[g] ? acc_next[g] : acc[COUNT - 1]) + 21'(product[COUNT - 1]);
+      end
+    end
+
+    // a closed gate holds what the free clock would have loaded
+    always @(posedge clk) begin
+      if (rst_n && !product_open) begin
+        for (int k = 0; k < COUNT; k++) begin
+          assert (product[k] == 16'sd0 && factor[g] == 8'sd0)
+            else $error("product gate closed on a live product");
+        end
+      end
+      if (rst_n && !acc_open) begin
+        for (int k = 0; k < COUNT; k++) begin
+          assert (product[k] == 16'sd0)
+            else $error("sum gate closed on a live product");
+        end
       end
     end
   end
 
-  always_ff @(posedge product_clk[1] or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 8; k < 16; k++) begin
-        product[k] <= '0;
-      end
-    end else begin
-      for (int k = 8; k < 16; k++) begin
-        product[k] <= operand[lag_delay(k) - 7] * factor[1];
-      end
-    end
+  for (genvar g = 0; g < COPIES - 1; g++) begin : g_link
+    assign acc_next[g] = g_lags[g + 1].acc[0];
   end
+  assign acc_next[COPIES - 1] = 21'sd0;
 
-  always_ff @(posedge product_clk[2] or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 16; k < 24; k++) begin
-        product[k] <= '0;
-      end
-    end else begin
-      for (int k = 16; k < 24; k++) begin
-        product[k] <= operand[lag_delay(k) - 7] * factor[2];
-      end
-    end
-  end
-
-  always_ff @(posedge product_clk[3] or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 24; k < LAGS; k++) begin
-        product[k] <= '0;
-      end
-    end else begin
-      for (int k = 24; k < LAGS; k++) begin
-        product[k] <= operand[lag_delay(k) - 7] * factor[3];
-      end
-    end
-  end
-
-  // accumulate, or shift toward lag 0 with zeros entering at the top
-  always_ff @(posedge acc_clk[0] or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 0; k < 8; k++) begin
-        acc[k] <= '0;
-      end
-    end else begin
-      for (int k = 0; k < 8; k++) begin
-        acc[k] <= (shift[0] ? acc[k + 1] : acc[k]) + 21'(product[k]);
-      end
-    end
-  end
-
-  always_ff @(posedge acc_clk[1] or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 8; k < 16; k++) begin
-        acc[k] <= '0;
-      end
-    end else begin
-      for (int k = 8; k < 16; k++) begin
-        acc[k] <= (shift[1] ? acc[k + 1] : acc[k]) + 21'(product[k]);
-      end
-    end
-  end
-
-  always_ff @(posedge acc_clk[2] or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 16; k < 24; k++) begin
-        acc[k] <= '0;
-      end
-    end else begin
-      for (int k = 16; k < 24; k++) begin
-        acc[k] <= (shift[2] ? acc[k + 1] : acc[k]) + 21'(product[k]);
-      end
-    end
-  end
-
-  always_ff @(posedge acc_clk[3] or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 24; k < LAGS; k++) begin
-        acc[k] <= '0;
-      end
-    end else begin
-      for (int k = 24; k < LAGS - 1; k++) begin
-        acc[k] <= (shift[3] ? acc[k + 1] : acc[k]) + 21'(product[k]);
-      end
-      acc[LAGS - 1] <= (shift[3] ? 21'sd0 : acc[LAGS - 1]) + 21'(product[LAGS - 1]);
-    end
-  end
-
-  assign corr_head = acc[0];
+  assign corr_head = g_lags[0].acc[0];
 
   // a shift in the accumulate cycle would add a product to the wrong lag
   always @(posedge clk) begin
@@ -221,27 +188,13 @@ module vel_corr #(
     end
   end
 
-  // gates: a closed gate holds what the free clock would have loaded, and
-  // a load finds the chain refilled over the last STEPS cycles
+  // a closed factor gate holds zero, and a load finds the chain refilled
+  // over the last STEPS cycles
   always @(posedge clk) begin
-    if (rst_n && !(corr_load || factor_live)) begin
+    if (rst_n && !factor_open) begin
       for (int i = 0; i < COPIES; i++) begin
         assert (factor[i] == 8'sd0)
           else $error("factor gate closed on a nonzero factor");
-      end
-    end
-    if (rst_n && !(factor_live || product_live)) begin
-      for (int k = 0; k < LAGS; k++) begin
-        assert (product[k] == 16'sd0 && factor[k / 8] == 8'sd0)
-          else $error("product gate closed on a live product");
-      end
-    end
-    for (int g = 0; g < COPIES; g++) begin
-      if (rst_n && !(product_live || shift[g])) begin
-        for (int k = 8 * g; k < 8 * g + 8 && k < LAGS; k++) begin
-          assert (product[k] == 16'sd0)
-            else $error("sum gate closed on a live product");
-        end
       end
     end
   end
@@ -249,7 +202,7 @@ module vel_corr #(
   for (genvar n = 1; n <= STEPS; n++) begin : g_chain_check
     always @(posedge clk) begin
       if (rst_n && factor_live) begin
-        assert ($past(corr_pass, n))
+        assert ($past(chain_open, n))
           else $error("correlator loaded from a chain that stood %0d cycles before", n);
       end
     end

@@ -133,9 +133,11 @@ module vel_history #(
       ram_data <= '0;
       ram_field <= '0;
     end else if (dp_clear) begin
+      // read while clearing too, so that the macro output and the correlator
+      // are known in four-state simulation from the clear on
       ram_men <= 1'b1;
       ram_wen <= 1'b1;
-      ram_ren <= 1'b0;
+      ram_ren <= 1'b1;
       ram_addr <= clear_addr;
       ram_data <= '0;
       ram_field <= 4'b1111;
