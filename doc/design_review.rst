@@ -6,7 +6,12 @@ for one kind of failure: ordinary operation, limits and mode changes, and
 budgets. A second reading of the plan against the requirements added cases
 C1 to C4. The change of the lag count (R10) was reviewed in the same way, by a
 reader given only the requirements and the changed specification, and its
-findings stand as R10.1 to R10.7. Each finding is stated with its failing case
+findings stand as R10.1 to R10.7. The power changes of release 2.0 (clock
+gates and skipped SRAM accesses, specification section Power) were reviewed by
+a reader given the requirements, that section and the RTL, who worked each case
+cycle by cycle and ran the changed core beside release 1.2 in every testbench
+run, comparing every output at every edge. Its findings are P1 to P6, and the
+cases that it worked and found safe are S1 to S15 below the main table. Each finding is stated with its failing case
 and the fix that the specification now carries. The last column names the
 testbench run or check that covers it. The runs are described in "Chip
 testbench", section Runs.
@@ -205,3 +210,141 @@ testbench", section Runs.
        constraints set that load on ``spi_miso`` in every mode.
      - sign-off electrical (capacitance and slew) and timing of ``spi_miso``
        at the top
+   * - P1
+     - In the ``reset`` run from random starts 5 and 12 (of 24 tried), the
+       core reset starts low and has no falling edge in the simulator, so a
+       flop behind a closed gate never runs its reset branch. ``factor[0]``
+       of the correlator held 0xd5, and the assertion that a closed factor
+       gate holds zero stopped the run at 65 ns. The outputs were those of
+       release 1.2, and the cells reset on the level.
+     - medium
+     - The correlator's chain, factor, product and sum gates are also open in
+       the clear that follows every reset.
+     - bench runs ``reset`` and ``stopped_clocks`` at random starts 1 to 24,
+       and ``throughput``, ``workload`` and ``correlator`` at starts 1 to 6,
+       all passing (commit cde74f9)
+   * - P2
+     - The chip's mutant draw on the first gated build caught 25 of 30 against
+       the bar of 26. The new survivor is the correlator's product register
+       without its reset: the product is loaded in the two cycles after each
+       load, so a stale value is cleared before any estimate is taken, and no
+       pin can show it. The sign-off runs mutants without the RTL assertions,
+       which catch it in ``reset``.
+     - medium
+     - No change to the design. The survivor is listed with its analysis
+       under Surviving mutants in "Chip testbench", and the draw of the
+       release build is recorded.
+     - sign-off mutants at both levels (record release-2.0)
+   * - P3
+     - With no history read in the clear, the history's read register and the
+       operand chain stayed unknown in a four-state ``test_mode`` run until the
+       first pass, and scan shift, which opens every gate, carried the unknown
+       into the products and sums (13,824 assertion errors, no output
+       affected).
+     - low
+     - The history is read in the clear again, and the chain gate is open in
+       the clear, so the chain holds known zeros.
+     - four-state ``test_mode`` run of the review, and the project's xstate
+       check
+   * - P4
+     - The correlator's ``product`` and ``acc`` arrays were each written by
+       four processes on different gated clocks, which SystemVerilog does not
+       allow for a variable written in ``always_ff``.
+     - low
+     - Each group of eight lags has arrays of its own.
+     - lint of the simulator and synthesis, commit cde74f9
+   * - P5
+     - Two-cycle forwarding (``far5``) never occurs in any bench run: a word
+       shared by pairs two apart is always also held by the pair between
+       them, so the one-cycle path takes it first. The stage-8 gate and
+       ``sum8`` therefore carry no value that a bench run uses.
+     - low
+     - No change. The case is kept in the RTL, and a unit-level run of the
+       review took the path about 15,600 times in each of four seeds with
+       every output equal to release 1.2.
+     - review's bank unit bench (not part of the project's benches)
+   * - P6
+     - The specification's scan figures (6,430 flops, chains of 803 and 804,
+       11 lockup latches) and the SRAM clock lead of about 0.4 ns were those of
+       release 1.2.
+     - low
+     - Section Scan and clock trees gives the figures of the release 2.0
+       build.
+     - own checks ``scan-chains`` and ``sram-paths``
+
+The cases below were worked and found safe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 60
+
+   * - id
+     - case
+     - why it is safe
+   * - S1
+     - bank stages 4 to 6, loaded with ``|hit``, ``valid4`` and ``valid5``
+     - each stage's data is read only under the valid that opened its gate,
+       and ``dp_reset`` clears only the valids
+   * - S2
+     - bank read capture (``read5`` or ``bist_en``) and the skipped read
+     - a skipped read is always followed by one-cycle forwarding, unless
+       ``dp_reset`` removes both words
+   * - S3
+     - bank stage 7 (``valid6`` or ``dp_clear``) in the first cycles after
+       ``rst_n``
+     - ``dp_clear`` resets to 1, so the gate is open from the first edge and
+       the clear writes words 0 to 511 as before
+   * - S4
+     - bank stage 8 (``valid7``)
+     - ``far5`` needs ``valid7`` in the same cycle, so ``sum8`` was loaded
+   * - S5
+     - skipped write
+     - the word is written again in the next cycle; ``dp_reset`` and
+       ``dp_clear`` force the write; an asynchronous reset in between is
+       followed by the clear of every word; no read three cycles apart sees
+       the skipped word
+   * - S6
+     - interpolator stages and a velocity change in mid-frame
+     - ``coef`` stays on the free clock and stage 1 loads only with a valid
+       pair
+   * - S7
+     - correlator gates with readout shifts and a restart
+     - a load finds the chain refilled by 13 shifts, products are zero outside
+       the two cycles after a load, and the sums equal release 1.2 in every
+       cycle
+   * - S8
+     - ``shift`` mode
+     - every gate's test enable is ``scan_en`` and ``test_mode``, and the scan
+       shift simulation passes through all eight chains
+   * - S9
+     - ``bist``
+     - the bank capture gate stays open while ``bist_en`` is high, and a fault
+       injected before the last March read was flagged in the same cycle as in
+       release 1.2
+   * - S10
+     - scan capture (``test_mode`` high, ``scan_en`` low)
+     - gates follow their functional enables, and outputs matched release 1.2
+       in a ``test_mode`` run
+   * - S11
+     - restarts and stalls
+     - soft reset, overflow and marker error all pass through at least 14
+       cycles of ``dp_reset``, and columns are read whole, so gaps fall only
+       between columns
+   * - S12
+     - four-state behaviour in normal operation
+     - no output is unknown after reset in any run, and the xstate check passes
+   * - S13
+     - clock gating checks at the slow corner
+     - each gate sits five to eight buffer levels below the root, so its enable
+       has nearly the whole period; the worst new setup slack on a gate enable
+       was 3.547 ns and the worst hold 0.289 ns, in every mode at three
+       corners, on the first gated build
+   * - S14
+     - SRAM select and enable pins after the skip logic
+     - write enables kept 2.281 ns and read enables 3.958 ns of setup slack,
+       and the SRAM path check passes against 0.4 ns
+   * - S15
+     - gates of the peak fit, loop filter, frame control, register file and
+       BIST controller
+     - each enable holds every load condition of its group, and no assertion
+       fired in 48 runs from random starts
