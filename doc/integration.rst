@@ -415,7 +415,7 @@ middle of the north edge. Signals are routed on Metal1 to Metal5. The supply
 pins are TopMetal1 straps, on which the top places TopMetal2 straps. The static
 drop allowed per rail is shared as 2% in the partition and 1% at the top, and
 the TopMetal2 spacing rule of the top is given in the specification, section
-Power.
+Power grid.
 
 The port budgets are derived from this chip's pin budgets and pads in the
 specification, section Partition budgets, where the input driver and output load
