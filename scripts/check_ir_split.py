@@ -3,7 +3,7 @@ import json
 import math
 import sys
 
-# the die's 3% static drop, shared out as the specification's Power section gives it
+# the die's 3% static drop, shared out as the specification's section Power grid gives it
 PARTITION_LIMIT = 2.0
 TOP_LIMIT = 1.0
 SUM_LIMIT = 3.0
