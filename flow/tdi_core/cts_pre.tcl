@@ -46,3 +46,34 @@ foreach part [list [lrange $east 0 $half-1] [lrange $east $half end]] side {nort
     set_dont_touch $buffer
 }
 puts "east cluster: [llength $east] registers on two leaf buffers"
+
+# each clock gate moves beside the register nearest the middle of those it clocks,
+# so that the tree branches there; the enable has most of a cycle to travel
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match "sg13g2_slgcp*" [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set places {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend places [[$iterm getInst] getLocation] }
+    }
+    if {![llength $places]} continue
+    set x 0
+    set y 0
+    foreach place $places {
+        incr x [lindex $place 0]
+        incr y [lindex $place 1]
+    }
+    set x [expr {$x / [llength $places]}]
+    set y [expr {$y / [llength $places]}]
+    set best [lindex $places 0]
+    foreach place $places {
+        if {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y) <
+            abs([lindex $best 0] - $x) + abs([lindex $best 1] - $y)} { set best $place }
+    }
+    $inst setLocation {*}$best
+    incr moved
+}
+detailed_placement
+puts "clock gates moved beside their registers: $moved"
