@@ -284,8 +284,7 @@ placed-timing:
 
 # own floorplan checks on the placed partition and the flow's settings
 orfs_var = $$($(ORFS) print-$(1) | sed -n 's/^$(1): //p')
-check_floorplan = export CORE_UTILIZATION=$(call orfs_var,CORE_UTILIZATION) \
-    MIN_ROUTING_LAYER=$(call orfs_var,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call orfs_var,MAX_ROUTING_LAYER) $(1) \
+check_floorplan = export MIN_ROUTING_LAYER=$(call orfs_var,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call orfs_var,MAX_ROUTING_LAYER) $(1) \
     PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 && CHECK_ODB=$(CORE_RESULTS)/3_place.odb SYNTH_AREA=$$(awk '/^area/ {print $$2}' $(CORE_BUILD)/synth/results.txt) \
     $(PIN) $(PNR_SCRIPT) scripts/check_floorplan.tcl > $(2) 2>&1; status=$$?; \
     grep -E '^(pass|FAIL|  |FLOORPLAN)' $(2); exit $$status

@@ -21,9 +21,14 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
-# starting utilization of the synthesized cells and macros
+# outline of the partition, and starting utilization of the synthesized cells and macros
+set outline 1943.985
 set planned 52
-if {$::env(CORE_UTILIZATION) != $planned} { fail "CORE_UTILIZATION is $::env(CORE_UTILIZATION), not $planned" }
+if {[um [$die dx]] != $outline || [um [$die dy]] != $outline} {
+    fail [format "outline %.3f x %.3f um is not %.3f um square" [um [$die dx]] [um [$die dy]] $outline]
+} else {
+    pass [format "outline %.3f um square" $outline]
+}
 set start [expr {100.0 * $::env(SYNTH_AREA) / $core_area}]
 if {abs($start - $planned) > 1.0} {
     fail [format "starting utilization %.2f%% is not %d%% within 1 point" $start $planned]

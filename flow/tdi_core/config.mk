@@ -26,9 +26,10 @@ export ADDITIONAL_GDS = $(SRAM_DIR)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds \
 export DONT_USE_CELLS += sg13g2_IOPad*
 
 # floorplan
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 1
-export CORE_MARGIN = 4
+# the outline that 52% starting utilization gave at 32 lags, kept so that the chip's
+# floorplan and pad ring stay as they are; the core snaps to (4.32, 7.56) and (1939.68, 1939.14)
+export DIE_AREA = 0 0 1943.985 1943.985
+export CORE_AREA = 4 4 1939.985 1939.985
 export MAKE_TRACKS = $(TDI_CORE_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(TDI_CORE_FLOW)/route_layers.tcl
 export MIN_ROUTING_LAYER = Metal1

@@ -27,3 +27,8 @@ foreach inst [$block getInsts] {
         break
     }
 }
+
+# the outline grown by 4 um on each side
+set grown [odb::Rect]
+$grown init 0 0 [expr {[[$block getDieArea] xMax] + 8000}] [expr {[[$block getDieArea] yMax] + 8000}]
+$block setDieArea $grown
