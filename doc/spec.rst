@@ -846,9 +846,9 @@ Scan and clock trees
 --------------------
 
 Every flop of ``tdi_core`` becomes its scan twin (``sg13g2_sdfrbpq``) after the
-floorplan. The 6,430 scan flops of the 32-lag design (run synth-2) form eight
-chains, stitched by location after the first global placement, of 803 and 804
-flops with 11 lockup latches in all (run closure-1). Chain i shifts in at
+floorplan. The 6,448 scan flops of release 2.0 form eight chains, stitched by
+location after the first global placement, of 806 flops each, with 10 lockup
+latches in all (run closure-11). Chain i shifts in at
 ``pix_data[i]`` and out at ``out_data[i]``. The output register of
 ``out_data[i]`` is the last flop of the chain, so no scan mux follows the
 output registers. The shift enable is the ``scan_shift`` net of ``clk_rst``
@@ -905,6 +905,10 @@ buffer stands at the pin and its trunk runs down the centre channel to the
 first branch point in the middle of the die, from which the tree branches to the
 bands and spines. Leaves drive at most eight sinks, the kit's fanout limit.
 ``pix_clk`` and ``spi_sclk`` get trees of their own behind their clock muxes.
+The clock gates of section Power are branch points of the core tree. Before the
+tree is built, each gate is moved beside the register nearest the middle of
+those that it clocks, and the tree builder then gives each gate a sub-tree of
+its own, without copying gates.
 The muxes' test inputs, which take ``core_clk`` in test mode, are held out of
 the build and then hung on the core tree at the point where the core clock
 reaches the pixel and SPI registers at about the mean time of the core
