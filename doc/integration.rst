@@ -432,35 +432,40 @@ model the functional mode, and ``shift`` across both levels is timed flat on the
 netlists and SPEF of both levels. A top times its pins with the real latencies
 that the Liberty views carry.
 
-.. figures from run closure-9
+.. figures from run closure-11
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
-     - closure-9
+     - closure-11 (release 2.0)
    * - setup slack, ``func`` and ``bist``
      - 0 ns
-     - slow +0.547, typ +0.368, fast +0.268 ns
+     - slow +0.188, typ +0.172, fast +0.157 ns
    * - hold slack, ``func`` and ``bist``
      - 0 ns
-     - slow +0.366, typ +0.214, fast +0.103 ns
+     - slow +0.351, typ +0.199, fast +0.116 ns
    * - setup slack, ``shift``
      - 0 ns
-     - slow +2.519, typ +4.575, fast +5.750 ns
+     - slow +4.661, typ +5.839, fast +6.461 ns
    * - hold slack, ``shift``
      - 0 ns
-     - slow +0.324, typ +0.176, fast +0.083 ns
-   * - power
-     -
-     - 67.4 mW
+     - slow +0.351, typ +0.199, fast +0.116 ns
+   * - power at the workload, typical corner
+     - goal 57.0 mW
+     - 35.9 mW (67.4 mW at release 1.2)
    * - static drop
      - 2% of 1.2 V
-     - ``VDD`` 0.113%, ``VSS`` 0.108%
+     - ``VDD`` 0.112%, ``VSS`` 0.099%
    * - placed cells
      -
-     - 42,742
+     - 43,049
+
+Release 2.0 changes no port, pin, outline or supply of the partition. Its power
+falls by the clock gates and skipped SRAM accesses of the specification's
+section Power, which change no output in any cycle. Its Liberty views carry the
+new clock latencies, which the chip top's tree allows for.
 
 Hand-off set
 ------------
