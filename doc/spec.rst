@@ -807,8 +807,15 @@ history pass (44% of the cycles).
 The estimates add up to about 29 mW, less the clock gates' own power of about
 2 uW each, and the tree below a closed gate saves a further share of the
 clock network that is not counted here. The memory figures follow the
-analysis's way of counting the tables, described above. The result is given in
-the Power record of release 2.0.
+analysis's way of counting the tables, described above.
+
+Run closure-11, the build of release 2.0, measured 35.95 mW for the partition
+and 45.25 mW for the chip. The bank macros fell by 16.3 mW, the correlator by
+5.9 mW, the bank registers by 3.6 mW, the five frame-rate units by 2.3 mW and the
+interpolator by 0.3 mW, each near its estimate. The clock network and the
+repair buffers at the partition's top level, which the estimates leave out,
+fell by 3.0 mW, because the tree below a closed gate idles and the tree has a
+third fewer buffers.
 
 Every gate is an instance of the clock gate wrapper, a latch-based gate
 (``sg13g2_slgcp_1``) whose test enable is ``scan_shift``, so every gate is open
@@ -918,8 +925,9 @@ pin, on two leaf buffers of one net.
 
 Each SRAM macro has a sub-tree of its own, one buffer that drives its clock and
 BIST clock pins. It is hung on the core tree where the macro is clocked about
-0.4 ns ahead of the mean of its capture flops, which gives the read path that
-time and covers most of the macros' input hold. ``make sram-paths`` reports the
+0.4 ns ahead of the mean of its capture flops (0.36 to 0.55 ns in run
+closure-11, where the capture flops sit behind their bank's capture gate), which
+gives the read path that time and covers most of the macros' input hold. ``make sram-paths`` reports the
 lead and the setup slack of every address, data and read pin group against the
 0.4 ns margin, and fails where one is under.
 
