@@ -10,9 +10,11 @@ pin placed opposite it. Pins, protocols and registers are given in
 "Tignish-TDI interface", the lead of each signal and supply in "Tignish-TDI bond
 list", section Leads, and the processing in "Tignish-TDI specification".
 
-Run closure-9, a whole ``make signoff`` at commit 94ea136 (release 1.2), passed
-the sign-off of both levels and every own check of the project. Each table of
-figures names
+Run closure-11, a whole ``make signoff`` at commit 4f90168 (release 2.0),
+passed the sign-off of the partition and every own check of the project. The
+chip top passed every check of its sign-off but the mutant draw (see Known
+limits). Release 1.2 (commit 94ea136, run closure-9) passed both levels.
+Each table of figures names
 in its source the run that gave it, as recorded in Runs.
 
 Supplies and pads
@@ -104,7 +106,7 @@ I/O filler cells.
 The static drop of the top was analysed by the sign-off with the partition's
 power from its own run.
 
-.. figures from run closure-9
+.. figures from run closure-11
 
 .. list-table::
    :header-rows: 1
@@ -114,10 +116,10 @@ power from its own run.
      - measured
    * - ``VDD``
      - 1% of 1.2 V
-     - 0.39%
+     - 0.21%
    * - ``VSS``
      - 1% of 1.2 V
-     - 0.35%
+     - 0.19%
 
 The partition's share of the drop and its power are given under Reuse of
 tdi_core.
@@ -265,14 +267,16 @@ In run closure-1 the top missed output setup by 0.044 ns on
 ``out_line_valid``, before it buffered each partition output that drives a
 pad. In run closure-4 it missed output setup by 0.051 ns on ``out_data[7]``,
 which the partition's budget on the sort outputs and their port buffers now
-cover (specification, section Partition budgets). In run closure-9 the top's
+cover (specification, section Partition budgets). In run closure-11 the top's
 sign-off passed all 51 slack items, with its worst setup path at
-``out_line_valid`` in the slow corner. The sign-off times
+``out_line_valid`` in the slow corner, 0.108 ns against 0.457 ns in release
+1.2, because the partition's ``out_clk`` output path is 0.34 ns shorter while
+its data outputs stay as they were. The sign-off times
 the top on the partition's Liberty views, and the flat timing of both levels
 is the project's own check. The ``bist`` mode has the functional timing with
 ``scan_en`` held high, and its flat figures equal those of ``func``.
 
-.. figures from run closure-9
+.. figures from run closure-11
 
 .. list-table::
    :header-rows: 1
@@ -283,24 +287,24 @@ is the project's own check. The ``bist`` mode has the functional timing with
      - hold
    * - top, on the partition's Liberty views
      - every mode and corner
-     - +0.457 ns
-     - +0.680 ns
+     - +0.108 ns
+     - +0.581 ns
    * - flat, both levels
      - ``func``, slow
-     - +0.603 ns
-     - +0.320 ns
+     - +0.255 ns
+     - +0.346 ns
    * - flat, both levels
      - ``func``, fast
-     - +0.775 ns
-     - +0.127 ns
+     - +0.645 ns
+     - +0.116 ns
    * - flat, both levels
      - ``shift``, slow
-     - +0.493 ns
-     - +0.320 ns
+     - +2.864 ns
+     - +0.346 ns
    * - flat, both levels
      - ``shift``, fast
-     - +4.912 ns
-     - +0.112 ns
+     - +5.826 ns
+     - +0.116 ns
 
 Test
 ----
@@ -345,13 +349,13 @@ shift cycle.
      - ``pix_data[7]``, 8
      - ``out_data[7]``, 68
 
-The chains were traced on the routed layout, where they hold 803 or 804 flops
-each and 10 lockup latches in all, and a shift simulation of the routed chip
-passed through every chain (run closure-9).
+The chains were traced on the routed layout, where they hold 806 flops each
+and 10 lockup latches in all, and a shift simulation of the routed chip passed
+through every chain (run closure-11).
 
 ``test_mode`` must be raised before ``scan_en``, because a rising ``scan_en``
 with ``test_mode`` low starts memory BIST. With both high the chains shift at
-each rising edge of ``core_clk`` at 25 MHz, and 804 shift cycles load or unload
+each rising edge of ``core_clk`` at 25 MHz, and 806 shift cycles load or unload
 the longest chain (specification, section Scan and clock trees). Capture is
 taken with ``scan_en`` low and ``test_mode`` high, on ``core_clk`` at 25 MHz, at
 which every capture path is timed, including those between the three clock
@@ -373,7 +377,7 @@ high and is the OR of the nine fail flags, which ``BIST_FAIL`` gives one by one.
 be shown on a sound part. A part passes when ``bist_done`` is high and
 ``bist_fail`` low.
 
-.. figures from run closure-9
+.. figures from run closure-11
 
 .. list-table::
    :header-rows: 1
@@ -533,12 +537,12 @@ Known limits
 ------------
 
 The limits that remain are those that the sign-off's notes and the project's
-own checks show. The own checks of run closure-9 passed. The density of the
+own checks show. The own checks of run closure-11 passed. The density of the
 partition alone and of the top's own area is below the kit's floors on the
 layers listed below, and the chip's sign-off DRC meets those floors over the
 die.
 
-.. figures from run closure-9
+.. figures from run closure-11
 
 .. list-table::
    :header-rows: 1
@@ -547,13 +551,13 @@ die.
      - figure
      - required
    * - Activ density of the partition alone
-     - 32.80% global, 35.86% over the die
+     - 32.87% global, 35.90% over the die
      - 35% global
    * - TopMetal2 density of the partition alone
      - 0%, because the top places the TopMetal2 straps (46.56% over the die)
      - 25% global
    * - GatPoly density of the top's own area, outside the partition
-     - 7.36%, 15.25% over the die
+     - 7.36%, 15.22% over the die
      - 15%
    * - metal fill
      - placed in the GDS alone, so the extraction of both levels holds no fill
@@ -562,18 +566,14 @@ die.
        (``make drc-extra``, ``make tignish-drc-extra``)
      - partition: 4 markers (``M2.c1``) inside the kit's SRAM cell
        ``RM_IHPSG13_2P_ROWDEC7``, none from the latch-up rules (run
-       extra-drc-9). Top: 580 markers, all inside kit cells: the
-       partition's 4 ``M2.c1`` and 576 ``Pad.kR`` (TopVia2 under a pad) in
-       ``bondpad_CDNS_701964819630`` of the kit's ``bondpad_70x70``, 144 in
-       each of its four placements. ``Pad.d1R`` and the latch-up rules
-       report none (run extra-drc-10, 115 minutes on seven threads, the
-       same in a second whole run). One run on four threads without the
-       latch-up rules also reported 3 ``M1.d`` in ``tdi_core``, on Via1
-       Metal1 that lies inside a cell's pin shape, and crashed on exit. The
-       same setting run again reported none, so the deck's deep mode once
-       gave a different result on the same input, for a reason not known
-       (extra-drc-10)
+       extra-drc-11). Top: the run had not ended at this commit
      - no marker outside the kit's cells
+   * - mutants of the chip's draw over all modules
+     - 25 of 30 caught, one under the bar: the correlator's sums of lags 8 to
+       15 without their reset survive, because the clear after every reset
+       empties the sums, and the testbench is locked for release 2.0 (open in
+       the pending list)
+     - 26 of 30
    * - DRC and LVS inside the SRAMs, pad cells, I/O fillers, bond pads and
        corner cells
      - not checked, because the sign-off takes the kit's cells as black boxes
@@ -596,7 +596,7 @@ them with its DRC. The strict antenna deck, in which only a diode counts as
 protection, found no marker on the top's GDS. Each level's sign-off draws its
 own mutants, and the testbench catches the counts below.
 
-.. figures from run closure-9
+.. figures from run closure-11
 
 .. list-table::
    :header-rows: 1
@@ -615,12 +615,16 @@ own mutants, and the testbench catches the counts below.
      - 70%
    * - ``tignish``
      - all modules
-     - 26 of 30 (86.7%)
+     - 25 of 30 (83.3%), open
      - 85%
    * - ``tignish``
      - control logic
-     - 17 of 20 (85.0%)
+     - 16 of 20 (80.0%)
      - 70%
+
+The chip's draw over all modules falls one short of its bar in release 2.0.
+The item stands open in the pending list, with the survivors in "Chip
+testbench", section Surviving mutants.
 
 No pin shows the surviving mutants, for the reasons given in "Chip testbench",
 section Surviving mutants.
