@@ -927,8 +927,8 @@ Each SRAM macro has a sub-tree of its own, one buffer that drives its clock and
 BIST clock pins. It is hung on the core tree where the macro is clocked about
 0.4 ns ahead of the mean of its capture flops (0.36 to 0.55 ns in run
 closure-11, where the capture flops sit behind their bank's capture gate), which
-gives the read path that time and covers most of the macros' input hold. ``make sram-paths`` reports the
-lead and the setup slack of every address, data and read pin group against the
+gives the read path that time and covers most of the macros' input hold.
+``make sram-paths`` reports the lead and the setup slack of every address, data and read pin group against the
 0.4 ns margin, and fails where one is under.
 
 After the tree the functional constraints are read again, and setup and hold

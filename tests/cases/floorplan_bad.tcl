@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# the outline grown by 4 um on each side
+# the outline grown by 8 um to the north and east
 set grown [odb::Rect]
 $grown init 0 0 [expr {[[$block getDieArea] xMax] + 8000}] [expr {[[$block getDieArea] yMax] + 8000}]
 $block setDieArea $grown
