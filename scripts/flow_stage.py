@@ -42,6 +42,8 @@ LATER = {
     "FILL_CELLS": "5_3_fillcell",
     "SCAN_CHAINS_TCL": "3_3_place_gp",
     "EAST_CLUSTER_TCL": "3_3_place_gp",
+    "OUT_CLK_LAG_TCL": "3_3_place_gp",
+    "OUT_CLK_CHAIN_NS": "3_3_place_gp",
 }
 HOOKS = {
     "FLOORPLAN": "2_1_floorplan",

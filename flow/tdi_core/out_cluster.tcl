@@ -4,7 +4,7 @@ set core [$block getCoreArea]
 set gap [expr {round(6.0 * $units)}]
 
 # the output registers and the out_clk divider stand together beside the out_clk pin, so that one
-# small sub-tree clocks them and the forwarded clock stays within 0.3 ns of its data
+# small sub-tree clocks them, and the lag of the forwarded clock behind its data comes from the lag chain
 set east {}
 foreach inst [$block getInsts] {
     if {[string match "u_out.out_*" [$inst getName]] && [$inst findITerm CLK] ne "NULL"} { lappend east $inst }

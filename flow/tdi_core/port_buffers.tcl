@@ -48,3 +48,6 @@ if {[llength $sized] != 11} {
     utl::error FLW 742 "[llength $sized] sort outputs sized, 11 expected"
 }
 puts "sort output buffers sized to sg13g2_buf_8: [join $sized {, }]"
+
+# out_clk lag chain
+source $::env(OUT_CLK_LAG_TCL)

@@ -1,0 +1,67 @@
+# The forwarded out_clk lags its data at the pins by design: a chain of delay cells between the
+# divider register and the out_clk port buffer (specification, section Forwarded clock budget).
+# The chain's length follows from its delay at the slow corner, measured here by the timer stage by
+# stage, against OUT_CLK_CHAIN_NS. Its cells are kept from sizing and removal by repair, and they
+# stand beside the port buffer in the east cluster.
+set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set ::out_clk_chain_cell sg13g2_dlygate4sd3_1
+set target [expr {double($::env(OUT_CLK_CHAIN_NS))}]
+
+proc ::out_clk_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc ::out_clk_pin {iterm} { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+
+proc ::out_clk_arrival {iterm} {
+    set value [get_property [::out_clk_pin $iterm] arrival_max_rise]
+    if {![string is double -strict $value]} {
+        utl::error FLW 751 "no arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return $value
+}
+
+# port buffer, then the divider register that feeds it
+set bterm [$block findBTerm out_clk]
+if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { utl::error FLW 752 "no out_clk port net" }
+set buffer_out [::out_clk_driver [$bterm getNet]]
+if {$buffer_out eq "" || ![string match "sg13g2_buf_*" [[[$buffer_out getInst] getMaster] getName]]} {
+    utl::error FLW 753 "out_clk is not driven by a port buffer"
+}
+set port_buffer [$buffer_out getInst]
+set buffer_in [$port_buffer findITerm A]
+set divider_q [::out_clk_driver [$buffer_in getNet]]
+if {$divider_q eq "" || [[$divider_q getInst] findITerm CLK] eq "NULL"
+    || ![string match "u_out.out_clk*" [[$divider_q getInst] getName]]} {
+    utl::error FLW 754 "the out_clk port buffer is not fed by the divider register"
+}
+set box [$port_buffer getBBox]
+set location [list [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}]]
+
+# stages are added one at a time, each measured at the slow corner (the late arrival over the
+# loaded corners), while one more brings the chain nearer the target
+proc ::out_clk_stage {index location buffer_in} {
+    set stage [insert_buffer -buffer_cell $::out_clk_chain_cell \
+        -load_pins [::out_clk_pin $buffer_in] -location $location \
+        -buffer_name out_clk_lag$index -net_name out_clk_lag${index}_net]
+    set_dont_touch $stage
+    return $stage
+}
+set base [::out_clk_arrival $buffer_in]
+set chain 0.0
+set count 0
+set stage_delay 0.0
+while {$count == 0 || $chain + $stage_delay / 2.0 < $target} {
+    if {$count >= 16} { utl::error FLW 755 "out_clk lag: 16 stages reach only $chain ns" }
+    ::out_clk_stage $count $location $buffer_in
+    incr count
+    set stage_delay [expr {[::out_clk_arrival $buffer_in] - $base - $chain}]
+    if {$stage_delay <= 0.0} { utl::error FLW 756 "out_clk lag: stage $count measured at $stage_delay ns" }
+    set chain [expr {$chain + $stage_delay}]
+}
+puts [format "out_clk lag: %d stages of %s, %.3f ns at the slow corner against %.3f ns" \
+    $count $::out_clk_chain_cell $chain $target]
