@@ -590,14 +590,55 @@ Forwarded clock budget
 ----------------------
 
 The east data is launched at the core edge where ``out_clk`` falls and is
-sampled at the next rising edge, one core period later. The period of 8.695 ns
-less the 7.5 ns output delay leaves 1.2 ns. Less 0.25 ns of uncertainty and 5%
-of the two pad paths of about 4.2 ns each, about 0.3 ns remains for skew between
-data and clock. The output registers and the divider therefore share one leaf
-cluster beside the east pads, and no logic follows the output registers. The
-same-edge hold check is met by construction, because data never changes at an
-edge where ``out_clk`` rises, which a testbench assertion checks in every run,
-and the constraints carry that as a written hold exception.
+sampled at the next rising edge of ``out_clk``, one core period later. Data
+and clock leave through the same output pad. Hold is checked against the
+rising edge one core period before the launch, because data never changes at
+an edge where ``out_clk`` rises. A testbench assertion checks that in every
+run, and the constraints carry it as a written hold exception.
+
+If ``out_clk`` reaches its pin a time L after the data that it samples, the
+board's setup of 7.5 ns and hold of 1.5 ns leave these slacks, with the core
+period P = 8.695 ns, the uncertainties of 0.25 ns (setup) and 0.05 ns (hold),
+and d for the 5% derate of the two pad paths::
+
+    setup = P - 7.5 - 0.25 + L - d
+    hold  = P - 1.5 - 0.05 - L - d
+
+The two are equal at L = (7.5 - 1.5 + 0.25 - 0.05) / 2 = 3.1 ns, where each
+is about 4.0 ns less the derate. A lag built of cells cannot stay at 3.1 ns at
+every corner, because a cell's delay at the fast corner is about 0.45 of its
+delay at the slow corner. The lag is therefore sized on the slacks that the
+chip had without one (closure-11), where ``out_clk`` reached its pin about
+0.8 ns before its data:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup
+     - hold
+   * - slow
+     - 0.108 ns
+     - 6.286 ns
+   * - fast
+     - 0.582 ns
+     - 6.559 ns
+
+A delay D at the slow corner adds D to the slow setup slack and about 0.45 D
+to the fast one, and takes as much from hold. The least of the four slacks is
+largest where the slow corner's hold equals the fast corner's setup::
+
+    6.286 - D = 0.582 + 0.45 D,  so D = 3.9 ns
+
+That leaves about 2.3 ns of slow hold and fast setup, 4.0 ns of slow setup
+and 4.8 ns of fast hold. The partition places a chain of delay cells
+(``sg13g2_dlygate4sd3_1``) between the ``out_clk`` divider and its port
+buffer. The flow adds stages one at a time, measures each with the timer at
+the slow corner, and stops nearest 3.9 ns (flow setting ``OUT_CLK_CHAIN_NS``).
+The chain is kept from sizing and removal by repair. The output registers, the
+divider and the chain share one leaf cluster beside the east pads, and no logic
+follows the output registers, so the lag comes from the chain and not from
+repair.
 
 Floorplan
 ---------
