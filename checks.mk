@@ -83,3 +83,21 @@ flat-timing:
 
 flat-timing-bad:
 	@$(MAKE) --no-print-directory tignish-flat-timing-bad TIGNISH_SIGNOFF=$(abspath $(BUILD))/signoff/tignish
+
+# setup and hold at the sort port against the forwarded out_clk, both levels, every corner
+SORT_PORT = python3 scripts/sort_port_report.py
+SORT_PORT_BAD = $(CHECK_BUILD)/sort_port_bad
+.PHONY: sort-port sort-port-bad
+own-checks: sort-port
+own-checks-bad: sort-port-bad
+
+sort-port:
+	@$(SORT_PORT) tignish=$(BUILD)/signoff/tignish/timing tdi_core=$(BUILD)/signoff/tdi_core/timing
+
+# the partition's reports with the out_clk paths taken out of the slow corner's setup report
+sort-port-bad:
+	@rm -rf $(SORT_PORT_BAD) && mkdir -p $(SORT_PORT_BAD)
+	@cp -r $(BUILD)/signoff/tdi_core/timing/func $(SORT_PORT_BAD)/func
+	@sed -i '/clocked by out_clk)/d' $(SORT_PORT_BAD)/func/slow_1p08V_125C/setup.rpt
+	@! $(SORT_PORT) tdi_core=$(SORT_PORT_BAD) 2> $(SORT_PORT_BAD)/reason.txt
+	@cat $(SORT_PORT_BAD)/reason.txt && grep -q 'no path to a port clocked by out_clk' $(SORT_PORT_BAD)/reason.txt

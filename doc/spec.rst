@@ -638,7 +638,9 @@ the slow corner, and stops nearest 3.9 ns (flow setting ``OUT_CLK_CHAIN_NS``).
 The chain is kept from sizing and removal by repair. The output registers, the
 divider and the chain share one leaf cluster beside the east pads, and no logic
 follows the output registers, so the lag comes from the chain and not from
-repair.
+repair. The sort-port check (``make sort-port``) asks for at least 1.0 ns of
+setup and hold at every corner at both levels, so that a chain with half its
+delay, or data moved by a nanosecond, fails it.
 
 Floorplan
 ---------
