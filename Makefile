@@ -58,8 +58,7 @@ help:
 	@echo "make picture           layout picture of the placed partition in runs/"
 	@echo "make picture-routed    layout pictures of the routed partition and of its clock trees in runs/"
 	@echo "make ci-flow           what CI runs for the partition"
-	@echo "make sort-port         setup and hold at the sort port against out_clk, both levels and every corner"
-	@echo "check-placed-bad, check-floorplan-bad, scan-chains-bad, sram-paths-bad, sort-port-bad, density-bad and drc-extra-bad run the checks on spoiled inputs"
+	@echo "check-placed-bad, check-floorplan-bad, scan-chains-bad, sram-paths-bad, density-bad and drc-extra-bad run the checks on spoiled inputs"
 	@echo "and pass when they fail"
 
 # synthesis
