@@ -1,8 +1,10 @@
 import argparse
+import itertools
 import json
 import math
 import re
 import sys
+import tomllib
 from collections import defaultdict
 from pathlib import Path
 
@@ -13,6 +15,9 @@ MACRO_PINS = ("A_MEN", "A_WEN", "A_REN", "B_MEN", "B_WEN", "B_REN", "A_BIST_EN",
 TOP_GROUPS = 40
 TOP_LEVEL = "(top level)"
 CATEGORIES = ("sequential", "combinational", "clock", "macro")
+ROLES = ("MEN", "WEN", "REN")
+SHARE_TOLERANCE = 1e-5
+ACCESSES = ((True, True, False), (True, False, True), (True, True, True))
 
 
 class Rejected(Exception):
@@ -86,17 +91,17 @@ def read_instances(path):
     return instances
 
 
-def read_liberty(path):
+def parse_liberty(path):
     token = re.compile(r'/\*.*?\*/|"(?:[^"\\]|\\.)*"|\\\n|[{}();:,]|[^\s{}();:,"]+', re.S)
     tokens = [item for item in token.findall(read(path)) if not item.startswith("/*") and item != "\\\n"]
-    cells = {}
-    stack = []
+    root = {"type": None, "arguments": [], "attributes": {}, "complex": defaultdict(list), "groups": []}
+    stack = [root]
     position = 0
     while position < len(tokens):
         item = tokens[position]
         following = tokens[position + 1] if position + 1 < len(tokens) else ""
         if item == "}":
-            if not stack:
+            if len(stack) == 1:
                 raise Rejected(f"{path}: unbalanced braces")
             stack.pop()
             position += 1
@@ -105,32 +110,143 @@ def read_liberty(path):
                 close = tokens.index(")", position)
             except ValueError:
                 raise Rejected(f"{path}: unclosed group {item}")
-            argument = tokens[position + 2].strip('"') if close > position + 2 else ""
+
+            # a bus pin name such as A_ADDR[8:0] comes apart at its colon
+            arguments = [""]
+            for part in tokens[position + 2:close]:
+                if part == ",":
+                    arguments.append("")
+                else:
+                    arguments[-1] += part.strip('"')
+            if arguments == [""]:
+                arguments = []
             position = close + 1
             if position < len(tokens) and tokens[position] == "{":
-                stack.append((item, argument))
+                group = {"type": item, "arguments": arguments, "attributes": {}, "complex": defaultdict(list),
+                         "groups": []}
+                stack[-1]["groups"].append(group)
+                stack.append(group)
                 position += 1
-                if item == "cell" and len(stack) == 2:
-                    cells[argument] = {"kind": None, "pins": {}}
-                elif item in ("ff", "latch") and len(stack) == 3 and stack[1][0] == "cell":
-                    cells[stack[1][1]]["kind"] = cells[stack[1][1]]["kind"] or item
-                elif item == "pin" and len(stack) == 3 and stack[1][0] == "cell":
-                    cells[stack[1][1]]["pins"][argument] = {}
-            elif position < len(tokens) and tokens[position] == ";":
-                position += 1
+            else:
+                stack[-1]["complex"][item].append(arguments)
+                if position < len(tokens) and tokens[position] == ";":
+                    position += 1
         elif following == ":":
             value = tokens[position + 2].strip('"') if position + 2 < len(tokens) else ""
+            stack[-1]["attributes"][item] = value
             position += 3
             if position < len(tokens) and tokens[position] == ";":
                 position += 1
-            if len(stack) == 3 and stack[1][0] == "cell" and stack[2][0] == "pin":
-                cells[stack[1][1]]["pins"][stack[2][1]][item] = value
-            elif len(stack) == 2 and stack[1][0] == "cell" and item == "clock_gating_integrated_cell":
-                cells[stack[1][1]]["kind"] = "clock gate"
         else:
             position += 1
-    if stack:
+    if len(stack) > 1:
         raise Rejected(f"{path}: unbalanced braces")
+    libraries = [group for group in root["groups"] if group["type"] == "library"]
+    if len(libraries) != 1:
+        raise Rejected(f"{path}: expected one library group, found {len(libraries)}")
+    return libraries[0]
+
+
+def subgroups(group, kind):
+    return [child for child in group["groups"] if child["type"] == kind]
+
+
+def read_liberty(path):
+    cells = {}
+    for group in subgroups(parse_liberty(path), "cell"):
+        kinds = [child["type"] for child in group["groups"] if child["type"] in ("ff", "latch")]
+        if "clock_gating_integrated_cell" in group["attributes"]:
+            kinds.insert(0, "clock gate")
+        pins = {pin["arguments"][0]: pin["attributes"] for pin in subgroups(group, "pin") if pin["arguments"]}
+        cells[group["arguments"][0]] = {"kind": kinds[0] if kinds else None, "pins": pins}
+    if not cells:
+        raise Rejected(f"{path} holds no cell")
+    return cells
+
+
+def unit_value(text, units, where):
+    match = re.fullmatch(r"(\d+(?:\.\d+)?)\s*([a-zA-Z]+)", text or "")
+    if not match or match.group(2).lower() not in units:
+        raise Rejected(f"{where}: cannot read the unit '{text}'")
+    return float(match.group(1)) * units[match.group(2).lower()]
+
+
+def scalar_energy(power, kind, where):
+    tables = subgroups(power, kind)
+    if len(tables) != 1:
+        raise Rejected(f"{where} has {len(tables)} {kind} tables instead of one")
+    template = tables[0]["arguments"][0] if tables[0]["arguments"] else ""
+    values = tables[0]["complex"].get("values")
+
+    # an indexed table would need the clock's slew at the macro, which the activity does not give
+    if template != "scalar" or "index_1" in tables[0]["complex"]:
+        raise Rejected(f"{where}: {kind} uses the template '{template}', not a single scalar value")
+    if not values or len(values) != 1 or len(values[0]) != 1:
+        raise Rejected(f"{where}: {kind} does not hold exactly one value")
+    return number(values[0][0], f"{where}, {kind}")
+
+
+def read_sram_liberty(path):
+    library = parse_liberty(path)
+    load_unit = library["complex"].get("capacitive_load_unit")
+    if not load_unit or len(load_unit[0]) != 2:
+        raise Rejected(f"{path} has no capacitive_load_unit")
+    farad = number(load_unit[0][0], f"{path}, capacitive_load_unit") * \
+        unit_value(f"1 {load_unit[0][1]}", {"ff": 1e-15, "pf": 1e-12}, f"{path}, capacitive_load_unit")
+    volt = unit_value(library["attributes"].get("voltage_unit"), {"mv": 1e-3, "v": 1.0}, f"{path}, voltage_unit")
+    watt = unit_value(library["attributes"].get("leakage_power_unit"),
+                      {"pw": 1e-12, "nw": 1e-9, "uw": 1e-6, "mw": 1e-3, "w": 1.0}, f"{path}, leakage_power_unit")
+    joule = farad * volt * volt
+
+    cells = {}
+    for group in subgroups(library, "cell"):
+        cell = group["arguments"][0]
+        leakage = group["attributes"].get("cell_leakage_power")
+        if leakage is None:
+            raise Rejected(f"{path}: {cell} has no cell_leakage_power")
+        ports = {}
+        for pin in subgroups(group, "pin"):
+            if pin["attributes"].get("clock") != "true":
+                continue
+            clock = pin["arguments"][0]
+            where = f"{path}: {cell} pin {clock}"
+            states = {}
+            roles = None
+            for power in subgroups(pin, "internal_power"):
+                when = power["attributes"].get("when")
+                if when is None:
+                    raise Rejected(f"{where} has an internal_power without a when condition")
+                literals = {}
+                for term in when.split("&"):
+                    match = re.fullmatch(r"\s*(!?)\s*(\w+)\s*", term)
+                    if not match or match.group(2) in literals:
+                        raise Rejected(f"{where}: cannot read the condition '{when}'")
+                    literals[match.group(2)] = not match.group(1)
+                named = {}
+                for name in literals:
+                    role = next((role for role in ROLES if name.endswith(role)), None)
+                    if role is None or role in named:
+                        raise Rejected(f"{where}: the condition '{when}' is not one of select, write and read")
+                    named[role] = name
+                if len(named) != len(ROLES) or (roles is not None and named != roles):
+                    raise Rejected(f"{where}: the condition '{when}' names other pins than the ones before it")
+                roles = named
+                state = tuple(literals[roles[role]] for role in ROLES)
+                if state in states:
+                    raise Rejected(f"{where}: two internal_power groups for '{when}'")
+                states[state] = (scalar_energy(power, "rise_power", f"{where}, when '{when}'") +
+                                 scalar_energy(power, "fall_power", f"{where}, when '{when}'")) * joule
+            if roles is None:
+                raise Rejected(f"{where} has no internal_power")
+            for state in itertools.product((False, True), repeat=len(ROLES)):
+                if state not in states:
+                    text = " & ".join(("" if high else "!") + roles[role] for role, high in zip(ROLES, state))
+                    raise Rejected(f"{where} has no internal_power for {text}")
+            ports[clock] = {"pins": roles, "energy": states}
+        if not ports:
+            raise Rejected(f"{path}: {cell} has no clock pin with internal power")
+        cells[cell] = {"ports": ports, "leakage_w": number(leakage, f"{path}: {cell}, cell_leakage_power") * watt,
+                       "path": path}
     if not cells:
         raise Rejected(f"{path} holds no cell")
     return cells
@@ -228,6 +344,38 @@ def read_activity(path):
     return activity
 
 
+def state_shares(duties, nets, where):
+    for role, duty in duties.items():
+        if not 0 <= duty <= 1:
+            raise Rejected(f"{where}: the duty {duty} of {role} lies outside 0 to 1")
+    changing = defaultdict(list)
+    for role in ROLES:
+        if 0 < duties[role] < 1:
+            changing[nets[role]].append(role)
+
+    # pins on one net, or held, give the states exactly
+    if len(changing) <= 1:
+        roles = next(iter(changing.values()), [])
+        duty = duties[roles[0]] if roles else 0.0
+        if any(abs(duties[role] - duty) > SHARE_TOLERANCE for role in roles):
+            raise Rejected(f"{where}: pins on one net have different duties")
+        low = tuple(duties[role] == 1 for role in ROLES)
+        high = tuple(duties[role] == 1 or role in roles for role in ROLES)
+        shares = defaultdict(float)
+        shares[low] += 1 - duty
+        shares[high] += duty
+        return dict(shares), "one net" if len(roles) > 1 else "held pins" if not roles else "one pin"
+
+    # on separate nets the duties give the states only if the select is high exactly with an enable
+    select, write, read = (duties[role] for role in ROLES)
+    shares = {(False, False, False): 1 - select, (True, True, False): select - read,
+              (True, False, True): select - write, (True, True, True): write + read - select}
+    if min(shares.values()) < -SHARE_TOLERANCE:
+        raise Rejected(f"{where}: duties of select {select}, write {write} and read {read} cannot hold a select "
+                       f"that is high exactly when an enable is")
+    return {state: max(share, 0.0) for state, share in shares.items()}, "MEN = WEN | REN"
+
+
 def unit_of(name):
     return name.split(".", 1)[0] if "." in name else TOP_LEVEL
 
@@ -268,6 +416,10 @@ def percent(value):
     return f"{100 * value:.1f}"
 
 
+def listed(names):
+    return ", ".join(names[:-1]) + " and " + names[-1] if len(names) > 1 else "".join(names)
+
+
 def heading(text, mark):
     return [text, mark * len(text), ""]
 
@@ -285,6 +437,9 @@ def paragraph(text):
 parser = argparse.ArgumentParser()
 parser.add_argument("folder", help="sign-off folder of one partition, e.g. build/signoff/tdi_core")
 parser.add_argument("--liberty", required=True, help="standard-cell Liberty, for the kind and pins of each cell")
+parser.add_argument("--sram-liberty", action="append", default=[],
+                    help="SRAM Liberty, for each macro's energy per access and leakage; may be repeated")
+parser.add_argument("--goals", help="sign-off configuration whose power_mw goal the table-based figure is set against")
 parser.add_argument("--netlist", help="default: FOLDER/layout/final.v")
 parser.add_argument("--clock", default="core_clk")
 parser.add_argument("--out", help="file for the tables; default: standard output")
@@ -387,12 +542,107 @@ try:
         raise Rejected(f"{activity_path} gives no toggle rate for the clock port {args.clock}")
     cycles = clock_rate[0] / 2
 
+    # macros at the Liberty's energy per access
+    sram_cells = {}
+    for path in args.sram_liberty:
+        for cell, data in read_sram_liberty(path).items():
+            if cell in sram_cells:
+                raise Rejected(f"{cell} is in both {sram_cells[cell]['path']} and {path}")
+            sram_cells[cell] = data
+
+    def activity_of(name, pin):
+        value = activity.get(f"{name}.{pin}")
+        if value is None:
+            raise Rejected(f"{activity_path} gives no activity for {name}.{pin}")
+        return value
+
+    macros = sorted(name for name in instances if kinds[name] == "macro")
+    if not macros:
+        raise Rejected(f"{netlist_path} holds no macro, so there is no table-based figure")
+    access_rows = []
+    idle_ports = []
+    macro_figures = {}
+    for name in macros:
+        cell = instances[name]["cell"]
+        if cell not in sram_cells:
+            raise Rejected(f"no SRAM Liberty given holds {cell}, the cell of {name}")
+        connected = netlist[name][1]
+        access_mw = 0.0
+        for clock, port in sram_cells[cell]["ports"].items():
+            where = f"{name}.{clock}"
+            if len(connected.get(clock, [])) != 1:
+                raise Rejected(f"{netlist_path}: {where} is not connected to one net")
+            edges = activity_of(name, clock)[0] / 2
+            if abs(edges - cycles) > 1e-3 * cycles:
+                raise Rejected(f"{where} sees {edges:.5g} rising edges per second against {cycles:.5g} cycles of "
+                               f"{args.clock}, so its duties do not count its accesses")
+            duties = {}
+            nets = {}
+            for role, pin in port["pins"].items():
+                if len(connected.get(pin, [])) != 1:
+                    raise Rejected(f"{netlist_path}: {name}.{pin} is not connected to one net")
+                nets[role] = connected[pin][0]
+                duties[role] = activity_of(name, pin)[1]
+            shares, source = state_shares(duties, nets, where)
+            port_mw = sum(share * port["energy"][state] for state, share in shares.items()) * cycles * 1e3
+            access_mw += port_mw
+            rates = [shares.get(state, 0.0) * cycles for state in ACCESSES]
+            if not port_mw and not any(rates):
+                idle_ports.append(clock)
+                continue
+            access_rows.append([name, clock, source,
+                                *(text for state, rate in zip(ACCESSES, rates)
+                                  for text in (f"{rate / 1e6:.3f}", f"{port['energy'][state] * 1e12:.2f}")),
+                                f"{port_mw:.3f}"])
+        leakage_mw = sram_cells[cell]["leakage_w"] * 1e3
+        macro_figures[name] = {"access": access_mw, "leakage": leakage_mw, "table": access_mw + leakage_mw}
+    idle_energy = max(energy for cell in {instances[name]["cell"] for name in macros}
+                      for port in sram_cells[cell]["ports"].values()
+                      for state, energy in port["energy"].items() if state not in ACCESSES)
+    signoff_macros_mw = sum(instances[name]["total_w"] for name in macros)
+    table_macros_mw = sum(figure["table"] for figure in macro_figures.values())
+    table_based_mw = signoff["power_mw"] - signoff_macros_mw + table_macros_mw
+
+    goal_mw = None
+    if args.goals:
+        try:
+            goals = tomllib.loads(read(args.goals)).get("goal", [])
+        except tomllib.TOMLDecodeError as error:
+            raise Rejected(f"{args.goals}: {error}")
+        limits = [goal.get("max") for goal in goals if isinstance(goal, dict) and goal.get("figure") == "power_mw"]
+        if len(limits) != 1 or isinstance(limits[0], bool) or not isinstance(limits[0], (int, float)):
+            raise Rejected(f"{args.goals} has no single power_mw goal with a max")
+        goal_mw = float(limits[0])
+
     output = heading(f"Power breakdown of {top}", "=")
     output += paragraph(
         f"Read: {report_path}, {instances_path}, {activity_path}, {netlist_path}; cell kinds and pins from "
-        f"{args.liberty}. Power is the sign-off's own per-instance figure; nothing was recomputed. "
+        f"{args.liberty}. Power is the sign-off's own per-instance figure, except for the macros in the "
+        f"table-based figure. "
         f"{args.clock} toggles {clock_rate[0]:.5g} times per second in the workload, {cycles / 1e6:.3f} million "
         f"cycles per second.")
+
+    # both figures
+    output += heading("Partition power, at the sign-off and at the SRAM tables", "-")
+    output += table(["figure", "mW"], [
+        ["sign-off figure, report.json power_mw", milliwatts(signoff["power_mw"])],
+        [f"less the sign-off's macros ({len(macros)})", f"-{milliwatts(signoff_macros_mw)}"],
+        ["plus the same macros at the Liberty's energy per access, with leakage", f"+{milliwatts(table_macros_mw)}"],
+        ["table-based figure", milliwatts(table_based_mw)],
+    ])
+    output += paragraph(
+        f"Both are estimates at the typical corner. The sign-off weights each state of a RAM port by the product "
+        f"of its pins' duties, which counts a port whose select and enable share a net at its duty squared. The "
+        f"table-based figure counts each macro's reads and writes instead at the energy that its SRAM Liberty "
+        f"({', '.join(args.sram_liberty)}) gives for one access, with the cell's leakage, in place of the sign-off's "
+        f"figure for that macro. Every other instance keeps the sign-off's figure. The macros are taken apart under "
+        f"Macros at the Liberty's energy per access.")
+    if goal_mw is not None:
+        verdict = (f"exceeds it by {table_based_mw - goal_mw:.3f} mW" if table_based_mw > goal_mw
+                   else f"lies {goal_mw - table_based_mw:.3f} mW under it")
+        output += paragraph(
+            f"The goal in {args.goals} is power_mw at most {goal_mw} mW, and the sign-off judges it on its own "
+            f"figure. The table-based figure, {table_based_mw:.3f} mW, {verdict}.")
 
     # by unit
     def unit_row(label, unit):
@@ -497,19 +747,53 @@ try:
         for column in ("internal_w", "switching_w", "total_w"):
             macro_sum[column] += row[column]
     output += heading("Power by macro", "-")
-    if macro_rows:
-        output += table(["macro", "cell", "internal mW", "switching mW", "total mW", *MACRO_PINS],
-                        macro_rows,
-                        ["total", "", milliwatts(macro_sum["internal_w"]), milliwatts(macro_sum["switching_w"]),
-                         milliwatts(macro_sum["total_w"]), *([""] * len(MACRO_PINS))], text_columns=2)
-        output += paragraph(
-            "Cell names are shown without ``RM_IHPSG13_`` and ``_bm_bist``. Pin columns give each pin's duty in per cent: the share of the workload's time in which the "
-            "simulator saw it high. The kit's RAM pins are active high, so MEN is the share in which a port is "
-            "selected, WEN and REN the share in which it is set to write or read; for a pin that changes only "
-            "at clock edges this is also the share of cycles. BIST_EN high hands the port to the BIST pins. "
-            "A dash is a pin that the macro does not have or that is not connected.")
-    else:
-        output += paragraph("The netlist holds no macro.")
+    output += table(["macro", "cell", "internal mW", "switching mW", "total mW", *MACRO_PINS],
+                    macro_rows,
+                    ["total", "", milliwatts(macro_sum["internal_w"]), milliwatts(macro_sum["switching_w"]),
+                     milliwatts(macro_sum["total_w"]), *([""] * len(MACRO_PINS))], text_columns=2)
+    output += paragraph(
+        "Cell names are shown without ``RM_IHPSG13_`` and ``_bm_bist``. Pin columns give each pin's duty in per cent: the share of the workload's time in which the "
+        "simulator saw it high. The kit's RAM pins are active high, so MEN is the share in which a port is "
+        "selected, WEN and REN the share in which it is set to write or read; for a pin that changes only "
+        "at clock edges this is also the share of cycles. BIST_EN high hands the port to the BIST pins. "
+        "A dash is a pin that the macro does not have or that is not connected.")
+
+    # accesses by port and macro
+    output += heading("Macros at the Liberty's energy per access", "-")
+    output += table(["macro", "clock pin", "states from", "writes M/s", "pJ", "reads M/s", "pJ",
+                     "read-writes M/s", "pJ", "mW"], access_rows, text_columns=3)
+    output += paragraph(
+        f"A port is the set of pins that a clock pin's internal_power conditions name: its select (MEN), write "
+        f"enable (WEN) and read enable (REN). The Liberty gives one energy for each of the eight states of these "
+        f"pins at a rising clock edge, and one at a falling edge; an access costs the sum of the two, taken from "
+        f"the scalar rise_power and fall_power tables of that state. A table over index points is rejected. Accesses "
+        f"per second are the share of cycles in the state times {cycles / 1e6:.3f} million cycles per second, "
+        f"since each clock pin here sees one rising edge per cycle of {args.clock} and the pins change only at clock "
+        f"edges. The share comes from the pins' duties. Where the port's changing pins sit on one net (one net) or "
+        f"one pin changes and the others are held (one pin, held pins), the duties give it exactly. Where they "
+        f"sit on separate nets (MEN = WEN | REN), the select is taken to be high exactly when a write or read "
+        f"enable is, so that a read-write share is the sum of the enables' duties less the select's, and duties "
+        f"that cannot hold this are rejected. States without an access, which cost at most "
+        f"{idle_energy * 1e12:.2f} pJ, are counted in mW but not listed."
+        + (f" The other {len(idle_ports)} ports, of the clock pins {listed(sorted(set(idle_ports)))}, spend "
+           f"every cycle of the workload in a state without energy." if idle_ports else ""))
+    figure_rows = []
+    for name in macros:
+        figure = macro_figures[name]
+        figure_rows.append([name, milliwatts(figure["access"]), f"{figure['leakage'] * 1e3:.3f}",
+                           milliwatts(figure["table"]), milliwatts(instances[name]["total_w"]),
+                           f"{figure['table'] / instances[name]['total_w']:.2f}"])
+    output += table(["macro", "accesses mW", "leakage uW", "table-based mW", "sign-off mW", "ratio"], figure_rows,
+                    ["total", milliwatts(sum(figure["access"] for figure in macro_figures.values())),
+                     f"{sum(figure['leakage'] for figure in macro_figures.values()) * 1e3:.3f}",
+                     milliwatts(table_macros_mw), milliwatts(signoff_macros_mw),
+                     f"{table_macros_mw / signoff_macros_mw:.2f}"])
+    output += paragraph(
+        f"Leakage is the cell's cell_leakage_power in the Liberty. The sign-off's macro figure also holds the "
+        f"energy that the Liberty gives for toggles of the address, data, mask and enable pins, and the switching "
+        f"of the nets that the macros drive ({sum(instances[name]['switching_w'] for name in macros) * 1e3:.3f} uW "
+        f"in all). The table-based figure leaves both out and is low by them. The instance figures do not "
+        f"separate the pins' share from that of the access states.")
 
     # register groups
     groups = {}
