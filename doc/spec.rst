@@ -817,6 +817,37 @@ repair buffers at the partition's top level, which the estimates leave out,
 fell by 3.0 mW, because the tree below a closed gate idles and the tree has a
 third fewer buffers.
 
+Because of the way the analysis counts the RAM states, ``make power-breakdown``
+states the partition's power twice from the same sign-off folder. The sign-off
+figure is the analysis's own. The table-based figure replaces the analysis's
+figure for each macro with the macro's accesses at the energy that the kit's
+typical-corner SRAM Liberty gives for them, plus the cell's leakage, and keeps
+every other instance as it is. The reads, writes and combined read-writes per
+second of each port are the share of cycles in that state of its select, write
+enable and read enable, from the workload's pin duties, times the 115 MHz core
+clock. Where the select and the enables come from separate nets, as at the
+history macro, the select is taken to be high exactly when an enable is, as the
+RTL drives them. The energy of an access is the internal power of the port's
+clock pin in that state, rise and fall together. The kit gives it as a single
+value, so no slew or load point is chosen. Both figures are estimates on the
+kit's typical-corner SRAM Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition at the workload
+     - run closure-11
+   * - sign-off figure
+     - 35.95 mW
+   * - table-based figure
+     - 51.01 mW
+
+The partition's goal is judged on the sign-off figure, which meets it. The
+table-based figure of closure-11 does not exceed the goal either, and lies 5.99
+mW below it. It leaves out the energy of the macros' address, data, mask and
+enable pins and the switching of their output nets, which the sign-off figure
+holds.
+
 Every gate is an instance of the clock gate wrapper, a latch-based gate
 (``sg13g2_slgcp_1``) whose test enable is ``scan_shift``, so every gate is open
 in ``shift`` and follows its enable in ``func``, ``bist`` and scan capture. A
