@@ -2353,9 +2353,54 @@ module tignish_tb;
     expect_register(REG_STATUS, 16'h0002, 16'h0003,
                     "STATUS 380 cycles after the pixel clock resumed, stopped across SOFT_RESET");
 
+    held_pixel_release_bist();
     play_case(0, 19, plain());
     drain();
     expect_lines(4);
+  endtask
+
+  // pixel domain release with its clock held
+
+  // The pixel clock is held from before rst_n until the port is open. The pixel reset and the
+  // port-open level then each pass two flops, so after four pixel edges the write side can only
+  // have seen the open port, not acted on it, and a BIST started with the clock held again has
+  // nothing on the pixel side to wait for.
+  task automatic held_pixel_release_bist();
+    $display("stopped_clocks: rst_n with pix_clk held, four pixel edges once the port is open, then");
+    $display("stopped_clocks: BIST with pix_clk held again, which must take its usual length");
+    while ($realtime < open_after || hold_segment != 0)
+      wait_core(16);
+    pix_hold = 1;
+    #(pix_high + pix_low);
+    cut_expected(core_edge - 2, 4);
+    east_check_on = 0;
+    overflow_state = OVF_LOW;
+    bist_done_expected = 0;
+    bist_fail_expected = 0;
+    bist_running = 0;
+    rst_n = 1'b0;
+    #(RESET_LENGTH);
+    rst_n = 1'b1;
+    reset_done();
+    wait_core(OPEN_CYCLES);
+    expect_register(REG_STATUS, 16'h0001, 16'h001F,
+                    "STATUS 540 cycles after rst_n with the pixel clock held");
+
+    // exactly four rising pixel edges
+    pix_hold = 0;
+    repeat (4) @(posedge pix_clk);
+    pix_hold = 1;
+    wait_core(8);
+
+    bist_from_spi();
+    while (bist_running && core_edge < bist_start_edge + 2000)
+      @(posedge core_clk);
+    pix_hold = 0;
+    wait_bist();
+    if (bist_cycles_last >= BIST_MARCH + BIST_OVERHEAD)
+      fail($sformatf("BIST with the pixel clock held after four edges took %0d cycles",
+                     bist_cycles_last));
+    bist_result_checks(9'h000, "BIST with the pixel clock held after four edges");
   endtask
 
   task automatic run_test_mode();
