@@ -11,7 +11,8 @@ gates and skipped SRAM accesses, specification section Power) were reviewed by
 a reader given the requirements, that section and the RTL, who worked each case
 cycle by cycle and ran the changed core beside release 1.2 in every testbench
 run, comparing every output at every edge. Its findings are P1 to P6, and the
-cases that it worked and found safe are S1 to S15 below the main table. Each finding is stated with its failing case
+cases that it worked and found safe are S1 to S15 below the main table. T1
+came from the testbench work on the chip's surviving mutants of that release. Each finding is stated with its failing case
 and the fix that the specification now carries. The last column names the
 testbench run or check that covers it. The runs are described in "Chip
 testbench", section Runs.
@@ -271,6 +272,26 @@ testbench", section Runs.
      - Section Scan and clock trees gives the figures of the release 2.0
        build.
      - own checks ``scan-chains`` and ``sram-paths``
+   * - T1
+     - The close before BIST and after ``SOFT_RESET`` waits for the FIFO's
+       write-active level to fall, and gives up after 256 cycles. The write
+       side is active from the first pixel edge after it has seen the port
+       open, even with no frame sent, so a pixel clock that stops while the
+       port is open lengthens BIST from 10,274 to 10,506 cycles (the test of
+       ``stopped_clocks`` with five pixel edges in place of four), beyond
+       the overhead of under 64 cycles that the
+       specification gives (section Memory BIST) and within the 20,000 of
+       the interface. By the same sequencer code, read and not simulated,
+       the soft reset's clear starts without the acknowledgement of the
+       pixel domain once the wait has given up.
+     - low
+     - No change to the design. The overhead and the acknowledgement hold
+       while the pixel clock runs. The testbench checks the usual length
+       where the write side cannot yet be active (four pixel edges after
+       the release) and only the 20,000-cycle limit with the clock held in
+       a frame.
+     - bench runs ``stopped_clocks`` (four edges) and ``bist_phases``. The
+       five-edge case was simulated once and is not kept in a run
 
 The cases below were worked and found safe.
 
