@@ -6,7 +6,8 @@ for one kind of failure: ordinary operation, limits and mode changes, and
 budgets. A second reading of the plan against the requirements added cases
 C1 to C4. The change of the lag count (R10) was reviewed in the same way, by a
 reader given only the requirements and the changed specification, and its
-findings stand as R10.1 to R10.7. The power changes of release 2.0 (clock
+findings stand as R10.1 to R10.7. R12 was found from a survivor of the
+chip's mutant draw. The power changes of release 2.0 (clock
 gates and skipped SRAM accesses, specification section Power) were reviewed by
 a reader given the requirements, that section and the RTL, who worked each case
 cycle by cycle and ran the changed core beside release 1.2 in every testbench
@@ -210,6 +211,29 @@ testbench", section Runs.
        constraints set that load on ``spi_miso`` in every mode.
      - sign-off electrical (capacitance and slew) and timing of ``spi_miso``
        at the top
+   * - R12
+     - No testbench run had an estimate that the threshold compare alone
+       rejects. Every rejected estimate had its peak at lag 0 or 31, so a
+       peak test that always passes (``peak_ok`` stuck at 1, a survivor of
+       the chip's control-logic mutant draw) left every run passing, and the
+       held step of C1 was only seen after peaks outside the lag range.
+     - medium
+     - No change to the design. The specification rejects a peak with
+       ``C(k*) <= T``, the threshold itself included. A rejected estimate
+       leaves E unchanged, so the step stays ``STEP_DEFAULT`` before the
+       first valid estimate after a clear and E after it, ``PEAK_LAG`` keeps
+       the lag of the last valid estimate (0 before one), and ``LOCKED``
+       stays as it was. The interface names no interrupt for a rejection,
+       only the first lock after a clear, so none is expected. Neither
+       document says anything of ``FRAME_COUNT`` or the other ``STATUS``
+       bits for a rejection, which are checked as in every frame.
+     - bench run ``correlator``: cases ``sweep_at_threshold`` (peaks at
+       ``THRESHOLD`` and under it at lags 1 to 16, never valid) and
+       ``held_below_threshold`` (peaks under ``THRESHOLD`` at lags 17 to 23
+       after a lock), with ``STEP``, ``LOCKED`` and ``PEAK_LAG`` in every
+       frame against the model, ``IRQ_STATUS`` and ``irq`` after each case,
+       every line, and a check that the cases' expected data follow these
+       rules. The model checks that the threshold alone rejects them
    * - P1
      - In the ``reset`` run from random starts 5 and 12 (of 24 tried), the
        core reset starts low and has no falling edge in the simulator, so a

@@ -346,6 +346,21 @@ def test_random_steps_stay_in_range():
         assert model.STEP_MIN <= record.step <= model.STEP_MAX
 
 
+def test_threshold_cases_reject_on_the_threshold_alone():
+    for name, first, last in (("sweep_at_threshold", 56, 73), ("held_below_threshold", 62, 75)):
+        case = model.read_case(model.CASES / f"{name}.case")
+        _, records, _ = model.run_case(case)
+        for record in records[first:last + 1]:
+            correlation = record.correlation
+            peak = record.peak
+            assert 1 <= peak <= model.LAGS - 2, (name, record.frame, peak)
+            assert correlation[peak] <= case.threshold, (name, record.frame)
+            assert not record.valid, (name, record.frame)
+            # one below the peak, the same correlations give a valid estimate
+            assert model.fit_peak(correlation, correlation[peak] - 1)[1] is not None
+        assert all(r.step == records[first + 2].step for r in records[first + 2:last + 3])
+
+
 if __name__ == "__main__":
     tests = [(name, test) for name, test in sorted(globals().items()) if name.startswith("test_")]
     failed = 0

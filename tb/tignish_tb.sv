@@ -1949,6 +1949,7 @@ module tignish_tb;
     play_estimator_case("still_threshold0", 3'b000, "still_threshold0 never locks", 16'h0000);
     soft_reset(1, 0);
     play_estimator_case("lag_sweep_before", 3'b100, "lag_sweep_before locked", 16'h0004);
+    threshold_cases();
 
     soft_reset(1, 0);
     load_case("lag_sweep_after");
@@ -2421,6 +2422,57 @@ module tignish_tb;
     expect_lines(2);
   endtask
 
+  // estimates that the threshold compare alone rejects
+
+  // the case data must follow the rules for a rejected estimate: with none valid, the step
+  // stays STEP_DEFAULT and LOCKED and PEAK_LAG stay 0; after the last valid one, LOCKED and
+  // PEAK_LAG keep their values and the step stays at E from two frames later on
+  task automatic rejected_case_rules(input string name, input int held_frames);
+    int last_valid;
+    last_valid = -1;
+    for (int f = 0; f < case_frames; f++)
+      if (step_words[f][28])
+        last_valid = f;
+    if (held_frames == 0) begin
+      if (last_valid >= 0)
+        fail($sformatf("case %s: the estimate of frame %0d is valid", name, last_valid));
+      for (int f = 0; f < case_frames; f++)
+        if (frame_step(f) != clamp_step(frame_step_default(f)) || frame_locked(f)
+            || frame_peak_lag(f) != 0)
+          fail($sformatf("case %s: frame %0d has step %0d, LOCKED %b, PEAK_LAG %0d with no lock",
+                         name, f, frame_step(f), frame_locked(f), frame_peak_lag(f)));
+    end else if (last_valid < 0 || case_frames - 1 - last_valid < held_frames) begin
+      fail($sformatf("case %s: fewer than %0d rejected estimates after a valid one", name,
+                     held_frames));
+    end else begin
+      for (int f = last_valid + 1; f < case_frames; f++) begin
+        if (!frame_locked(f) || frame_peak_lag(f) == 0
+            || frame_peak_lag(f) != frame_peak_lag(last_valid + 1))
+          fail($sformatf("case %s: frame %0d has LOCKED %b and PEAK_LAG %0d after the last lock",
+                         name, f, frame_locked(f), frame_peak_lag(f)));
+        if (f > last_valid + 2 && frame_step(f) != frame_step(last_valid + 2))
+          fail($sformatf("case %s: step %0d in frame %0d, held at %0d", name, frame_step(f), f,
+                         frame_step(last_valid + 2)));
+      end
+      // a held step equal to the default would not tell holding from a return to the default
+      if (frame_step(last_valid + 2) == clamp_step(frame_step_default(last_valid + 2)))
+        fail($sformatf("case %s: the held step is STEP_DEFAULT", name));
+    end
+  endtask
+
+  task automatic threshold_cases();
+    $display("correlator: sweep_at_threshold, peaks at and under THRESHOLD at lags 1 to 16, never");
+    $display("correlator: valid; held_below_threshold, peaks under THRESHOLD after a lock, with");
+    $display("correlator: STEP, LOCKED and PEAK_LAG held; the lock event and irq after each");
+    soft_reset(1, 0);
+    play_estimator_case("sweep_at_threshold", 3'b000, "sweep_at_threshold never locks", 16'h0000);
+    rejected_case_rules("sweep_at_threshold", 0);
+    soft_reset(1, 0);
+    play_estimator_case("held_below_threshold", 3'b100, "held_below_threshold locked once",
+                        16'h0004);
+    rejected_case_rules("held_below_threshold", 12);
+  endtask
+
   // top
 
   initial begin
@@ -2521,7 +2573,7 @@ module tignish_tb;
       "bist_phases": watchdog_ns = 2.0e6;
       "test_mode":  watchdog_ns = 0.6e6;
       "stopped_clocks": watchdog_ns = 1.2e6;
-      "correlator": watchdog_ns = 7.5e6;
+      "correlator": watchdog_ns = 9.5e6;
       default:      watchdog_ns = 1.0e5;
     endcase
     clocks_started = 1;
