@@ -310,7 +310,8 @@ testbench", section Runs.
        pixel domain once the wait has given up.
      - low
      - No change to the design. The overhead and the acknowledgement hold
-       while the pixel clock runs. The testbench checks the usual length
+       while the pixel clock runs, and section Memory BIST now gives the
+       longer case. The testbench checks the usual length
        where the write side cannot yet be active (four pixel edges after
        the release) and only the 20,000-cycle limit with the clock held in
        a frame.

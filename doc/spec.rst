@@ -564,6 +564,10 @@ two backgrounds take 2 x 10 x 512 = 10,240 cycles. The start synchronizer, the
 drain of the 20-cycle pipeline, the FIFO flush and the idle cycles around both
 BIST_EN edges add under 64, so ``bist_done`` rises about 10,300 cycles after the
 start, against 20,000 allowed. The clear of 512 cycles follows ``bist_done``.
+These figures hold while the pixel clock runs. If it stops while the port is
+open, the FIFO's write side stays active, the close before BIST waits out its
+limit of 256 cycles, and ``bist_done`` comes about 230 cycles later (10,506
+cycles in the testbench), still within the 20,000 allowed (design review T1).
 
 History capacity
 ----------------
