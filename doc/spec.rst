@@ -646,6 +646,40 @@ repair. The sort-port check (``make sort-port``) asks for at least 1.0 ns of
 setup and hold at every corner at both levels, so that a chain with half its
 delay, or data moved by a nanosecond, fails it.
 
+In run closure-13 the chain has seven stages, 4.17 ns at the slow corner as
+the flow measured it at placement, and the sort port has these slacks
+(``make sort-port``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, corner
+     - setup
+     - hold
+   * - chip, slow
+     - 3.343 ns
+     - 2.070 ns
+   * - chip, typical
+     - 2.485 ns
+     - 3.768 ns
+   * - chip, fast
+     - 2.013 ns
+     - 4.732 ns
+   * - partition, slow
+     - 3.422 ns
+     - 1.948 ns
+   * - partition, typical
+     - 2.245 ns
+     - 3.614 ns
+   * - partition, fast
+     - 1.611 ns
+     - 4.521 ns
+
+At the chip the least slacks, the slow corner's hold and the fast corner's
+setup, are 2.07 and 2.01 ns, balanced as intended and about 0.3 ns under the
+estimate of 2.3 ns. The chain came out at 4.17 ns rather than 3.9 ns, and the
+data and clock paths around it moved with the new layout.
+
 Floorplan
 ---------
 
