@@ -918,14 +918,19 @@ kit's typical-corner SRAM Liberty.
 
    * - partition at the workload
      - run closure-11
+     - run closure-13
    * - sign-off figure
      - 35.95 mW
+     - 36.43 mW
    * - table-based figure
      - 51.01 mW
+     - 51.50 mW
 
 The partition's goal is judged on the sign-off figure, which meets it. The
-table-based figure of closure-11 does not exceed the goal either, and lies 5.99
-mW below it. It leaves out the energy of the macros' address, data, mask and
+table-based figure does not exceed the goal either, and lies 5.50 mW below it
+in closure-13. The macros are the same in both runs (6.62 mW at the sign-off,
+21.69 mW at the tables); closure-13 adds the ``out_clk`` lag chain and a
+clock tree with 43 more buffers (section Forwarded clock budget). It leaves out the energy of the macros' address, data, mask and
 enable pins and the switching of their output nets, which the sign-off figure
 holds.
 
