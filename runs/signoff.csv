@@ -3,20 +3,20 @@ tdi_core,bench_bist_cycles,10274
 tdi_core,bench_cycles,95717
 tdi_core,bench_frame_cycles,1148
 tdi_core,bench_latency_cycles,12
-tdi_core,cell_area_um2,763436
+tdi_core,cell_area_um2,769304
 tdi_core,core_area_um2,3.7383e+06
 tdi_core,die_area_um2,3.77908e+06
 tdi_core,excepted_endpoints,5688
 tdi_core,exceptions,21
-tdi_core,hold_slack_ns,0.115628
+tdi_core,hold_slack_ns,0.119206
 tdi_core,max_delays_ns,8
 tdi_core,multicycles,32
 tdi_core,period_ns,8.695
-tdi_core,power_mw,35.9476
-tdi_core,setup_slack_ns,0.156624
+tdi_core,power_mw,36.4322
+tdi_core,setup_slack_ns,0.37485
 tdi_core,synth_cells,35733
 tdi_core,timed_endpoints,55802
-tdi_core,wire_length_um,2.3978e+06
+tdi_core,wire_length_um,2.40479e+06
 tignish,bench_bist_cycles,10274
 tignish,bench_cycles,95717
 tignish,bench_frame_cycles,1148
@@ -26,13 +26,13 @@ tignish,core_area_um2,3.85239e+06
 tignish,die_area_um2,7.31162e+06
 tignish,excepted_endpoints,44
 tignish,exceptions,13
-tignish,hold_slack_ns,0.580858
+tignish,hold_slack_ns,0.521314
 tignish,latency_spread_cycles,0
 tignish,max_delays_ns,8
 tignish,multicycles,32
 tignish,period_ns,8.695
-tignish,power_mw,45.2535
-tignish,setup_slack_ns,0.107971
+tignish,power_mw,45.7367
+tignish,setup_slack_ns,0.160531
 tignish,synth_cells,46
 tignish,timed_endpoints,103
-tignish,wire_length_um,8865.4
+tignish,wire_length_um,8853.22
