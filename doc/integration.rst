@@ -10,12 +10,12 @@ pin placed opposite it. Pins, protocols and registers are given in
 "Tignish-TDI interface", the lead of each signal and supply in "Tignish-TDI bond
 list", section Leads, and the processing in "Tignish-TDI specification".
 
-Run closure-11, a whole ``make signoff`` at commit 4f90168 (release 2.0),
-passed the sign-off of the partition and every own check of the project. The
-chip top passed every check of its sign-off but the mutant draw (see Known
-limits). Release 1.2 (commit 94ea136, run closure-9) passed both levels.
-Each table of figures names
-in its source the run that gave it, as recorded in Runs.
+Run closure-13, ``make signoff`` at commit d4a0a65 (release 2.0), passed the
+sign-off of both levels and every own check of the project. It kept the layout
+of run closure-12 (commit 9d22eb7), with the same GDS files and netlists, and
+ran both sign-offs and the own checks anew. Release 1.2 (commit 94ea136, run
+closure-9) also passed both levels. Each table of figures names in its source
+the run that gave it, as recorded in Runs.
 
 Supplies and pads
 -----------------
@@ -106,7 +106,7 @@ I/O filler cells.
 The static drop of the top was analysed by the sign-off with the partition's
 power from its own run.
 
-.. figures from run closure-11
+.. figures from run closure-13
 
 .. list-table::
    :header-rows: 1
@@ -116,10 +116,10 @@ power from its own run.
      - measured
    * - ``VDD``
      - 1% of 1.2 V
-     - 0.21%
+     - 0.212%
    * - ``VSS``
      - 1% of 1.2 V
-     - 0.19%
+     - 0.190%
 
 The partition's share of the drop and its power are given under Reuse of
 tdi_core.
@@ -160,7 +160,14 @@ The board needs no phase relation between ``core_clk``, ``pix_clk`` and
 ``spi_sclk``, because each crossing between them passes a two-flop synchronizer
 (specification, section Clocks and modes). ``out_clk`` is made by a divider flop
 beside the east pads and forwarded with the sort controller's data, whose
-sampling edge is given in the interface, section Sort controller port.
+sampling edge is given in the interface, section Sort controller port. The data
+is launched at the core edge where ``out_clk`` falls, and by design
+``out_clk`` leaves the chip about 4 ns after that data at the slow corner,
+delayed by a chain of seven delay cells in the partition (specification,
+section Forwarded clock budget). Against the board's 7.5 ns of setup and
+1.5 ns of hold this leaves at least 2.0 ns of each at the pins at every
+corner, the least being 2.07 ns of hold at the slow corner and 2.01 ns of
+setup at the fast corner (run closure-13, ``make sort-port``).
 ``spi_sclk`` idles low between transfers. In ``test_mode`` the pixel and SPI
 logic are clocked from ``core_clk`` through clock muxes inside the partition.
 
@@ -267,16 +274,22 @@ In run closure-1 the top missed output setup by 0.044 ns on
 ``out_line_valid``, before it buffered each partition output that drives a
 pad. In run closure-4 it missed output setup by 0.051 ns on ``out_data[7]``,
 which the partition's budget on the sort outputs and their port buffers now
-cover (specification, section Partition budgets). In run closure-11 the top's
-sign-off passed all 51 slack items, with its worst setup path at
-``out_line_valid`` in the slow corner, 0.108 ns against 0.457 ns in release
-1.2, because the partition's ``out_clk`` output path is 0.34 ns shorter while
-its data outputs stay as they were. The sign-off times
+cover (specification, section Partition budgets). In run closure-13 the top's
+sign-off passed all 51 slack items. Its worst setup paths are the status
+outputs at the slow corner, ``bist_done`` at +0.161 ns (+0.528 ns in
+closure-11), ``bist_fail`` and ``irq``, which are timed to the next
+``core_clk`` edge with no board budget. The core clock tree of closure-12 is
+deeper (mean insertion 2.177 ns at the slow corner against 1.922 ns, ``make
+clock-report``), and the partition's ``bist_done`` output now follows its
+clock port by 3.07 ns instead of 2.71 ns. The sort outputs, worst in
+closure-11 at +0.108 ns, have at least 2.0 ns because ``out_clk`` lags its
+data by design (Clocks, above). The worst hold path is ``spi_miso`` in
+``shift`` at the fast corner. The sign-off times
 the top on the partition's Liberty views, and the flat timing of both levels
 is the project's own check. The ``bist`` mode has the functional timing with
 ``scan_en`` held high, and its flat figures equal those of ``func``.
 
-.. figures from run closure-11
+.. figures from run closure-13
 
 .. list-table::
    :header-rows: 1
@@ -287,23 +300,23 @@ is the project's own check. The ``bist`` mode has the functional timing with
      - hold
    * - top, on the partition's Liberty views
      - every mode and corner
-     - +0.108 ns
-     - +0.581 ns
+     - +0.161 ns
+     - +0.521 ns
    * - flat, both levels
      - ``func``, slow
-     - +0.255 ns
-     - +0.346 ns
+     - +0.165 ns
+     - +0.344 ns
    * - flat, both levels
      - ``func``, fast
-     - +0.645 ns
+     - +2.087 ns
      - +0.116 ns
    * - flat, both levels
      - ``shift``, slow
-     - +2.864 ns
-     - +0.346 ns
+     - +2.429 ns
+     - +0.344 ns
    * - flat, both levels
      - ``shift``, fast
-     - +5.826 ns
+     - +5.643 ns
      - +0.116 ns
 
 Test
@@ -351,7 +364,7 @@ shift cycle.
 
 The chains were traced on the routed layout, where they hold 806 flops each
 and 10 lockup latches in all, and a shift simulation of the routed chip passed
-through every chain (run closure-11).
+through every chain (run closure-13).
 
 ``test_mode`` must be raised before ``scan_en``, because a rising ``scan_en``
 with ``test_mode`` low starts memory BIST. With both high the chains shift at
@@ -377,7 +390,7 @@ high and is the OR of the nine fail flags, which ``BIST_FAIL`` gives one by one.
 be shown on a sound part. A part passes when ``bist_done`` is high and
 ``bist_fail`` low.
 
-.. figures from run closure-11
+.. figures from run closure-13
 
 .. list-table::
    :header-rows: 1
@@ -436,40 +449,42 @@ model the functional mode, and ``shift`` across both levels is timed flat on the
 netlists and SPEF of both levels. A top times its pins with the real latencies
 that the Liberty views carry.
 
-.. figures from run closure-11
+.. figures from run closure-13
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
-     - closure-11 (release 2.0)
+     - closure-13 (release 2.0)
    * - setup slack, ``func`` and ``bist``
      - 0 ns
-     - slow +0.188, typ +0.172, fast +0.157 ns
+     - slow +0.375, typ +1.641, fast +1.611 ns
    * - hold slack, ``func`` and ``bist``
      - 0 ns
-     - slow +0.351, typ +0.199, fast +0.116 ns
+     - slow +0.347, typ +0.200, fast +0.119 ns
    * - setup slack, ``shift``
      - 0 ns
-     - slow +4.661, typ +5.839, fast +6.461 ns
+     - slow +4.610, typ +5.779, fast +6.420 ns
    * - hold slack, ``shift``
      - 0 ns
-     - slow +0.351, typ +0.199, fast +0.116 ns
+     - slow +0.303, typ +0.199, fast +0.119 ns
    * - power at the workload, typical corner
      - goal 57.0 mW
-     - 35.9 mW (67.4 mW at release 1.2)
+     - 36.4 mW (67.4 mW at release 1.2)
    * - static drop
      - 2% of 1.2 V
-     - ``VDD`` 0.112%, ``VSS`` 0.099%
+     - ``VDD`` 0.120%, ``VSS`` 0.088%
    * - placed cells
      -
-     - 43,049
+     - 43,502
 
 Release 2.0 changes no port, pin, outline or supply of the partition. Its power
 falls by the clock gates and skipped SRAM accesses of the specification's
 section Power, which change no output in any cycle. Its Liberty views carry the
-new clock latencies, which the chip top's tree allows for.
+new clock latencies, which the chip top's tree allows for, and the ``out_clk``
+port's lag behind the sort outputs, which the delay chain of the
+specification's section Forwarded clock budget sets.
 
 Hand-off set
 ------------
@@ -537,12 +552,12 @@ Known limits
 ------------
 
 The limits that remain are those that the sign-off's notes and the project's
-own checks show. The own checks of run closure-11 passed. The density of the
+own checks show. The own checks of run closure-13 passed. The density of the
 partition alone and of the top's own area is below the kit's floors on the
 layers listed below, and the chip's sign-off DRC meets those floors over the
 die.
 
-.. figures from run closure-11
+.. figures from run closure-13
 
 .. list-table::
    :header-rows: 1
@@ -551,21 +566,21 @@ die.
      - figure
      - required
    * - Activ density of the partition alone
-     - 32.87% global, 35.90% over the die
+     - 32.89% global, 35.91% over the die
      - 35% global
    * - TopMetal2 density of the partition alone
      - 0%, because the top places the TopMetal2 straps (46.56% over the die)
      - 25% global
    * - GatPoly density of the top's own area, outside the partition
-     - 7.36%, 15.22% over the die
+     - 7.36%, 15.20% over the die
      - 15%
    * - metal fill
      - placed in the GDS alone, so the extraction of both levels holds no fill
      -
    * - the kit's extra DRC rules, latch-up rules included, run by the project
        (``make drc-extra``, ``make tignish-drc-extra``)
-     - partition: 4 markers (``M2.c1``) inside the kit's SRAM cell
-       ``RM_IHPSG13_2P_ROWDEC7``, none from the latch-up rules (run
+     - EXTRA-DECK-PENDING partition: 4 markers (``M2.c1``) inside the kit's
+       SRAM cell ``RM_IHPSG13_2P_ROWDEC7``, none from the latch-up rules (run
        extra-drc-11). Top: 580 markers, all inside kit cells: the
        partition's 4 ``M2.c1`` and 576 ``Pad.kR`` (TopVia2 under a pad) in
        ``bondpad_CDNS_701964819630`` of the kit's ``bondpad_70x70``, 144 in
@@ -573,10 +588,8 @@ die.
        rules report none (run extra-drc-11, 132 minutes on six threads)
      - no marker outside the kit's cells
    * - mutants of the chip's draw over all modules
-     - 25 of 30 caught, one under the bar: the correlator's sums of lags 8 to
-       15 without their reset survive, because the clear after every reset
-       empties the sums, and the testbench is locked for release 2.0 (open in
-       the pending list)
+     - 26 of 30 caught, which meets the bar with no margin, and no pin shows
+       the four survivors (below)
      - 26 of 30
    * - DRC and LVS inside the SRAMs, pad cells, I/O fillers, bond pads and
        corner cells
@@ -587,7 +600,7 @@ die.
      - not checked by the sign-off, because the LEF gives them no gate area
      -
    * - equivalence of the partition
-     - compared with ``scan_en`` at 0 only, and 528 of 22,087 compare points of
+     - compared with ``scan_en`` at 0 only, and 528 of 22,141 compare points of
        the RTL check rest on 20,000 random cycles
      -
    * - RC corners of the extraction
@@ -600,7 +613,7 @@ them with its DRC. The strict antenna deck, in which only a diode counts as
 protection, found no marker on the top's GDS. Each level's sign-off draws its
 own mutants, and the testbench catches the counts below.
 
-.. figures from run closure-11
+.. figures from run closure-13
 
 .. list-table::
    :header-rows: 1
@@ -619,16 +632,19 @@ own mutants, and the testbench catches the counts below.
      - 70%
    * - ``tignish``
      - all modules
-     - 25 of 30 (83.3%), open
+     - 26 of 30 (86.7%)
      - 85%
    * - ``tignish``
      - control logic
-     - 16 of 20 (80.0%)
+     - 17 of 20 (85.0%)
      - 70%
 
-The chip's draw over all modules falls one short of its bar in release 2.0.
-The item stands open in the pending list, with the survivors in "Chip
-testbench", section Surviving mutants.
+The chip's draw over all modules reaches its bar in release 2.0, against 25
+of 30 in closure-11, and no item stands open in the pending list. Two checks
+of the testbench catch what closure-11 missed: the pixel clock held across
+``rst_n`` in ``stopped_clocks`` catches the pixel reset synchronizer's
+``meta`` without its reset, and the threshold cases of ``correlator`` catch
+``peak_ok`` of the peak fit stuck at 1.
 
 No pin shows the surviving mutants, for the reasons given in "Chip testbench",
 section Surviving mutants.
@@ -639,10 +655,9 @@ section Surviving mutants.
    * - mutant
      - level
      - reason in short
-   * - FIFO entry 3, test enable of the clock gate stuck at 0
+   * - correlator, test enable of the product gate of lags 8 to 15 stuck at 0
      - ``tdi_core``
-     - acts only in shift, after which the entries are written before they
-       are read
+     - acts only in shift, and the partition's list of runs holds no shift
    * - peak search, ``dp_clear`` stuck at 0 in its hold
      - ``tdi_core``
      - ``dp_reset`` already holds the search in every clear but ``rst_n``
@@ -652,13 +667,13 @@ section Surviving mutants.
    * - frame control, ``rd_pair`` loaded in every cycle
      - ``tdi_core``
      - every user of ``rd_pair`` qualifies it with ``rd_valid``
+   * - correlator, sums of lags 8 to 15 never reset
+     - ``tignish``
+     - the clear after every reset shifts them out through lag 0, while the
+       search's head register is held at zero
    * - ``pix_capture``, ``cap_start`` never reset
      - ``tignish``
      - used only with ``cap_valid``, which is reset
-   * - pixel reset synchronizer, ``meta`` never reset
-     - ``tignish``
-     - the pixel domain leaves reset one edge early, while the sensor port is
-       still closed
    * - compare of bank 6, bit 0 of the invert stuck at 0
      - ``tignish``
      - only a faulty macro would give another flag
