@@ -7,14 +7,15 @@ budgets. A second reading of the plan against the requirements added cases
 C1 to C4. The change of the lag count (R10) was reviewed in the same way, by a
 reader given only the requirements and the changed specification, and its
 findings stand as R10.1 to R10.7. R12 was found from a survivor of the
-chip's mutant draw. The power changes of release 2.0 (clock
-gates and skipped SRAM accesses, specification section Power) were reviewed by
-a reader given the requirements, that section and the RTL, who worked each case
-cycle by cycle and ran the changed core beside release 1.2 in every testbench
-run, comparing every output at every edge. Its findings are P1 to P6, and the
-cases that it worked and found safe are S1 to S15 below the main table. T1
-came from the testbench work on the chip's surviving mutants of that release. Each finding is stated with its failing case
-and the fix that the specification now carries. The last column names the
+chip's mutant draw. The power changes of release 2.0 (clock gates and skipped
+SRAM accesses, specification section Power) were reviewed by a reader given
+the requirements, that section and the RTL, who worked each case cycle by
+cycle and ran the changed core beside release 1.2 in every testbench run,
+comparing every output at every edge. Its findings are P1 to P6, and the cases
+that it worked and found safe are S1 to S15 below the main table. T1 came from
+the testbench work on the chip's surviving mutants of that release. Each
+finding is stated with its failing case and the fix that the specification now
+carries. The last column names the
 testbench run or check that covers it. The runs are described in "Chip
 testbench", section Runs.
 
