@@ -579,13 +579,13 @@ die.
      -
    * - the kit's extra DRC rules, latch-up rules included, run by the project
        (``make drc-extra``, ``make tignish-drc-extra``)
-     - EXTRA-DECK-PENDING partition: 4 markers (``M2.c1``) inside the kit's
-       SRAM cell ``RM_IHPSG13_2P_ROWDEC7``, none from the latch-up rules (run
-       extra-drc-11). Top: 580 markers, all inside kit cells: the
+     - partition: 4 markers (``M2.c1``) inside the kit's SRAM cell
+       ``RM_IHPSG13_2P_ROWDEC7``, none from the latch-up rules (run
+       extra-drc-12). Top: 580 markers, all inside kit cells: the
        partition's 4 ``M2.c1`` and 576 ``Pad.kR`` (TopVia2 under a pad) in
        ``bondpad_CDNS_701964819630`` of the kit's ``bondpad_70x70``, 144 in
        each of its four placements. ``Pad.d1R``, ``M1.d`` and the latch-up
-       rules report none (run extra-drc-11, 132 minutes on six threads)
+       rules report none (run extra-drc-12, 130 minutes on six threads)
      - no marker outside the kit's cells
    * - mutants of the chip's draw over all modules
      - 26 of 30 caught, which meets the bar with no margin, and no pin shows
