@@ -1107,6 +1107,20 @@ module tignish_tb;
     endcase
   endtask
 
+  // rst_n low for its minimum length, with the expectations that it cuts
+  task automatic apply_reset();
+    cut_expected(core_edge - 2, 4);
+    east_check_on = 0;
+    overflow_state = OVF_LOW;
+    bist_done_expected = 0;
+    bist_fail_expected = 0;
+    bist_running = 0;
+    rst_n = 1'b0;
+    #(RESET_LENGTH);
+    rst_n = 1'b1;
+    reset_done();
+  endtask
+
   // rst_n low for its minimum length, and the next pixel edge carries a frame start
   int  reset_step_default;
 
@@ -1121,16 +1135,7 @@ module tignish_tb;
       #(SPI_CS_SETUP + 3.5 * 2.0 * SPI_HALF);
     end
     #(delay);
-    cut_expected(core_edge - 2, 4);
-    east_check_on = 0;
-    overflow_state = OVF_LOW;
-    bist_done_expected = 0;
-    bist_fail_expected = 0;
-    bist_running = 0;
-    rst_n = 1'b0;
-    #(RESET_LENGTH);
-    rst_n = 1'b1;
-    reset_done();
+    apply_reset();
     if (first_access) begin
       hold_segment++;
       fork
@@ -2373,16 +2378,7 @@ module tignish_tb;
       wait_core(16);
     pix_hold = 1;
     #(pix_high + pix_low);
-    cut_expected(core_edge - 2, 4);
-    east_check_on = 0;
-    overflow_state = OVF_LOW;
-    bist_done_expected = 0;
-    bist_fail_expected = 0;
-    bist_running = 0;
-    rst_n = 1'b0;
-    #(RESET_LENGTH);
-    rst_n = 1'b1;
-    reset_done();
+    apply_reset();
     wait_core(OPEN_CYCLES);
     expect_register(REG_STATUS, 16'h0001, 16'h001F,
                     "STATUS 540 cycles after rst_n with the pixel clock held");
