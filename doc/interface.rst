@@ -374,10 +374,30 @@ that are not listed read 0 and ignore writes.
      - RW
      - 0
      - ``irq`` is high while any enabled status bit is set
+   * - 0x0D
+     - ``RESTARTS``
+     - 7:0
+     - RO
+     - 0
+     - ``OVERFLOWS``, restarts caused by an overflow, as in Sensor port, stops
+       at 255
+   * - 
+     - 
+     - 15:8
+     - RO
+     - 0
+     - ``MARKERS``, restarts caused by a misplaced marker, as in Sensor port,
+       stops at 255
 
 ``STEP_DEFAULT`` is clamped to 615 to 4,096 (0.150 to 1 row per frame) where it
 is used; it reads back as written. A write of 1 to a ``CTRL`` bit acts once, and
 the bits read 0.
+
+``RESTARTS`` counts, by cause, the restarts that the core takes, one count in
+the cycle that the restart is taken (``IRQ_STATUS`` bit 1 is set one cycle
+later). A write of any value to ``RESTARTS`` clears both fields. ``rst_n``
+clears them; ``SOFT_RESET``, BIST and the clear of a restart keep them.
+``RESTARTS`` is new in release 2.1; in release 2.0, address 0x0D reads 0.
 
 Where requests meet
 -------------------
@@ -416,6 +436,19 @@ Where requests meet
    * - frame start with ``pix_valid`` low
      - ignored. If that was the only marker of a frame, the frame's first pair
        has no marker and the core restarts.
+   * - SPI write to ``RESTARTS`` in the cycle that a restart is counted
+     - both fields are cleared and the restart is then counted, so its cause's
+       field reads 1 and the other field 0. No restart is lost.
+   * - overflow and misplaced marker in one cycle
+     - one restart, counted in both fields; ``IRQ_STATUS`` bit 1 is set once
+   * - overflow or misplaced marker while a restart is under way (the port is
+       closed, ``STATUS.OPEN`` low)
+     - part of the restart under way: no new restart is taken and neither
+       field counts
+   * - SPI read of ``RESTARTS`` that meets a count
+     - as for any register the core changes during a read: the value before or
+       after the count, with both fields from the same core cycle. A count is
+       never lost; the next read shows it.
 
 Resets
 ------
