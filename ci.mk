@@ -9,24 +9,27 @@ ci-model:
 	python3 model/test_model.py
 	python3 model/make_cases.py --check
 
-ci-function:
+ci-function: eco1-src
 	signoff run signoff/tignish.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/tignish -j $(NUM_CORES)
 	signoff run signoff/tdi_core.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/tdi_core -j $(NUM_CORES)
+	signoff run signoff/tignish_eco1.toml --only lock,design,bench --out $(CI_BUILD)/tignish_eco1 -j $(NUM_CORES)
+	signoff run signoff/tdi_core_eco1.toml --only lock,design,bench --out $(CI_BUILD)/tdi_core_eco1 -j $(NUM_CORES)
 
 ci-early: early ci-views
 	$(MAKE) --no-print-directory tignish-early TDI_CORE_VIEWS=$(abspath $(CI_VIEWS)) TIGNISH_BUILD=$(abspath $(CI_BUILD))/tignish
 
-# every level from a clean checkout to GDS, the sign-off command, then the own checks
+# every level from a clean checkout to GDS, the sign-off command, then the own checks; release 2.0's
+# runs compare their figures with the record, and release 2.1's (eco.mk) record theirs
 .PHONY: signoff signoff-core signoff-top signoff-own
 signoff: signoff-core signoff-top signoff-own
 
 signoff-core:
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory views
-	signoff run signoff/tdi_core.toml --record --out $(BUILD)/signoff/tdi_core -j $(NUM_CORES)
+	signoff run signoff/tdi_core.toml --out $(BUILD)/signoff/tdi_core -j $(NUM_CORES)
 
 signoff-top: tignish-gds
-	signoff run signoff/tignish.toml --record --out $(BUILD)/signoff/tignish -j $(NUM_CORES)
+	signoff run signoff/tignish.toml --out $(BUILD)/signoff/tignish -j $(NUM_CORES)
 
 signoff-own:
 	$(MAKE) --no-print-directory -k -j 4 own-checks own-checks-bad

@@ -169,9 +169,168 @@ reason = "loaded between edges 8 and 16 of a read and sampled once by the SPI si
 extra_rules = false
 
 [files]
-synth = "build/tdi_core/synth/tdi_core.v"
-def = "build/tdi_core/final/tdi_core.def"
-gds = "build/tdi_core/final/tdi_core.gds"
+synth = "build/eco1/tdi_core/synth/tdi_core.v"
+def = "build/eco1/tdi_core/final/tdi_core.def"
+gds = "build/eco1/tdi_core/final/tdi_core.gds"
+
+# Release 2.1 is an ECO on release 2.0's routed partition, which keeps its ports, pins, outline,
+# placement and clock tree. The new registers join the tree's leaves, and the gates of the read path
+# and of the repair buffers on it that the new cones replace are removed.
+[frozen]
+start = "build/tdi_core/final/tdi_core.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "u_regs.restarts_* are the sixteen counter registers of RESTARTS, new sinks of the core clock's leaves; the cells listed after them were the old cones of u_regs.rd_hold, whose read multiplexer takes address 0x0D, and the buffers that repair had put on those cones"
+# the old cones' cells that the patch removed, written by scripts/eco1_except.py
+except = [
+    "u_regs.restarts_*",
+    "fanout12685",
+    "fanout14294",
+    "fanout14295",
+    "rebuffer10499",
+    "rebuffer10500",
+    "rebuffer10524",
+    "rebuffer4761",
+    "rebuffer8878",
+    "u_regs._425_",
+    "u_regs._426_",
+    "u_regs._427_",
+    "u_regs._428_",
+    "u_regs._429_",
+    "u_regs._430_",
+    "u_regs._431_",
+    "u_regs._432_",
+    "u_regs._433_",
+    "u_regs._434_",
+    "u_regs._435_",
+    "u_regs._436_",
+    "u_regs._437_",
+    "u_regs._440_",
+    "u_regs._441_",
+    "u_regs._442_",
+    "u_regs._443_",
+    "u_regs._444_",
+    "u_regs._445_",
+    "u_regs._446_",
+    "u_regs._447_",
+    "u_regs._448_",
+    "u_regs._449_",
+    "u_regs._450_",
+    "u_regs._451_",
+    "u_regs._452_",
+    "u_regs._453_",
+    "u_regs._454_",
+    "u_regs._455_",
+    "u_regs._456_",
+    "u_regs._457_",
+    "u_regs._459_",
+    "u_regs._460_",
+    "u_regs._461_",
+    "u_regs._462_",
+    "u_regs._463_",
+    "u_regs._464_",
+    "u_regs._465_",
+    "u_regs._466_",
+    "u_regs._467_",
+    "u_regs._468_",
+    "u_regs._469_",
+    "u_regs._470_",
+    "u_regs._471_",
+    "u_regs._472_",
+    "u_regs._474_",
+    "u_regs._475_",
+    "u_regs._476_",
+    "u_regs._477_",
+    "u_regs._479_",
+    "u_regs._480_",
+    "u_regs._481_",
+    "u_regs._482_",
+    "u_regs._483_",
+    "u_regs._484_",
+    "u_regs._485_",
+    "u_regs._486_",
+    "u_regs._487_",
+    "u_regs._488_",
+    "u_regs._489_",
+    "u_regs._490_",
+    "u_regs._491_",
+    "u_regs._492_",
+    "u_regs._493_",
+    "u_regs._494_",
+    "u_regs._495_",
+    "u_regs._496_",
+    "u_regs._497_",
+    "u_regs._498_",
+    "u_regs._499_",
+    "u_regs._500_",
+    "u_regs._501_",
+    "u_regs._502_",
+    "u_regs._503_",
+    "u_regs._504_",
+    "u_regs._505_",
+    "u_regs._506_",
+    "u_regs._507_",
+    "u_regs._508_",
+    "u_regs._509_",
+    "u_regs._510_",
+    "u_regs._511_",
+    "u_regs._512_",
+    "u_regs._513_",
+    "u_regs._514_",
+    "u_regs._515_",
+    "u_regs._516_",
+    "u_regs._517_",
+    "u_regs._518_",
+    "u_regs._519_",
+    "u_regs._520_",
+    "u_regs._521_",
+    "u_regs._522_",
+    "u_regs._523_",
+    "u_regs._524_",
+    "u_regs._525_",
+    "u_regs._526_",
+    "u_regs._527_",
+    "u_regs._528_",
+    "u_regs._529_",
+    "u_regs._530_",
+    "u_regs._531_",
+    "u_regs._532_",
+    "u_regs._533_",
+    "u_regs._534_",
+    "u_regs._535_",
+    "u_regs._536_",
+    "u_regs._537_",
+    "u_regs._538_",
+    "u_regs._539_",
+    "u_regs._540_",
+    "u_regs._541_",
+    "u_regs._542_",
+    "u_regs._543_",
+    "u_regs._544_",
+    "u_regs._545_",
+    "u_regs._546_",
+    "u_regs._547_",
+    "u_regs._548_",
+    "u_regs._549_",
+    "u_regs._550_",
+    "u_regs._551_",
+    "u_regs._552_",
+    "u_regs._553_",
+    "u_regs._554_",
+    "u_regs._555_",
+    "u_regs._556_",
+    "u_regs._557_",
+    "u_regs._558_",
+    "u_regs._559_",
+    "u_regs._560_",
+]
+
+[[goal]]
+figure = "cells_added"
+max = 500
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 # code that no input reaches
 [[coverage.exclude]]

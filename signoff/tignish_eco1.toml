@@ -3,10 +3,10 @@ design = "designs/tignish_eco1.json"
 patience = 3
 
 [vars]
-tdi_core_views = "build/tdi_core/abstract"
-tignish_results = "build/tignish/flow/results/ihp-sg13g2/tignish/base"
-tignish_gds = "build/tignish/gds"
-tdi_core_report = "build/signoff/tdi_core/report.json"
+tdi_core_views = "build/eco1/tdi_core/abstract"
+tignish_results = "build/eco1/tignish/flow/results/ihp-sg13g2/tignish/base"
+tignish_gds = "build/eco1/tignish/gds"
+tdi_core_report = "build/eco1/signoff/tdi_core/report.json"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -106,22 +106,29 @@ synth = "$tignish_results/1_2_yosys.v"
 def = "$tignish_results/6_final.def"
 gds = "$tignish_gds/tignish.gds"
 
+# Release 2.1 changes only the partition: the top's database is release 2.0's, and its GDS is merged,
+# sealed and filled anew around the partition's new GDS.
+[frozen]
+start = "build/tignish/flow/results/ihp-sg13g2/tignish/base/6_final.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
 [[fault]]
 name = "tm2_straps_too_close"
-build = "cp tests/cases/tm2_spacing_bad.def build/tignish/flow/results/ihp-sg13g2/tignish/base/6_final.def"
-command = "python3 scripts/check_tm2_spacing.py build/tignish/flow/results/ihp-sg13g2/tignish/base/6_final.def"
+build = "cp tests/cases/tm2_spacing_bad.def build/eco1/tignish/flow/results/ihp-sg13g2/tignish/base/6_final.def"
+command = "python3 scripts/check_tm2_spacing.py build/eco1/tignish/flow/results/ihp-sg13g2/tignish/base/6_final.def"
 says = "TM2 SPACING FAIL"
 
 [[fault]]
 name = "bond_list_pair_swapped"
 build = "cp tests/cases/bond_list_swapped.rst doc/bond_list.rst"
-command = "python3 scripts/check_bond_list.py doc/bond_list.rst $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef $FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef build/tignish/flow/results/ihp-sg13g2/tignish/base/6_final.def"
+command = "python3 scripts/check_bond_list.py doc/bond_list.rst $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef $FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef build/eco1/tignish/flow/results/ihp-sg13g2/tignish/base/6_final.def"
 says = "BOND LIST FAIL"
 
 [[fault]]
 name = "bond_pad_on_its_pad_cell"
-build = '''perl -pi -e 's/^(\s*- IO_BOND_u_pad_pix_data_0 bondpad_70x70 \+ FIXED \( )(\d+)/$1.($2 + 7000)/e' build/tignish/flow/results/ihp-sg13g2/tignish/base/6_final.def'''
-command = "python3 scripts/check_bond_list.py doc/bond_list.rst $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef $FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef build/tignish/flow/results/ihp-sg13g2/tignish/base/6_final.def"
+build = '''perl -pi -e 's/^(\s*- IO_BOND_u_pad_pix_data_0 bondpad_70x70 \+ FIXED \( )(\d+)/$1.($2 + 7000)/e' build/eco1/tignish/flow/results/ihp-sg13g2/tignish/base/6_final.def'''
+command = "python3 scripts/check_bond_list.py doc/bond_list.rst $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef $FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef build/eco1/tignish/flow/results/ihp-sg13g2/tignish/base/6_final.def"
 says = "BOND LIST FAIL"
 
 # code that no input reaches
