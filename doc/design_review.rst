@@ -13,7 +13,9 @@ the requirements, that section and the RTL, who worked each case cycle by
 cycle and ran the changed core beside release 1.2 in every testbench run,
 comparing every output at every edge. Its findings are P1 to P6, and the cases
 that it worked and found safe are S1 to S15 below the main table. T1 came from
-the testbench work on the chip's surviving mutants of that release. Each
+the testbench work on the chip's surviving mutants of that release, and the
+restart counts of release 2.1 were reviewed last, with findings E1 to E6 and
+safe cases ES1 to ES14 after the tables of release 2.0. Each
 finding is stated with its failing case and the fix that the specification now
 carries. The last column names the
 testbench run or check that covers it. The runs are described in "Chip
@@ -395,3 +397,266 @@ The cases below were worked and found safe.
        BIST controller
      - each enable holds every load condition of its group, and no assertion
        fired in 48 runs from random starts
+
+The restart counts of release 2.1 (register ``RESTARTS``, an ECO on the frozen
+release 2.0) were reviewed by a reader given "Tignish-TDI specification",
+"Tignish-TDI interface" (sections Sensor port, Registers, Where requests meet,
+Resets and Memory BIST) and the RTL change with the frozen RTL around it, who
+worked each case cycle by cycle. Where reasoning left a case open, a scratch
+run of the review settled it, and none of these runs is part of the project's
+benches. A unit bench ran the register file of release 2.1 beside that of
+release 2.0 under random restart causes, SPI writes and reads and resets, and
+compared every output in every cycle, in five seeds. A second bench joined the
+BIST sequencer and the register file as the core joins them, with random
+causes, ``SOFT_RESET``, ``BIST_START``, pin starts, clears and resets, for
+about 24 million cycles in four seeds. A monitor beside the chip testbench
+checked the counters against the sequencer's restart event in every core cycle
+of the twelve runs on the patched RTL, in the four-state simulator and without
+the random starts of ``reset`` and ``stopped_clocks``. All of these runs
+passed, and no finding is an RTL fault. The fixes below are proposed for the
+interface and the specification. The release 2.1 testbench checks were not
+available to the review, so the last column describes the case that each
+finding needs from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The register table gives ``RESTARTS`` the access RO, which elsewhere in
+       that table means that writes are ignored, while the paragraph under the
+       table says that a write of any value clears both fields, as the RTL
+       does at every write strobe to 0x0D. A host written from the table does
+       not expect its write to clear the counts. Settled by reasoning.
+     - low
+     - The access of both fields is WC, which the paragraph under the table
+       defines as read only, with every field cleared by a write of any value
+       (interface, section Registers).
+     - release 2.1 bench, RESTARTS checks, with writes of 0x0000 and 0xFFFF to
+       0x0D after restarts of each cause, each read back as 0x0000, and
+       writes to ``ID``, ``STATUS``, ``STEP`` and 0x0E leaving ``RESTARTS`` as
+       it was
+   * - E2
+     - A misplaced marker read at edge R sets ``marker_bad`` between R and
+       R + 1 and ``marker_error`` between R + 1 and R + 2. If ``soft_reset``
+       (or a BIST start) is high between R and R + 1, the sequencer is in
+       S_CLOSE when ``marker_error`` rises, so neither field counts and
+       ``IRQ_STATUS`` bit 1 stays clear. The output port takes
+       ``restart_req`` in any state, so ``out_overflow`` still rises and stays
+       high until the next accepted frame. An overflow that reaches the core
+       while the port is closed for ``SOFT_RESET``, BIST or the clear after
+       reset behaves the same way. The new row speaks only of a restart under
+       way, and section Sensor port calls either event a restart, so the pin
+       and the count disagree under no stated rule. Settled by reasoning on
+       the output port and the frame control, and by the second bench for the
+       counts, in which causes in every closed state counted nothing.
+     - low
+     - Section Sensor port makes either event a restart only while the port
+       is open. The row covers an overflow or misplaced marker while the port
+       is closed (``STATUS.OPEN`` low) for a restart, ``SOFT_RESET``, BIST or
+       the clear after reset. No restart is taken, neither field counts and
+       ``IRQ_STATUS`` bit 1 is not set, and ``out_overflow`` may rise as in
+       release 2.0 (interface, sections Sensor port and Where requests meet).
+     - release 2.1 bench, RESTARTS checks, with ``SOFT_RESET`` stepped one
+       core cycle at a time across a misplaced marker read at edge R, from
+       eight cycles before R to eight after. After each, the sum of the two
+       fields has grown by one when ``IRQ_STATUS`` bit 1 is set and by none
+       when it is clear
+   * - E3
+     - If ``soft_reset`` or a BIST start (register or pin) is high in the
+       cycle that ``marker_error`` or ``fifo_overflow`` is high with the port
+       open, the sequencer takes the restart, because ``evt_restart`` depends
+       on the state and the request alone. The field counts, ``IRQ_STATUS``
+       bit 1 is set, and the soft reset or BIST goes on as it would alone.
+       Count and bit agree, but the interface gives no rule for this meeting.
+       The second bench took 16 such restarts with ``SOFT_RESET``, 13 with
+       ``BIST_START`` and 2 with the pin start in four seeds, each counted
+       once and flagged.
+     - low
+     - A new row covers an overflow or misplaced marker in the cycle that
+       ``SOFT_RESET`` or a BIST start takes effect. The restart is counted and
+       ``IRQ_STATUS`` bit 1 is set, then the soft reset or BIST proceeds. A
+       cause one cycle later falls under the row of E2, and which of the two
+       a host sees is free (interface, section Where requests meet).
+     - the sweep of E2, and the review's second bench (not part of the
+       project's benches)
+   * - E4
+     - A clearing write does not read. A host that reads ``RESTARTS`` and then
+       writes it to clear loses every restart counted after the read's
+       snapshot (a core cycle between edges 8 and 16) and before the write
+       takes effect, three core edges after edge 24 of the write. At 20 MHz
+       with the least gaps the window is about 2.4 us, shorter than the 528
+       core cycles (4.6 us) for which the port stays closed after a restart,
+       so at most one restart is lost per read and clear at that rate, and
+       ``IRQ_STATUS`` bit 1 still records it. The row on a write in the cycle
+       of a count says that no restart is lost, which a reader may take to
+       hold for the whole read and clear. Settled by reasoning.
+     - low
+     - No change to the RTL. The paragraph under the register table says that
+       a write clears what the fields hold when it takes effect, so a restart
+       counted between a read and a later clearing write is in neither value,
+       and ``IRQ_STATUS`` bit 1 still records that a restart occurred
+       (interface, section Registers).
+     - interface, section Registers. No check is needed beyond those of E1
+   * - E5
+     - The 16 counter flops run on the ungated core clock, while the
+       specification (section Power) puts the register file behind its own
+       gates and gives about 4.7 uW for each flop whose clock pin toggles in
+       every cycle. The fields change only at a restart or a clear, so they
+       add about 75 uW, some 0.2% of the 36.43 mW of release 2.0, which
+       section Power does not show. Settled by reasoning from that section's
+       figure, not measured.
+     - low
+     - No change to the RTL, since a gate would add a cell to the routed
+       clock tree and would need ``st_clearing`` in its enable for the reason
+       of P1. Section Power names the 16 ungated flops and their cost beside
+       the figure of the release 2.1 build.
+     - sign-off power of the release 2.1 build, against the 36.43 mW of
+       release 2.0
+   * - E6
+     - The specification (section Scan and clock trees) says that every flop
+       becomes its scan twin after the floorplan, and gives the 6,448 scan
+       flops and eight chains of 806 of release 2.0. The ECO adds its 16 flops
+       to the routed partition, and neither document says whether they become
+       scan flops or which chain takes them. In one chain they make it 822
+       flops, 2% longer than the others and within the 5% that the interface
+       allows. Left out of the chains, they could be neither set nor observed
+       by a scan test. Settled by reasoning. The ECO's netlist and layout
+       were not read.
+     - low
+     - Section Scan and clock trees gives the flop count and chain lengths of
+       the release 2.1 build and says where the 16 flops were stitched.
+     - own check ``scan-chains`` on the release 2.1 build
+
+The cases below were worked for release 2.1 and found safe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 60
+
+   * - id
+     - case
+     - why it is safe
+   * - ES1
+     - SPI write to ``RESTARTS`` in the cycle that a restart is counted
+     - ``restarts_clear`` loads each field with its own cause of that cycle,
+       so the cause's field reads 1 and the other 0, or both read 1 when both
+       causes meet. In the unit bench 358 clears met a count in the first
+       seed, all equal to the model.
+   * - ES2
+     - overflow and misplaced marker in one cycle
+     - both count enables are high, and ``evt_restart`` is registered once
+       from their OR, so each field counts once and ``IRQ_STATUS`` bit 1 is
+       set once. The second bench took 284 such restarts in four seeds.
+   * - ES3
+     - overflow or misplaced marker while a restart is under way, including
+       an overflow flag still crossing its synchronizer when a marker restart
+       starts
+     - ``port_open`` falls at the edge that takes the restart. The write
+       side's overflow flag can rise no later than the second pixel edge
+       after that, and reaches the core within three core edges, about six
+       core cycles after the restart in all, inside the close wait of at
+       least 14 cycles. ``st_open`` is low there, so nothing counts. A second
+       cycle of ``marker_error`` also finds the port closed. Settled by
+       reasoning, and in the second bench causes in every closed state
+       counted nothing. No chip run produced the crossing.
+   * - ES4
+     - SPI read of ``RESTARTS`` that meets a count
+     - the hold register loads all 16 bits at one core edge from two fields
+       that change at the same edges, so both come from one cycle, before the
+       count, and the next read shows it. In the unit bench 1,036 reads of
+       0x0D met a count or a clear in the first seed, each equal to the
+       model's value before that edge.
+   * - ES5
+     - every restart that sets ``IRQ_STATUS`` bit 1 counts exactly once, in
+       the field of its cause
+     - ``port_open`` is registered from ``state_next == S_OPEN`` beside
+       ``state``, with the same reset, so ``st_open`` equals
+       ``state == S_OPEN`` in every functional cycle, and ``evt_restart`` is
+       registered from that and the OR of the two causes. A request in S_OPEN
+       always moves the sequencer to S_CLOSE, so a restart has one counting
+       cycle. The monitor checked both in all 2,559,467 core cycles of the
+       twelve chip runs, with nine restarts (seven by marker, two by
+       overflow), and the second bench in 19,105 restarts.
+   * - ES6
+     - BIST start, ``SOFT_RESET``, ``rst_n`` and the clear after reset
+     - none of them is counted, since each closes the port or holds it
+       closed and a count needs the port open. ``rst_n`` resets the fields,
+       and the clear after it starts in S_CLEAR with the port closed. In its
+       first seed the second bench counted nothing for causes in 215,064
+       cycles of S_CLEAR, 14,454 of S_CLOSE, 1,564 of S_FLUSH and 124,875 of
+       the BIST states.
+   * - ES7
+     - saturation at 255 and the clear
+     - each field holds at 255, and a clear there gives 0, or 1 with a count
+       in that cycle. In the unit bench's first seed 12,265 counts met a
+       field at 255 and 31 clears found one there.
+   * - ES8
+     - fields kept through ``SOFT_RESET``, BIST and a restart, cleared by
+       ``rst_n``, also in ``test_mode``, and scan shift
+     - only the core reset clears the fields. ``SOFT_RESET``, BIST and a
+       restart never assert it, and in ``test_mode`` it follows ``rst_n``
+       directly. The second bench kept the fields through 23,691 soft resets
+       and 13,154 BIST start requests in four seeds, and both benches found
+       them at 0 after every reset. Scan shift replaces their contents as it
+       does every register's, and the interface keeps no register through it.
+       Scan shift was not simulated.
+   * - ES9
+     - the read path and the reset values
+     - 0x0D reads ``MARKERS`` in bits 15:8 and ``OVERFLOWS`` in bits 7:0,
+       0x0E to 0x7F read 0, and both fields reset to 0. The unit bench
+       compared every other read and every output of the register file with
+       release 2.0 in every cycle, and release 2.0 read 0 at 0x0D. The chip
+       run ``spi`` read 0 at 0x0D after reset and after a write. That run
+       checks 0x0D as an unused address, which passes only because no restart
+       comes before it, so the release 2.1 bench is expected to take 0x0D out
+       of that list.
+   * - ES10
+     - clocking, the reset synchronizer and the host clock gate
+     - the fields sit on the ungated core clock with the asynchronous core
+       reset, so they also take their reset at any clock edge while the reset
+       is low, and the case of P1 cannot arise. They are not behind the host
+       gate. A write to 0x0D opens that gate with its write strobe but loads
+       no host register, so the gate's assertion holds as before. In the
+       four-state chip runs the monitor found both fields known and equal to
+       the model from the first cycle after each reset.
+   * - ES11
+     - the count enables and the overflow synchronizer
+     - ``marker_error``, ``port_open`` and both flops of the overflow edge
+       detector are registers of the core domain, so the enables cannot
+       glitch. The new load on the overflow synchronizer is on its second
+       flop, which leaves the settling time of the first as in release 2.0.
+       Settled by reasoning.
+   * - ES12
+     - ``IRQ_STATUS`` bit 1 one cycle after the count
+     - the fields load at the edge that ends the cycle of the restart,
+       ``evt_restart`` at the same edge and ``IRQ_STATUS`` one edge later, so
+       a host that sees bit 1 set always reads the count with it. The second
+       bench, with the sequencer of the core, checked the bit one edge after
+       every count was loaded.
+   * - ES13
+     - a pixel clock that stops with the write side running (the case of T1)
+     - if the clock stops with the FIFO full or mid-frame and resumes after
+       the port has reopened, the write side can flag an overflow or write
+       pairs from its stale state, and the core takes a restart by overflow
+       or by marker. Release 2.0 takes the same restart and sets
+       ``IRQ_STATUS`` bit 1, and release 2.1 counts it with its cause, as it
+       counts every restart the core takes. Settled by reasoning, not
+       simulated.
+   * - ES14
+     - the release 2.0 chip testbench on release 2.1
+     - all twelve runs pass on the patched RTL with the monitor beside them.
+       No run produced two causes in one cycle, a clear meeting a count or a
+       cause while the port was closed, which is why the two scratch benches
+       were needed.
+
+The review of release 2.1 did not check the timing of the new paths in the
+routed partition, the ECO's netlist, layout and equivalence, the mutant draw on
+the new logic, scan shift through the new flops, or the power of the release
+2.1 build. Release 2.0 behaviour around the changed logic was read only where a
+case of the change depends on it.
