@@ -176,8 +176,8 @@ carries a frame start. From there on every valid pair enters the input FIFO.
 
 The core checks each frame as it reads it. A pair with a frame start anywhere
 but the first pair of a frame, or a first pair without one, is a misplaced
-marker. A pair that arrives with the FIFO full is an overflow. Either event is
-a restart:
+marker. A pair that arrives with the FIFO full is an overflow. Either event,
+met while the port is open, is a restart:
 
 #. The port closes, the FIFO is emptied, and output stops with
    ``out_line_valid`` low from the next beat on.
@@ -188,7 +188,10 @@ a restart:
 #. The port reopens and waits for the next frame start.
 
 A frame start that arrives during a restart is discarded with its frame, so the
-first frame taken is the next one that starts after the port has reopened.
+first frame taken is the next one that starts after the port has reopened. An
+overflow or a misplaced marker met while the port is closed (during a restart,
+a soft reset, BIST or a clear) starts no restart and is not counted, although
+``out_overflow`` may still rise.
 
 Sort controller port
 --------------------
@@ -377,14 +380,14 @@ that are not listed read 0 and ignore writes.
    * - 0x0D
      - ``RESTARTS``
      - 7:0
-     - RO
+     - WC
      - 0
      - ``OVERFLOWS``, restarts caused by an overflow, as in Sensor port, stops
        at 255
    * - 
      - 
      - 15:8
-     - RO
+     - WC
      - 0
      - ``MARKERS``, restarts caused by a misplaced marker, as in Sensor port,
        stops at 255
@@ -393,11 +396,16 @@ that are not listed read 0 and ignore writes.
 is used; it reads back as written. A write of 1 to a ``CTRL`` bit acts once, and
 the bits read 0.
 
+A WC register is read-only, and a write of any value clears it.
+
 ``RESTARTS`` counts, by cause, the restarts that the core takes, one count in
 the cycle that the restart is taken (``IRQ_STATUS`` bit 1 is set one cycle
 later). A write of any value to ``RESTARTS`` clears both fields. ``rst_n``
-clears them; ``SOFT_RESET``, BIST and the clear of a restart keep them.
-``RESTARTS`` is new in release 2.1; in release 2.0, address 0x0D reads 0.
+clears them, and ``SOFT_RESET``, BIST and the clear of a restart keep them.
+A host that reads ``RESTARTS`` and then clears it loses a restart counted
+between the two transfers, about 2.4 us apart at a 20 MHz SPI clock.
+``IRQ_STATUS`` bit 1 still records it. ``RESTARTS`` is new in release 2.1,
+and in release 2.0 address 0x0D reads 0.
 
 Where requests meet
 -------------------
@@ -441,10 +449,14 @@ Where requests meet
        field reads 1 and the other field 0. No restart is lost.
    * - overflow and misplaced marker in one cycle
      - one restart, counted in both fields; ``IRQ_STATUS`` bit 1 is set once
-   * - overflow or misplaced marker while a restart is under way (the port is
-       closed, ``STATUS.OPEN`` low)
-     - part of the restart under way: no new restart is taken and neither
-       field counts
+   * - overflow or misplaced marker while the port is closed (a restart, a
+       soft reset, BIST or a clear under way, ``STATUS.OPEN`` low)
+     - no restart is taken and neither field counts. ``out_overflow`` may
+       still rise.
+   * - overflow or misplaced marker in the cycle that ``SOFT_RESET``, a
+       ``BIST_START`` or a BIST pin start arrives, with the port open
+     - the restart is taken, counted and flagged in ``IRQ_STATUS`` bit 1, and
+       the soft reset or BIST then goes on
    * - SPI read of ``RESTARTS`` that meets a count
      - as for any register the core changes during a read: the value before or
        after the count, with both fields from the same core cycle. A count is
