@@ -90,7 +90,7 @@ ECO1_TOP_RESULTS = $(ECO1_TOP)/flow/results/ihp-sg13g2/tignish/base
 ECO1_TOP_FILES = 6_final.odb 6_final.def 6_final.v 6_final.sdc 1_2_yosys.v
 .PHONY: eco1-top
 eco1-top: eco1-views tignish-final
-	@mkdir -p $(ECO1_TOP_RESULTS) $(ECO1_TOP)/logs
+	@mkdir -p $(ECO1_TOP_RESULTS) $(ECO1_TOP)/logs $(subst /results/,/logs/,$(ECO1_TOP_RESULTS)) 	    $(subst /results/,/reports/,$(ECO1_TOP_RESULTS))
 	@python3 scripts/tignish_stage.py $(ECO1_TOP)/keys 6_report --files $(addprefix $(TIGNISH_RESULTS)/,$(ECO1_TOP_FILES)) \
 	    --outputs $(addprefix $(ECO1_TOP_RESULTS)/,$(ECO1_TOP_FILES)) -- \
 	    cp $(addprefix $(TIGNISH_RESULTS)/,$(ECO1_TOP_FILES)) $(ECO1_TOP_RESULTS)/
@@ -157,9 +157,24 @@ signoff-eco1-top: eco1-top
 
 signoff-eco1-own:
 	$(MAKE) --no-print-directory -k -j 4 $(ECO1_OWN_CHECKS) $(ECO1_OWN_CHECKS_BAD) $(ECO1_CHECK_VARS)
-	$(MAKE) --no-print-directory eco1-except-check eco1-except-check-bad
+	$(MAKE) --no-print-directory eco1-except-check eco1-except-check-bad eco1-top-same eco1-top-same-bad
 
 # release 2.1's hand-off set, written as make handoff writes release 2.0's, from the ECO's build
 .PHONY: handoff-eco1
 handoff-eco1:
 	@$(MAKE) --no-print-directory handoff $(ECO1_CHECK_VARS)
+
+# the chip top's database and DEF of release 2.1 against release 2.0's, byte for byte; the bad case
+# moves one bond pad in a copy of the DEF
+eco1_top_same = for file in 6_final.odb 6_final.def; do cmp $(TIGNISH_RESULTS)/$$file $(1)/$$file || \
+    { echo "ECO TOP CHANGED: $(1)/$$file"; exit 1; }; done; echo "ECO TOP SAME: $(1)"
+.PHONY: eco1-top-same eco1-top-same-bad
+eco1-top-same:
+	@$(call eco1_top_same,$(ECO1_TOP_RESULTS))
+
+eco1-top-same-bad:
+	@mkdir -p $(ECO1)/checks/top_same
+	@cp $(ECO1_TOP_RESULTS)/6_final.odb $(ECO1)/checks/top_same/
+	@perl -pe 's/^(\s*- IO_BOND_u_pad_pix_data_0 bondpad_70x70 \+ FIXED \( )(\d+)/$$1.($$2 + 7000)/e' \
+	    $(ECO1_TOP_RESULTS)/6_final.def > $(ECO1)/checks/top_same/6_final.def
+	@! ( $(call eco1_top_same,$(ECO1)/checks/top_same) )

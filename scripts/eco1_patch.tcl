@@ -185,7 +185,7 @@ proc resolve {words pin} {
             set net [$iterm getNet]
             if {$net eq "NULL"} {
                 # a register of the patch, whose output net is made with it
-                set net [new_net $name/[lindex $words 2]]
+                set net [new_net ${name}_[lindex $words 2]]
                 $iterm connect $net
                 return $net
             }
@@ -203,7 +203,7 @@ foreach output $outputs {
     set inst [$block findInst $name]
     if {[lsearch -exact $new_registers $inst] < 0} continue
     set iterm [$inst findITerm $pin]
-    if {[$iterm getNet] eq "NULL"} { $iterm connect [new_net $name/$pin] }
+    if {[$iterm getNet] eq "NULL"} { $iterm connect [new_net ${name}_$pin] }
 }
 
 # register inputs: a new register takes every pin but its clock, an existing one only the new cone

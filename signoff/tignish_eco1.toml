@@ -106,12 +106,13 @@ synth = "$tignish_results/1_2_yosys.v"
 def = "$tignish_results/6_final.def"
 gds = "$tignish_gds/tignish.gds"
 
-# Release 2.1 changes only the partition: the top's database is release 2.0's, and its GDS is merged,
-# sealed and filled anew around the partition's new GDS.
+# Release 2.1 changes only the partition: the top's database is release 2.0's, copied unchanged, and
+# its GDS is merged, sealed and filled anew around the partition's new GDS. The frozen check takes a
+# DEF equal to the final one for the final layout itself, so it starts from release 2.0's netlist
+# here, and make eco1-top-same compares the copied database and DEF with release 2.0's byte for byte.
 [frozen]
-start = "build/tignish/flow/results/ihp-sg13g2/tignish/base/6_final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+start = "build/tignish/flow/results/ihp-sg13g2/tignish/base/6_final.v"
+keep = ["ports", "netlist", "clock_tree"]
 
 [[fault]]
 name = "tm2_straps_too_close"
