@@ -176,21 +176,24 @@ def main():
     with open(args.output, "w") as out:
         out.write(f"# written by scripts/eco1_cones.py from {args.netlist}\n")
         for register in registers:
-            out.write(f"register {{{register}}} {instances[register][0]}\n")
+            out.write(f"register {{{escaped(register)}}} {instances[register][0]}\n")
         for name in sorted(copied):
-            out.write(f"cell {{{name}}} {instances[name][0]}\n")
+            out.write(f"cell {{{escaped(name)}}} {instances[name][0]}\n")
             for pin, ref in sorted(copied[name].items()):
-                kind, *rest = ref.split(" ", 1)
-                out.write(f"pin {{{name}}} {pin} {kind} {{{rest[0]}}}\n" if kind == "new"
-                          else f"pin {{{name}}} {pin} {ref_words(ref)}\n")
+                out.write(f"pin {{{escaped(name)}}} {pin} {ref_words(ref)}\n")
         for kind, register, pin, ref in lines:
-            out.write(f"{kind} {{{register}}} {pin} {ref_words(ref)}\n")
+            out.write(f"{kind} {{{escaped(register)}}} {pin} {ref_words(ref)}\n")
     print(f"cones: {len(registers)} registers, {len(copied)} gates copied")
+
+
+def escaped(name):
+    """A name as the database holds it, with the brackets of a flattened array escaped."""
+    return name.replace("[", "\\[").replace("]", "\\]")
 
 
 def ref_words(ref):
     kind, rest = ref.split(" ", 1)
-    return kind + " " + " ".join("{" + word + "}" for word in rest.split(" "))
+    return kind + " " + " ".join("{" + escaped(word) + "}" for word in rest.split(" "))
 
 
 if __name__ == "__main__":

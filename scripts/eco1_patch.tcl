@@ -525,6 +525,31 @@ foreach net [clock_leaves core_clk] {
             && [lsearch -exact $new_registers $inst] < 0} { lappend core_sinks $inst }
     }
 }
+# the flop ahead of a chain flop, through buffers, delay cells and lockup latches
+proc chain_previous {inst} {
+    set net [[$inst findITerm SCD] getNet]
+    for {set step 0} {$step < 16} {incr step} {
+        set driver [driver_of $net]
+        if {$driver eq ""} { return "" }
+        set cell [[$driver getMaster] getName]
+        if {[regexp {^sg13g2_s?dfr} $cell]} { return $driver }
+        set net [[$driver findITerm [expr {[string match sg13g2_dllr* $cell] ? "D" : "A"}]] getNet]
+    }
+    return ""
+}
+# a synchronizer's second stage keeps its first stage right ahead of it in the chain
+proc second_stage {inst} {
+    set previous [chain_previous $inst]
+    if {$previous eq ""} { return 0 }
+    set target [[$previous findITerm Q] getNet]
+    set net [[$inst findITerm D] getNet]
+    for {set step 0} {$step < 8 && $net ne $target} {incr step} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![regexp {^sg13g2_(buf|inv|dlygate|dlyb)} [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    expr {$net eq $target}
+}
 set per_chain {}
 set taken {}
 foreach inst $new_registers {
@@ -533,7 +558,7 @@ foreach inst $new_registers {
     set done 0
     foreach pair $order {
         set sink [lindex $pair 0]
-        if {[lsearch -exact $taken $sink] >= 0} continue
+        if {[lsearch -exact $taken $sink] >= 0 || [second_stage $sink]} continue
         set chain [chain_of $sink]
         if {$chain eq "" || ([dict exists $per_chain $chain] && [dict get $per_chain $chain] >= 2)} continue
         set scan_in [[$sink findITerm SCD] getNet]
