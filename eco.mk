@@ -83,19 +83,25 @@ eco1-partition: eco1-synth eco
 eco1-views: eco1-partition
 	@$(MAKE) --no-print-directory views -o final BUILD=$(ECO1) CORE_RTL="$(ECO1_RTL)"
 
-# The chip top keeps its own database: the base's final files are copied, stand for its flow up to
-# the final report, and the flow's GDS merge, seal ring and fill run on them with the ECO's views.
+# The chip top keeps its own database: release 2.0's final files are copied in a stage that stands
+# for its flow up to the final report, keyed like its synthesis on the partition's views, and the
+# flow's GDS merge, seal ring and fill run on them with the ECO's views.
 ECO1_TOP = $(abspath $(ECO1))/tignish
 ECO1_TOP_RESULTS = $(ECO1_TOP)/flow/results/ihp-sg13g2/tignish/base
 ECO1_TOP_FILES = 6_final.odb 6_final.def 6_final.v 6_final.sdc 1_2_yosys.v
+ECO1_TOP_MAKE = $(MAKE) --no-print-directory TIGNISH_BUILD=$(ECO1_TOP) TDI_CORE_VIEWS=$(abspath $(ECO1_CORE))/abstract
 .PHONY: eco1-top
 eco1-top: eco1-views tignish-final
-	@mkdir -p $(ECO1_TOP_RESULTS) $(ECO1_TOP)/logs $(subst /results/,/logs/,$(ECO1_TOP_RESULTS)) 	    $(subst /results/,/reports/,$(ECO1_TOP_RESULTS))
-	@python3 scripts/tignish_stage.py $(ECO1_TOP)/keys 6_report --files $(addprefix $(TIGNISH_RESULTS)/,$(ECO1_TOP_FILES)) \
+	@mkdir -p $(ECO1_TOP_RESULTS) $(ECO1_TOP)/logs $(subst /results/,/logs/,$(ECO1_TOP_RESULTS)) \
+	    $(subst /results/,/reports/,$(ECO1_TOP_RESULTS))
+	@$(ECO1_TOP_MAKE) tignish-vars
+	@python3 scripts/tignish_stage.py $(ECO1_TOP)/keys 1_synth --files $(addprefix $(TIGNISH_RESULTS)/,$(ECO1_TOP_FILES)) \
+	    --orfs $(ECO1_TOP)/flow/objects/ihp-sg13g2/tignish/base/vars.sh $(TIGNISH_CONFIG) \
 	    --outputs $(addprefix $(ECO1_TOP_RESULTS)/,$(ECO1_TOP_FILES)) -- \
 	    cp $(addprefix $(TIGNISH_RESULTS)/,$(ECO1_TOP_FILES)) $(ECO1_TOP_RESULTS)/
-	@$(MAKE) --no-print-directory tignish-vars tignish-gds -o tignish-final \
-	    TIGNISH_BUILD=$(ECO1_TOP) TDI_CORE_VIEWS=$(abspath $(ECO1_CORE))/abstract
+	@python3 scripts/tignish_stage.py $(ECO1_TOP)/keys 6_report --after 1_synth \
+	    --outputs $(addprefix $(ECO1_TOP_RESULTS)/,$(ECO1_TOP_FILES)) -- true
+	@$(ECO1_TOP_MAKE) tignish-gds -o tignish-final
 
 # four-state run of the chip from reset on the final netlists of both levels; the bad case takes the
 # reset off the held overflow flag of the output port in a copy of the partition's netlist
@@ -153,6 +159,7 @@ signoff-eco1-core: eco1-views
 	signoff run signoff/tdi_core_eco1.toml --record --out $(ECO1)/signoff/tdi_core -j $(NUM_CORES)
 
 signoff-eco1-top: eco1-top
+	@$(ECO1_TOP_MAKE) tignish-core-report TDI_CORE_REPORT=$(abspath $(ECO1))/signoff/tdi_core/report.json
 	signoff run signoff/tignish_eco1.toml --record --out $(ECO1)/signoff/tignish -j $(NUM_CORES)
 
 signoff-eco1-own:
