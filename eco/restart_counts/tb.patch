@@ -56,7 +56,7 @@ diff --git a/tb/tignish_tb.sv b/tb/tignish_tb.sv
    localparam int OVF_LOW = 0;
    localparam int OVF_EXPECT = 1;
    localparam int OVF_HIGH = 2;
-+  // the restarts run follows out_overflow itself
++  // the trials of RESTARTS follow out_overflow themselves
 +  localparam int OVF_OWN = 3;
 +
 +  // RESTARTS as the bench expects it
@@ -221,7 +221,7 @@ diff --git a/tb/tignish_tb.sv b/tb/tignish_tb.sv
      stopped_reset(0, "reset with out_overflow high");
      access_after_stopped_reset("reset with out_overflow high");
  
-@@ -2514,12 +2575,373 @@
+@@ -2514,12 +2575,395 @@
      rejected_case_rules("held_below_threshold", 12);
    endtask
  
@@ -387,7 +387,8 @@ diff --git a/tb/tignish_tb.sv b/tb/tignish_tb.sv
 +  endtask
 +
 +  // a RESTARTS write whose strobe comes j cycles after the count (collision is j = 0)
-+  task automatic clearing_sweep(input int cause, input int restart_edge, input int collision);
++  task automatic clearing_sweep(input int cause, input int marker, input int restart_edge,
++                                input int collision);
 +    logic [15:0] values [0:4];
 +    values[0] = 16'h0000;
 +    values[1] = 16'hFFFF;
@@ -395,11 +396,11 @@ diff --git a/tb/tignish_tb.sv b/tb/tignish_tb.sv
 +    values[3] = 16'h8000;
 +    values[4] = 16'h5A5A;
 +    for (int j = -2; j <= 2; j++) begin
-+      if (overflows_expected == 0 || cause == CAUSE_OVERFLOW)
++      if (overflows_expected == 0 || cause[0])
 +        counted_trial(CAUSE_OVERFLOW, -1, "overflow before a clearing write");
-+      if (markers_expected == 0 || cause == CAUSE_MARKER)
++      if (markers_expected == 0 || cause[1])
 +        counted_trial(CAUSE_MARKER, -1, "misplaced marker before a clearing write");
-+      cause_trial(cause, -1, 0, values[j+2], collision + j);
++      cause_trial(cause, marker, 0, values[j+2], collision + j);
 +      if (trial_irq_edge != restart_edge)
 +        fail($sformatf("%s restart at edge %0d of its trial, %0d in the first", cause_name(cause),
 +                       trial_irq_edge, restart_edge));
@@ -414,28 +415,45 @@ diff --git a/tb/tignish_tb.sv b/tb/tignish_tb.sv
 +  endtask
 +
 +  // reads that sample around the count see the value before or after it, never a mix, and the
-+  // next read shows the count
++  // next read shows the count. Read j starts j - 4 cycles from the read whose edge 8 meets edge 24
++  // of the write that acts in the cycle of the count, and the first read to show the count must
++  // be the same for every cause.
++  int read_first_after;
++
 +  task automatic read_sweep(input int cause, input int marker, input int first_read);
 +    logic [15:0] previous;
 +    bit after_seen;
 +    bit previous_seen;
++    int first_after;
 +    after_seen = 0;
 +    previous_seen = 0;
++    first_after = -1;
 +    for (int j = 0; j < 9; j++) begin
 +      previous = restarts_value();
 +      cause_trial(cause, marker, 1, 16'h0000, first_read + j);
 +      count_restart(cause);
 +      if (trial_read === previous && !after_seen)
 +        previous_seen = 1;
-+      else if (trial_read === restarts_value())
++      else if (trial_read === restarts_value()) begin
++        if (!after_seen)
++          first_after = j;
 +        after_seen = 1;
-+      else
++      end else
 +        fail($sformatf("read %0d of RESTARTS across a %s restart gives 0x%04x, 0x%04x before it and 0x%04x after",
 +                       j, cause_name(cause), trial_read, previous, restarts_value()));
 +      trial_settle($sformatf("RESTARTS after read %0d across a %s restart", j, cause_name(cause)));
 +    end
 +    if (!previous_seen || !after_seen)
 +      fail($sformatf("the reads across a %s restart did not meet the count", cause_name(cause)));
++    else begin
++      $display("overflow: reads started from %0d edges after the reference show the %s count",
++               first_read + first_after, cause_name(cause));
++      if (read_first_after < 0)
++        read_first_after = first_after;
++      else if (first_after != read_first_after)
++        fail($sformatf("read %0d is the first to show the count of a %s restart, read %0d for the first cause",
++                       first_after, cause_name(cause), read_first_after));
++    end
 +  endtask
 +
 +  task automatic restart_count_checks();
@@ -488,8 +506,8 @@ diff --git a/tb/tignish_tb.sv b/tb/tignish_tb.sv
 +    // IRQ_STATUS bit 1 is set one cycle after the count, and irq follows IRQ_STATUS and
 +    // IRQ_ENABLE alike, so a write started at restart edge - 1 - enable_delay acts in the
 +    // cycle of the count
-+    clearing_sweep(CAUSE_MARKER, marker_edge, marker_edge - 1 - enable_delay);
-+    clearing_sweep(CAUSE_OVERFLOW, overflow_edge, overflow_edge - 1 - enable_delay);
++    clearing_sweep(CAUSE_MARKER, -1, marker_edge, marker_edge - 1 - enable_delay);
++    clearing_sweep(CAUSE_OVERFLOW, -1, overflow_edge, overflow_edge - 1 - enable_delay);
 +
 +    // the marker of a burst moves one read a pair, across the overflow
 +    spi_write(REG_RESTARTS, 16'h0000);
@@ -534,13 +552,17 @@ diff --git a/tb/tignish_tb.sv b/tb/tignish_tb.sv
 +                           k, trial_irq_edge));
 +        end
 +    end
++    if (both >= 0)
++      clearing_sweep(CAUSE_BOTH, both, overflow_edge, overflow_edge - 1 - enable_delay);
++
 +    // three misplaced markers read in consecutive cycles
 +    restart_trial(MARKER_PAIRS, 1, 3, REG_RESTARTS, 0, 16'h0000, -1);
 +    count_restart(CAUSE_MARKER);
 +    trial_settle("three misplaced markers in a row");
 +
-+    // reads that meet a count of one cause and of both
++    // reads that meet a count of each cause and of both
 +    read_sweep(CAUSE_MARKER, -1, marker_edge - 1 - enable_delay + READ_AHEAD - 4);
++    read_sweep(CAUSE_OVERFLOW, -1, overflow_edge - 1 - enable_delay + READ_AHEAD - 4);
 +    if (both >= 0)
 +      read_sweep(CAUSE_BOTH, both, overflow_edge - 1 - enable_delay + READ_AHEAD - 4);
 +
@@ -595,7 +617,7 @@ diff --git a/tb/tignish_tb.sv b/tb/tignish_tb.sv
      pix_hold = 0;
      core_hold = 0;
      bist_drain_stalled = 0;
-@@ -2550,6 +2972,12 @@
+@@ -2550,6 +2994,13 @@
      closed_until = FOREVER;
      open_after = FOREVER;
      restarts_seen = 0;
@@ -603,12 +625,13 @@ diff --git a/tb/tignish_tb.sv b/tb/tignish_tb.sv
 +    overflows_expected = 0;
 +    markers_expected = 0;
 +    trial_lead = 0;
++    read_first_after = -1;
 +    trial_irq_edge = -1;
 +    trial_restart_edge = 0;
      monitor_on = 0;
      east_check_on = 0;
      line_beats = 0;
-@@ -2600,6 +3028,8 @@
+@@ -2600,6 +3051,8 @@
      // core half period in whole, even picoseconds
      core_half = 2.0 * $floor(period_ns * 250.0 + 0.5) / 1000.0;
      core_period = 2.0 * core_half;
@@ -617,12 +640,12 @@ diff --git a/tb/tignish_tb.sv b/tb/tignish_tb.sv
      set_pix_period(10.0);
      // about one and a half times each run's simulated time
      case (test_name)
-@@ -2610,7 +3040,7 @@
+@@ -2610,7 +3063,7 @@
        "reset":      watchdog_ns = 2.0e6;
        "estimator":  watchdog_ns = 8.4e6;
        "spi":        watchdog_ns = 1.3e6;
 -      "overflow":   watchdog_ns = 2.0e6;
-+      "overflow":   watchdog_ns = 4.9e6;
++      "overflow":   watchdog_ns = 5.2e6;
        "bist_phases": watchdog_ns = 2.0e6;
        "test_mode":  watchdog_ns = 0.6e6;
        "stopped_clocks": watchdog_ns = 1.2e6;
