@@ -517,6 +517,67 @@ review finding or a failing test, named in its commit. The freeze was lifted a
 second time for the changes of section Power alone, with the power report of
 run power-1 as their reason.
 
+Release 2.1
+-----------
+
+Release 2.1 adds the register ``RESTARTS`` (interface, section Registers) as
+an ECO on release 2.0's routed partition. Release 2.0's RTL, constraints,
+testbench and flow stay as they are, so that ``make`` still builds release
+2.0. The change is a set of patches in ``eco/restart_counts``, which ``make
+eco1-src`` applies to a copy of ``rtl/``, ``tb/`` and ``tests/cases/`` in
+``build/eco1/src``. ``rtl.patch`` adds the two counters to ``reg_file`` and the
+read of address 0x0D, and ``tdi_core`` passes the sequencer's two causes to
+them while the port is open. ``tb.patch`` holds the testbench's new checks
+("Chip testbench", section Release 2.1). The configurations ``tdi_core_eco1``
+and ``tignish_eco1`` sign off the patched copy and the ECO's layout.
+
+The ECO works on release 2.0's final partition in these steps
+(``make eco1-partition``). The figures are those of run closure-14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what is done
+     - result
+   * - synthesis
+     - the patched RTL with the partition's own synthesis script
+     - 35,762 cells against release 2.0's 35,742, ``u_regs`` 518 against 419
+   * - cones
+     - the fan-in cones of the changed registers (the 16 bits of
+       ``u_regs.rd_hold``, whose read multiplexer gains address 0x0D, and the
+       16 counter bits) are taken from the new netlist and copied into the
+       database. A cone ends at a register, clock gate, macro or port, whose
+       names the database shares, and passes through buffers.
+     - 224 gates and 16 registers
+   * - sweep
+     - gates of the old cones whose outputs lost every load are removed
+     - 139 cells, 131 of the old read multiplexer and 8 repair buffers on it
+   * - taps
+     - each net of the base that feeds the patch does so through a buffer of
+       its own beside its driver, on the copy of the signal where the old
+       cone read it. Joined straight to the base's nets, the patch took
+       0.5 ns of setup from the ``bist_done`` output (run eco1-trials).
+     - 139 buffers
+   * - clock and placement
+     - each new register joins the core clock leaf nearest its place, at most
+       two on a leaf and never past the leaf's eight sinks, and is placed
+       beside that leaf's nearest pin. The gates go to the mean place of the
+       cells they join, and each new cell takes a run of fill cells wide
+       enough for it. The base's cells are locked while the placer legalizes.
+     - 483 fill cells taken out, 11.4 um largest move, no base cell moved
+   * - scan
+     - each new register is stitched ahead of a core clock chain flop near
+       it, two in each chain, never between a synchronizer's two stages
+     - eight chains of 808 flops, 10 lockup latches
+   * - route and repair
+     - the changed nets are routed again, then four rounds as in ``make
+       eco`` (electrical limits, setup and hold in ``func``, setup and hold
+       in ``shift``, setup in ``func``, a timing check in ``shift``), with
+       the base's cells held in place and size
+     - 19 buffers for fanout and capacitance, 61 hold buffers, 3 cells
+       resized, all of the patch
+
 Clocks and modes
 ----------------
 
