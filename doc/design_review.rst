@@ -437,10 +437,9 @@ finding needs from them.
      - The access of both fields is WC, which the paragraph under the table
        defines as read only, with every field cleared by a write of any value
        (interface, section Registers).
-     - release 2.1 bench, RESTARTS checks, with writes of 0x0000 and 0xFFFF to
-       0x0D after restarts of each cause, each read back as 0x0000, and
-       writes to ``ID``, ``STATUS``, ``STEP`` and 0x0E leaving ``RESTARTS`` as
-       it was
+     - bench run ``overflow`` of release 2.1, clearing-write trials, with
+       writes of 0x0000, 0xFFFF, 0x0001, 0x8000 and 0x5A5A to 0x0D, each read
+       back as the interface requires
    * - E2
      - A misplaced marker read at edge R sets ``marker_bad`` between R and
        R + 1 and ``marker_error`` between R + 1 and R + 2. If ``soft_reset``
@@ -462,11 +461,10 @@ finding needs from them.
        the clear after reset. No restart is taken, neither field counts and
        ``IRQ_STATUS`` bit 1 is not set, and ``out_overflow`` may rise as in
        release 2.0 (interface, sections Sensor port and Where requests meet).
-     - release 2.1 bench, RESTARTS checks, with ``SOFT_RESET`` stepped one
-       core cycle at a time across a misplaced marker read at edge R, from
-       eight cycles before R to eight after. After each, the sum of the two
-       fields has grown by one when ``IRQ_STATUS`` bit 1 is set and by none
-       when it is clear
+     - no test of the project. The release 2.1 testbench does not step
+       ``SOFT_RESET`` or a BIST start across a restart, so the case rests on
+       the review's scratch bench, which is not part of the project. The gap
+       is listed in "Chip testbench", section Release 2.1
    * - E3
      - If ``soft_reset`` or a BIST start (register or pin) is high in the
        cycle that ``marker_error`` or ``fifo_overflow`` is high with the port
@@ -483,8 +481,8 @@ finding needs from them.
        ``IRQ_STATUS`` bit 1 is set, then the soft reset or BIST proceeds. A
        cause one cycle later falls under the row of E2, and which of the two
        a host sees is free (interface, section Where requests meet).
-     - the sweep of E2, and the review's second bench (not part of the
-       project's benches)
+     - no test of the project, as for E2. The review's second bench, which
+       is not part of the project, is the only run of the case
    * - E4
      - A clearing write does not read. A host that reads ``RESTARTS`` and then
        writes it to clear loses every restart counted after the read's
@@ -514,10 +512,11 @@ finding needs from them.
      - low
      - No change to the RTL, since a gate would add a cell to the routed
        clock tree and would need ``st_clearing`` in its enable for the reason
-       of P1. Section Power names the 16 ungated flops and their cost beside
-       the figure of the release 2.1 build.
-     - sign-off power of the release 2.1 build, against the 36.43 mW of
-       release 2.0
+       of P1. The specification's section Release 2.1 names the 16 ungated
+       flops and their cost.
+     - run closure-14 (``make power-breakdown``): the flops of ``u_regs``
+       draw 0.141 mW against 0.061 mW in release 2.0, the partition 36.419
+       mW against 36.432 mW
    * - E6
      - The specification (section Scan and clock trees) says that every flop
        becomes its scan twin after the floorplan, and gives the 6,448 scan
@@ -529,9 +528,11 @@ finding needs from them.
        by a scan test. Settled by reasoning. The ECO's netlist and layout
        were not read.
      - low
-     - Section Scan and clock trees gives the flop count and chain lengths of
-       the release 2.1 build and says where the 16 flops were stitched.
-     - own check ``scan-chains`` on the release 2.1 build
+     - The specification's section Release 2.1 gives the flop count and
+       chain lengths of the release 2.1 build and says where the 16 flops
+       were stitched, two in each chain.
+     - own checks ``scan-chains`` and ``scan-sim`` on the release 2.1 build
+       (run closure-14): eight chains of 808 flops, shift through every chain
 
 The cases below were worked for release 2.1 and found safe.
 

@@ -578,6 +578,21 @@ The ECO works on release 2.0's final partition in these steps
      - 19 buffers for fanout and capacitance, 61 hold buffers, 3 cells
        resized, all of the patch
 
+The frozen check of ``tdi_core_eco1`` counts 459 cells added, 139 removed, none
+resized or moved, and 992 nets rerouted. Its exceptions list the 139 removed
+cells, which ``make eco1-except`` writes from the patch's list and ``make
+eco1-except-check`` compares with it, and the 16 new registers, which join the
+clock tree's leaves. The chip top keeps release 2.0's database and DEF byte for
+byte (``make eco1-top-same``).
+
+The 16 counter flops run on the free core clock, since a clock gate would be
+a new cell of the routed tree. At the workload they draw about 0.08 mW: the
+flops of ``u_regs`` take 0.141 mW against 0.061 mW in release 2.0, and the
+partition 36.419 mW against 36.432 mW (run closure-14, ``make
+power-breakdown``). The two workloads differ a little, since the patched
+testbench also reads ``RESTARTS`` in that run. The 6,464 scan flops
+of release 2.1 form eight chains of 808.
+
 Clocks and modes
 ----------------
 
