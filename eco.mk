@@ -185,3 +185,12 @@ eco1-top-same-bad:
 	@perl -pe 's/^(\s*- IO_BOND_u_pad_pix_data_0 bondpad_70x70 \+ FIXED \( )(\d+)/$$1.($$2 + 7000)/e' \
 	    $(ECO1_TOP_RESULTS)/6_final.def > $(ECO1)/checks/top_same/6_final.def
 	@! ( $(call eco1_top_same,$(ECO1)/checks/top_same) )
+
+# layout picture of the ECO's partition with only the patch's cells and the nets that still reach them
+.PHONY: eco1-picture
+eco1-picture:
+	mkdir -p $(ECO1_CORE)/picture
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 PICTURE_DEF=$(ECO1_CORE)/final/tdi_core.def \
+	    PICTURE_BASE_CELLS=$(ECO1_CORE)/patch/patch.base_cells.txt PICTURE_PNG=$(abspath $(ECO1_CORE))/picture/patch.png \
+	    QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -exit scripts/eco1_picture.tcl > $(ECO1_CORE)/picture/patch.log 2>&1
+	convert $(ECO1_CORE)/picture/patch.png -resize 1000x1000 -colors 32 runs/tdi_core_eco1_patch.png
