@@ -192,5 +192,5 @@ eco1-picture:
 	mkdir -p $(ECO1_CORE)/picture
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 PICTURE_DEF=$(ECO1_CORE)/final/tdi_core.def \
 	    PICTURE_BASE_CELLS=$(ECO1_CORE)/patch/patch.base_cells.txt PICTURE_PNG=$(abspath $(ECO1_CORE))/picture/patch.png \
-	    QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -exit scripts/eco1_picture.tcl > $(ECO1_CORE)/picture/patch.log 2>&1
+	    QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -exit scripts/layout_picture.tcl > $(ECO1_CORE)/picture/patch.log 2>&1
 	convert $(ECO1_CORE)/picture/patch.png -resize 1000x1000 -colors 32 runs/tdi_core_eco1_patch.png
