@@ -101,4 +101,3 @@ sort-port-bad:
 	@sed -i '/clocked by out_clk)/d' $(SORT_PORT_BAD)/func/slow_1p08V_125C/setup.rpt
 	@! $(SORT_PORT) tdi_core=$(SORT_PORT_BAD) 2> $(SORT_PORT_BAD)/reason.txt
 	@cat $(SORT_PORT_BAD)/reason.txt && grep -q 'no path to a port clocked by out_clk' $(SORT_PORT_BAD)/reason.txt
-include eco.mk

@@ -9,11 +9,9 @@ ci-model:
 	python3 model/test_model.py
 	python3 model/make_cases.py --check
 
-ci-function: eco1-src
+ci-function:
 	signoff run signoff/tignish.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/tignish -j $(NUM_CORES)
 	signoff run signoff/tdi_core.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/tdi_core -j $(NUM_CORES)
-	signoff run signoff/tignish_eco1.toml --only lock,design,bench --out $(CI_BUILD)/tignish_eco1 -j $(NUM_CORES)
-	signoff run signoff/tdi_core_eco1.toml --only lock,design,bench --out $(CI_BUILD)/tdi_core_eco1 -j $(NUM_CORES)
 
 ci-early: early ci-views
 	$(MAKE) --no-print-directory tignish-early TDI_CORE_VIEWS=$(abspath $(CI_VIEWS)) TIGNISH_BUILD=$(abspath $(CI_BUILD))/tignish

@@ -71,6 +71,8 @@ module tdi_core #(
   logic        st_bist_busy;
   logic        evt_bist_done;
   logic        evt_restart;
+  logic        evt_overflow;
+  logic        evt_marker;
 
   // input
   logic [19:0] cap_data;
@@ -201,11 +203,18 @@ module tdi_core #(
     .bist_fail_flags (bist_fail_flags),
     .evt_bist_done   (evt_bist_done),
     .evt_restart     (evt_restart),
-    .evt_lock        (evt_lock)
+    .evt_lock        (evt_lock),
+    .evt_overflow    (evt_overflow),
+    .evt_marker      (evt_marker)
   );
 
   // overflow and misplaced markers restart the core
   assign restart_req = marker_error || fifo_overflow;
+
+  // the causes of a restart that the sequencer takes: it takes one only while
+  // the port is open, in the cycle that evt_restart is registered from
+  assign evt_overflow = st_open && fifo_overflow;
+  assign evt_marker = st_open && marker_error;
 
   mbist_ctrl u_mbist (
     .clk              (core_clk),

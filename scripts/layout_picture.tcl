@@ -28,31 +28,4 @@ if {[info exists ::env(PICTURE_CLOCKS)] && $::env(PICTURE_CLOCKS)} {
     }
 }
 
-# the patch picture keeps the macros and the cells that a list of base cells leaves out, with the
-# wires of the nets that still reach them
-if {[info exists ::env(PICTURE_BASE_CELLS)] && $::env(PICTURE_BASE_CELLS) ne ""} {
-    set base {}
-    set list [open $::env(PICTURE_BASE_CELLS)]
-    while {[gets $list name] >= 0} { dict set base $name 1 }
-    close $list
-    set kept 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        if {[dict exists $base [$inst getName]] || [string match "sg13g2_fill*" [[$inst getMaster] getName]]} {
-            odb::dbInst_destroy $inst
-        } else {
-            incr kept
-        }
-    }
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getWire] eq "NULL"} continue
-        set reached 0
-        foreach iterm [$net getITerms] {
-            if {![[[$iterm getInst] getMaster] isBlock]} { set reached 1 }
-        }
-        if {!$reached} { odb::dbWire_destroy [$net getWire] }
-    }
-    puts "picture: $kept cells beside the base"
-}
-
 save_image -resolution 2.5 -display_option {Layers/TopMetal1 false} -display_option {Misc/Instances/Pins false} $::env(PICTURE_PNG)
