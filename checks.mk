@@ -15,10 +15,10 @@ CORE_REPORT ?= $(BUILD)/signoff/tdi_core/report.json
 .PHONY: own-checks own-checks-bad check-utilization check-utilization-bad xstate xstate-bad
 .PHONY: scan-sim scan-sim-bad check-ir-split check-ir-split-bad flat-timing flat-timing-bad
 
-own-checks: sram-paths check-utilization xstate scan-sim tignish-tm2 tignish-bond-list tignish-pad-spaces flat-timing check-ir-split \
+own-checks: sram-paths check-utilization xstate xstate-netlist scan-sim tignish-tm2 tignish-bond-list tignish-pad-spaces flat-timing check-ir-split \
   density tignish-density tignish-antenna
 
-own-checks-bad: sram-paths-bad check-utilization-bad xstate-bad scan-sim-bad tignish-tm2-bad tignish-bond-list-bad \
+own-checks-bad: sram-paths-bad check-utilization-bad xstate-bad xstate-netlist-bad scan-sim-bad tignish-tm2-bad tignish-bond-list-bad \
   tignish-pad-spaces-bad \
   flat-timing-bad check-ir-split-bad density-bad tignish-density-bad tignish-antenna-bad tignish-die-bad \
   tignish-core-report-bad drc-extra-bad
@@ -45,6 +45,27 @@ xstate-bad:
 	@patch -s -d $(CHECK_BUILD)/xstate_bad -p1 < tests/xstate/overflow_held_no_reset.patch
 	@$(call xstate_run,$(CHECK_BUILD)/xstate_bad,$(addprefix $(CHECK_BUILD)/xstate_bad/,$(CHIP_RTL)))
 	@grep -q '^XSTATE FAIL' $(CHECK_BUILD)/xstate_bad/xstate.log
+
+# four-state run of the chip from reset on the final netlists of both levels; the bad case takes the
+# reset off the held overflow flag of the output port in a copy of the partition's netlist
+XSTATE_NETLIST = $(CHECK_BUILD)/xstate_netlist
+xstate_netlist_run = mkdir -p $(1) && printf '%s\n' $(TIGNISH_RESULTS)/6_final.v $(2) $(KIT_MODELS) tests/xstate/xstate_tb.sv \
+    > $(1)/xstate.f && ( $(PIN) $(call sim_netlist,$(1)/xstate.f,xstate_tb,,,xstate_tb.dut,tests/scan/flop_delay.sdf) \
+    > $(1)/xstate.log 2>&1 || true ) && grep -E '^XSTATE' $(1)/xstate.log
+
+.PHONY: xstate-netlist xstate-netlist-bad
+xstate-netlist:
+	@test -f $(CORE_FINAL)/tdi_core.v -a -f $(TIGNISH_RESULTS)/6_final.v || { echo "XSTATE FAIL: no final netlist"; exit 1; }
+	@$(call xstate_netlist_run,$(XSTATE_NETLIST),$(CORE_FINAL)/tdi_core.v)
+	@grep -q '^XSTATE PASS' $(XSTATE_NETLIST)/xstate.log
+
+xstate-netlist-bad:
+	@mkdir -p $(XSTATE_NETLIST)_bad
+	@perl -0pe 's/(u_out\.overflow_held\S*\s+\((?:(?!\);).)*?\.RESET_B\()[^)]*\)/$${1}1'"'"'b1)/s' $(CORE_FINAL)/tdi_core.v \
+	    > $(XSTATE_NETLIST)_bad/tdi_core.v
+	@! cmp -s $(CORE_FINAL)/tdi_core.v $(XSTATE_NETLIST)_bad/tdi_core.v
+	@$(call xstate_netlist_run,$(XSTATE_NETLIST)_bad,$(XSTATE_NETLIST)_bad/tdi_core.v)
+	@grep -q '^XSTATE FAIL' $(XSTATE_NETLIST)_bad/xstate.log
 
 # scan shift through every chain of the routed chip, test_mode and scan_en high, from the chain list
 # of the final partition; $(1) folder, $(2) partition netlist

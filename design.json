@@ -33,7 +33,7 @@
     {
       "port": "core_clk",
       "period_ns": 8.695,
-      "target_ns": 8.695
+      "target_ns": 8.0
     },
     {
       "port": "pix_clk",

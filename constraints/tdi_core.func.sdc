@@ -1,7 +1,7 @@
 # partition budgets are derived in the specification, section Partition budgets
 
 # clocks
-create_clock -name core_clk -period 8.695 [get_ports core_clk]
+create_clock -name core_clk -period 8.0 [get_ports core_clk]
 create_clock -name pix_clk -period 10.0 [get_ports pix_clk]
 create_clock -name spi_sclk -period 50.0 [get_ports spi_sclk]
 
@@ -58,12 +58,14 @@ set_max_delay 8.0 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # core_clk, pix_clk and spi_sclk are asynchronous. Every crossing goes through a synchronizer or a
-# word held behind one, so it is bounded in delay and has no hold relation.
+# word held behind one, so it is bounded in delay and has no hold relation. The bound of 7.0 ns is the
+# core period less the tree's skew and a margin, so a Gray pointer that steps on consecutive core
+# edges still shows one code at a time on the far side (specification, section Speed grade).
 foreach launch {core_clk pix_clk spi_sclk} {
     foreach capture {core_clk pix_clk spi_sclk} {
         if {$launch eq $capture} continue
         # crossing bound, see above
-        set_max_delay 8.0 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+        set_max_delay 7.0 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
         # no hold relation across asynchronous clocks
         set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
     }

@@ -8,7 +8,7 @@ foreach launch $async_clocks {
   foreach capture $async_clocks {
     if {$launch eq $capture} continue
     # crossing bound, see above
-    set_max_delay 8.0 -ignore_clock_latency -from $launch -to $capture
+    set_max_delay 7.0 -ignore_clock_latency -from $launch -to $capture
     # no hold relation across asynchronous clocks
     set_false_path -hold -from $launch -to $capture
   }

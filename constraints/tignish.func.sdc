@@ -4,7 +4,7 @@ set host_inputs [get_ports {spi_mosi spi_cs_n}]
 set status_outputs [get_ports {bist_done bist_fail irq}]
 
 # core clock
-create_clock -name core_clk -period 8.695 [get_ports core_clk]
+create_clock -name core_clk -period 8.0 [get_ports core_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 

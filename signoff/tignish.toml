@@ -134,3 +134,9 @@ reason = "the write side takes no pair while armed until a frame start, and the 
 module = "vel_peak"
 text = ["default: begin"]
 reason = "the peak search uses six of the eight codes of its state register, and no input leads to the other two"
+
+# the 125 MHz grade: the bench keeps period_ns 8.695 for its fixed sensor timing, and the core clock,
+# the first clock of the design description, is timed at 8.0 ns (specification, section Speed grade)
+[[goal]]
+figure = "period_ns"
+max = 8.0
