@@ -15,6 +15,8 @@ module mbist_ctrl #(
   output logic       out_mute,
   output logic       dp_reset,
   output logic       dp_clear,
+  output logic [7:0] bank_reset,
+  output logic [7:0] bank_clear,
   output logic [8:0] clear_addr,
   output logic       bist_en,
   output logic [8:0] bist_addr,
@@ -201,6 +203,18 @@ module mbist_ctrl #(
       fifo_flush <= state_next != S_OPEN && state_next != S_CLOSE;
       dp_clear <= state_next == S_CLEAR;
       evt_restart <= state == S_OPEN && restart_req;
+    end
+  end
+
+  // A copy of dp_reset and dp_clear for each bank. Each bank's write enable then starts at a flop of
+  // its own, since the shared flops' fan-out took the enables of the far banks past the SRAM margin.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_reset <= 8'h00;
+      bank_clear <= 8'hff;
+    end else begin
+      bank_reset <= {8{state_next != S_OPEN && state_next != S_CLEAR}};
+      bank_clear <= {8{state_next == S_CLEAR}};
     end
   end
 

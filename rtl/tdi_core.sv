@@ -55,6 +55,8 @@ module tdi_core #(
   logic        out_mute;
   logic        dp_reset;
   logic        dp_clear;
+  logic [7:0]  bank_reset;
+  logic [7:0]  bank_clear;
   logic [8:0]  clear_addr;
   logic        bist_en;
   logic [8:0]  bist_addr;
@@ -231,6 +233,8 @@ module tdi_core #(
     .out_mute         (out_mute),
     .dp_reset         (dp_reset),
     .dp_clear         (dp_clear),
+    .bank_reset       (bank_reset),
+    .bank_clear       (bank_clear),
     .clear_addr       (clear_addr),
     .bist_en          (bist_en),
     .bist_addr        (bist_addr),
@@ -338,8 +342,8 @@ module tdi_core #(
       .clk              (core_clk),
       .rst_n            (core_rst_n),
       .scan_shift       (scan_shift),
-      .dp_reset         (dp_reset),
-      .dp_clear         (dp_clear),
+      .dp_reset         (bank_reset[b]),
+      .dp_clear         (bank_clear[b]),
       .clear_addr       (clear_addr),
       .in_valid         (add_valid),
       .in_finish        (add_finish),

@@ -34,6 +34,19 @@ if {$buffer_out eq "" || ![string match "sg13g2_buf_*" [[[$buffer_out getInst] g
 }
 set port_buffer [$buffer_out getInst]
 set buffer_in [$port_buffer findITerm A]
+
+# Timing-driven placement may buffer the divider's net, since the sort port misses its setup until the
+# chain stands. Those buffers are taken out, so that the chain alone sets the lag.
+set repair_buffers {}
+set driver [::out_clk_driver [$buffer_in getNet]]
+while {$driver ne "" && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+    lappend repair_buffers [[$driver getInst] getName]
+    set driver [::out_clk_driver [[[$driver getInst] findITerm A] getNet]]
+}
+if {[llength $repair_buffers]} {
+    remove_buffers {*}$repair_buffers
+    puts "out_clk lag: repair buffers removed ahead of the port buffer: [join $repair_buffers {, }]"
+}
 set divider_q [::out_clk_driver [$buffer_in getNet]]
 if {$divider_q eq "" || [[$divider_q getInst] findITerm CLK] eq "NULL"
     || ![string match "u_out.out_clk*" [[$divider_q getInst] getName]]} {
