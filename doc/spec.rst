@@ -520,78 +520,82 @@ run power-1 as their reason.
 Release 2.1
 -----------
 
-Release 2.1 adds the register ``RESTARTS`` (interface, section Registers) as
-an ECO on release 2.0's routed partition. Release 2.0's RTL, constraints,
-testbench and flow stay as they are, so that ``make`` still builds release
-2.0. The change is a set of patches in ``eco/restart_counts``, which ``make
-eco1-src`` applies to a copy of ``rtl/``, ``tb/`` and ``tests/cases/`` in
-``build/eco1/src``. ``rtl.patch`` adds the two counters to ``reg_file`` and the
-read of address 0x0D, and ``tdi_core`` passes the sequencer's two causes to
-them while the port is open. ``tb.patch`` holds the testbench's new checks
-("Chip testbench", section Release 2.1). The configurations ``tdi_core_eco1``
-and ``tignish_eco1`` sign off the patched copy and the ECO's layout.
+Release 2.1 adds the register ``RESTARTS`` (interface, section Registers).
+Two counters in ``reg_file`` count the restarts by cause, ``tdi_core`` passes
+the sequencer's two causes to them while the port is open, and the read
+multiplexer gains address 0x0D. The testbench's checks of the register are
+described in "Chip testbench", section Release 2.1.
 
-The ECO works on release 2.0's final partition in these steps
-(``make eco1-partition``). The figures are those of run closure-14.
+The release was built as an ECO on release 2.0's routed partition, so that
+release 2.0's RTL, constraints, testbench and flow stayed as they were. Its
+RTL and testbench changes were kept as patches on release 2.0 and signed off
+in configurations of their own (``tdi_core_eco1`` and ``tignish_eco1``).
+They are now part of ``rtl/`` and ``tb/``, where release 3.0 builds them
+through the ordinary flow, so the steps below describe release 2.1's layout
+alone. Releases 2.1 and 2.0 build from commit 60c2e09: ``make signoff`` builds
+and signs off both, ``make handoff-eco1`` writes release 2.1's set and ``make
+handoff`` release 2.0's.
+
+The ECO worked on release 2.0's final partition in these steps. The figures
+are those of run closure-14.
 
 .. list-table::
    :header-rows: 1
 
    * - step
-     - what is done
+     - what was done
      - result
    * - synthesis
-     - the patched RTL with the partition's own synthesis script
+     - the changed RTL with the partition's own synthesis script
      - 35,762 cells against release 2.0's 35,742, ``u_regs`` 518 against 419
    * - cones
      - the fan-in cones of the changed registers (the 16 bits of
        ``u_regs.rd_hold``, whose read multiplexer gains address 0x0D, and the
-       16 counter bits) are taken from the new netlist and copied into the
+       16 counter bits) were taken from the new netlist and copied into the
        database. A cone ends at a register, clock gate, macro or port, whose
        names the database shares, and passes through buffers.
      - 224 gates and 16 registers
    * - sweep
-     - gates of the old cones whose outputs lost every load are removed
+     - gates of the old cones whose outputs lost every load were removed
      - 139 cells, 131 of the old read multiplexer and 8 repair buffers on it
    * - taps
-     - each net of the base that feeds the patch does so through a buffer of
-       its own beside its driver, on the copy of the signal where the old
-       cone read it. Joined straight to the base's nets, the patch took
+     - each net of the base that feeds the new cones does so through a buffer
+       of its own beside its driver, on the copy of the signal where the old
+       cone read it. Joined straight to the base's nets, the new cones took
        0.5 ns of setup from the ``bist_done`` output (run eco1-trials).
      - 139 buffers
    * - clock and placement
-     - each new register joins the core clock leaf nearest its place, at most
-       two on a leaf and never past the leaf's eight sinks, and is placed
-       beside that leaf's nearest pin. The gates go to the mean place of the
-       cells they join, and each new cell takes a run of fill cells wide
-       enough for it. The base's cells are locked while the placer legalizes.
+     - each new register joined the core clock leaf nearest its place, at
+       most two on a leaf and never past the leaf's eight sinks, and was
+       placed beside that leaf's nearest pin. The gates went to the mean place
+       of the cells they join, and each new cell took a run of fill cells wide
+       enough for it. The base's cells were locked while the placer legalized.
      - 483 fill cells taken out, 11.4 um largest move, no base cell moved
    * - scan
-     - each new register is stitched ahead of a core clock chain flop near
+     - each new register was stitched ahead of a core clock chain flop near
        it, two in each chain, never between a synchronizer's two stages
      - eight chains of 808 flops, 10 lockup latches
    * - route and repair
-     - the changed nets are routed again, then four rounds as in ``make
+     - the changed nets were routed again, then four rounds as in ``make
        eco`` (electrical limits, setup and hold in ``func``, setup and hold
        in ``shift``, setup in ``func``, a timing check in ``shift``), with
        the base's cells held in place and size
      - 19 buffers for fanout and capacitance, 61 hold buffers, 3 cells
-       resized, all of the patch
+       resized, all of them new
 
-The frozen check of ``tdi_core_eco1`` counts 459 cells added, 139 removed, none
-resized or moved, and 992 nets rerouted. Its exceptions list the 139 removed
-cells, which ``make eco1-except`` writes from the patch's list and ``make
-eco1-except-check`` compares with it, and the 16 new registers, which join the
-clock tree's leaves. The chip top keeps release 2.0's database and DEF byte for
-byte (``make eco1-top-same``).
+The frozen check of ``tdi_core_eco1`` counted 459 cells added, 139 removed,
+none resized or moved, and 992 nets rerouted. Its exceptions listed the 139
+removed cells, checked against the ECO's own list, and the 16 new registers,
+which join the clock tree's leaves. The chip top kept release 2.0's database
+and DEF byte for byte.
 
-The 16 counter flops run on the free core clock, since a clock gate would be
-a new cell of the routed tree. At the workload they draw about 0.08 mW: the
-flops of ``u_regs`` take 0.141 mW against 0.061 mW in release 2.0, and the
-partition 36.419 mW against 36.432 mW (run closure-14, ``make
-power-breakdown``). The two workloads differ a little, since the patched
-testbench also reads ``RESTARTS`` in that run. The 6,464 scan flops
-of release 2.1 form eight chains of 808.
+The 16 counter flops run on the free core clock, because in the ECO a clock
+gate would have been a new cell of the routed tree. At the workload they draw
+about 0.08 mW: the flops of ``u_regs`` take 0.141 mW against 0.061 mW in
+release 2.0, and the partition 36.419 mW against 36.432 mW (run closure-14,
+``make power-breakdown``). The two workloads differ a little, since release
+2.1's testbench also reads ``RESTARTS`` in that run. The 6,464 scan flops of
+release 2.1 form eight chains of 808.
 
 Clocks and modes
 ----------------
