@@ -515,7 +515,9 @@ layout and sign-off. The freeze was lifted once, for the change to 32 lags
 f520cc3. A later change to ``rtl/`` needs a reason from a sign-off report, a
 review finding or a failing test, named in its commit. The freeze was lifted a
 second time for the changes of section Power alone, with the power report of
-run power-1 as their reason.
+run power-1 as their reason, and a third time for release 3.0, whose changes
+and freeze are given in section Speed grade, subsection RTL freeze of the
+grade.
 
 Release 2.1
 -----------
@@ -596,6 +598,390 @@ release 2.0, and the partition 36.419 mW against 36.432 mW (run closure-14,
 ``make power-breakdown``). The two workloads differ a little, since release
 2.1's testbench also reads ``RESTARTS`` in that run. The 6,464 scan flops of
 release 2.1 form eight chains of 808.
+
+Speed grade
+-----------
+
+Release 3.0 is release 2.1 at a faster grade. The core clock is timed at
+8.0 ns (125 MHz) in ``func`` and ``bist`` at both levels, and the forwarded
+clock follows it at half the rate. The function at the ports is release 2.1's,
+``RESTARTS`` included, and the outline, pins, pad ring, bond list and package
+are those of release 2.1, so the part fits the same boards. The uncertainties
+(0.25 ns for setup, 0.05 ns for hold), the 5% OCV derate, the slow, typical
+and fast corners and every board budget at the pins are kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func`` and ``bist``
+     - ``shift``
+   * - ``core_clk``
+     - 8.0 ns
+     - 40 ns
+   * - ``out_clk``
+     - 16.0 ns, ``core_clk`` divided by two and forwarded
+     -
+   * - ``pix_clk``
+     - 10.0 ns, asynchronous
+     -
+   * - ``spi_sclk``
+     - 50.0 ns, asynchronous
+     -
+
+The grade is held to these targets. The subsections below derive those that
+change with the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - required
+   * - function at the ports
+     - release 2.1's, ``RESTARTS`` included
+   * - setup and hold, every mode, slow, typical and fast corners
+     - slack >= 0 at both levels and flat, ``core_clk`` at 8.0 ns
+   * - read-to-beat latency
+     - 12 core cycles, spread 0
+   * - frame period, sensor at 9.75 ns
+     - at most 1,150 core cycles
+   * - BIST of nine macros
+     - at most 20,000 cycles
+   * - scan
+     - eight chains within 5%
+   * - line and branch coverage
+     - 90% at both levels
+   * - mutants, all and control
+     - 26 of 30 and 14 of 20 at both levels
+   * - SRAM address, data and read pins, ``func`` slow
+     - 0.4 ns setup slack at 8.0 ns, with the BIST logic in place
+   * - sort port
+     - as section Forwarded clock budget derives
+   * - core clock tree at the slow corner (``make clock-report``)
+     - mean insertion at most 1.6 ns, skew over all registers at most
+       0.5 ns, at most 10 levels
+   * - crossings between ``core_clk``, ``pix_clk`` and ``spi_sclk``
+     - bounded at 7.0 ns
+   * - static IR drop
+     - 2% at the partition, 1% at the top
+   * - outline, pins, pad ring, bond list and package
+     - release 2.1's
+   * - starting utilization on that outline
+     - reported against 52%; a growth of the cell area by more than one
+       point is traced and recovered before the outline is changed
+   * - partition power at the workload, 125 MHz, typical corner
+     - at most 57.0 mW
+
+Testbench period and target
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench keeps running at ``period_ns`` 8.695. Its throughput run drives
+the sensor at a fixed 9.75 ns a pair, so a frame of 1,024 pairs lasts
+9,984 ns, which is 1,248 cycles at 8.0 ns. At that period the run would
+measure the sensor rather than the design. Latency, frame period and BIST
+length are counted in core cycles and do not depend on the period, so the
+bench checks them at 8.695 ns. Both design descriptions give ``core_clk`` a
+``target_ns`` of 8.0, and both sign-off configurations have a goal of at most
+8.0 ns on ``period_ns``, the period of the first clock of the design
+description (``core_clk``). Timing is therefore judged at 8.0 ns and function
+at 8.695 ns.
+
+SRAM read budget at 8.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read budget of section SRAM read budget, taken at 8.0 ns, leaves almost
+nothing for wire and skew::
+
+   6.93 (derated access) + 0.25 (uncertainty) + 0.35 (capture setup)
+      + 0.4 (margin) = 7.93 ns,  so 8.0 - 7.93 = 0.07 ns
+
+This budget uses the access time of the macro's Liberty at the slow corner.
+The timer measures the arrival of the data at the capture flops, with each
+pin's own load and slew and with the clock lead of the macro, the time by
+which its clock comes ahead of the mean of its capture flops. The lead adds to
+the read side (0.36 to 0.55 ns in run closure-11, section Scan and clock
+trees). In
+run grade-1, which timed release 2.1's routed partition at 8.0 ns, every read
+group (``B_DOUT`` of the banks, ``A_DOUT`` of the history) kept at least
+0.497 ns (bank 7), so the read side meets its margin with the leads of release
+2.1.
+
+The lead moves slack between the two sides of a macro. A lead longer by dL
+gives every read path dL and takes dL from every path into the macro on the
+same clock: address, write data, byte mask, enables, and the BIST port, which
+shares the macro's clock buffer. A shorter lead gives the input side setup
+and takes the same from the input hold that the lead covers (0.85 to 1.03 ns
+at the slow corner). Each macro's lead is therefore chosen from both sides of
+``make sram-paths``, the read groups and the input groups, the history macro
+included. The BIST port is not among the groups of ``make sram-paths``, so its
+paths are read from the ``bist`` mode's timing.
+
+In grade-1 the only SRAM pins under the margin were ``A_MEN`` and ``A_WEN`` of
+banks 0 and 2, at -0.093 to -0.048 ns. They are driven from the BIST
+sequencer's datapath reset ``u_mbist.dp_reset``, whose fan-out takes 2.9 ns of
+buffering over 1.2 mm. These pins lack up to 0.49 ns, and the read side has at
+most 0.097 ns to give, so they are fixed at their source (RTL changes of the
+grade below) and not by the lead.
+
+Sort port
+~~~~~~~~~
+
+The sort outputs are launched at the core edge where ``out_clk`` falls,
+sampled one core period later, and their hold is checked against the edge one
+core period before the launch. The core period therefore enters both checks,
+and each loses 0.695 ns at 8.0 ns. From the slacks of run closure-14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, check
+     - at 8.695 ns (closure-14)
+     - at 8.0 ns, estimate
+   * - partition, fast setup
+     - 1.611 ns
+     - about 0.92 ns
+   * - partition, slow hold
+     - 1.948 ns
+     - about 1.25 ns
+   * - chip, fast setup
+     - 2.013 ns
+     - about 1.32 ns
+   * - chip, slow hold
+     - 2.070 ns
+     - about 1.38 ns
+
+The ``out_clk`` lag chain is re-balanced on the least of these slacks at both
+levels, with a trim stage finer than a whole delay cell, and the threshold of
+``make sort-port`` is derived again from what the check must catch. Section
+Forwarded clock budget gives both derivations.
+
+Status outputs and the core clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``bist_done``, ``bist_fail`` and ``irq`` have no board budget. The chip
+constraints give them 0 ns outside the pads (section Partition budgets), so
+each is timed against ``core_clk`` within one core period, from the clock pin
+through the tree, the register and the output pad. At the top they had +0.153 ns at 8.695 ns (closure-14),
+so at 8.0 ns they miss by about 0.54 ns, with the clock reaching their
+registers after 2.18 ns (mean insertion 2.179 ns, ``make clock-report``).
+
+A short clock branch for the three registers would clock them 0.54 ns ahead
+of the tree's mean, and the sign-off holds registers at ports, and the macros,
+within 500 ps of the mean. The whole core clock tree must therefore lose
+depth instead. Its mean insertion must fall by 0.54 ns, from 2.18 to about
+1.64 ns, which gives these targets at the slow corner:
+
+* mean insertion at most 1.6 ns,
+* skew over all registers at most 0.5 ns (0.497 ns in closure-14),
+* at most 10 levels.
+
+``make clock-report`` measures all three. The level count is set before the
+tree is built and is confirmed, or changed with its reason, once the tree
+exists.
+
+Crossings
+~~~~~~~~~
+
+Every crossing between ``core_clk``, ``pix_clk`` and ``spi_sclk`` passes a
+two-flop synchronizer or holds its word behind one, and is bounded in delay,
+without clock latency, rather than timed against a period. The FIFO's read
+pointer steps on consecutive core edges as the FIFO nears full, and the write
+side must never read a Gray code that the pointer did not hold. That holds
+while every bit of the pointer reaches the far side within one core period
+less the skew between the flops that launch it, since the bound leaves their
+clock latency out.
+
+The bound of 8.0 ns lay 0.695 ns under the core period of release 2.1, and
+equals the period at 8.0 ns. The bound is therefore derived again from the
+period::
+
+   8.0 (core period) - 0.5 (skew of the launching tree) - 0.5 (margin) = 7.0 ns
+
+The functional constraints of both modes bound every crossing at 7.0 ns. The
+8.0 ns of the sign-off's locked limits is only the longest bound allowed.
+
+Power at 125 MHz
+~~~~~~~~~~~~~~~~
+
+The sign-off's workload activity comes from the testbench at 8.695 ns, so its
+power figure is one at 115 MHz. The goal of 57.0 mW is held at 125 MHz, and
+section Power gives the method and figure. The SRAM table-energy figure is
+taken at 125 MHz as well. Release 2.1's 51.45 mW (closure-14), scaled by
+125/115, gives about 55.9 mW against the goal of 57.0 mW.
+
+Operation at 115 MHz
+~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 meets the targets of release 2.1 at 115 MHz as well, because the
+sign-off at 125 MHz times the same layout and parasitics with a shorter
+period. Each kind of check behaves as follows at 8.695 ns against 8.0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - at 8.695 ns
+     - reason
+   * - setup in ``func`` and ``bist``
+     - gains 0.695 ns at every corner
+     - the capture edge comes 0.695 ns later on the same layout and
+       parasitics
+   * - hold
+     - unchanged
+     - a hold check compares launch and capture at the same edge, which does
+       not depend on the period
+   * - sort port, setup
+     - gains 0.695 ns
+     - the capture is one core period after the launch
+   * - sort port, hold
+     - gains 0.695 ns
+     - the launch is one core period after the hold's reference edge
+   * - status outputs
+     - gain 0.695 ns
+     - timed within one core period
+   * - crossings
+     - the 7.0 ns bound holds on the same paths
+     - the bound does not depend on the period, and the Gray-code condition
+       is looser at the longer period
+   * - SRAM margin
+     - setup gains 0.695 ns, input hold unchanged
+     - as for setup and hold
+   * - ``shift``
+     - unchanged
+     - 40 ns in both grades
+   * - cycle figures of the testbench
+     - the same
+     - counted in core cycles, and run at 8.695 ns
+
+First timing at 8.0 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every internal path with less than 0.695 ns of slack at 8.695 ns fails at
+8.0 ns. Run grade-1 timed release 2.1's routed partition at 8.0 ns with its
+own sign-off parasitics. At the slow corner in ``func`` it found a worst slack
+of -0.363 ns, a total of -1.736 ns and 9 failing endpoints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - slack
+     - path
+   * - ``bist_fail``
+     - -0.363 ns
+     - status output, 2.1 to 2.3 ns of clock insertion at its register
+   * - ``irq``
+     - -0.326 ns
+     - as ``bist_fail``
+   * - ``bist_done``
+     - -0.314 ns
+     - as ``bist_fail``
+   * - ``u_weight.weight_target[15]``
+     - -0.212 ns
+     - 7.2 ns of logic from ``u_weight.index`` through the ring's adder, with
+       0.41 ns of clock skew against it
+   * - ``u_weight.weight[15]``
+     - -0.027 ns
+     - as ``weight_target[15]``
+   * - ``g_bank[0]`` ``A_MEN``
+     - -0.093 ns
+     - from ``u_mbist.dp_reset``, 2.9 ns of buffering over 1.2 mm
+   * - ``g_bank[0]`` ``A_WEN``
+     - -0.085 ns
+     - as ``A_MEN``
+   * - ``g_bank[2]`` ``A_MEN``
+     - -0.055 ns
+     - as ``A_MEN`` of bank 0
+   * - ``g_bank[2]`` ``A_WEN``
+     - -0.048 ns
+     - as ``A_MEN`` of bank 0
+
+The fast corner and hold are clean, with fast setup at +0.916 ns and hold at
++0.346 ns (slow) and +0.119 ns (fast). Synthesis at 8.0 ns gave
+35,785 cells and 1,957,836 um2 of cells and macros, against 1,957,469 um2 for
+release 2.1 (+0.02%). On the outline of release 2.1 that is a starting
+utilization of 51.81% against 51.80%, well inside one point (about
+37,800 um2).
+
+RTL changes of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL changes only where a path of the grade needs it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - path
+     - grade-1
+   * - ``mbist_ctrl`` keeps a registered copy of the datapath reset
+       ``dp_reset`` and of ``dp_clear`` for each bank, with the same
+       next-state logic as the original, so that each bank's port A select
+       and write enable are fed from flops of their own
+     - ``A_MEN`` and ``A_WEN`` of banks 0 and 2
+     - -0.093 to -0.048 ns
+
+The copies hold the original's value in every cycle, so no output changes.
+The status outputs are met by the shallower clock tree and take no RTL
+change. The paths into ``u_weight`` are left as they are while the tree's
+skew, 0.41 ns of it against them, comes down. A further change is made only
+where placed timing of the grade asks for it, and is entered in this table
+with its path.
+
+RTL freeze of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The freeze of section RTL freeze is lifted for the changes above. The RTL of
+the grade is frozen again once placed timing at the slow corner is within
+about 5% of 8.0 ns, a worst setup slack at placement of no less than about
+-0.4 ns (``make placed-timing``), and the commit of that freeze is named in
+this section. After it, a change to ``rtl/`` needs a reason as before.
+
+Release 3.0 against release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of release 2.1 are those of run closure-14, at 115 MHz. Release
+3.0's are entered beside them from its sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1 (closure-14)
+   * - partition setup, ``func`` and ``bist``: slow, typical, fast
+     - +0.332, +1.631, +1.611 ns
+   * - partition setup, ``shift``: slow, typical, fast
+     - +4.586, +5.764, +6.411 ns
+   * - partition hold, ``func`` and ``bist``: slow, typical, fast
+     - +0.346, +0.199, +0.119 ns
+   * - partition hold, ``shift``: slow, typical, fast
+     - +0.303, +0.199, +0.119 ns
+   * - top setup, ``func`` and ``bist``: slow, typical, fast
+     - +0.153, +2.484, +2.013 ns
+   * - top setup, ``shift``: slow, typical, fast
+     - +6.864, +7.281, +7.529 ns
+   * - top hold, ``func`` and ``bist``: slow, typical, fast; ``shift`` fast
+     - +1.246, +1.118, +1.074; +0.521 ns
+   * - flat timing, setup and hold, every mode and corner
+     - +0.157, +0.116 ns
+   * - sort port at the chip, setup and hold: slow, typical, fast
+     - 3.343 and 2.070, 2.484 and 3.768, 2.013 and 4.732 ns
+   * - sort port at the partition, setup and hold: slow, typical, fast
+     - 3.421 and 1.949, 2.245 and 3.614, 1.611 and 4.521 ns
+   * - SRAM paths, ``func`` slow
+     - every pin group keeps 0.4 ns
+   * - core clock at the slow corner: skew, mean insertion, registers, levels
+     - 0.497 ns, 2.179 ns, 5,661, levels not measured
+   * - static drop, partition and top
+     - 0.120%, 0.212%
+   * - power at the workload, partition: sign-off, SRAM table energy
+     - 36.42 mW, 51.45 mW (115 MHz)
+   * - power at the workload, chip
+     - 45.72 mW (115 MHz)
+   * - cells, synthesized and placed
+     - 35,753 and 43,822
+   * - starting utilization
+     - 51.80% (1,957,469 um2 on 1,943.985 um square, run grade-1)
 
 Clocks and modes
 ----------------
