@@ -8,7 +8,8 @@ toward row 15, at a speed that the chip measures. The chip sums each object line
 over all 16 rows at that speed, normalizes the finished line to 8 bits and sends
 it to the sort controller at a fixed latency. It is built in IHP SG13G2 at
 115 MHz, with nine SRAMs, memory BIST and full scan, in a 100-lead LQFP with the
-previous part's pinout. The ports, protocols and registers are given in
+previous part's pinout. Release 3.0 is a 125 MHz grade of the same part
+(section Speed grade). The ports, protocols and registers are given in
 "Tignish-TDI interface".
 
 Data flow
@@ -1010,6 +1011,10 @@ Clocks and modes
      - 17.39 ns
      - forwarded to the sort controller
 
+These are the periods of release 2.1 and of the testbench. Release 3.0 times
+``core_clk`` at 8.0 ns and ``out_clk`` at 16.0 ns in ``func`` and ``bist``
+(section Speed grade).
+
 The FIFO's Gray pointers and its port-open, write-active and overflow levels
 cross between ``pix_clk`` and ``core_clk``, and the SPI request toggles with
 their held words cross between ``spi_sclk`` and ``core_clk``. Each level and
@@ -1478,7 +1483,7 @@ flow buffers it as a tree of its own with at most eight loads a net.
 
 Each chain starts at the pixel-clock flop nearest its scan input. In
 functional mode that path is then timed against ``pix_clk`` with the sensor's
-budget, and not by the 8 ns crossing bound into ``core_clk``, so it has room for
+budget, and not by the crossing bound into ``core_clk``, so it has room for
 the hold padding that the scan input needs in shift mode. The rest of the flops
 are cut into eight horizontal stripes of equal count, from north to south, and
 each stripe is swept west to east in 60 um columns that run alternately down and
@@ -1741,8 +1746,9 @@ The chip's status pins have no budget of their own, and the chip constraints
 give them 0 ns outside the pads. The MISO enable follows ``spi_cs_n``, which
 falls before rising edge 1, and the host first samples MISO at edge 17, so the
 path from ``spi_cs_n`` to ``spi_miso_en`` has 16 periods of ``spi_sclk``.
-``rst_n`` has no budget, because it is asynchronous and bounded to 8 ns, like
-every crossing between ``core_clk``, ``pix_clk`` and ``spi_sclk``.
+``rst_n`` has no budget, because it is asynchronous and bounded to 8 ns.
+Every crossing between ``core_clk``, ``pix_clk`` and ``spi_sclk`` is bounded
+to 7.0 ns (section Speed grade).
 
 Each input port is driven by ``sg13g2_buf_4``, as the chip's pins are, and each
 output port carries 80 fF, which stands for the output pad's ``c2p`` pin (at
