@@ -10,12 +10,15 @@ pin placed opposite it. Pins, protocols and registers are given in
 "Tignish-TDI interface", the lead of each signal and supply in "Tignish-TDI bond
 list", section Leads, and the processing in "Tignish-TDI specification".
 
-Release 2.1 adds the register ``RESTARTS`` inside the partition and changes
-nothing that integration sees: the partition keeps its pins, outline, supplies
-and clock tree, and the chip top keeps release 2.0's database. Its views come
-from ``build/eco1`` (``make handoff-eco1``). The figures below are those of
-release 2.0, and runs closure-14 and release-2.1 in ``runs/README.rst`` give
-release 2.1's.
+Release 2.1 added the register ``RESTARTS`` inside the partition and changed
+nothing that integration sees. The partition kept its pins, outline, supplies
+and clock tree, and the chip top kept release 2.0's database. Both releases
+build from commit 60c2e09, where ``make handoff-eco1`` writes release 2.1's
+set and ``make handoff`` release 2.0's. ``RESTARTS`` is part of the RTL from
+release 3.0 on, the 125 MHz grade, which keeps release 2.1's pins, outline,
+pad ring, bond list and package (specification, section Speed grade). The
+figures below are those of release 2.0, and runs closure-14 and release-2.1
+in ``runs/README.rst`` give release 2.1's.
 
 Run closure-13, ``make signoff`` at commit d4a0a65 (release 2.0), passed the
 sign-off of both levels and every own check of the project. It kept the layout
