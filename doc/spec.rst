@@ -659,8 +659,7 @@ change with the period.
    * - sort port
      - as section Forwarded clock budget derives
    * - core clock tree at the slow corner (``make clock-report``)
-     - mean insertion at most 1.6 ns, skew over all registers at most
-       0.5 ns, at most 10 levels
+     - as subsection Status outputs and the core clock tree derives
    * - crossings between ``core_clk``, ``pix_clk`` and ``spi_sclk``
      - bounded at 7.0 ns
    * - static IR drop
@@ -668,8 +667,8 @@ change with the period.
    * - outline, pins, pad ring, bond list and package
      - release 2.1's
    * - starting utilization on that outline
-     - reported against 52%; a growth of the cell area by more than one
-       point is traced and recovered before the outline is changed
+     - reported against 52%. A growth of the cell area by more than one
+       point is traced and recovered before the outline is changed.
    * - partition power at the workload, 125 MHz, typical corner
      - at most 57.0 mW
 
@@ -701,11 +700,10 @@ The timer measures the arrival of the data at the capture flops, with each
 pin's own load and slew and with the clock lead of the macro, the time by
 which its clock comes ahead of the mean of its capture flops. The lead adds to
 the read side (0.36 to 0.55 ns in run closure-11, section Scan and clock
-trees). In
-run grade-1, which timed release 2.1's routed partition at 8.0 ns, every read
-group (``B_DOUT`` of the banks, ``A_DOUT`` of the history) kept at least
-0.497 ns (bank 7), so the read side meets its margin with the leads of release
-2.1.
+trees). In run grade-1, which timed release 2.1's routed partition at 8.0 ns,
+every read group (``B_DOUT`` of the banks, ``A_DOUT`` of the history) kept at
+least 0.497 ns (bank 7), so the read side meets its margin with the leads of
+release 2.1.
 
 The lead moves slack between the two sides of a macro. A lead longer by dL
 gives every read path dL and takes dL from every path into the macro on the
@@ -742,7 +740,7 @@ and each loses 0.695 ns at 8.0 ns. From the slacks of run closure-14:
      - 1.611 ns
      - about 0.92 ns
    * - partition, slow hold
-     - 1.948 ns
+     - 1.949 ns
      - about 1.25 ns
    * - chip, fast setup
      - 2.013 ns
@@ -762,9 +760,10 @@ Status outputs and the core clock tree
 ``bist_done``, ``bist_fail`` and ``irq`` have no board budget. The chip
 constraints give them 0 ns outside the pads (section Partition budgets), so
 each is timed against ``core_clk`` within one core period, from the clock pin
-through the tree, the register and the output pad. At the top they had +0.153 ns at 8.695 ns (closure-14),
-so at 8.0 ns they miss by about 0.54 ns, with the clock reaching their
-registers after 2.18 ns (mean insertion 2.179 ns, ``make clock-report``).
+through the tree, the register and the output pad. At the top they had
++0.153 ns at 8.695 ns (closure-14), so at 8.0 ns they miss by about 0.54 ns,
+with the clock reaching their registers after 2.18 ns (mean insertion
+2.179 ns, ``make clock-report``).
 
 A short clock branch for the three registers would clock them 0.54 ns ahead
 of the tree's mean, and the sign-off holds registers at ports, and the macros,
@@ -813,9 +812,10 @@ taken at 125 MHz as well. Release 2.1's 51.45 mW (closure-14), scaled by
 Operation at 115 MHz
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 3.0 meets the targets of release 2.1 at 115 MHz as well, because the
-sign-off at 125 MHz times the same layout and parasitics with a shorter
-period. Each kind of check behaves as follows at 8.695 ns against 8.0 ns.
+The 115 MHz operating point follows from the sign-off at 125 MHz, which
+times the same layout and parasitics with a shorter period, so no timing run
+at 8.695 ns is needed. Each kind of check behaves as follows at 8.695 ns
+against 8.0 ns.
 
 .. list-table::
    :header-rows: 1
@@ -823,7 +823,7 @@ period. Each kind of check behaves as follows at 8.695 ns against 8.0 ns.
    * - check
      - at 8.695 ns
      - reason
-   * - setup in ``func`` and ``bist``
+   * - setup against ``core_clk`` in ``func`` and ``bist``
      - gains 0.695 ns at every corner
      - the capture edge comes 0.695 ns later on the same layout and
        parasitics
@@ -923,11 +923,12 @@ The RTL changes only where a path of the grade needs it.
      - -0.093 to -0.048 ns
 
 The copies hold the original's value in every cycle, so no output changes.
-The status outputs are met by the shallower clock tree and take no RTL
-change. The paths into ``u_weight`` are left as they are while the tree's
-skew, 0.41 ns of it against them, comes down. A further change is made only
-where placed timing of the grade asks for it, and is entered in this table
-with its path.
+They add two flops a bank, which join the scan chains. The status outputs are
+left to the shallower clock tree and take no RTL change. The paths into
+``u_weight`` take no change either, since the 0.41 ns of skew against them is
+to come down with the tree's depth. A further change is made only where
+placed timing of the grade asks for it, and is entered in this table with its
+path.
 
 RTL freeze of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~
