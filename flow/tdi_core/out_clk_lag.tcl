@@ -36,21 +36,34 @@ set port_buffer [$buffer_out getInst]
 set buffer_in [$port_buffer findITerm A]
 
 # Timing-driven placement may buffer the divider's net, since the sort port misses its setup until the
-# chain stands. Those buffers are taken out, so that the chain alone sets the lag.
-set repair_buffers {}
+# chain stands. Those buffers and inverter pairs are taken out, so that the chain alone sets the lag.
+set repair_cells {}
 set driver [::out_clk_driver [$buffer_in getNet]]
-while {$driver ne "" && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
-    lappend repair_buffers [[$driver getInst] getName]
+while {$driver ne "" && [regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+    lappend repair_cells [$driver getInst]
     set driver [::out_clk_driver [[[$driver getInst] findITerm A] getNet]]
 }
-if {[llength $repair_buffers]} {
-    remove_buffers {*}$repair_buffers
-    puts "out_clk lag: repair buffers removed ahead of the port buffer: [join $repair_buffers {, }]"
+set inverters [llength [lsearch -all -glob [lmap inst $repair_cells {[$inst getMaster] getName}] sg13g2_inv_*]]
+if {[llength $repair_cells] && $driver ne "" && $inverters % 2 == 0} {
+    $buffer_in disconnect
+    $buffer_in connect [$driver getNet]
+    set removed {}
+    foreach inst $repair_cells {
+        set out [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        set net [$out getNet]
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} break
+        lappend removed [$inst getName]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    puts "out_clk lag: port buffer joined to the divider's net, past [llength $repair_cells] repair cells,\
+        [llength $removed] of them removed and the rest kept for their other loads"
 }
 set divider_q [::out_clk_driver [$buffer_in getNet]]
 if {$divider_q eq "" || [[$divider_q getInst] findITerm CLK] eq "NULL"
     || ![string match "u_out.out_clk*" [[$divider_q getInst] getName]]} {
-    utl::error FLW 754 "the out_clk port buffer is not fed by the divider register"
+    set found [expr {$divider_q eq "" ? "nothing" : "[[$divider_q getInst] getName] ([[[$divider_q getInst] getMaster] getName])"}]
+    utl::error FLW 754 "the out_clk port buffer is fed by $found, not by the divider register"
 }
 set box [$port_buffer getBBox]
 set location [list [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}]]
