@@ -57,7 +57,7 @@ export EAST_CLUSTER_TCL = $(TDI_CORE_FLOW)/out_cluster.tcl
 export POST_GLOBAL_PLACE_TCL = $(TDI_CORE_FLOW)/port_buffers.tcl
 # delay of the out_clk lag chain at the slow corner, from the specification's section Forwarded clock budget
 export OUT_CLK_LAG_TCL = $(TDI_CORE_FLOW)/out_clk_lag.tcl
-export OUT_CLK_CHAIN_NS = 3.9
+export OUT_CLK_CHAIN_NS = 4.4
 
 # repair and clock tree
 export HOLD_SLACK_MARGIN = 0.1

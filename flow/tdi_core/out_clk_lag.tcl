@@ -1,11 +1,13 @@
-# The forwarded out_clk lags its data at the pins by design: a chain of delay cells between the
-# divider register and the out_clk port buffer (specification, section Forwarded clock budget).
-# The chain's length follows from its delay at the slow corner, measured here by the timer stage by
-# stage, against OUT_CLK_CHAIN_NS. Its cells are kept from sizing and removal by repair, and they
-# stand beside the port buffer in the east cluster.
+# The forwarded out_clk lags its data at the pins by design: a chain of delay cells between the divider
+# register and the out_clk port buffer (specification, section Forwarded clock budget). Whole stages
+# go in first and one trim stage last, each measured by the timer at the slow corner against
+# OUT_CLK_CHAIN_NS. Its cells are kept from sizing and removal by repair, and they stand beside the
+# port buffer in the east cluster.
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 set ::out_clk_chain_cell sg13g2_dlygate4sd3_1
+# one more whole stage is among the trims, since it can land nearer than a smaller one
+set trim_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set target [expr {double($::env(OUT_CLK_CHAIN_NS))}]
 
 proc ::out_clk_driver {net} {
@@ -42,26 +44,49 @@ if {$divider_q eq "" || [[$divider_q getInst] findITerm CLK] eq "NULL"
 set box [$port_buffer getBBox]
 set location [list [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}]]
 
-# stages are added one at a time, each measured at the slow corner (the late arrival over the
-# loaded corners), while one more brings the chain nearer the target
-proc ::out_clk_stage {index location buffer_in} {
-    set stage [insert_buffer -buffer_cell $::out_clk_chain_cell \
-        -load_pins [::out_clk_pin $buffer_in] -location $location \
-        -buffer_name out_clk_lag$index -net_name out_clk_lag${index}_net]
-    set_dont_touch $stage
-    return $stage
+# whole stages, each measured at the slow corner (the late arrival over the loaded corners), while
+# one more stays within the target
+proc ::out_clk_stage {name cell location buffer_in} {
+    return [insert_buffer -buffer_cell $cell -load_pins [::out_clk_pin $buffer_in] -location $location \
+        -buffer_name $name -net_name ${name}_net]
 }
 set base [::out_clk_arrival $buffer_in]
 set chain 0.0
 set count 0
 set stage_delay 0.0
-while {$count == 0 || $chain + $stage_delay / 2.0 < $target} {
+while {$count == 0 || $chain + $stage_delay <= $target} {
     if {$count >= 16} { utl::error FLW 755 "out_clk lag: 16 stages reach only $chain ns" }
-    ::out_clk_stage $count $location $buffer_in
+    set_dont_touch [::out_clk_stage out_clk_lag$count $::out_clk_chain_cell $location $buffer_in]
     incr count
     set stage_delay [expr {[::out_clk_arrival $buffer_in] - $base - $chain}]
     if {$stage_delay <= 0.0} { utl::error FLW 756 "out_clk lag: stage $count measured at $stage_delay ns" }
     set chain [expr {$chain + $stage_delay}]
 }
-puts [format "out_clk lag: %d stages of %s, %.3f ns at the slow corner against %.3f ns" \
-    $count $::out_clk_chain_cell $chain $target]
+
+# trim stage: each cell is tried in its place and the one nearest the target is kept, or none when the
+# whole stages alone are nearest
+set trim [::out_clk_stage out_clk_trim [lindex $trim_cells 0] $location $buffer_in]
+set trim_cell ""
+set error [expr {abs($target - $chain)}]
+set trials {}
+foreach cell $trim_cells {
+    replace_cell $trim $cell
+    set delay [expr {[::out_clk_arrival $buffer_in] - $base - $chain}]
+    if {$delay <= 0.0} { utl::error FLW 757 "out_clk lag: trim $cell measured at $delay ns" }
+    lappend trials [format "%s %.3f" $cell $delay]
+    if {abs($target - $chain - $delay) < $error} {
+        set error [expr {abs($target - $chain - $delay)}]
+        set trim_cell $cell
+    }
+}
+if {$trim_cell eq ""} {
+    remove_buffers [list [get_full_name $trim]]
+    set trim_cell none
+} else {
+    replace_cell $trim $trim_cell
+    set_dont_touch $trim
+}
+puts "out_clk lag: trim stages tried: [join $trials {, }] ns"
+set chain [expr {[::out_clk_arrival $buffer_in] - $base}]
+puts [format "out_clk lag: %d stages of %s and trim %s, %.3f ns at the slow corner against %.3f ns" \
+    $count $::out_clk_chain_cell $trim_cell $chain $target]
