@@ -38,7 +38,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("timing", nargs="+", help="a level's sign-off timing folder, LEVEL=PATH")
     parser.add_argument("--mode", default="func")
-    parser.add_argument("--min-slack", type=float, default=1.0)
+    parser.add_argument("--min-slack", type=float, required=True)
     args = parser.parse_args()
 
     failed = []
