@@ -678,18 +678,50 @@ run, and the constraints carry it as a written hold exception.
 
 If ``out_clk`` reaches its pin a time L after the data that it samples, the
 board's setup of 7.5 ns and hold of 1.5 ns leave these slacks, with the core
-period P = 8.695 ns, the uncertainties of 0.25 ns (setup) and 0.05 ns (hold),
+period P = 8.0 ns, the uncertainties of 0.25 ns (setup) and 0.05 ns (hold),
 and d for the 5% derate of the two pad paths::
 
-    setup = P - 7.5 - 0.25 + L - d
-    hold  = P - 1.5 - 0.05 - L - d
+    setup = P - 7.5 - 0.25 + L - d = 0.25 + L - d
+    hold  = P - 1.5 - 0.05 - L - d = 6.45 - L - d
 
 The two are equal at L = (7.5 - 1.5 + 0.25 - 0.05) / 2 = 3.1 ns, where each
-is about 4.0 ns less the derate. A lag built of cells cannot stay at 3.1 ns at
-every corner, because a cell's delay at the fast corner is about 0.45 of its
-delay at the slow corner. The lag is therefore sized on the slacks that the
-chip had without one (closure-11), where ``out_clk`` reached its pin about
-0.8 ns before its data:
+is about 3.35 ns less the derate. P enters both slacks, so each loses 0.695 ns
+against the 8.695 ns of release 2.1. A lag built of cells cannot stay at
+3.1 ns at every corner, because a cell's delay at the fast corner is about
+0.45 of its delay at the slow corner (0.45 to 0.47 for the kit's delay cells
+and about 0.5 for ``sg13g2_buf_1``, from the kit's Liberty). The lag is
+therefore a chain of delay cells whose length balances the least slacks.
+
+The chain is sized on the slacks of release 2.1's sign-off (run closure-14),
+each lowered by 0.695 ns:
+
+.. list-table:: Expected sort-port slacks at P = 8.0 ns with release 2.1's chain of 4.17 ns
+   :header-rows: 1
+
+   * - level, corner
+     - setup
+     - hold
+   * - chip, slow
+     - 2.648 ns
+     - 1.375 ns
+   * - chip, typical
+     - 1.789 ns
+     - 3.073 ns
+   * - chip, fast
+     - 1.318 ns
+     - 4.037 ns
+   * - partition, slow
+     - 2.726 ns
+     - 1.254 ns
+   * - partition, typical
+     - 1.550 ns
+     - 2.919 ns
+   * - partition, fast
+     - 0.916 ns
+     - 3.826 ns
+
+The timer gives the effect of the chain's delay D, as the flow measures it at
+the slow corner (late arrival), on the placed partition (run sort-trial):
 
 .. list-table::
    :header-rows: 1
@@ -698,33 +730,78 @@ chip had without one (closure-11), where ``out_clk`` reached its pin about
      - setup
      - hold
    * - slow
-     - 0.108 ns
-     - 6.286 ns
+     - +0.905 D
+     - -1.00 D
+   * - typical
+     - +0.58 D
+     - -0.63 D
    * - fast
-     - 0.582 ns
-     - 6.559 ns
+     - +0.40 D
+     - -0.44 D
 
-A delay D at the slow corner adds D to the slow setup slack and about 0.45 D
-to the fast one, and takes as much from hold. The least of the four slacks is
-largest where the slow corner's hold equals the fast corner's setup::
+Setup gains less than hold loses because the capture clock is derated early
+(0.95) for setup and late (1.05) for hold. The least of all twelve slacks is
+largest where the partition's slow hold equals its fast setup::
 
-    6.286 - D = 0.582 + 0.45 D,  so D = 3.9 ns
+    1.254 - D' = 0.916 + 0.40 D',  so D' = 0.24 ns
 
-That leaves about 2.3 ns of slow hold and fast setup, 4.0 ns of slow setup
-and 4.8 ns of fast hold. The partition places a chain of delay cells
-(``sg13g2_dlygate4sd3_1``) between the ``out_clk`` divider and its port
-buffer. The flow adds stages one at a time, measures each with the timer at
-the slow corner, and stops nearest 3.9 ns (flow setting ``OUT_CLK_CHAIN_NS``).
-The chain is kept from sizing and removal by repair. The output registers, the
-divider and the chain share one leaf cluster beside the east pads, and no logic
-follows the output registers, so the lag comes from the chain and not from
-repair. The sort-port check (``make sort-port``) asks for at least 1.0 ns of
-setup and hold at every corner at both levels, so that a chain with half its
-delay, or data moved by a nanosecond, fails it.
+The chain's target is therefore 4.17 + 0.24 = 4.4 ns (flow setting
+``OUT_CLK_CHAIN_NS``). It leaves 1.01 ns of slow hold and fast setup at the
+partition, and 1.13 ns of slow hold and 1.41 ns of fast setup at the chip,
+whose own balance would lie only 0.04 ns above release 2.1's chain. The
+partition therefore sets the target.
 
-In run closure-13 the chain has seven stages, 4.17 ns at the slow corner as
-the flow measured it at placement, and the sort port has these slacks
-(``make sort-port``):
+The partition places the chain between the ``out_clk`` divider and its port
+buffer. The flow adds whole stages of ``sg13g2_dlygate4sd3_1``, about 0.6 ns
+each, while one more stays within the target. It then inserts one trim stage,
+tries ``sg13g2_buf_1``, ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1`` and
+``sg13g2_dlygate4sd3_1`` in its place, and keeps the cell that brings the
+chain nearest the target, or no trim stage if the whole stages are nearest.
+Every stage is measured by the timer at the slow corner. In run sort-trial
+the trims measured 0.104, 0.211, 0.292 and 0.590 ns, and the chain came to
+4.358 ns with seven whole stages and ``sg13g2_buf_1``. The widest step, from
+``sg13g2_dlygate4sd2_1`` to ``sg13g2_dlygate4sd3_1``, bounds the chain's error
+at about 0.15 ns. The chain is kept from sizing and removal by repair. The
+output registers, the divider and the chain share one leaf cluster beside the
+east pads, and no logic follows the output registers, so the lag comes from
+the chain and not from repair.
+
+The sort-port check (``make sort-port``) asks for at least 0.6 ns of setup
+and hold at every corner at both levels. The check must fail a chain with half
+its delay and data moved by 1 ns, and pass the balanced chain. At the target,
+these faults leave the following least slacks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - partition
+     - chip
+   * - chain of 2.2 ns, fast setup
+     - 0.14 ns
+     - 0.54 ns
+   * - data 1 ns later, fast setup
+     - 0.01 ns
+     - 0.41 ns
+   * - data 1 ns earlier, slow hold
+     - 0.01 ns
+     - 0.13 ns
+
+Each fault fails at both levels for a threshold above 0.54 ns, and the
+balanced chain passes up to 1.01 ns. The threshold is 0.54 ns rounded up to
+0.1 ns. The 1.0 ns that the check asked at 8.695 ns cannot be held at 8.0 ns,
+because the best balance leaves 1.01 ns at the partition, and the trim step
+alone can take up to 0.15 ns from its slow hold.
+
+At placement, with ideal clocks and the path from the divider to the
+``out_clk`` pin added as a tree without skew would add it, the chain of
+4.358 ns leaves 0.869 ns of slow hold and 1.156 ns of fast setup (run
+sort-trial). By that estimate the balance would lie near 4.2 ns. The sign-off
+at 8.0 ns decides between the two estimates.
+
+Release 2.1's sign-off (run closure-14) gave these slacks at 8.695 ns, with
+the chain of seven stages of ``sg13g2_dlygate4sd3_1``, 4.17 ns as the flow
+measured it at placement (``make sort-port``):
 
 .. list-table::
    :header-rows: 1
@@ -736,14 +813,14 @@ the flow measured it at placement, and the sort port has these slacks
      - 3.343 ns
      - 2.070 ns
    * - chip, typical
-     - 2.485 ns
+     - 2.484 ns
      - 3.768 ns
    * - chip, fast
      - 2.013 ns
      - 4.732 ns
    * - partition, slow
-     - 3.422 ns
-     - 1.948 ns
+     - 3.421 ns
+     - 1.949 ns
    * - partition, typical
      - 2.245 ns
      - 3.614 ns
@@ -751,10 +828,7 @@ the flow measured it at placement, and the sort port has these slacks
      - 1.611 ns
      - 4.521 ns
 
-At the chip the least slacks, the slow corner's hold and the fast corner's
-setup, are 2.07 and 2.01 ns, balanced as intended and about 0.3 ns under the
-estimate of 2.3 ns. The chain came out at 4.17 ns rather than 3.9 ns, and the
-data and clock paths around it moved with the new layout.
+The figures at 8.0 ns follow from the next sign-off.
 
 Floorplan
 ---------
