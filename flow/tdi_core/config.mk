@@ -64,6 +64,8 @@ export HOLD_SLACK_MARGIN = 0.1
 export CTS_CLUSTER_SIZE = 8
 export PRE_CTS_TCL = $(TDI_CORE_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(TDI_CORE_FLOW)/cts_post.tcl
+# lead of each SRAM's clock over the mean of its capture flops, from the specification's section SRAM read budget
+export SRAM_CLOCK_LEAD = 0.4
 export SKIP_CTS_REPAIR_TIMING = 1
 export TDI_CORE_SDC = $(PROJECT_DIR)/constraints/tdi_core.func.sdc
 export SKIP_REPORT_METRICS = 1

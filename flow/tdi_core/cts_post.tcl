@@ -1,9 +1,9 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set units [expr {double([$block getDbUnitsPerMicron])}]
-# every SRAM gets one buffer of its own that clocks it about 0.4 ns ahead of its capture flops. The read
-# path gains that much, and the macro's input hold of up to 1 ns needs that much less padding.
-set ::macro_lead 0.4
+# every SRAM gets one buffer of its own that clocks it ahead of its capture flops by SRAM_CLOCK_LEAD. The
+# read path gains that much, and the macro's input hold of up to 1 ns needs that much less padding.
+set ::macro_lead $::env(SRAM_CLOCK_LEAD)
 set ::tap_tolerance 0.06
 
 proc tree_arrival {pin} {
