@@ -55,10 +55,13 @@ help:
 	@echo "make equiv             equivalence of the placed netlist with the RTL"
 	@echo "make early             signoff --early on the placed DEF"
 	@echo "make abstract          the same as make views"
+	@echo "make clock-report      insertion, skew and levels of the core clock tree on the routed partition, against its targets"
+	@echo "make clock-report-cts  the same on the clock tree stage, with the placement estimate"
 	@echo "make picture           layout picture of the placed partition in runs/"
 	@echo "make picture-routed    layout pictures of the routed partition and of its clock trees in runs/"
 	@echo "make ci-flow           what CI runs for the partition"
-	@echo "check-placed-bad, check-floorplan-bad, scan-chains-bad, sram-paths-bad, density-bad and drc-extra-bad run the checks on spoiled inputs"
+	@echo "check-placed-bad, check-floorplan-bad, scan-chains-bad, sram-paths-bad, density-bad, drc-extra-bad,"
+	@echo "clock-report-bad and clock-report-tight run the checks on spoiled inputs"
 	@echo "and pass when they fail"
 
 # synthesis
@@ -408,19 +411,36 @@ views: final
 # the earlier name of the views
 abstract: views
 
-# insertion delay and skew of the core clock on a routed partition, at one corner a run
+# insertion delay, skew and depth of the core clock tree, at one corner a run, against the targets at the slow corner
 CLOCK_ODB ?= $(CORE_BUILD)/final/tdi_core.odb
 CLOCK_SPEF_DIR ?= $(BUILD)/signoff/tdi_core/parasitics
-clock_report = CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(2) CLOCK_CORNER=$(1) CLOCK_SDC=constraints/tdi_core.func.sdc \
+CLOCK_STAGE_ODB ?= $(CORE_RESULTS)/4_cts.odb
+CLOCK_MEAN_MAX = 1.6
+CLOCK_SKEW_MAX = 0.5
+CLOCK_LEVELS_MAX = 9
+clock_report = CLOCK_ODB=$(or $(4),$(CLOCK_ODB)) CLOCK_SPEF=$(2) CLOCK_CORNER=$(1) CLOCK_SDC=constraints/tdi_core.func.sdc \
+    CLOCK_MEAN_MAX=$(CLOCK_MEAN_MAX) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) CLOCK_LEVELS_MAX=$(CLOCK_LEVELS_MAX) CLOCK_CASE=$(5) \
     PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 $(PIN) $(PNR_SCRIPT) scripts/clock_report.tcl > $(3) 2>&1; status=$$?; \
     grep -E '^CLOCK|Error|ERROR' $(3); exit $$status
 
-.PHONY: clock-report clock-report-bad
+.PHONY: clock-report clock-report-cts clock-report-bad clock-report-tight
 clock-report:
 	@mkdir -p $(CORE_BUILD)
 	@$(call clock_report,slow,$(CLOCK_SPEF_DIR)/slow_1p08V_125C.spef,$(CORE_BUILD)/clock_slow.log)
 	@$(call clock_report,typ,$(CLOCK_SPEF_DIR)/typ_1p20V_25C.spef,$(CORE_BUILD)/clock_typ.log)
 
+# the tree at the clock tree stage, on the placement estimate
+clock-report-cts:
+	@mkdir -p $(CORE_BUILD)
+	@$(call clock_report,slow,placement,$(CORE_BUILD)/clock_cts_slow.log,$(CLOCK_STAGE_ODB))
+	@$(call clock_report,typ,placement,$(CORE_BUILD)/clock_cts_typ.log,$(CLOCK_STAGE_ODB))
+
 clock-report-bad:
 	@mkdir -p $(CORE_BUILD)
 	@! ( $(call clock_report,slow,tests/cases/missing.spef,$(CORE_BUILD)/clock_bad.log) )
+
+# the routed tree against targets that no tree reaches: each of the three must fail
+clock-report-tight:
+	@mkdir -p $(CORE_BUILD)
+	@! ( $(call clock_report,slow,$(CLOCK_SPEF_DIR)/slow_1p08V_125C.spef,$(CORE_BUILD)/clock_tight.log,,tests/cases/clock_targets_tight.tcl) )
+	@test $$(grep -c '^CLOCK FAIL' $(CORE_BUILD)/clock_tight.log) -eq 3

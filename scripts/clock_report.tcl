@@ -8,9 +8,25 @@ set views {
 }
 if {![dict exists $views $corner]} { error "CLOCK_CORNER must be slow, typ or fast, not '$corner'" }
 lassign [dict get $views $corner] cells macros
-foreach file [list $::env(CLOCK_ODB) $::env(CLOCK_SPEF)] {
+# CLOCK_SPEF is an extraction, or the word placement for the estimate of a stage before routing
+set parasitics $::env(CLOCK_SPEF)
+set files [list $::env(CLOCK_ODB)]
+if {$parasitics ne "placement"} { lappend files $parasitics }
+foreach file $files {
     if {![file readable $file]} { error "cannot read $file" }
 }
+
+# targets, which bind at the slow corner
+set targets {}
+if {$corner eq "slow"} {
+    foreach {key name} {mean CLOCK_MEAN_MAX skew CLOCK_SKEW_MAX levels CLOCK_LEVELS_MAX} {
+        if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
+            error "$name must give the target at the slow corner"
+        }
+        dict set targets $key $::env($name)
+    }
+}
+if {[info exists ::env(CLOCK_CASE)] && $::env(CLOCK_CASE) ne ""} { source $::env(CLOCK_CASE) }
 
 read_lef $kit/lef/sg13g2_tech.lef
 read_lef $kit/lef/sg13g2_stdcell.lef
@@ -23,7 +39,12 @@ read_db $::env(CLOCK_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(CLOCK_SPEF)
+if {$parasitics eq "placement"} {
+    source $kit/setRC.tcl
+    estimate_parasitics -placement
+} else {
+    read_spef $parasitics
+}
 
 proc arrival {pin} {
     set value [get_property $pin arrival_max_rise]
@@ -34,13 +55,22 @@ proc arrival {pin} {
 set block [ord::get_db_block]
 set root [[$block findBTerm core_clk] getNet]
 if {$root eq "NULL"} { error "no core_clk net" }
-set queue [list [list $root top]]
+set queue [list [list $root top 0]]
 set sinks {}
+set levels {}
 set gates {}
 set buffers 0
+set nets 0
+set widest 0
 while {[llength $queue]} {
     set queue [lassign $queue item]
-    lassign $item net branch
+    lassign $item net branch depth
+    incr nets
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads > $widest} { set widest $loads }
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
@@ -59,12 +89,13 @@ while {[llength $queue]} {
             continue
         } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
             dict lappend sinks $branch "[$inst getName]/$pin"
+            lappend levels $depth
             continue
         } else {
             continue
         }
         foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [list [$out getNet] $next] }
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [list [$out getNet] $next [expr {$depth + 1}]] }
         }
     }
 }
@@ -72,6 +103,7 @@ if {![dict size $sinks]} { error "no clock pins below core_clk" }
 
 # insertion delay and skew over the registers, SRAMs aside, and within each gated branch
 set all {}
+set slews {}
 set gated 0
 set branch_skew 0.0
 set missing 0
@@ -81,6 +113,7 @@ dict for {branch pins} $sinks {
         set value [arrival [get_pins $name]]
         if {$value eq ""} { incr missing; continue }
         lappend values $value
+        lappend slews [get_property [get_pins $name] slew_max]
     }
     if {![llength $values]} continue
     lappend all {*}$values
@@ -129,4 +162,28 @@ puts [format "CLOCK skew %.3f ns over all registers, %.3f ns at most within one 
 if {[llength $gates]} {
     puts [format "CLOCK gate to the middle of its registers: mean %.1f um, at most %.1f um (%s)" \
         [expr {$distance_sum / [llength $gates]}] $far_distance $far_gate]
+}
+set deepest [tcl::mathfunc::max {*}$levels]
+set level_sum 0
+foreach level $levels { incr level_sum $level }
+set skew [expr {$high - $low}]
+puts [format "CLOCK levels at most %d, mean %.2f (buffers, inverters and gates from the core_clk pin to a register)" \
+    $deepest [expr {double($level_sum) / [llength $levels]}]]
+puts [format "CLOCK nets %d, most loads on one %d; register clock pin slew at most %.3f ns" \
+    $nets $widest [tcl::mathfunc::max {*}$slews]]
+
+# targets
+set failed 0
+foreach {key label value unit} [list mean "mean insertion" $mean " ns" skew skew $skew " ns" levels levels $deepest ""] {
+    if {![dict exists $targets $key]} continue
+    set limit [dict get $targets $key]
+    if {$value > $limit} {
+        puts [format "CLOCK FAIL %s %s%s over the target of %s%s" $label [expr {$key eq "levels" ? $value : [format %.3f $value]}] $unit $limit $unit]
+        incr failed
+    }
+}
+if {$failed} { exit 1 }
+if {[dict size $targets]} {
+    puts [format "CLOCK PASS mean insertion, skew and levels within %s ns, %s ns and %s" \
+        [dict get $targets mean] [dict get $targets skew] [dict get $targets levels]]
 }
