@@ -15,10 +15,10 @@ CORE_REPORT ?= $(BUILD)/signoff/tdi_core/report.json
 .PHONY: own-checks own-checks-bad check-utilization check-utilization-bad xstate xstate-bad
 .PHONY: scan-sim scan-sim-bad check-ir-split check-ir-split-bad flat-timing flat-timing-bad
 
-own-checks: sram-paths check-utilization xstate xstate-netlist scan-sim tignish-tm2 tignish-bond-list tignish-pad-spaces flat-timing check-ir-split \
+own-checks: sram-paths clock-report check-utilization xstate xstate-netlist scan-sim tignish-tm2 tignish-bond-list tignish-pad-spaces flat-timing check-ir-split \
   density tignish-density tignish-antenna
 
-own-checks-bad: sram-paths-bad check-utilization-bad xstate-bad xstate-netlist-bad scan-sim-bad tignish-tm2-bad tignish-bond-list-bad \
+own-checks-bad: sram-paths-bad clock-report-bad clock-report-tight check-utilization-bad xstate-bad xstate-netlist-bad scan-sim-bad tignish-tm2-bad tignish-bond-list-bad \
   tignish-pad-spaces-bad \
   flat-timing-bad check-ir-split-bad density-bad tignish-density-bad tignish-antenna-bad tignish-die-bad \
   tignish-core-report-bad drc-extra-bad

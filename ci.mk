@@ -16,18 +16,19 @@ ci-function:
 ci-early: early ci-views
 	$(MAKE) --no-print-directory tignish-early TDI_CORE_VIEWS=$(abspath $(CI_VIEWS)) TIGNISH_BUILD=$(abspath $(CI_BUILD))/tignish
 
-# every level from a clean checkout to GDS, the sign-off command, then the own checks; release 2.0's
-# runs compare their figures with the record, and release 2.1's (eco.mk) record theirs
+# every level from a clean checkout to GDS, the sign-off command, then the own checks;
+# SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv
+SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-core signoff-top signoff-own
 signoff: signoff-core signoff-top signoff-own
 
 signoff-core:
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory views
-	signoff run signoff/tdi_core.toml --out $(BUILD)/signoff/tdi_core -j $(NUM_CORES)
+	signoff run signoff/tdi_core.toml --out $(BUILD)/signoff/tdi_core -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 signoff-top: tignish-gds
-	signoff run signoff/tignish.toml --out $(BUILD)/signoff/tignish -j $(NUM_CORES)
+	signoff run signoff/tignish.toml --out $(BUILD)/signoff/tignish -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 signoff-own:
 	$(MAKE) --no-print-directory -k -j 4 own-checks own-checks-bad

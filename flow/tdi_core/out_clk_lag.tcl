@@ -114,5 +114,8 @@ if {$trim_cell eq ""} {
 }
 puts "out_clk lag: trim stages tried: [join $trials {, }] ns"
 set chain [expr {[::out_clk_arrival $buffer_in] - $base}]
+# the divider's net keeps its loads, so that no repair buffer joins the chain after it is measured
+set_dont_touch [get_nets [[$divider_q getNet] getName]]
+
 puts [format "out_clk lag: %d stages of %s and trim %s, %.3f ns at the slow corner against %.3f ns" \
     $count $::out_clk_chain_cell $trim_cell $chain $target]
