@@ -376,6 +376,21 @@ def state_shares(duties, nets, where):
     return {state: max(share, 0.0) for state, share in shares.items()}, "MEN = WEN | REN"
 
 
+def read_target_ns(path, clock):
+    try:
+        design = json.loads(read(path))
+    except ValueError as error:
+        raise Rejected(f"{path}: {error}")
+    clocks = design.get("clocks") if isinstance(design, dict) else None
+    entries = [entry for entry in clocks or [] if isinstance(entry, dict) and entry.get("port") == clock]
+    if len(entries) != 1:
+        raise Rejected(f"{path} has no single clock {clock}")
+    target = entries[0].get("target_ns")
+    if isinstance(target, bool) or not isinstance(target, (int, float)) or not math.isfinite(target) or target <= 0:
+        raise Rejected(f"{path}: clock {clock} has no target_ns")
+    return float(target)
+
+
 def unit_of(name):
     return name.split(".", 1)[0] if "." in name else TOP_LEVEL
 
@@ -442,11 +457,15 @@ parser.add_argument("--sram-liberty", action="append", default=[],
 parser.add_argument("--goals", help="sign-off configuration whose power_mw goal the table-based figure is set against")
 parser.add_argument("--netlist", help="default: FOLDER/layout/final.v")
 parser.add_argument("--clock", default="core_clk")
+parser.add_argument("--design", help="design description whose target_ns of the clock gives the figures at the "
+                                     "target period")
 parser.add_argument("--out", help="file for the tables; default: standard output")
 args = parser.parse_args()
 
 folder = Path(args.folder)
 try:
+    target_ns = read_target_ns(args.design, args.clock) if args.design else None
+
     report_path = folder / "report.json"
     instances_path = folder / "power" / "instances.tsv"
     activity_path = folder / "activity" / "activity.tcl"
@@ -603,6 +622,124 @@ try:
     table_macros_mw = sum(figure["table"] for figure in macro_figures.values())
     table_based_mw = signoff["power_mw"] - signoff_macros_mw + table_macros_mw
 
+    # clock domains
+    drivers = {}
+    for name, (cell, connections) in netlist.items():
+        if cell not in library:
+            continue
+        for pin, nets in connections.items():
+            if library[cell]["pins"].get(pin, {}).get("direction") == "output":
+                for net in nets:
+                    drivers[net] = (name, pin)
+
+    def clock_pins(name):
+        cell = netlist[name][0]
+        if cell not in library:
+            return [pin for pin in netlist[name][1] if pin.endswith("CLK")]
+        return [pin for pin, data in library[cell]["pins"].items() if data.get("clock") == "true"]
+
+    def rate_of(name, pin):
+        value = activity.get(f"{name}.{pin}")
+        return value[0] if value else None
+
+    roots = {}
+
+    def clock_root(net):
+        path = []
+        while net not in roots:
+            if net in path:
+                raise Rejected(f"the clock of {path[0]} runs in a loop through {net}")
+            path.append(net)
+            source = drivers.get(net)
+            if source is None:
+                roots[net] = net
+                break
+            name, pin = source
+            if kinds[name] in ("ff", "latch", "clock gate"):
+                candidates = clock_pins(name)
+            else:
+                candidates = [pin for pin, data in library[netlist[name][0]]["pins"].items()
+                              if data.get("direction") == "input"]
+
+            # through a clock mux, the input that toggles nearest the output's rate is the one selected
+            output_rate = rate_of(name, pin)
+            choices = [(abs(rate_of(name, choice) - (output_rate or 0.0)), choice) for choice in candidates
+                       if len(netlist[name][1].get(choice, [])) == 1 and rate_of(name, choice) is not None]
+            if not choices:
+                raise Rejected(f"the clock at {net} comes from {name}, which has no clock or input with activity")
+            net = netlist[name][1][min(choices)[1]][0]
+        for item in path:
+            roots[item] = roots[net]
+        return roots[net]
+
+    domain_of = {}
+    for name, kind in kinds.items():
+        if kind not in ("ff", "latch", "clock gate", "macro"):
+            continue
+        pins = clock_pins(name)
+        found = {clock_root(netlist[name][1][pin][0]) for pin in pins if len(netlist[name][1].get(pin, [])) == 1}
+        if len(found) != 1:
+            raise Rejected(f"{name} has {len(found)} clock roots ({', '.join(sorted(found)) or 'none'}) on its "
+                           f"clock pins {', '.join(pins) or '(none)'}")
+        domain_of[name] = found.pop()
+
+    # a gate takes the domains of the registers, macros and ports that its output reaches
+    reached = {}
+
+    def reach(name):
+        stack = [(name, False)]
+        while stack:
+            item, expanded = stack.pop()
+            if item in reached:
+                continue
+            net = outputs.get(item)
+            targets = loads.get(net, []) if net else []
+            if not expanded:
+                stack.append((item, True))
+                stack.extend((load, False) for load, _ in targets
+                             if load not in domain_of and load not in reached and load in outputs)
+                continue
+            found = {args.clock} if net in output_ports else set()
+            for load, _ in targets:
+                if load in domain_of:
+                    found.add(domain_of[load])
+                else:
+                    found |= reached.get(load, set())
+            reached[item] = found
+        return reached[name]
+
+    scaled = {}
+    for name, kind in kinds.items():
+        if name in domain_of:
+            scaled[name] = domain_of[name] == args.clock
+        elif kind == "physical":
+            scaled[name] = False
+        else:
+            scaled[name] = args.clock in reach(name) if name in outputs else True
+
+    def dynamic(name):
+        return instances[name]["internal_w"] + instances[name]["switching_w"]
+
+    other_domains = defaultdict(lambda: [0, 0.0])
+    for name in instances:
+        if not scaled[name] and kinds[name] != "physical":
+            root = domain_of.get(name) or " and ".join(sorted(reached.get(name, set()))) or "no register"
+            other_domains[root][0] += 1
+            other_domains[root][1] += dynamic(name)
+
+    workload_ns = 1e9 / cycles
+    if target_ns is not None:
+        ratio = workload_ns / target_ns
+        others = [name for name in instances if name not in macros]
+        scaled_mw = sum(dynamic(name) for name in others if scaled[name])
+        fixed_mw = sum(dynamic(name) for name in others if not scaled[name])
+        leakage_mw = sum(instances[name]["leakage_w"] for name in others)
+        others_target_mw = scaled_mw * ratio + fixed_mw + leakage_mw
+        signoff_target_mw = others_target_mw + sum(dynamic(name) * (ratio if scaled[name] else 1.0) +
+                                                   instances[name]["leakage_w"] for name in macros)
+        table_target_mw = others_target_mw + sum(macro_figures[name]["access"] * (ratio if scaled[name] else 1.0) +
+                                                 macro_figures[name]["leakage"] for name in macros)
+
     goal_mw = None
     if args.goals:
         try:
@@ -643,6 +780,34 @@ try:
         output += paragraph(
             f"The goal in {args.goals} is power_mw at most {goal_mw} mW, and the sign-off judges it on its own "
             f"figure. The table-based figure, {table_based_mw:.3f} mW, {verdict}.")
+
+    # at the target period
+    if target_ns is not None:
+        output += heading(f"Partition power with {args.clock} at {target_ns:g} ns", "-")
+        output += table(["figure", f"at {workload_ns:.3f} ns mW", f"at {target_ns:g} ns mW"], [
+            ["sign-off figure", milliwatts(signoff["power_mw"]), milliwatts(signoff_target_mw)],
+            ["table-based figure", milliwatts(table_based_mw), milliwatts(table_target_mw)],
+        ])
+        fixed_text = "; ".join(f"{root} {count} cells, {power:.3f} mW" for root, (count, power) in
+                               sorted(other_domains.items(), key=lambda item: -item[1][1]))
+        output += paragraph(
+            f"The workload ran {args.clock} at {workload_ns:.3f} ns. At {target_ns:g} ns the figures keep its "
+            f"activity per cycle, so that the partition takes the same share of its cycles for each frame as in "
+            f"the workload. The internal and switching power of every instance on {args.clock} is multiplied by "
+            f"{ratio:.4f}, the ratio of the two periods, and so are the accesses of the macros in the table-based "
+            f"figure. Leakage keeps its value, and so does the dynamic power of the instances on other clocks. A "
+            f"register, clock gate or macro is on the clock that its clock pin is traced back to, through buffers, "
+            f"clock gates, the clock pins of dividers and, at a clock mux, the input that toggles nearest the "
+            f"output's rate. Every other cell is on the clocks of the registers, macros and output ports that its "
+            f"output reaches, and scales if one of them is {args.clock}; an output port counts as {args.clock}. "
+            f"Internal and switching power left as it is, by clock: {fixed_text or 'none'}. Where the "
+            f"workload already ran at {target_ns:g} ns, the ratio is 1 and the figures are those of the workload "
+            f"itself, with its own share of busy cycles.")
+        if goal_mw is not None:
+            verdict = (f"exceeds it by {table_target_mw - goal_mw:.3f} mW" if table_target_mw > goal_mw
+                       else f"lies {goal_mw - table_target_mw:.3f} mW under it")
+            output += paragraph(f"Against the goal of {goal_mw} mW, the table-based figure at {target_ns:g} ns, "
+                                f"{table_target_mw:.3f} mW, {verdict}.")
 
     # by unit
     def unit_row(label, unit):
