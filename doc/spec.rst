@@ -1010,6 +1010,43 @@ clock tree with 43 more buffers (section Forwarded clock budget). It leaves out 
 enable pins and the switching of their output nets, which the sign-off figure
 holds.
 
+At the 125 MHz grade the partition's power is stated with the core clock at
+8.0 ns under the sustained load of one frame per 1,150 core cycles. The
+testbench's workload feeds its sensor at a fixed 10 ns, so run at 8.0 ns it
+spreads the same frames over more core cycles (104,456 against 96,104) and
+gives a lighter load. The goal is therefore judged on the workload's activity
+per cycle at the bench's 8.696 ns, with the core clock's internal and
+switching power and its macros' accesses multiplied by 8.696/8.0 = 1.087.
+Leakage and the pixel and SPI domains are kept as measured. ``make
+power-breakdown`` gives both figures at 8.0 ns when the design description
+states the core clock's ``target_ns``. A register, clock gate or macro takes
+the clock that its clock pin traces back to, and any other cell the clocks of
+the registers that its output reaches. The sign-off's own power check must
+run the workload at the constrained period, so its configurations pass
+``+period_ns=8.0`` to the workload, and its figure is that of the lighter
+load.
+
+.. list-table:: Partition power of release 2.1 (run power-5)
+   :header-rows: 1
+
+   * - figure
+     - 115 MHz, workload
+     - 125 MHz, sustained
+     - 125 MHz, workload at 8.0 ns
+   * - sign-off figure
+     - 36.42 mW
+     - 39.37 mW
+     - 36.81 mW
+   * - table-based figure
+     - 51.45 mW
+     - 55.71 mW
+     - 52.30 mW
+
+The table-based figure at 125 MHz under the sustained load, 55.71 mW, lies
+1.29 mW below the goal of 57.0 mW. Of the partition's internal and switching
+power, 2.43 mW is on the pixel clock and 0.08 mW on the SPI clock, and these
+are not scaled.
+
 Every gate is an instance of the clock gate wrapper, a latch-based gate
 (``sg13g2_slgcp_1``) whose test enable is ``scan_shift``, so every gate is open
 in ``shift`` and follows its enable in ``func``, ``bist`` and scan capture. A
