@@ -661,3 +661,246 @@ routed partition, the ECO's netlist, layout and equivalence, the mutant draw on
 the new logic, scan shift through the new flops, or the power of the release
 2.1 build. Release 2.0 behaviour around the changed logic was read only where a
 case of the change depends on it.
+
+The 125 MHz grade of release 3.0 (specification, section Speed grade) was
+reviewed by a reader given the requirements, that section and the sections
+that it relies on (Clocks and modes, SRAM read budget, Forwarded clock budget,
+Scan and clock trees, Power and Partition budgets), and the functional and BIST
+constraints of both levels and the flat crossings. Each case was worked by hand
+from the figures of runs closure-13, closure-14 and grade-1 and from the
+sign-off's description of its own checks. No layout was built or timed and no
+testbench was run for the review. S1 to S5 in the table below belong to this
+section and were raised when the grade was planned. G1 to G7 are the findings
+of the review. Runs closure-15 and release-3.0 have not been made, so the last
+column names the target or check that is to cover each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The sort port loses the 0.695 ns in setup and in hold. At the
+       partition fast setup falls from 1.611 to 0.916 ns and slow hold from
+       1.948 to 1.253 ns, both under the 1.0 ns of ``make sort-port``. At the
+       chip they fall to 1.318 and 1.375 ns.
+     - high
+     - The lag chain is re-balanced on the least slacks of both levels with a
+       trim stage finer than a delay cell, and the check's threshold is
+       derived again from what it must catch (specification, section Speed
+       grade, subsection Sort port).
+     - ``make sort-port`` at the slow, typical and fast corners at both
+       levels, and ``make sort-port-bad``, in closure-15 and release-3.0
+   * - S2
+     - At 8.0 ns the read side keeps 0.497 ns (bank 7), 0.097 ns above the
+       margin, while ``A_MEN`` and ``A_WEN`` of banks 0 and 2 lack 0.448 to
+       0.493 ns (grade-1). A longer lead moves slack from the input pins and
+       the BIST port to the read pins, a shorter one takes it from the input
+       hold (0.85 to 1.03 ns at the slow corner).
+     - medium
+     - Each lead is chosen from both sides of ``make sram-paths``, the
+       history macro included, and the BIST port from the ``bist`` timing.
+       The write enables are fixed at their source by a flop for each bank.
+     - ``make sram-paths`` at 8.0 ns and ``make sram-paths-bad``. The check
+       reports setup only, so the input hold that a lead gives up is read
+       from sign-off timing (hold) at the slow and fast corners in ``func``
+       and ``bist``, where the BIST port is timed as well
+   * - S3
+     - ``bist_done``, ``bist_fail`` and ``irq`` have +0.153 ns at the chip at
+       8.695 ns (closure-14) and so -0.542 ns at 8.0 ns. A short branch for
+       their registers would clock them 0.54 ns ahead of the mean and break
+       the sign-off's 500 ps bound on registers at ports.
+     - high
+     - The whole core clock tree loses depth: mean insertion at most 1.6 ns,
+       skew at most 0.5 ns and at most 10 levels at the slow corner.
+     - ``make clock-report``, and sign-off clocks and timing (setup of the
+       three status outputs at the top in ``func`` and ``bist``), in
+       closure-15
+   * - S4
+     - The sign-off's workload runs at 8.695 ns, so its power figure is one
+       at 115 MHz, and the table-energy figure of ``make power-breakdown``
+       takes the clock rate of the same run.
+     - medium
+     - A power run at 8.0 ns (G5), with release 2.1's figures scaled by
+       125/115 as an upper bound until then (39.6 mW at the sign-off and
+       55.9 mW at the tables, goal 57.0 mW).
+     - ``make power-breakdown`` and sign-off power, in closure-15
+   * - S5
+     - The crossing bound of 8.0 ns equals the new core period, so a bit of
+       the FIFO's read pointer launched at one core edge may arrive after a
+       bit launched at the next, and the write side can read a Gray code
+       that the pointer never held.
+     - high
+     - The bound is derived again as 8.0 - 0.5 (skew) - 0.5 (margin) =
+       7.0 ns and stands in the functional and BIST constraints of the
+       partition and in the flat crossings.
+     - sign-off crossings and timing (max delay of every crossing) with the
+       7.0 ns bound, flat timing (``make flat-timing``), and the testbench's
+       FIFO near-full runs (``throughput`` and ``overflow``), in closure-15
+   * - G1
+     - Balanced on the partition, the lag grows by D = 0.232 ns at the slow
+       corner (0.916 + 0.45 D = 1.253 - D), and both slacks are 1.021 ns
+       (1.423 and 1.143 ns at the chip). Against a threshold of 1.0 ns, D
+       must lie between 0.187 and 0.253 ns, a window of 66 ps. The plan sizes
+       the chain at placement from a model that missed by far more: in
+       closure-13 it predicted 0.582 + 0.45 x 4.17 = 2.46 ns of fast setup at
+       the chip, and the sign-off gave 2.013 ns. One whole stage (0.596 ns)
+       leaves slow hold at 0.657 ns.
+     - high
+     - The trim stage is sized on the routed layout from the slow and fast
+       slacks of ``make sort-port``. The threshold is derived from the faults
+       that the check must catch. At the balance a chain with half its delay
+       leaves 0.03 ns of fast setup and data moved by 1 ns leaves 0.02 ns,
+       so the threshold lies above these and below 1.02 ns less the trim's
+       measured error (specification, section Speed grade, subsection Sort
+       port).
+     - ``make sort-port`` and ``make sort-port-bad`` in closure-15, with
+       the trim's error recorded in the run
+   * - G2
+     - The tree's targets bound the mean, not the status registers. A tree
+       with mean 1.6 ns and skew 0.5 ns can clock a register at 2.1 ns, the
+       earliest of the three in grade-1 (2.1 to 2.3 ns), and within the
+       sign-off's 500 ps. The status outputs then keep -0.34 to -0.54 ns at
+       the chip.
+     - medium
+     - A fourth target: each of the three status registers is clocked at
+       most 1.55 ns at the slow corner, 2.1 ns less the 0.54 ns needed
+       (specification, section Speed grade, subsection Status outputs and
+       the core clock tree).
+     - sign-off timing of the three status outputs at the top, and
+       ``make clock-report`` once it reports these registers, in closure-15
+   * - G3
+     - ``make clock-report`` prints the insertion (least, mean, most) and the
+       skew at the slow and typical corners. It counts no levels, although
+       the plan says that it measures all three targets, and it fails on none
+       of them, so a tree at 2.18 ns passes it. Its bad case only takes away
+       the parasitics.
+     - low
+     - The report is to count the levels from the root to every register
+       and fail above each target, with a bad case that exceeds one. The
+       specification states what it measures today.
+     - ``make clock-report`` and ``make clock-report-bad``, and sign-off
+       clocks, in closure-15
+   * - G4
+     - ``u_weight.weight_target[15]`` has -0.212 ns at 8.0 ns with 0.41 ns of
+       skew against it (grade-1), so it needs that skew at most 0.198 ns. No
+       target asks for it (skew up to 0.5 ns over the tree). If the skew
+       shrinks with the mean insertion (1.6 against 2.18 ns) it is 0.30 ns,
+       and the path keeps -0.10 ns.
+     - medium
+     - Placed timing of the grade decides between a skew of at most 0.15 ns
+       on these paths and an RTL change entered in the table of RTL changes
+       (specification, section Speed grade, subsection RTL changes of the
+       grade).
+     - ``make placed-timing`` before the freeze of the grade, and sign-off
+       timing (setup, ``func``, slow) in closure-15
+   * - G5
+     - The sign-off's power check runs the clock with the most registers at
+       the period of the power mode's constraints, within 1%. The workload
+       runs at the 8.695 ns of the design description and the ``func``
+       constraints give 8.0 ns, 8.7% apart, so sign-off power fails at
+       closure-15 as configured. In closure-14 both were 8.695 ns. Settled by
+       the sign-off's description of the check, not run.
+     - high
+     - The power workload of both sign-off configurations is the run
+       ``test=workload`` with the core clock at 8.0 ns. The run keeps
+       ``pix_clk`` at 10.0 ns, so its frame timing does not depend on the
+       core period, and both figures of ``make power-breakdown`` are then at
+       125 MHz. The run at 8.0 ns has not been simulated.
+     - sign-off power and goals, and ``make power-breakdown``, in closure-15
+   * - G6
+     - "Tignish-TDI interface" still gives ``core_clk`` as the 115 MHz core
+       clock and memory BIST at 115 MHz, so a board built from it for release
+       3.0 has no stated clock.
+     - low
+     - The interface gives 125 MHz for release 3.0 (115 MHz covered by the
+       same sign-off, as section Speed grade derives).
+     - the interface, sections Ports and Modes. No check
+   * - G7
+     - Section Speed grade sends the reader to section Forwarded clock budget
+       for the re-balance and the threshold, and to section Power for the
+       method and figure at 125 MHz. Neither section gives them.
+     - low
+     - Section Speed grade gives both itself (with G1 and G5).
+     - specification, section Speed grade. No check
+
+The cases below were worked for the grade and found safe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 60
+
+   * - id
+     - case
+     - why it is safe
+   * - GS1
+     - sort port at the typical corner, slow setup and fast hold
+     - at 8.0 ns before the re-balance the partition keeps 1.550 and 2.919 ns
+       at the typical corner, 2.726 ns of slow setup and 3.826 ns of fast
+       hold, and the chip 1.789, 3.073, 2.648 and 4.037 ns. The lag of G1
+       adds 0.23 ns to slow setup and takes about 0.10 ns from fast hold.
+   * - GS2
+     - the sign-off's 500 ps bound on registers at ports
+     - a skew of at most 0.5 ns over all registers holds every register
+       within 0.5 ns of their mean, so the tree's skew target implies the
+       bound (3% of 8.0 ns is 0.24 ns, under the 500 ps).
+   * - GS3
+     - crossings at 7.0 ns
+     - a pointer bit takes at most 7.0 ns after its launching flop's clock,
+       and those flops lie within 0.5 ns, so 7.5 ns is under the 8.0 ns
+       between two steps. The write pointer steps at most every 10.0 ns. The
+       FIFO words and the SPI words are read at least one synchronized step
+       after they are written, that is after at least one further period of
+       the reading clock.
+   * - GS4
+     - 115 MHz taken from the 125 MHz sign-off
+     - with the same layout and parasitics, setup, recovery, clock gating
+       setup, pulse width, the SRAM setup, the status outputs and both sides
+       of the sort port gain 0.695 ns, and hold and removal do not depend on
+       the period. The crossing bound holds as it is, and ``shift`` keeps
+       40 ns. The balanced sort port then has 1.72 ns.
+   * - GS5
+     - reset at 8.0 ns
+     - the 40 ns of ``rst_n`` are five core periods (4.6 at 8.695 ns), and
+       the reset is asynchronous. The register file leaves reset two core
+       cycles (16 ns) after the release, against at least 375 ns to SPI edge
+       8. ``SOFT_RESET`` and the clear are counted in cycles.
+   * - GS6
+     - BIST at 125 MHz
+     - 10,274 cycles (82.2 us), or 10,506 with a stopped pixel clock, against
+       20,000. The close before BIST waits at most 256 cycles (2.05 us),
+       while the write side's level falls within a few pixel periods of
+       10 ns. ``bist`` is timed at 8.0 ns like ``func``.
+   * - GS7
+     - shift at 40 ns with a shallower tree
+     - the period is unchanged. At the fast corner the tree's insertion
+       falls by about 0.45 x 0.58 = 0.26 ns, which takes that much at most
+       from output hold at the top (+0.521 ns in ``shift``, +1.074 ns in
+       ``func`` and ``bist``, closure-14) and adds to input hold. An estimate
+       on the tree's ratio of fast to slow delay.
+   * - GS8
+     - latency and throughput in cycles
+     - the latency of 12 cycles, spread 0, is set by the pipeline registers.
+       A sensor at 100 MHz sends a frame every 1,280 cycles at 8.0 ns
+       (1,178 at 8.695 ns), and the core reads one in at most 1,152, so the
+       FIFO fills less than at 115 MHz. The testbench's 1,148 cycles at
+       8.695 ns still test the 1,150 that the requirements give.
+   * - GS9
+     - the bank reset copies through synthesis
+     - the synthesis script keeps every register as written, so the eight
+       copies of ``dp_reset`` and ``dp_clear``, whose inputs are equal, are
+       not merged back into one flop.
+   * - GS10
+     - starting utilization at 8.0 ns
+     - synthesis at 8.0 ns gave 367 um2 more than release 2.1 (51.81%
+       against 51.80%), against a point of about 37,800 um2.
+
+The review of the grade did not time any layout at 8.0 ns beyond the figures
+of grade-1, did not simulate the testbench at 8.0 ns, and did not read the
+BIST port's timing, for which grade-1 gives no figure in ``bist``. The
+fast-to-slow delay ratio of 0.45 is taken from section Forwarded clock budget
+and was not measured again.
