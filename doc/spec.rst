@@ -749,10 +749,19 @@ and each loses 0.695 ns at 8.0 ns. From the slacks of run closure-14:
      - 2.070 ns
      - about 1.38 ns
 
-The ``out_clk`` lag chain is re-balanced on the least of these slacks at both
-levels, with a trim stage finer than a whole delay cell, and the threshold of
-``make sort-port`` is derived again from what the check must catch. Section
-Forwarded clock budget gives both derivations.
+The ``out_clk`` lag chain is re-balanced on the least of these slacks, those
+of the partition. With the model of section Forwarded clock budget, a lag
+longer by D at the slow corner gives 0.916 + 0.45 D = 1.253 - D, so D = 0.23 ns
+and both slacks are 1.02 ns (1.42 and 1.14 ns at the chip). A whole stage
+(0.6 ns) overshoots, so a trim stage finer than a delay cell is added. It is
+sized on the routed layout from the slow and fast slacks of ``make sort-port``,
+because at a threshold of 1.0 ns D must lie within 0.19 to 0.25 ns, and in
+closure-13 the model missed the chip's fast setup by 0.45 ns.
+
+The threshold of ``make sort-port`` is derived again from what the check must
+catch. At the balance a chain with half its delay leaves 0.03 ns of fast setup,
+and data moved by 1 ns leaves 0.02 ns. The threshold lies above these and below
+1.02 ns less the trim's measured error, and is entered here with that error.
 
 Status outputs and the core clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -773,11 +782,15 @@ depth instead. Its mean insertion must fall by 0.54 ns, from 2.18 to about
 
 * mean insertion at most 1.6 ns,
 * skew over all registers at most 0.5 ns (0.497 ns in closure-14),
-* at most 10 levels.
+* at most 10 levels,
+* the registers of the three status outputs at most 1.55 ns.
 
-``make clock-report`` measures all three. The level count is set before the
-tree is built and is confirmed, or changed with its reason, once the tree
-exists.
+The last target is needed because the others allow a register 0.5 ns after a
+mean of 1.6 ns, at 2.1 ns, where the status outputs would still miss by 0.34 to
+0.54 ns. ``make clock-report`` measures the insertion and skew. It is to count
+the levels, report the status registers and fail above each target. The level
+count is set before the tree is built and is confirmed, or changed with its
+reason, once the tree exists.
 
 Crossings
 ~~~~~~~~~
@@ -803,11 +816,14 @@ The functional constraints of both modes bound every crossing at 7.0 ns. The
 Power at 125 MHz
 ~~~~~~~~~~~~~~~~
 
-The sign-off's workload activity comes from the testbench at 8.695 ns, so its
-power figure is one at 115 MHz. The goal of 57.0 mW is held at 125 MHz, and
-section Power gives the method and figure. The SRAM table-energy figure is
-taken at 125 MHz as well. Release 2.1's 51.45 mW (closure-14), scaled by
-125/115, gives about 55.9 mW against the goal of 57.0 mW.
+The sign-off's power check runs the core clock at the period of the ``func``
+constraints, within 1%, so the power workload of both sign-off configurations
+is the run ``test=workload`` at 8.0 ns. That run keeps ``pix_clk`` at 10.0 ns,
+and ``make power-breakdown`` takes the clock rate from its activity, so both
+figures are then at 125 MHz. Until that run, release 2.1's figures (closure-14)
+scaled by 125/115 bound them from above, because the sensor sets the data
+activity per second: 39.6 mW at the sign-off and 55.9 mW at the tables, against
+the goal of 57.0 mW.
 
 Operation at 115 MHz
 ~~~~~~~~~~~~~~~~~~~~
@@ -925,8 +941,10 @@ The RTL changes only where a path of the grade needs it.
 The copies hold the original's value in every cycle, so no output changes.
 They add two flops a bank, which join the scan chains. The status outputs are
 left to the shallower clock tree and take no RTL change. The paths into
-``u_weight`` take no change either, since the 0.41 ns of skew against them is
-to come down with the tree's depth. A further change is made only where
+``u_weight`` need the 0.41 ns of skew against them at most 0.2 ns. Skew that
+shrinks with the mean insertion leaves about 0.30 ns, so placed timing decides
+between a skew target of 0.15 ns on these paths and an RTL change. A further
+change is made only where
 placed timing of the grade asks for it, and is entered in this table with its
 path.
 
