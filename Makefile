@@ -418,8 +418,9 @@ CLOCK_STAGE_ODB ?= $(CORE_RESULTS)/4_cts.odb
 CLOCK_MEAN_MAX = 1.6
 CLOCK_SKEW_MAX = 0.5
 CLOCK_LEVELS_MAX = 9
+CLOCK_STATUS_MAX = 1.55
 clock_report = CLOCK_ODB=$(or $(4),$(CLOCK_ODB)) CLOCK_SPEF=$(2) CLOCK_CORNER=$(1) CLOCK_SDC=constraints/tdi_core.func.sdc \
-    CLOCK_MEAN_MAX=$(CLOCK_MEAN_MAX) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) CLOCK_LEVELS_MAX=$(CLOCK_LEVELS_MAX) CLOCK_CASE=$(5) \
+    CLOCK_MEAN_MAX=$(CLOCK_MEAN_MAX) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) CLOCK_LEVELS_MAX=$(CLOCK_LEVELS_MAX) CLOCK_STATUS_MAX=$(CLOCK_STATUS_MAX) CLOCK_CASE=$(5) \
     PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 $(PIN) $(PNR_SCRIPT) scripts/clock_report.tcl > $(3) 2>&1; status=$$?; \
     grep -E '^CLOCK|Error|ERROR' $(3); exit $$status
 
@@ -439,8 +440,8 @@ clock-report-bad:
 	@mkdir -p $(CORE_BUILD)
 	@! ( $(call clock_report,slow,tests/cases/missing.spef,$(CORE_BUILD)/clock_bad.log) )
 
-# the routed tree against targets that no tree reaches: each of the three must fail
+# the routed tree against targets that no tree reaches: each of the four must fail
 clock-report-tight:
 	@mkdir -p $(CORE_BUILD)
 	@! ( $(call clock_report,slow,$(CLOCK_SPEF_DIR)/slow_1p08V_125C.spef,$(CORE_BUILD)/clock_tight.log,,tests/cases/clock_targets_tight.tcl) )
-	@test $$(grep -c '^CLOCK FAIL' $(CORE_BUILD)/clock_tight.log) -eq 3
+	@test $$(grep -c '^CLOCK FAIL' $(CORE_BUILD)/clock_tight.log) -eq 4

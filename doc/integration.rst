@@ -147,7 +147,7 @@ Clocks
      - enters ``tdi_core``
    * - ``core_clk``
      - 88, north
-     - 115 MHz (8.695 ns), 25 MHz (40 ns) in ``shift``
+     - 125 MHz (8.0 ns), 25 MHz (40 ns) in ``shift``
      - clocks the core
      - middle of the north edge
    * - ``pix_clk``
@@ -162,7 +162,7 @@ Clocks
      - north edge
    * - ``out_clk``
      - 62, east, output
-     - 57.5 MHz (17.39 ns)
+     - 62.5 MHz (16.0 ns)
      - ``core_clk`` divided by 2
      - leaves at the east edge
 
@@ -195,7 +195,7 @@ also be started in ``func`` by the register write given under Memory BIST.
    * - ``func``
      - 0
      - 0
-     - ``core_clk`` at 115 MHz, ``pix_clk`` from the sensor, ``spi_sclk`` from
+     - ``core_clk`` at 125 MHz, ``pix_clk`` from the sensor, ``spi_sclk`` from
        the host
      - sensor port, SPI port, ``rst_n``
    * - ``bist``
@@ -389,7 +389,7 @@ gates are open while the chains shift. ``rst_n`` is changed only while
 Memory BIST
 ~~~~~~~~~~~
 
-Memory BIST runs March C- on all nine SRAMs at once at 115 MHz. It starts at a
+Memory BIST runs March C- on all nine SRAMs at once at 125 MHz. It starts at a
 rising edge of ``scan_en`` (lead 85) while ``test_mode`` is low, or by a write
 of 1 to ``CTRL.BIST_START`` (interface, sections Memory BIST and Registers). The
 chip closes the sensor port for the run and clears the memories after it.

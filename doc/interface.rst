@@ -70,7 +70,7 @@ and scan outputs share ``out_data[7:0]``. They act only in the ``shift`` mode.
      - in
      - 1
      - 
-     - 115 MHz core clock
+     - core clock, 125 MHz (release 3.0; 115 MHz for earlier releases)
    * - ``rst_n``
      - in
      - 1
@@ -145,7 +145,7 @@ Modes
    * - ``bist``
      - 0
      - 1
-     - as ``func``, with memory BIST at 115 MHz
+     - as ``func``, with memory BIST at the core clock rate
    * - ``shift``
      - 1
      - 1 to shift, 0 to capture

@@ -19,7 +19,7 @@ foreach file $files {
 # targets, which bind at the slow corner
 set targets {}
 if {$corner eq "slow"} {
-    foreach {key name} {mean CLOCK_MEAN_MAX skew CLOCK_SKEW_MAX levels CLOCK_LEVELS_MAX} {
+    foreach {key name} {mean CLOCK_MEAN_MAX skew CLOCK_SKEW_MAX levels CLOCK_LEVELS_MAX status CLOCK_STATUS_MAX} {
         if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
             error "$name must give the target at the slow corner"
         }
@@ -172,9 +172,40 @@ puts [format "CLOCK levels at most %d, mean %.2f (buffers, inverters and gates f
 puts [format "CLOCK nets %d, most loads on one %d; register clock pin slew at most %.3f ns" \
     $nets $widest [tcl::mathfunc::max {*}$slews]]
 
+# registers of the status outputs, found back from each port through buffers and inverters
+set status_latest ""
+set status_found {}
+foreach port {bist_done bist_fail irq} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "no net at the port $port" }
+    set net [$bterm getNet]
+    set register ""
+    for {set step 0} {$step < 16 && $register eq ""} {incr step} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        if {[$driver findITerm CLK] ne "NULL"} {
+            set register $driver
+        } elseif {[regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    if {$register eq ""} { error "no register found behind the port $port" }
+    set value [arrival [get_pins "[$register getName]/CLK"]]
+    if {$value eq ""} { error "no clock arrival at the register of $port" }
+    lappend status_found [format "%s %.3f" $port $value]
+    if {$status_latest eq "" || $value > $status_latest} { set status_latest $value }
+}
+puts "CLOCK status output registers: [join $status_found {, }] ns"
+
 # targets
 set failed 0
-foreach {key label value unit} [list mean "mean insertion" $mean " ns" skew skew $skew " ns" levels levels $deepest ""] {
+foreach {key label value unit} [list mean "mean insertion" $mean " ns" skew skew $skew " ns" levels levels $deepest "" \
+    status "status register insertion" $status_latest " ns"] {
     if {![dict exists $targets $key]} continue
     set limit [dict get $targets $key]
     if {$value > $limit} {
@@ -184,6 +215,6 @@ foreach {key label value unit} [list mean "mean insertion" $mean " ns" skew skew
 }
 if {$failed} { exit 1 }
 if {[dict size $targets]} {
-    puts [format "CLOCK PASS mean insertion, skew and levels within %s ns, %s ns and %s" \
-        [dict get $targets mean] [dict get $targets skew] [dict get $targets levels]]
+    puts [format "CLOCK PASS mean insertion, skew, levels and status registers within %s ns, %s ns, %s and %s ns" \
+        [dict get $targets mean] [dict get $targets skew] [dict get $targets levels] [dict get $targets status]]
 }
