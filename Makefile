@@ -387,7 +387,7 @@ VIEWS_DIR = $(CORE_BUILD)/abstract
 VIEWS_SPEF_DIR ?=
 views_spef = $(if $(VIEWS_SPEF_DIR),$(VIEWS_SPEF_DIR)/$(word $(1),slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C).spef)
 .PHONY: views abstract
-views: final
+views: eco
 	@test -f $(CORE_FINAL)/tdi_core.odb
 	mkdir -p $(VIEWS_DIR)
 	grep -v '^set_driving_cell' constraints/tdi_core.func.sdc > $(VIEWS_DIR)/tdi_core.views.sdc

@@ -36,7 +36,7 @@ tdi_core_eco1,synth_cells,35753
 tdi_core_eco1,timed_endpoints,55962
 tdi_core_eco1,wire_length_um,2.46287e+06
 tignish,bench_bist_cycles,10274
-tignish,bench_cycles,95717
+tignish,bench_cycles,96104
 tignish,bench_frame_cycles,1148
 tignish,bench_latency_cycles,12
 tignish,cell_area_um2,502.589
@@ -44,16 +44,15 @@ tignish,core_area_um2,3.85239e+06
 tignish,die_area_um2,7.31162e+06
 tignish,excepted_endpoints,44
 tignish,exceptions,13
-tignish,hold_slack_ns,0.521314
+tignish,hold_slack_ns,0.560887
 tignish,latency_spread_cycles,0
 tignish,max_delays_ns,8
 tignish,multicycles,32
-tignish,period_ns,8.695
-tignish,power_mw,45.7367
-tignish,setup_slack_ns,0.160531
+tignish,period_ns,8
+tignish,setup_slack_ns,0.173767
 tignish,synth_cells,46
 tignish,timed_endpoints,103
-tignish,wire_length_um,8853.22
+tignish,wire_length_um,8853.14
 tignish_eco1,bench_bist_cycles,10274
 tignish_eco1,bench_cycles,96104
 tignish_eco1,bench_frame_cycles,1148
