@@ -44,6 +44,8 @@ LATER = {
     "EAST_CLUSTER_TCL": "3_3_place_gp",
     "OUT_CLK_LAG_TCL": "3_3_place_gp",
     "OUT_CLK_CHAIN_NS": "3_3_place_gp",
+    "CLOCK_TREE_TOP_TCL": "4_1_cts",
+    "SRAM_CLOCK_LEAD": "4_1_cts",
 }
 HOOKS = {
     "FLOORPLAN": "2_1_floorplan",

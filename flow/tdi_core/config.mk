@@ -63,6 +63,7 @@ export OUT_CLK_CHAIN_NS = 4.4
 export HOLD_SLACK_MARGIN = 0.1
 export CTS_CLUSTER_SIZE = 8
 export PRE_CTS_TCL = $(TDI_CORE_FLOW)/cts_pre.tcl
+export CLOCK_TREE_TOP_TCL = $(TDI_CORE_FLOW)/clock_htree.tcl
 export POST_CTS_TCL = $(TDI_CORE_FLOW)/cts_post.tcl
 # lead of each SRAM's clock over the mean of its capture flops, from the specification's section SRAM read budget
 export SRAM_CLOCK_LEAD = 0.4

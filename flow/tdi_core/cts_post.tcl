@@ -90,6 +90,7 @@ proc hang_on_tree {iterm target x y extra} {
     foreach entry $::core_taps {
         lassign $entry tap arrival driver
         if {$arrival eq "" || [llength [$tap getITerms]] > 8} continue
+        if {[info exists ::clock_tree_trunk] && [$tap getName] in $::clock_tree_trunk} continue
         lassign [$driver getLocation] dx dy
         set distance [expr {abs($dx / $units - $x) + abs($dy / $units - $y)}]
         set guess [expr {$arrival + $extra + 0.0004 * $distance}]

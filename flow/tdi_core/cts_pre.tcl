@@ -77,3 +77,5 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 puts "clock gates moved beside their registers: $moved"
+
+source $::env(CLOCK_TREE_TOP_TCL)
