@@ -47,6 +47,7 @@ help:
 	@echo "make views             abstract, GDS, Liberty per corner, netlist, SPEF and SDC for the chip top"
 	@echo "make density           the kit's density deck on the final GDS, with its metal fill"
 	@echo "make drc-extra         the kit's extra rule deck on the final GDS"
+	@echo "make extra-deck        the kit's extra rule deck on the final GDS of both levels"
 	@echo "make stage-timing      worst and total slack of every mode and corner on a saved stage (TIMING_STAGE)"
 	@echo "make placed-timing     worst and total slack of every mode and corner at placement"
 	@echo "make sram-paths        SRAM clock leads, and functional SRAM paths against their 0.4 ns margin"
@@ -255,6 +256,10 @@ drc-extra:
 	rm -f $(CORE_BUILD)/drc_extra/maximal.lyrdb $(CORE_BUILD)/drc_extra/maximal.log
 	$(PIN) $(call extra_rules,$(CORE_FINAL)/tdi_core.gds,tdi_core,$(CORE_BUILD)/drc_extra,$(NUM_CORES))
 	$(call deck_verdict,completed in,$(CORE_BUILD)/drc_extra/maximal.log,$(CORE_BUILD)/drc_extra/maximal.lyrdb)
+
+# the kit's whole extra deck on the final GDS of both levels, side by side (make -j 2 extra-deck)
+.PHONY: extra-deck
+extra-deck: drc-extra tignish-drc-extra
 
 # an interrupted run's log with a report that holds no marker
 .PHONY: drc-extra-bad
