@@ -1631,19 +1631,39 @@ outputs of the pixel and SPI clock muxes, and ``core_clk``) a lockup latch
 holds the bit for half a cycle. The chains are traced and checked on the saved
 layout by ``make scan-chains``.
 
-``core_clk`` enters at the middle of the north edge. The tree builder's root
-buffer stands at the pin and its trunk runs down the centre channel to the
-first branch point in the middle of the die, from which the tree branches to the
-bands and spines. Leaves drive at most eight sinks, the kit's fanout limit.
-``pix_clk`` and ``spi_sclk`` get trees of their own behind their clock muxes.
-The clock gates of section Power are branch points of the core tree. Before the
-tree is built, each gate is moved beside the register nearest the middle of
-those that it clocks, and the tree builder then gives each gate a sub-tree of
-its own, without copying gates.
+``core_clk`` enters at the middle of the north edge. From release 3.0 the top
+of the core tree is the flow's own (``flow/tdi_core/clock_htree.tcl``), built
+from ``sg13g2_buf_16`` before the tree builder runs. Two root buffers stand at
+the pin. One drives a node where the centre channel meets spine 1, and the
+other, alone on its 1,100 um net so that its slew stays near 0.2 ns, a node
+where the channel meets spine 2. Each node drives two band nodes (the north
+band and spine 1, spine 2 and the south band), and each band node four taps at
+the quarter points of its band, 484 um apart, so every tap is the fourth
+buffer from the pin. Each clock gate hangs on the tap nearest it, and the free
+registers of a tap's region on a buffer of the tap's own. The tree builder
+then builds the trees behind the gates first and the free registers' trees
+next, with the buffer list ``sg13g2_buf_4``, ``sg13g2_buf_8`` and
+``sg13g2_buf_16``. The hook then times every branch. A gate whose branch ends
+more than 0.2 ns after the median moves up to its band node, and a branch that
+ends more than 0.42 ns before the latest gets ``sg13g2_buf_16`` stages in
+front of it, 0.136 ns each. Nets from the taps down keep to eight loads and
+band nets to four, by copies of their driver. Leaves drive at most eight
+sinks, the kit's fanout limit. ``pix_clk`` and ``spi_sclk`` get trees of their
+own behind their clock muxes, built last. Before the tree is built, each gate
+is moved beside the register nearest the middle of those that it clocks.
+Release 2.1's tree, built by the tree builder alone from a trunk down the
+centre channel, had 12 levels and a mean insertion of 2.18 ns at the slow
+corner (runs cts-1 to cts-3 compare the three trees tried for the grade).
 The muxes' test inputs, which take ``core_clk`` in test mode, are held out of
 the build and then hung on the core tree at the point where the core clock
 reaches the pixel and SPI registers at about the mean time of the core
-registers, so that shift and capture run with a common clock. The output
+registers, so that shift and capture run with a common clock. Each has a
+buffer of its own beside the upper root. Behind the shallower tree of release
+3.0 their targets lie earlier than any point of the tree reaches them: the
+pixel mux's input is reached 0.46 ns and the SPI mux's 0.14 ns after its
+target at the tree stage, so in ``shift`` the pixel and SPI registers are
+clocked that much after the core registers, which the ``shift`` mode's hold
+repair and sign-off timing cover. The output
 registers and the ``out_clk`` divider stand in one block beside the ``out_clk``
 pin, on two leaf buffers of one net.
 
