@@ -107,7 +107,7 @@ flat-timing-bad:
 
 # setup and hold at the sort port against the forwarded out_clk, both levels, every corner. The
 # threshold is derived in the specification, section Forwarded clock budget.
-SORT_PORT_MIN_SLACK = 0.6
+SORT_PORT_MIN_SLACK = 1.0
 SORT_PORT = python3 scripts/sort_port_report.py --min-slack $(SORT_PORT_MIN_SLACK)
 SORT_PORT_BAD = $(CHECK_BUILD)/sort_port_bad
 .PHONY: sort-port sort-port-bad

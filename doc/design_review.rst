@@ -828,6 +828,27 @@ column names the target or check that is to cover each case.
      - Section Speed grade gives both itself (with G1 and G5).
      - specification, section Speed grade. No check
 
+Run closure-15, one ``make signoff`` of commit cde550d from a clean
+checkout, gave these results for the rows above. S1 and G1: the chain of
+seven ``sg13g2_dlygate4sd3_1`` and a ``sg13g2_dlygate4sd1_1`` trim measured
+4.398 ns against 4.4 ns at placement, and ``make sort-port`` found at least
+1.038 ns at the partition (fast setup) and 1.458 ns at the chip, so the check
+keeps its 1.0 ns threshold and ``make sort-port-bad`` still fails. S2: every
+SRAM group kept at least 0.786 ns (``B_DOUT`` of bank 0), the write enables
+of banks 0 and 2 at least 5.33 ns, with leads of 0.343 to 0.496 ns, and hold
+at the partition was +0.122 ns. S3 and G2: the tree of cts-3 gave a mean
+insertion of 1.422 ns, skew 0.440 ns, 10 levels and the status registers at
+1.24 ns at the slow corner (``make clock-report``), and the status outputs
+held +0.649 ns at the top. G3: ``make clock-report`` counts the levels,
+reports the status registers and fails above each target, and
+``make clock-report-tight`` fails all four. S4 and G5: sign-off power passed
+with the workload at 8.0 ns, 39.97 mW at the partition and 55.46 mW at the SRAM
+tables. S5: crossings and timing passed at both levels with the 7.0 ns
+bound, flat timing at +0.631 ns, and every testbench run passed at both levels. G4: the
+``u_weight`` paths kept their slack behind the shallower tree and took no RTL
+change (partition setup +0.391 ns over all paths). G6 and G7 are mended in the
+interface and the specification.
+
 The cases below were worked for the grade and found safe.
 
 .. list-table::

@@ -1186,7 +1186,7 @@ output registers, the divider and the chain share one leaf cluster beside the
 east pads, and no logic follows the output registers, so the lag comes from
 the chain and not from repair.
 
-The sort-port check (``make sort-port``) asks for at least 0.6 ns of setup
+The sort-port check (``make sort-port``) asks for at least 1.0 ns of setup
 and hold at every corner at both levels. The check must fail a chain with half
 its delay and data moved by 1 ns, and pass the balanced chain. At the target,
 these faults leave the following least slacks:
@@ -1207,11 +1207,13 @@ these faults leave the following least slacks:
      - 0.01 ns
      - 0.13 ns
 
-Each fault fails at both levels for a threshold above 0.54 ns, and the
-balanced chain passes up to 1.01 ns. The threshold is 0.54 ns rounded up to
-0.1 ns. The 1.0 ns that the check asked at 8.695 ns cannot be held at 8.0 ns,
-because the best balance leaves 1.01 ns at the partition, and the trim step
-alone can take up to 0.15 ns from its slow hold.
+Each fault fails at both levels for any threshold above 0.54 ns, and the
+balanced chain passes up to about 1.01 ns by this estimate. The check keeps
+the 1.0 ns of the earlier releases, which lies inside that range. The routed
+chain of release 3.0 meets it, with 1.038 ns of fast setup at the partition
+and 1.458 ns at the chip (run closure-15), but with little to spare: a trim
+stage that lands 0.15 ns off its target can take the partition under it, and
+the check then fails rather than the threshold moving.
 
 At placement, with ideal clocks and the path from the divider to the
 ``out_clk`` pin added as a tree without skew would add it, the chain of
