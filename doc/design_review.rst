@@ -917,8 +917,8 @@ The cases below were worked for the grade and found safe.
        not merged back into one flop.
    * - GS10
      - starting utilization at 8.0 ns
-     - synthesis at 8.0 ns gave 367 um2 more than release 2.1 (51.81%
-       against 51.80%), against a point of about 37,800 um2.
+     - synthesis at 8.0 ns gave 367 um2 more than release 2.1 (52.37%
+       against 52.36% of the core), against a point of about 37,400 um2.
 
 The review of the grade did not time any layout at 8.0 ns beyond the figures
 of grade-1, did not simulate the testbench at 8.0 ns, and did not read the

@@ -788,9 +788,20 @@ depth instead. Its mean insertion must fall by 0.54 ns, from 2.18 to about
 The last target is needed because the others allow a register 0.5 ns after a
 mean of 1.6 ns, at 2.1 ns, where the status outputs would still miss by 0.34 to
 0.54 ns. ``make clock-report`` measures the insertion and skew. It is to count
-the levels, report the status registers and fail above each target. The level
-count is set before the tree is built and is confirmed, or changed with its
-reason, once the tree exists.
+the levels, report the status registers and fail above each target, and
+it does so from release 3.0 on.
+
+Three trees were tried at the tree stage (runs cts-1 to cts-3). The tree
+builder alone, given larger buffers, came to 10 levels and a mean of 1.97 ns
+on the grade's placement. A trunk down the centre channel with one tap a band
+spread the taps by 0.67 ns. The flow's own balanced tree of section Scan and
+clock trees met every target, and on the routed partition of run closure-15
+``make clock-report`` gives a mean insertion of 1.422 ns (1.228 to
+1.667 ns), skew 0.440 ns and 10 levels at the slow corner, with the status
+registers at 1.23 to 1.24 ns. The status outputs then keep +0.649 ns at the
+top. With the tree of cts-1 they had kept +0.174 ns (run trial-1), because
+repair at 8.0 ns also shortened their data paths, so the tree's targets hold
+more than the status outputs need.
 
 Crossings
 ~~~~~~~~~
@@ -818,12 +829,22 @@ Power at 125 MHz
 
 The sign-off's power check runs the core clock at the period of the ``func``
 constraints, within 1%, so the power workload of both sign-off configurations
-is the run ``test=workload`` at 8.0 ns. That run keeps ``pix_clk`` at 10.0 ns,
-and ``make power-breakdown`` takes the clock rate from its activity, so both
-figures are then at 125 MHz. Until that run, release 2.1's figures (closure-14)
-scaled by 125/115 bound them from above, because the sensor sets the data
-activity per second: 39.6 mW at the sign-off and 55.9 mW at the tables, against
-the goal of 57.0 mW.
+is the run ``test=workload`` at 8.0 ns (``[power]`` in the configurations).
+That run keeps ``pix_clk`` at 10.0 ns, the sensor of the requirements, which
+sends a frame every 1,280 core cycles at 125 MHz, so it is the workload at
+125 MHz with that sensor. In run closure-15 the partition draws 39.97 mW at
+the sign-off and 55.46 mW with each SRAM access at the energy of the kit's
+typical-corner Liberty (``make power-breakdown``), against the goal of
+57.0 mW, and the chip 49.88 mW. All are estimates at the typical corner.
+
+A sensor fast enough to keep the core at its full rate, one frame every 1,148
+cycles, would raise the activity per cycle. Scaled from the workload at
+8.695 ns as run power-5 scaled release 2.1 (its ratios of 1.070 and 1.065
+between that load and the run at 8.0 ns), the partition would draw about
+42.7 mW at the sign-off and about 59.1 mW at the SRAM tables, 2.1 mW over the
+goal. That
+load is not the workload of the goal and was not simulated, and the figure is
+an estimate.
 
 Operation at 115 MHz
 ~~~~~~~~~~~~~~~~~~~~
@@ -916,9 +937,11 @@ of -0.363 ns, a total of -1.736 ns and 9 failing endpoints:
 The fast corner and hold are clean, with fast setup at +0.916 ns and hold at
 +0.346 ns (slow) and +0.119 ns (fast). Synthesis at 8.0 ns gave
 35,785 cells and 1,957,836 um2 of cells and macros, against 1,957,469 um2 for
-release 2.1 (+0.02%). On the outline of release 2.1 that is a starting
-utilization of 51.81% against 51.80%, well inside one point (about
-37,800 um2).
+release 2.1 (+0.02%). Over the core of release 2.1's outline
+(3,738,303 um2, as ``make check-floorplan`` counts it) that is a starting
+utilization of 52.37% against 52.36%, well inside one point (about
+37,400 um2). With the per-bank copies the grade's RTL gives 1,959,163 um2,
+52.41% (run closure-15), against the 52% of the requirements.
 
 RTL changes of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -966,48 +989,77 @@ commit.
 Release 3.0 against release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures of release 2.1 are those of run closure-14, at 115 MHz. Release
-3.0's are entered beside them from its sign-off.
+Release 3.0's figures are those of run closure-15, timed at 8.0 ns, and
+release 2.1's those of run closure-14, at 8.695 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
+     - release 3.0 (closure-15)
      - release 2.1 (closure-14)
    * - partition setup, ``func`` and ``bist``: slow, typical, fast
+     - +0.391, +1.685, +1.039 ns
      - +0.332, +1.631, +1.611 ns
    * - partition setup, ``shift``: slow, typical, fast
+     - +4.413, +5.737, +6.462 ns
      - +4.586, +5.764, +6.411 ns
    * - partition hold, ``func`` and ``bist``: slow, typical, fast
+     - +0.362, +0.216, +0.122 ns
      - +0.346, +0.199, +0.119 ns
    * - partition hold, ``shift``: slow, typical, fast
+     - +0.362, +0.216, +0.122 ns
      - +0.303, +0.199, +0.119 ns
    * - top setup, ``func`` and ``bist``: slow, typical, fast
+     - +0.649, +1.995, +1.458 ns
      - +0.153, +2.484, +2.013 ns
    * - top setup, ``shift``: slow, typical, fast
+     - +6.902, +7.308, +7.549 ns
      - +6.864, +7.281, +7.529 ns
    * - top hold, ``func`` and ``bist``: slow, typical, fast; ``shift`` fast
+     - +0.832, +0.862, +0.894; +0.548 ns
      - +1.246, +1.118, +1.074; +0.521 ns
    * - flat timing, setup and hold, every mode and corner
+     - +0.631, +0.127 ns
      - +0.157, +0.116 ns
    * - sort port at the chip, setup and hold: slow, typical, fast
+     - 2.992 and 1.570, 1.995 and 3.197, 1.458 and 4.109 ns
      - 3.343 and 2.070, 2.484 and 3.768, 2.013 and 4.732 ns
    * - sort port at the partition, setup and hold: slow, typical, fast
+     - 3.043 and 1.380, 1.744 and 2.977, 1.038 and 3.848 ns
      - 3.421 and 1.949, 2.245 and 3.614, 1.611 and 4.521 ns
-   * - SRAM paths, ``func`` slow
+   * - SRAM paths, ``func`` slow: least read group, leads
+     - 0.786 ns (bank 0), leads 0.343 to 0.496 ns
      - every pin group keeps 0.4 ns
-   * - core clock at the slow corner: skew, mean insertion, registers, levels
-     - 0.497 ns, 2.179 ns, 5,661, levels not measured
+   * - core clock at the slow corner: insertion min, mean, max; skew; levels
+     - 1.228, 1.422, 1.667 ns; 0.440 ns; 10
+     - 2.056, 2.177, 2.553 ns; 0.497 ns; 12
+   * - status registers' clock at the slow corner
+     - 1.23 to 1.24 ns
+     - 2.1 to 2.3 ns (grade-1)
    * - static drop, partition and top
+     - 0.148%, 0.233%
      - 0.120%, 0.212%
    * - power at the workload, partition: sign-off, SRAM table energy
+     - 39.97 mW, 55.46 mW (125 MHz)
      - 36.42 mW, 51.45 mW (115 MHz)
    * - power at the workload, chip
+     - 49.88 mW (125 MHz)
      - 45.72 mW (115 MHz)
    * - cells, synthesized and placed
+     - 35,815 and 43,597
      - 35,753 and 43,822
-   * - starting utilization
-     - 51.80% (1,957,469 um2 on 1,943.985 um square, run grade-1)
+   * - starting utilization, placed utilization
+     - 52.41% and 57.28%
+     - 52.36% and 56.92%
+   * - mutants, partition and chip, all and control
+     - 28 and 18, 26 and 17
+     - 28 and 18, 26 and 16
+
+The partition's fast setup is its sort port, whose lag the chain now sets
+0.23 ns longer. The core clock tree of release 3.0 draws 11.54 mW at the
+partition against 8.14 mW in release 2.1 at 115 MHz, most of the rise in the
+larger buffers of its upper levels.
 
 Clocks and modes
 ----------------
