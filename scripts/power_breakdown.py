@@ -774,9 +774,13 @@ try:
         f"({', '.join(args.sram_liberty)}) gives for one access, with the cell's leakage, in place of the sign-off's "
         f"figure for that macro. Every other instance keeps the sign-off's figure. The macros are taken apart under "
         f"Macros at the Liberty's energy per access.")
+    def against_goal(value_mw):
+        if value_mw > goal_mw:
+            return f"exceeds it by {value_mw - goal_mw:.3f} mW"
+        return f"lies {goal_mw - value_mw:.3f} mW under it"
+
     if goal_mw is not None:
-        verdict = (f"exceeds it by {table_based_mw - goal_mw:.3f} mW" if table_based_mw > goal_mw
-                   else f"lies {goal_mw - table_based_mw:.3f} mW under it")
+        verdict = against_goal(table_based_mw)
         output += paragraph(
             f"The goal in {args.goals} is power_mw at most {goal_mw} mW, and the sign-off judges it on its own "
             f"figure. The table-based figure, {table_based_mw:.3f} mW, {verdict}.")
@@ -804,8 +808,7 @@ try:
             f"workload already ran at {target_ns:g} ns, the ratio is 1 and the figures are those of the workload "
             f"itself, with its own share of busy cycles.")
         if goal_mw is not None:
-            verdict = (f"exceeds it by {table_target_mw - goal_mw:.3f} mW" if table_target_mw > goal_mw
-                       else f"lies {goal_mw - table_target_mw:.3f} mW under it")
+            verdict = against_goal(table_target_mw)
             output += paragraph(f"Against the goal of {goal_mw} mW, the table-based figure at {target_ns:g} ns, "
                                 f"{table_target_mw:.3f} mW, {verdict}.")
 
