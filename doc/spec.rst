@@ -7,16 +7,16 @@ by column, two rows per pixel clock. Objects move across the rows, from row 0
 toward row 15, at a speed that the chip measures. The chip sums each object line
 over all 16 rows at that speed, normalizes the finished line to 8 bits and sends
 it to the sort controller at a fixed latency. It is built in IHP SG13G2 at
-115 MHz, with nine SRAMs, memory BIST and full scan, in a 100-lead LQFP with the
-previous part's pinout. Release 3.0 is a 125 MHz grade of the same part
-(section Speed grade). The ports, protocols and registers are given in
+125 MHz (release 3.0, section Speed grade; 115 MHz up to release 2.1), with
+nine SRAMs, memory BIST and full scan, in a 100-lead LQFP with the previous
+part's pinout. The ports, protocols and registers are given in
 "Tignish-TDI interface".
 
 Data flow
 ---------
 
 The sensor clock (``pix_clk``, 100 MHz) writes pixel pairs into a 32-entry input
-FIFO. The core (``core_clk``, 115 MHz) reads the FIFO one column (eight pairs)
+FIFO. The core (``core_clk``, 125 MHz) reads the FIFO one column (eight pairs)
 at a time. For each pair the interpolator forms five line addends, which five of
 the eight line banks add into their 28-bit partial sums. The addend of row 15
 to the line that finishes in the frame also sends the sum to the normalizer and
@@ -1073,7 +1073,7 @@ Clocks and modes
      - logic
    * - ``core_clk``
      - pad, north
-     - 8.695 ns, 40 ns in ``shift``
+     - 8.0 ns, 40 ns in ``shift``
      - datapath, estimator, BIST, register file
    * - ``pix_clk``
      - pad, west
@@ -1085,12 +1085,12 @@ Clocks and modes
      - SPI shift register
    * - ``out_clk``
      - divider flop, east
-     - 17.39 ns
+     - 16.0 ns
      - forwarded to the sort controller
 
-These are the periods of release 2.1 and of the testbench. Release 3.0 times
-``core_clk`` at 8.0 ns and ``out_clk`` at 16.0 ns in ``func`` and ``bist``
-(section Speed grade).
+These are the periods of release 3.0 (section Speed grade). Release 2.1 ran
+``core_clk`` at 8.695 ns and ``out_clk`` at 17.39 ns, and the testbench still
+runs the core clock at 8.695 ns.
 
 The FIFO's Gray pointers and its port-open, write-active and overflow levels
 cross between ``pix_clk`` and ``core_clk``, and the SPI request toggles with
