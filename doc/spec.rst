@@ -1271,7 +1271,10 @@ At placement, with ideal clocks and the path from the divider to the
 ``out_clk`` pin added as a tree without skew would add it, the chain of
 4.358 ns leaves 0.869 ns of slow hold and 1.156 ns of fast setup (run
 sort-trial). By that estimate the balance would lie near 4.2 ns. The sign-off
-at 8.0 ns decides between the two estimates.
+at 8.0 ns decided between the two estimates: with the chain at 4.398 ns, run
+closure-15 gives the partition 1.380 ns of slow hold and 1.038 ns of fast
+setup, and the chip 1.570 and 1.458 ns, close to the balance of the estimate
+from release 2.1's sign-off.
 
 Release 2.1's sign-off (run closure-14) gave these slacks at 8.695 ns, with
 the chain of seven stages of ``sg13g2_dlygate4sd3_1``, 4.17 ns as the flow
