@@ -964,12 +964,13 @@ The RTL changes only where a path of the grade needs it.
 The copies hold the original's value in every cycle, so no output changes.
 They add two flops a bank, which join the scan chains. The status outputs are
 left to the shallower clock tree and take no RTL change. The paths into
-``u_weight`` need the 0.41 ns of skew against them at most 0.2 ns. Skew that
-shrinks with the mean insertion leaves about 0.30 ns, so placed timing decides
-between a skew target of 0.15 ns on these paths and an RTL change. A further
-change is made only where
-placed timing of the grade asks for it, and is entered in this table with its
-path.
+``u_weight``, the banks' add and forward, the correlator's accumulate and the
+BIST compare took none either: none failed at placement (run place-3.0), and
+in run closure-15 the worst setup path of the partition at the slow corner,
++0.391 ns, runs from a write-pointer synchronizer of the FIFO into the BIST
+sequencer's March address. A further change is made only where a report, a
+review finding or a failing test asks for it, and is entered in this table
+with its path.
 
 RTL freeze of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~
