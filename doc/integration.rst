@@ -118,6 +118,349 @@ I/O filler cells.
 The static drop of the top was analysed by the sign-off with the partition's
 power from its own run.
 
+.. figures from run closure-13
+
+.. list-table::
+   :header-rows: 1
+
+   * - static drop at the top
+     - limit
+     - measured
+   * - ``VDD``
+     - 1% of 1.2 V
+     - 0.212%
+   * - ``VSS``
+     - 1% of 1.2 V
+     - 0.190%
+
+The partition's share of the drop and its power are given under Reuse of
+tdi_core.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - lead
+     - frequency
+     - relation
+     - enters ``tdi_core``
+   * - ``core_clk``
+     - 88, north
+     - 125 MHz (8.0 ns), 25 MHz (40 ns) in ``shift``
+     - clocks the core
+     - middle of the north edge
+   * - ``pix_clk``
+     - 21, west
+     - 100 MHz (10.0 ns)
+     - asynchronous to ``core_clk``
+     - west edge
+   * - ``spi_sclk``
+     - 95, north
+     - 20 MHz (50 ns) at most
+     - asynchronous to ``core_clk``
+     - north edge
+   * - ``out_clk``
+     - 62, east, output
+     - 62.5 MHz (16.0 ns)
+     - ``core_clk`` divided by 2
+     - leaves at the east edge
+
+The board needs no phase relation between ``core_clk``, ``pix_clk`` and
+``spi_sclk``, because each crossing between them passes a two-flop synchronizer
+(specification, section Clocks and modes). ``out_clk`` is made by a divider flop
+beside the east pads and forwarded with the sort controller's data, whose
+sampling edge is given in the interface, section Sort controller port. The data
+is launched at the core edge where ``out_clk`` falls, and by design
+``out_clk`` leaves the chip about 4 ns after that data at the slow corner,
+delayed by a chain of seven delay cells in the partition (specification,
+section Forwarded clock budget). Against the board's 7.5 ns of setup and
+1.5 ns of hold this leaves at least 2.0 ns of each at the pins at every
+corner, the least being 2.07 ns of hold at the slow corner and 2.01 ns of
+setup at the fast corner (run closure-13, ``make sort-port``).
+``spi_sclk`` idles low between transfers. In ``test_mode`` the pixel and SPI
+logic are clocked from ``core_clk`` through clock muxes inside the partition.
+
+The board or tester drives the mode pins and clocks as follows. Memory BIST can
+also be started in ``func`` by the register write given under Memory BIST.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+     - other inputs
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk`` at 125 MHz, ``pix_clk`` from the sensor, ``spi_sclk`` from
+       the host
+     - sensor port, SPI port, ``rst_n``
+   * - ``bist``
+     - 0
+     - 1, whose rising edge starts BIST
+     - as ``func``
+     - as ``func``
+   * - ``shift``
+     - 1
+     - 1 to shift, 0 to capture
+     - ``core_clk`` at 25 MHz, with ``pix_clk`` and ``spi_sclk`` held low
+     - scan inputs on ``pix_data[7:0]``, the other inputs held by the tester
+
+Timing at the pins
+------------------
+
+The pin constraints assume a board load of 10 pF on each pin of the sort
+controller's port (``out_*``) and on the status pins (``bist_done``,
+``bist_fail``, ``irq``), and 5 pF on ``spi_miso``. Each input is taken as
+driven by an ``sg13g2_buf_4``. Delays are derated by 5%, and each clock
+carries 0.25 ns of setup and 0.05 ns of hold uncertainty.
+
+The 10 pF lies above the output pads' ``max_capacitance`` of 2.1 pF but inside
+their delay tables, which reach 15 pF, and the sign-off accepts it there. The
+tables of the tri-state pad end at 10 pF including its own 0.25 pF pin, so a
+MISO load above 9.75 pF cannot be timed with any tri-state pad of the kit.
+
+Delays below are in ns at the chip's pins, from the reference edge, as the
+chip's constraints give them for ``func`` and ``bist``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - reference
+     - input delay, min and max
+     - output delay, min and max
+   * - ``pix_data``, ``pix_valid``, ``pix_frame_start``
+     - ``pix_clk`` rising
+     - 1.0, 4.5
+     -
+   * - ``spi_mosi``, ``spi_cs_n``
+     - ``spi_sclk`` falling
+     - 0.0, 20.0
+     -
+   * - ``spi_miso``
+     - ``spi_sclk`` rising
+     -
+     - 0.0, 22.0
+   * - ``out_data``, ``out_line_start``, ``out_line_valid``, ``out_overflow``
+     - ``out_clk`` rising, at its pin
+     -
+     - -1.5, 7.5
+   * - ``bist_done``, ``bist_fail``, ``irq``
+     - ``core_clk`` rising
+     -
+     - 0.0, 0.0
+
+The status pins have no board budget and are meant to be read as levels. The
+MISO pad enable follows ``spi_cs_n`` and has 16 periods of ``spi_sclk`` before
+the host first samples MISO. ``rst_n`` is asynchronous, and only its minimum
+length applies at the pin (Resets, below).
+
+In ``shift`` the timed pins refer to ``core_clk`` at 25 MHz. ``test_mode`` is
+static, and ``pix_clk`` and ``spi_sclk`` are held low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - reference
+     - input delay, min and max
+     - output delay, min and max
+   * - ``pix_data``, ``pix_valid``, ``pix_frame_start``, ``spi_mosi``,
+       ``spi_cs_n``, ``scan_en``
+     - ``core_clk`` rising
+     - 1.0, 4.5
+     -
+   * - ``out_data``, ``out_clk``, ``out_line_start``, ``out_line_valid``,
+       ``out_overflow``, ``spi_miso``, ``bist_done``, ``bist_fail``, ``irq``
+     - ``core_clk`` rising
+     -
+     - -1.5, 7.5
+
+In run closure-1 the top missed output setup by 0.044 ns on
+``out_line_valid``, before it buffered each partition output that drives a
+pad. In run closure-4 it missed output setup by 0.051 ns on ``out_data[7]``,
+which the partition's budget on the sort outputs and their port buffers now
+cover (specification, section Partition budgets). In run closure-13 the top's
+sign-off passed all 51 slack items. Its worst setup paths are the status
+outputs at the slow corner, ``bist_done`` at +0.161 ns (+0.528 ns in
+closure-11), ``bist_fail`` and ``irq``, which are timed to the next
+``core_clk`` edge with no board budget. The core clock tree of closure-12 is
+deeper (mean insertion 2.177 ns at the slow corner against 1.922 ns, ``make
+clock-report``), and the partition's ``bist_done`` output now follows its
+clock port by 3.07 ns instead of 2.71 ns. The sort outputs, worst in
+closure-11 at +0.108 ns, have at least 2.0 ns because ``out_clk`` lags its
+data by design (Clocks, above). The worst hold path is ``spi_miso`` in
+``shift`` at the fast corner. The sign-off times
+the top on the partition's Liberty views, and the flat timing of both levels
+is the project's own check. The ``bist`` mode has the functional timing with
+``scan_en`` held high, and its flat figures equal those of ``func``.
+
+.. figures from run closure-13
+
+.. list-table::
+   :header-rows: 1
+
+   * - timing
+     - mode, corner
+     - setup
+     - hold
+   * - top, on the partition's Liberty views
+     - every mode and corner
+     - +0.161 ns
+     - +0.521 ns
+   * - flat, both levels
+     - ``func``, slow
+     - +0.165 ns
+     - +0.344 ns
+   * - flat, both levels
+     - ``func``, fast
+     - +2.087 ns
+     - +0.116 ns
+   * - flat, both levels
+     - ``shift``, slow
+     - +2.429 ns
+     - +0.344 ns
+   * - flat, both levels
+     - ``shift``, fast
+     - +5.643 ns
+     - +0.116 ns
+
+Test
+----
+
+Scan
+~~~~
+
+Every flop of the partition is a scan flop, and the flops form eight chains.
+Chain i shifts in at ``pix_data[i]`` and out at ``out_data[i]``, whose output
+register is the last flop of the chain. Where a chain passes from one clock
+branch to another, a lockup latch holds the bit for half a cycle and adds no
+shift cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - scan in, lead
+     - scan out, lead
+   * - 0
+     - ``pix_data[0]``, 1
+     - ``out_data[0]``, 56
+   * - 1
+     - ``pix_data[1]``, 2
+     - ``out_data[1]``, 57
+   * - 2
+     - ``pix_data[2]``, 3
+     - ``out_data[2]``, 58
+   * - 3
+     - ``pix_data[3]``, 4
+     - ``out_data[3]``, 59
+   * - 4
+     - ``pix_data[4]``, 5
+     - ``out_data[4]``, 65
+   * - 5
+     - ``pix_data[5]``, 6
+     - ``out_data[5]``, 66
+   * - 6
+     - ``pix_data[6]``, 7
+     - ``out_data[6]``, 67
+   * - 7
+     - ``pix_data[7]``, 8
+     - ``out_data[7]``, 68
+
+The chains were traced on the routed layout, where they hold 806 flops each
+and 10 lockup latches in all, and a shift simulation of the routed chip passed
+through every chain (run closure-13).
+
+``test_mode`` must be raised before ``scan_en``, because a rising ``scan_en``
+with ``test_mode`` low starts memory BIST. With both high the chains shift at
+each rising edge of ``core_clk`` at 25 MHz, and 806 shift cycles load or unload
+the longest chain (specification, section Scan and clock trees). Capture is
+taken with ``scan_en`` low and ``test_mode`` high, on ``core_clk`` at 25 MHz, at
+which every capture path is timed, including those between the three clock
+domains. In ``test_mode`` every reset follows ``rst_n`` directly, and the clock
+gates are open while the chains shift. ``rst_n`` is changed only while
+``core_clk`` is held still.
+
+Memory BIST
+~~~~~~~~~~~
+
+Memory BIST runs March C- on all nine SRAMs at once at 125 MHz. It starts at a
+rising edge of ``scan_en`` (lead 85) while ``test_mode`` is low, or by a write
+of 1 to ``CTRL.BIST_START`` (interface, sections Memory BIST and Registers). The
+chip closes the sensor port for the run and clears the memories after it.
+``bist_done`` (lead 83) rises when all nine have finished and stays high until
+the next start or reset. ``bist_fail`` (lead 82) is valid while ``bist_done`` is
+high and is the OR of the nine fail flags, which ``BIST_FAIL`` gives one by one.
+``BIST_INVERT`` inverts the expected data of each memory, so its fail path can
+be shown on a sound part. A part passes when ``bist_done`` is high and
+``bist_fail`` low.
+
+.. figures from run closure-13
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - measured
+   * - start to rising ``bist_done``
+     - 20,000 core cycles (173.9 us)
+     - 10,274 core cycles (89.3 us)
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+   * - ``rst_n`` low
+     - 40 ns
+   * - ``SOFT_RESET``
+     - 16 core cycles, set by the chip
+   * - ``spi_cs_n`` high
+     - 50 ns
+
+What each reset clears, and when the ports open after it, is given in the
+interface, sections Resets and Sensor port.
+
+Reuse of tdi_core
+-----------------
+
+``tdi_core`` is a square block, with the edge given in the specification,
+section Floorplan, and holds eight ``RM_IHPSG13_2P_512x32_c2_bm_bist`` and one
+``RM_IHPSG13_1P_512x64_c2_bm_bist``.
+Its signal pins lie on Metal3 on the west and east edges and on Metal2 on the
+north edge, each opposite its pad in this ring, and ``core_clk`` enters at the
+middle of the north edge. Signals are routed on Metal1 to Metal5. The supply
+pins are TopMetal1 straps, on which the top places TopMetal2 straps. The static
+drop allowed per rail is shared as 2% in the partition and 1% at the top, and
+the TopMetal2 spacing rule of the top is given in the specification, section
+Power grid.
+
+The port budgets are derived from this chip's pin budgets and pads in the
+specification, section Partition budgets, where the input driver and output load
+of every port are given as well. A chip with other pads or other pin budgets
+must derive them again. Every budget counts from the clock edge at the
+partition's clock port, and those of the sort outputs from the ``out_clk``
+port, so the partition's own clock latency lies inside them.
+
+The mode constraints are ``tdi_core.func.sdc``, ``tdi_core.bist.sdc`` and
+``tdi_core.shift.sdc``. The views stage also writes the functional constraints
+as the timer resolved them (``tdi_core.func.written.sdc``). The Liberty views
+are written from the functional constraints without the input drivers, so they
+model the functional mode, and ``shift`` across both levels is timed flat on the
+netlists and SPEF of both levels. A top times its pins with the real latencies
+that the Liberty views carry.
+
 .. figures from run closure-15
 
 .. list-table::
