@@ -37,7 +37,7 @@ module mbist_ctrl #(
   output logic       evt_restart
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     S_CLEAR,
     S_OPEN,
     S_CLOSE,
@@ -45,7 +45,8 @@ module mbist_ctrl #(
     S_ENTER,
     S_MARCH,
     S_HOLD,
-    S_TAIL
+    S_TAIL,
+    S_WAIT
   } state_t;
 
   localparam logic [7:0] CLOSE_LAST = 8'd13;
@@ -53,6 +54,7 @@ module mbist_ctrl #(
   localparam logic [7:0] FLUSH_LAST = 8'd1;
   localparam logic [7:0] TIMER_LAST = 8'd255;
   localparam logic [7:0] TAIL_LAST = 8'(READ_DELAY - 1);
+  localparam logic [7:0] WAIT_LAST = 8'd3;
   localparam logic [8:0] ADDR_LAST = 9'd511;
 
   state_t      state;
@@ -67,6 +69,7 @@ module mbist_ctrl #(
   logic        close_done;
   logic        flush_done;
   logic        tail_done;
+  logic        wait_done;
 
   logic        march_background;
   logic [2:0]  march_element;
@@ -103,6 +106,10 @@ module mbist_ctrl #(
   assign flush_done = (timer >= FLUSH_LAST && fifo_empty) || timer == TIMER_LAST;
   assign tail_done = timer == TAIL_LAST;
 
+  // the port reopens only once the write side has been seen idle for four cycles, so that pairs
+  // it took at its last edges before it saw the close have reached the read side's flush
+  assign wait_done = timer == WAIT_LAST && !wr_active;
+
   // sequencer
   always_comb begin
     state_next = state;
@@ -110,6 +117,11 @@ module mbist_ctrl #(
     case (state)
       S_CLEAR: begin
         if (clear_addr == ADDR_LAST) begin
+          state_next = wr_active ? S_WAIT : S_OPEN;
+        end
+      end
+      S_WAIT: begin
+        if (wait_done) begin
           state_next = S_OPEN;
         end
       end
@@ -167,7 +179,7 @@ module mbist_ctrl #(
     end else begin
       state <= state_next;
 
-      if (state_next != state || start_accept || (soft_reset && !soft_abandon)) begin
+      if (state_next != state || start_accept || (soft_reset && !soft_abandon) || (state == S_WAIT && wr_active)) begin
         timer <= 8'd0;
       end else if (timer != TIMER_LAST) begin
         timer <= timer + 8'd1;
@@ -199,7 +211,7 @@ module mbist_ctrl #(
     end else begin
       port_open <= state_next == S_OPEN;
       out_mute <= state_next != S_OPEN;
-      dp_reset <= state_next != S_OPEN && state_next != S_CLEAR;
+      dp_reset <= state_next != S_OPEN && state_next != S_CLEAR && state_next != S_WAIT;
       fifo_flush <= state_next != S_OPEN && state_next != S_CLOSE;
       dp_clear <= state_next == S_CLEAR;
       evt_restart <= state == S_OPEN && restart_req;
@@ -213,7 +225,7 @@ module mbist_ctrl #(
       bank_reset <= 8'h00;
       bank_clear <= 8'hff;
     end else begin
-      bank_reset <= {8{state_next != S_OPEN && state_next != S_CLEAR}};
+      bank_reset <= {8{state_next != S_OPEN && state_next != S_CLEAR && state_next != S_WAIT}};
       bank_clear <= {8{state_next == S_CLEAR}};
     end
   end
