@@ -3,6 +3,7 @@
   "files": [
     "rtl/cell_clock_gate.sv",
     "rtl/cell_clock_mux.sv",
+    "rtl/cell_set_reset_flop.sv",
     "rtl/sync_bit.sv",
     "rtl/sync_reset.sv",
     "rtl/clk_rst.sv",

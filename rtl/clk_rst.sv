@@ -12,6 +12,7 @@ module clk_rst (
   output logic pix_rst_n,
   output logic spi_rst_n,
   output logic spi_word_rst_n,
+  output logic spi_enable,
   output logic scan_shift,
   output logic bist_pin_start
 );
@@ -19,6 +20,8 @@ module clk_rst (
   logic core_sync_n;
   logic pix_sync_n;
   logic spi_select_n;
+  logic spi_arm_set_n;
+  logic spi_armed;
   logic scan_sync;
   logic scan_prev;
   logic test_sync;
@@ -76,6 +79,23 @@ module clk_rst (
   );
 
   assign spi_word_rst_n = rst_n;
+
+  // The shift logic decodes a transfer only once spi_cs_n has been high since rst_n rose, so that
+  // a reset that ends inside a transfer leaves the rest of it undecoded. The flop is set while
+  // spi_cs_n is high and cleared by rst_n, and holds in between.
+  assign spi_arm_set_n = ~(spi_cs_n & rst_n & ~test_mode);
+
+  cell_set_reset_flop u_spi_arm (
+    .clk         (spi_clk_int),
+    .d           (spi_armed),
+    .set_n       (spi_arm_set_n),
+    .reset_n     (rst_n),
+    .scan_enable (scan_shift),
+    .scan_in     (spi_armed),
+    .q           (spi_armed)
+  );
+
+  assign spi_enable = spi_armed | test_mode;
 
   assign scan_shift = scan_en & test_mode;
 

@@ -2,6 +2,7 @@ module spi_slave (
   input  logic        spi_clk,
   input  logic        spi_rst_n,
   input  logic        word_rst_n,
+  input  logic        spi_enable,
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
   output logic        spi_miso,
@@ -29,7 +30,8 @@ module spi_slave (
       cmd_addr <= 7'd0;
       shift_out <= 16'd0;
     end else begin
-      if (edge_count != 6'd32) begin
+      // no edge is counted, so nothing is decoded, until the select has been high since rst_n
+      if (spi_enable && edge_count != 6'd32) begin
         edge_count <= edge_count + 6'd1;
       end
 

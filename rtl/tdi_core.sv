@@ -31,6 +31,7 @@ module tdi_core #(
   logic        pix_rst_n;
   logic        spi_rst_n;
   logic        spi_word_rst_n;
+  logic        spi_enable;
   logic        scan_shift;
   logic        bist_pin_start;
 
@@ -156,6 +157,7 @@ module tdi_core #(
     .pix_rst_n      (pix_rst_n),
     .spi_rst_n      (spi_rst_n),
     .spi_word_rst_n (spi_word_rst_n),
+    .spi_enable     (spi_enable),
     .scan_shift     (scan_shift),
     .bist_pin_start (bist_pin_start)
   );
@@ -164,6 +166,7 @@ module tdi_core #(
     .spi_clk     (spi_clk_int),
     .spi_rst_n   (spi_rst_n),
     .word_rst_n  (spi_word_rst_n),
+    .spi_enable  (spi_enable),
     .spi_cs_n    (spi_cs_n),
     .spi_mosi    (spi_mosi),
     .spi_miso    (spi_miso),
