@@ -468,6 +468,7 @@ module tdi_core #(
     .hist_entry (hist_entry),
     .corr_pass  (corr_pass),
     .corr_clear (dp_clear),
+    .corr_reset (dp_reset),
     .corr_load  (corr_load),
     .grad12     (grad12),
     .corr_shift (corr_shift),

@@ -7,6 +7,7 @@ module vel_corr #(
   input  logic [31:0] hist_entry,
   input  logic        corr_pass,
   input  logic        corr_clear,
+  input  logic        corr_reset,
   input  logic        corr_load,
   input  logic [7:0]  grad12,
   input  logic        corr_shift,
@@ -180,9 +181,10 @@ module vel_corr #(
 
   assign corr_head = g_lags[0].acc[0];
 
-  // a shift in the accumulate cycle would add a product to the wrong lag
+  // a shift in the accumulate cycle would add a product to the wrong lag. The reset and clear of
+  // the datapath shift on every cycle to empty the sums, so an interrupted pass is exempt there.
   always @(posedge clk) begin
-    if (rst_n && shift[0]) begin
+    if (rst_n && shift[0] && !$past(corr_reset || corr_clear, 2)) begin
       assert (!$past(corr_load, 2))
         else $error("correlator shifted in an accumulate cycle");
     end
