@@ -16,6 +16,7 @@ tignish/tignish_fast.spef $(HANDOFF_TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 tignish/tignish.func.sdc git:constraints/tignish.func.sdc committed, constraints/
 tignish/tignish.bist.sdc git:constraints/tignish.bist.sdc committed, constraints/
 tignish/tignish.shift.sdc git:constraints/tignish.shift.sdc committed, constraints/
+tignish/tignish.flat.sdc git:constraints/tignish.flat.sdc committed, constraints/
 tignish/bondpad_70x70.v git:flow/tignish/bondpad_70x70.v committed, flow/tignish/
 tignish/bondpad_70x70.lib git:flow/tignish/bondpad_70x70.lib committed, flow/tignish/
 tignish/bond_list.rst git:doc/bond_list.rst committed, doc/

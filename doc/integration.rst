@@ -536,6 +536,13 @@ of each file.
    * - ``tignish/tignish.func.sdc``, ``.bist.sdc``, ``.shift.sdc``
      - pin constraints by mode
      - committed, ``constraints/``
+   * - ``tignish/tignish.flat.sdc``
+     - bounds of the crossings between ``core_clk``, ``pix_clk`` and
+       ``spi_sclk``, which go with the flat chip netlist. Read it after each
+       mode's file whenever ``tignish.v`` is timed as one netlist, since the
+       mode files bound no crossing and would time every crossing as a
+       synchronous path
+     - committed, ``constraints/``
    * - ``tignish/bondpad_70x70.v``, ``.lib``
      - model and timing view of the bond pad, which the netlist instantiates
      - committed, ``flow/tignish/``
