@@ -171,18 +171,21 @@ with no gap.
 
 After reset, a clear, BIST or a restart, the port discards pairs until it is
 open again (512 core cycles of clearing plus the handshake into the pixel
-domain, at most 540 core cycles in all), and then takes the first pair that
+domain, at most 540 core cycles from the rise of ``rst_n``, edge 24 of the
+``SOFT_RESET`` write, the rise of ``bist_done``, or the read of the misplaced
+pair or the write of the overflowing pair), and then takes the first pair that
 carries a frame start. From there on every valid pair enters the input FIFO.
 
 The core checks each frame as it reads it. A pair with a frame start anywhere
 but the first pair of a frame, or a first pair without one, is a misplaced
-marker. A pair that arrives with the FIFO full is an overflow. Either event,
-met while the port is open, is a restart:
+marker. A pair that arrives while 32 pairs are unread, as the pixel domain
+sees the read pointer two pixel edges after each read, is an overflow. Either
+event, met while the port is open, is a restart:
 
 #. The port closes, the FIFO is emptied, and output stops with
-   ``out_line_valid`` low from the next beat on.
+   ``out_line_valid`` low, at the edge given below.
 #. ``out_overflow`` rises and stays high until the first pair of the next
-   accepted frame is read.
+   accepted frame is read, and falls at the third core edge after that read.
 #. The line buffer, history, line weights, frame count and estimator state are
    cleared, which takes 512 cycles.
 #. The port reopens and waits for the next frame start.
@@ -192,6 +195,12 @@ first frame taken is the next one that starts after the port has reopened. An
 overflow or a misplaced marker met while the port is closed (during a restart,
 a soft reset, BIST or a clear) starts no restart and is not counted, although
 ``out_overflow`` may still rise.
+
+No beat is sent that would be loaded at or after edge R + 2, where R is the
+core edge at which a misplaced marker is read, the third core edge after the
+pixel edge at which an overflowing pair would be written, or the fifth core
+edge after edge 24 of a ``SOFT_RESET`` or ``BIST_START`` write or after the
+rise of ``scan_en``.
 
 Sort controller port
 --------------------
@@ -277,7 +286,8 @@ that are not listed read 0 and ignore writes.
      - 1
      - W1
      - 0
-     - ``BIST_START`` starts memory BIST, and is ignored while BIST runs
+     - ``BIST_START`` starts memory BIST. A BIST start, by ``BIST_START`` or
+       the pin, is ignored while BIST runs
    * - 0x02
      - ``STATUS``
      - 0
@@ -331,8 +341,10 @@ that are not listed read 0 and ignore writes.
      - ``STEP``
      - 12:0
      - RO
-     - 0
-     - step from the frame now being read to the next one
+     - 0x0800
+     - step from the frame now being read to the next one, and between frames
+       the step of the next frame. After a clear it is the clamped
+       ``STEP_DEFAULT`` of the clear's last cycle
    * - 0x06
      - ``THRESHOLD``
      - 15:0
@@ -351,7 +363,8 @@ that are not listed read 0 and ignore writes.
      - 15:0
      - RO
      - 0
-     - frames accepted since the last clear, wrapping
+     - frames accepted since the last clear, each counted at the read of its
+       last pair, wrapping
    * - 0x09
      - ``BIST_FAIL``
      - 8:0
@@ -376,7 +389,8 @@ that are not listed read 0 and ignore writes.
      - 2:0
      - RW
      - 0
-     - ``irq`` is high while any enabled status bit is set
+     - ``irq`` is high one core cycle after any enabled status bit is set, and
+       low one core cycle after none is
    * - 0x0D
      - ``RESTARTS``
      - 7:0
@@ -423,14 +437,15 @@ Where requests meet
        frame first sees it is free.
    * - SPI read of a register that the core changes during the read
      - the old or the new value, either of which is allowed
-   * - ``BIST_START`` while BIST runs
+   * - a BIST start, by ``BIST_START`` or the pin, while BIST runs
      - ignored
+   * - both ``CTRL`` bits written together
+     - BIST runs
    * - ``SOFT_RESET`` while BIST runs
      - BIST is abandoned, ``BIST_DONE`` stays low, the datapath resets and clears
    * - ``BIST_START``, BIST pin start or ``SOFT_RESET`` during traffic
-     - the port closes at once and ``out_line_valid`` is low from the next beat
-       on, so the line being sent ends early. Lines that had not finished are
-       lost.
+     - the port closes and the line being sent ends early, at the edge that
+       section Sensor port gives. Lines that had not finished are lost.
    * - any of these during an SPI transfer
      - the transfer completes normally
    * - two consecutive pixel pairs of one column adding to one line word
@@ -481,8 +496,9 @@ Resets
      - 16 core cycles, set by the chip
      - The datapath, the estimator, the FIFO read side and, through a
        synchronized request, the FIFO write side are reset, then cleared, and
-       the port reopens. The registers keep their values, except the
-       ``STATUS`` bits, ``PEAK_LAG`` and ``FRAME_COUNT``.
+       the port reopens. The registers keep their values, except
+       ``STATUS.OPEN``, ``CLEARING``, ``BIST_BUSY`` and ``LOCKED``,
+       ``PEAK_LAG`` and ``FRAME_COUNT``.
    * - ``spi_cs_n`` high
      - 50 ns
      - The SPI shift logic is reset. The last received word and its request are
@@ -501,13 +517,14 @@ Memory BIST
 -----------
 
 BIST starts at a rising edge of ``scan_en`` while ``test_mode`` is low (taken
-through a synchronizer), or by ``CTRL.BIST_START``. The chip then closes the
+through a synchronizer), or by ``CTRL.BIST_START``. A ``scan_en`` already high
+when ``rst_n`` rises counts as a rising edge. The chip then closes the
 sensor port, drains the pipeline with ``out_line_valid`` low, empties the FIFO
 and runs March C- on all nine memories at once, with two data backgrounds
 (all zeros, then 0101). Writes use port A and reads port B of the two-port
 banks, as in function, and the history macro has one port.
 ``bist_done`` rises when all nine have finished, within 20,000 core cycles of
-the start, and stays high until the next start or reset. ``bist_fail`` is valid
+the start, and stays high until the next start or ``rst_n``. ``bist_fail`` is valid
 while ``bist_done`` is high, and is the OR of the nine sticky flags in
 ``BIST_FAIL``. After the run the banks and the history are cleared and the
 port reopens at the next frame start.

@@ -1876,7 +1876,7 @@ count from the clock port instead.
    * - output to a port clock, max
      - chip max + output pad late + clock pad late
    * - output to a port clock, min
-     - chip min - output pad early - clock pad early
+     - chip min + output pad early + clock pad early
    * - output to ``out_clk``, max
      - chip max + data pad late - clock pad early + D + C
    * - output to ``out_clk``, min
@@ -1924,7 +1924,7 @@ budget is at least as strict as its derivation.
      - func, bist
      - ``spi_sclk``
      - 0.0, 22.0
-     - 0.0 (stricter than -1.46)
+     - 0.0 (stricter than +1.46)
      - 22.0 + 4.51 + 0.11
      - 0.0, 26.7
    * - ``out_data``, ``out_line_start``, ``out_line_valid``, ``out_overflow``
@@ -1938,7 +1938,7 @@ budget is at least as strict as its derivation.
      - func, bist
      - ``core_clk``
      - 0.0, 0.0
-     - 0.0 (stricter than -1.46)
+     - 0.0 (stricter than +1.46)
      - 0.0 + 4.51 + 0.11
      - 0.0, 4.7
    * - every input but the clocks, ``rst_n`` and ``test_mode``
