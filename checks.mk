@@ -15,13 +15,43 @@ CORE_REPORT ?= $(BUILD)/signoff/tdi_core/report.json
 .PHONY: own-checks own-checks-bad check-utilization check-utilization-bad xstate xstate-bad
 .PHONY: scan-sim scan-sim-bad check-ir-split check-ir-split-bad flat-timing flat-timing-bad
 
-own-checks: sram-paths clock-report check-utilization xstate xstate-netlist scan-sim tignish-tm2 tignish-bond-list tignish-pad-spaces flat-timing check-ir-split \
+own-checks: sram-paths-signoff clock-report check-utilization xstate xstate-netlist scan-sim tignish-tm2 tignish-bond-list tignish-pad-spaces flat-timing check-ir-split \
   density tignish-density tignish-antenna
 
-own-checks-bad: sram-paths-bad clock-report-bad clock-report-tight check-utilization-bad xstate-bad xstate-netlist-bad scan-sim-bad tignish-tm2-bad tignish-bond-list-bad \
+own-checks-bad: sram-paths-bad sram-paths-signoff-bad sram-paths-partial-bad clock-report-bad clock-report-tight check-utilization-bad xstate-bad xstate-netlist-bad scan-sim-bad tignish-tm2-bad tignish-bond-list-bad \
   tignish-pad-spaces-bad \
   flat-timing-bad check-ir-split-bad density-bad tignish-density-bad tignish-antenna-bad tignish-die-bad \
   tignish-core-report-bad drc-extra-bad
+
+# functional SRAM paths of the final layout on the slow-corner extraction of the partition's sign-off
+# run, with the least slack of every pin group
+SRAM_SIGNOFF_SPEF ?= $(BUILD)/signoff/tdi_core/parasitics/slow_1p08V_125C.spef
+SRAM_CHECKS = $(CHECK_BUILD)/sram_paths
+SRAM_SUMMARY = ^(parasitics|unannotated|least of|RM_IHPSG13)
+.PHONY: sram-paths-signoff sram-paths-signoff-bad sram-paths-partial-bad
+sram-paths-signoff sram-paths-signoff-bad sram-paths-partial-bad: SRAM_ODB = $(CORE_FINAL)/tdi_core.odb
+sram-paths-signoff: SRAM_SPEF = $(SRAM_SIGNOFF_SPEF)
+sram-paths-signoff:
+	@mkdir -p $(SRAM_CHECKS)
+	@SRAM_ANNOTATION=$(SRAM_CHECKS)/signoff.annotation.rpt $(call sram_paths,,$(SRAM_CHECKS)/signoff.log)
+	@grep -E '$(SRAM_SUMMARY)' $(SRAM_CHECKS)/signoff.log
+
+# an extraction that is missing, and one without the parasitics of one macro address net
+sram-paths-signoff-bad: SRAM_SPEF = $(SRAM_CHECKS)/missing.spef
+sram-paths-signoff-bad:
+	@mkdir -p $(SRAM_CHECKS)
+	@! ( SRAM_ANNOTATION=$(SRAM_CHECKS)/missing.annotation.rpt $(call sram_paths,,$(SRAM_CHECKS)/missing.log) )
+	@grep -q 'cannot read the parasitics' $(SRAM_CHECKS)/missing.log
+
+sram-paths-partial-bad: SRAM_SPEF = $(SRAM_CHECKS)/partial.spef
+sram-paths-partial-bad:
+	@mkdir -p $(SRAM_CHECKS)
+	@awk '/^\*D_NET/ { block = $$0 "\n"; open = 1; next } \
+	    open { block = block $$0 "\n"; if (/^\*I [^ ]*:A_ADDR/ && !dropped) hit = 1; \
+	           if (/^\*END/) { if (hit) dropped = 1; else printf "%s", block; open = 0; hit = 0 } next } \
+	    { print }' $(SRAM_SIGNOFF_SPEF) > $(SRAM_SPEF)
+	@! ( SRAM_ANNOTATION=$(SRAM_CHECKS)/partial.annotation.rpt $(call sram_paths,,$(SRAM_CHECKS)/partial.log) )
+	@grep -q 'have no parasitics' $(SRAM_CHECKS)/partial.log
 
 # starting utilization, with the floorplan check's other items
 check-utilization: check-floorplan

@@ -23,12 +23,61 @@ read_sdc $::env(SRAM_SDC)
 if {$tree} { set_propagated_clock [all_clocks] }
 source $kit/setRC.tcl
 if {[info exists ::env(SRAM_CASE)] && $::env(SRAM_CASE) ne ""} { source $::env(SRAM_CASE) }
-if {[info exists ::env(SRAM_SPEF)] && $::env(SRAM_SPEF) ne ""} {
-    read_spef $::env(SRAM_SPEF)
+set spef [expr {[info exists ::env(SRAM_SPEF)] ? $::env(SRAM_SPEF) : ""}]
+if {$spef ne ""} {
+    if {![file readable $spef]} {
+        puts "SRAM PATHS FAILED: cannot read the parasitics $spef"
+        exit 1
+    }
+    read_spef $spef
 } elseif {[grt::have_routes]} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
+}
+
+# with an extraction, every net on a macro pin must carry its parasitics, or the layout and the SPEF
+# differ
+if {$spef ne ""} {
+    set report $::env(SRAM_ANNOTATION)
+    report_parasitic_annotation -report_unannotated > $report
+    set file [open $report]
+    set annotation [read $file]
+    close $file
+    if {![regexp -line {^Found (\d+) unannotated drivers} $annotation]} {
+        puts "SRAM PATHS FAILED: the annotation report $report was not understood"
+        exit 1
+    }
+    set macro_nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin [get_pins -quiet "[string map {\\ {}} [$inst getName]]/*"] {
+            foreach net [get_nets -quiet -of_objects $pin] { dict set macro_nets [get_full_name $net] 1 }
+        }
+    }
+    if {![dict size $macro_nets]} {
+        puts "SRAM PATHS FAILED: no nets found on macro pins"
+        exit 1
+    }
+    set bare 0
+    foreach line [split $annotation "\n"] {
+        if {![regexp {^ (\S+)$} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} { set pin [get_ports -quiet $name] }
+        foreach net [get_nets -quiet -of_objects $pin] {
+            # an unused macro output has no load and no wire
+            if {[get_pins -quiet -of_objects $net -filter "direction == input"] eq ""} continue
+            if {[dict exists $macro_nets [get_full_name $net]]} {
+                puts "unannotated [get_full_name $net], driven by $name"
+                incr bare
+            }
+        }
+    }
+    if {$bare} {
+        puts "SRAM PATHS FAILED: $bare nets on macro pins have no parasitics in $spef"
+        exit 1
+    }
+    puts "parasitics: $spef, every net on a macro pin annotated"
 }
 
 # clock lead of each macro on its capture flops, the registers that its data outputs reach through
@@ -74,6 +123,7 @@ set groups {
 }
 
 set failures 0
+set least {}
 puts [format "%-44s %-8s %10s  %s" macro pins slack verdict]
 foreach inst [lsort [lmap inst [[ord::get_db_block] getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]] {
     set master [[$inst getMaster] getName]
@@ -111,8 +161,18 @@ foreach inst [lsort [lmap inst [[ord::get_db_block] getInsts] { expr {[[$inst ge
             set verdict [expr {$worst >= $margin ? "pass" : "FAIL, under $margin ns"}]
             if {$worst < $margin} { incr failures }
             puts [format "%-44s %-8s %10.3f  %s" $name $group $worst $verdict]
+            set key "$master $group"
+            if {![dict exists $least $key] || $worst < [lindex [dict get $least $key] 0]} { dict set least $key [list $worst $name] }
         }
     }
+}
+# least slack of each pin group over the macros of its kind
+puts ""
+puts [format "%-44s %-8s %10s  %s" "least of" pins slack macro]
+dict for {key entry} $least {
+    lassign $key master group
+    lassign $entry worst name
+    puts [format "%-44s %-8s %10.3f  %s" $master $group $worst $name]
 }
 if {$failures} {
     puts "SRAM PATHS FAILED: $failures pin groups"
