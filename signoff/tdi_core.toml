@@ -95,9 +95,9 @@ against = "pin"
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_spi.*"]
+to = ["u_spi.*", "u_clk_rst.u_spi_arm*"]
 modes = ["func", "bist"]
-reason = "the SPI registers are reset by rst_n directly; spi_sclk idles low while rst_n is released, so no edge meets the release (interface, Resets)"
+reason = "the SPI registers and the arming flop are reset by rst_n directly, and the release may fall inside a transfer and meet an spi_sclk edge; the arming flop then holds 0 (its D is its own output), and the edge count waits for it, so until spi_cs_n has been high no SPI register changes at an edge and none can take a partial value"
 
 [[crossing]]
 scheme = "reset"
@@ -114,7 +114,7 @@ reason = "in test mode every reset follows rst_n directly, and the tester change
 [[crossing]]
 scheme = "other"
 from = ["spi_cs_n"]
-reason = "releases the SPI shift logic at least 25 ns before the first rising spi_sclk edge, while spi_sclk idles low (interface, SPI port)"
+reason = "releases the SPI shift logic at least 25 ns before the first rising spi_sclk edge, while spi_sclk idles low (interface, SPI port), and sets the arming flop u_clk_rst.u_spi_arm while high, when no edge is counted"
 
 # test pins
 [[crossing]]

@@ -88,7 +88,7 @@ reason = "chip reset, asserted asynchronously and released through the reset syn
 [[crossing]]
 scheme = "other"
 from = ["spi_cs_n"]
-reason = "SPI select, an asynchronous reset of the SPI shift logic inside tdi_core, whose own sign-off checks its synchronizers"
+reason = "SPI select, an asynchronous reset of the SPI shift logic and the set of its arming flop inside tdi_core, whose own sign-off checks both"
 
 [[crossing]]
 scheme = "static"
