@@ -171,10 +171,12 @@ with no gap.
 
 After reset, a clear, BIST or a restart, the port discards pairs until it is
 open again (512 core cycles of clearing plus the handshake into the pixel
-domain, at most 540 core cycles from the rise of ``rst_n``, edge 24 of the
+domain), and then takes the first pair that carries a frame start. From there
+on every valid pair enters the input FIFO. While ``pix_clk`` runs the port is
+open again at most 540 core cycles after the rise of ``rst_n``, edge 24 of the
 ``SOFT_RESET`` write, the rise of ``bist_done``, or the read of the misplaced
-pair or the write of the overflowing pair), and then takes the first pair that
-carries a frame start. From there on every valid pair enters the input FIFO.
+pair or the write of the overflowing pair. With ``pix_clk`` stopped it waits
+for the clock (section Resets).
 
 The core checks each frame as it reads it. A pair with a frame start anywhere
 but the first pair of a frame, or a first pair without one, is a misplaced
@@ -451,7 +453,7 @@ Where requests meet
    * - two consecutive pixel pairs of one column adding to one line word
      - both contributions are summed (the bank forwards its last two sums)
    * - ``rst_n`` low during an SPI transfer
-     - the transfer is lost
+     - the whole transfer is lost (section Resets)
    * - ``spi_cs_n`` rising right after edge 24 of a write
      - the write takes effect
    * - overflow, or a frame start with a pair other than the first
@@ -511,7 +513,17 @@ pixel domain acknowledges, so its 16 cycles only bound the core side. No port
 accepts a transfer while its logic is in reset or the line buffer is clearing.
 The sensor port stays closed, and the SPI port is held by ``rst_n``. An SPI
 transfer may start right after ``rst_n`` rises, because the register file
-leaves reset two core cycles later, long before edge 8.
+leaves reset two core cycles later, long before edge 8. A transfer during which
+``rst_n`` is low is lost in full, since after ``rst_n`` rises the SPI port
+counts no edge until ``spi_cs_n`` has been high.
+
+After a soft reset, BIST or a restart the port reopens only once the pixel
+domain has acknowledged the close. While ``pix_clk`` is stopped the clear still
+runs and BIST still completes, but ``STATUS.OPEN`` stays low, with
+``CLEARING`` low once the clear is over, until the clock runs again. The port
+then opens within 16 core cycles after the third rising edge of ``pix_clk``,
+and takes the first frame start that arrives eight or more pixel edges after
+``STATUS.OPEN`` rises.
 
 Memory BIST
 -----------

@@ -1117,6 +1117,12 @@ These figures hold while the pixel clock runs. If it stops while the port is
 open, the FIFO's write side stays active, the close before BIST waits out its
 limit of 256 cycles, and ``bist_done`` comes about 230 cycles later (10,506
 cycles in the testbench), still within the 20,000 allowed (design review T1).
+The clear after BIST, a soft reset or a restart then runs without the pixel
+domain, but the port opens only once the FIFO's write-active level has been
+low for four cycles. With the pixel clock stopped that is after the clock
+returns, when the write side has seen the port closed and gone idle. Pairs
+that it took at its first edges from its state before the stop are emptied by
+the flush, which lasts until the port opens.
 
 History capacity
 ----------------
