@@ -70,6 +70,7 @@ module mbist_ctrl #(
   logic        flush_done;
   logic        tail_done;
   logic        wait_done;
+  logic        write_active;
 
   logic        march_background;
   logic [2:0]  march_element;
@@ -102,13 +103,13 @@ module mbist_ctrl #(
   assign soft_abandon = soft_reset && bist_mode && !(state == S_CLOSE || state == S_FLUSH);
 
   // the close and flush waits give up after 256 cycles, so a stopped pixel clock cannot hang bist
-  assign close_done = (timer >= (bist_mode ? DRAIN_LAST : CLOSE_LAST) && !wr_active) || timer == TIMER_LAST;
+  assign close_done = (timer >= (bist_mode ? DRAIN_LAST : CLOSE_LAST) && !write_active) || timer == TIMER_LAST;
   assign flush_done = (timer >= FLUSH_LAST && fifo_empty) || timer == TIMER_LAST;
   assign tail_done = timer == TAIL_LAST;
 
   // the port reopens only once the write side has been seen idle for four cycles, so that pairs
   // it took at its last edges before it saw the close have reached the read side's flush
-  assign wait_done = timer == WAIT_LAST && !wr_active;
+  assign wait_done = timer == WAIT_LAST && !write_active;
 
   // sequencer
   always_comb begin
@@ -117,7 +118,7 @@ module mbist_ctrl #(
     case (state)
       S_CLEAR: begin
         if (clear_addr == ADDR_LAST) begin
-          state_next = wr_active ? S_WAIT : S_OPEN;
+          state_next = write_active ? S_WAIT : S_OPEN;
         end
       end
       S_WAIT: begin
@@ -170,6 +171,16 @@ module mbist_ctrl #(
     end
   end
 
+  // the write-active level comes from the FIFO's far side of the die, so it is registered here
+  // before it reaches the sequencer and the banks' copies of its reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_active <= 1'b0;
+    end else begin
+      write_active <= wr_active;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= S_CLEAR;
@@ -179,7 +190,7 @@ module mbist_ctrl #(
     end else begin
       state <= state_next;
 
-      if (state_next != state || start_accept || (soft_reset && !soft_abandon) || (state == S_WAIT && wr_active)) begin
+      if (state_next != state || start_accept || (soft_reset && !soft_abandon) || (state == S_WAIT && write_active)) begin
         timer <= 8'd0;
       end else if (timer != TIMER_LAST) begin
         timer <= timer + 8'd1;
