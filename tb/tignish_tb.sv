@@ -1156,8 +1156,7 @@ module tignish_tb;
     endcase
   endtask
 
-  // rst_n low for its minimum length, with the expectations that it cuts
-  task automatic apply_reset();
+  task automatic reset_fall();
     cut_expected(core_edge - 2, 4);
     east_check_on = 0;
     overflow_state = OVF_LOW;
@@ -1165,6 +1164,11 @@ module tignish_tb;
     bist_fail_expected = 0;
     bist_running = 0;
     rst_n = 1'b0;
+  endtask
+
+  // rst_n low for its minimum length, with the expectations that it cuts
+  task automatic apply_reset();
+    reset_fall();
     #(RESET_LENGTH);
     rst_n = 1'b1;
     reset_done();
@@ -2113,6 +2117,8 @@ module tignish_tb;
     spi_write(REG_GAIN, 16'h0010);
     current_gain = 16'h0010;
 
+    reset_in_transfer_checks();
+
     // BIST done event, masked and enabled
     bist_from_spi();
     wait_bist();
@@ -2140,6 +2146,85 @@ module tignish_tb;
     play_case(0, case_frames - 1, plain());
     drain();
     expect_lines(case_lines);
+  endtask
+
+  // rst_n released inside a transfer
+
+  localparam real SPI_SLOW_HALF = 30.0;
+
+  // edges 1 to release_edge of a read command, then the given words from the next edge on
+  function automatic logic [31:0] release_stream(input int release_edge, input logic [23:0] words);
+    return ({8'h80, 24'h000000} & ~(32'hFFFF_FFFF >> release_edge))
+           | ({words, 8'h00} >> release_edge);
+  endfunction
+
+  // A 32-edge transfer at 60 ns with rst_n low from 5 ns before or after spi_cs_n falls until
+  // 35 ns after rising edge release_edge. The whole transfer is lost.
+  task automatic reset_in_transfer(input bit reset_first, input int release_edge,
+                                   input logic [31:0] stream);
+    real selected;
+    longint picoseconds;
+    picoseconds = longint'($realtime * 1000.0 + 0.5);
+    if (picoseconds % 2 == 0)
+      #0.001;
+    if (reset_first) begin
+      reset_fall();
+      #5.0;
+    end
+    spi_cs_n = 1'b0;
+    selected = $realtime;
+    spi_mosi = stream[31];
+    if (!reset_first) begin
+      #5.0;
+      reset_fall();
+    end
+    #(selected + SPI_CS_SETUP - $realtime);
+    for (int edge_number = 1; edge_number <= 32; edge_number++) begin
+      spi_sclk = 1'b1;
+      #(SPI_SLOW_HALF);
+      spi_sclk = 1'b0;
+      spi_mosi = edge_number < 32 ? stream[31-edge_number] : 1'b0;
+      if (edge_number == release_edge) begin
+        #5.0;
+        rst_n = 1'b1;
+        reset_done();
+        #(SPI_SLOW_HALF - 5.0);
+      end else
+        #(SPI_SLOW_HALF);
+    end
+    spi_cs_n = 1'b1;
+    #(SPI_CS_HIGH);
+    spi_transfers++;
+  endtask
+
+  task automatic reset_in_transfer_checks();
+    string what;
+    string side;
+    $display("spi: rst_n released between rising edges k and k + 1 of a read at 60 ns, k = 1 to 8,");
+    $display("spi: from 5 ns before and after spi_cs_n falls, with a write of GAIN on MOSI from edge");
+    $display("spi: k + 1 on, and with MOSI high after the command; no write, the next transfer works");
+    for (int order = 0; order < 2; order++) begin
+      side = "before";
+      if (order == 1)
+        side = "after";
+      for (int k = 1; k <= 8; k++) begin
+        what = $sformatf("rst_n from %s spi_cs_n fell to between edges %0d and %0d of a read",
+                         side, k, k + 1);
+        reset_in_transfer(order == 0, k,
+                          release_stream(k, {8'h03, 8'h00, 8'(8'h40 + 8'h10 * order + k)}));
+        expect_register(REG_GAIN, 16'h0010, 16'hFFFF, {"GAIN after ", what});
+      end
+
+      // a chip that counts from edge 2 would take this as a write of 0xFFFF to CTRL
+      what = {"rst_n from ", side, " spi_cs_n fell to between edges 1 and 2, MOSI high after edge 8"};
+      reset_in_transfer(order == 0, 1, {8'h80, 24'hFF_FFFF});
+      expect_register(REG_STATUS, 16'h0002, 16'h001F, {"STATUS after ", what});
+      expect_register(REG_GAIN, 16'h0010, 16'hFFFF, {"GAIN after ", what});
+    end
+    wait_core(OPEN_CYCLES);
+    expect_register(REG_STATUS, 16'h0001, 16'h001F, "STATUS after the transfers cut by rst_n");
+    if (bist_done !== 1'b0)
+      fail("bist_done high after the transfers cut by rst_n");
   endtask
 
   task automatic play_options_restart_marker();
@@ -3062,7 +3147,7 @@ module tignish_tb;
       "bist":       watchdog_ns = 2.6e6;
       "reset":      watchdog_ns = 2.0e6;
       "estimator":  watchdog_ns = 8.4e6;
-      "spi":        watchdog_ns = 1.3e6;
+      "spi":        watchdog_ns = 1.4e6;
       "overflow":   watchdog_ns = 5.2e6;
       "bist_phases": watchdog_ns = 2.0e6;
       "test_mode":  watchdog_ns = 0.6e6;
