@@ -58,6 +58,8 @@ module tignish_tb;
   localparam int CLEAR_PIX_STOP = 12;
   localparam int CLEAR_STOPPED = 13;
   localparam int CLEAR_STOPPED_TEST = 14;
+  localparam int CLEAR_PIX_HALT = 15;
+  localparam int CLEAR_PIX_HALT_READ = 16;
 
   // causes of a restart, as RESTARTS counts them
   localparam int CAUSE_OVERFLOW = 1;
@@ -204,6 +206,14 @@ module tignish_tb;
 
   task automatic wait_core(input int cycles);
     repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // returns just after the given core edge
+  task automatic wait_edge(input longint edge_number);
+    while (core_edge < edge_number) begin
+      @(posedge core_clk);
+      #0.1;
+    end
   endtask
 
   function automatic real cycles_ns(input real cycles);
@@ -878,6 +888,7 @@ module tignish_tb;
   int  fillers_sent;
   int  frames_sent;
   bit  sensor_cut;
+  bit  sensor_halt;
   real sensor_cut_time;
   bit  filler_drive_now;
   int  hook_pair;
@@ -1048,6 +1059,15 @@ module tignish_tb;
       if (!(pair == 0 && plan.first_pair_driven))
         @(negedge pix_clk);
 
+      // the frame ends where the pixel clock was stopped
+      if (sensor_halt) begin
+        sensor_halt = 0;
+        pix_valid = 1'b0;
+        pix_frame_start = 1'b0;
+        sensor_tag = '0;
+        return;
+      end
+
       if (pair == plan.action_pair) begin
         frame_action(plan);
         if (sensor_cut && $realtime >= sensor_cut_time) begin
@@ -1120,6 +1140,23 @@ module tignish_tb;
             bist_from_spi();
             wait_core(2000);
             pix_hold = 0;
+          end
+        join_none
+      end
+      CLEAR_PIX_HALT: begin
+        pix_hold = 1;
+        pix_valid = 1'b0;
+        pix_frame_start = 1'b0;
+        sensor_tag = '0;
+        sensor_cut = 1;
+        sensor_cut_time = $realtime;
+      end
+      CLEAR_PIX_HALT_READ: begin
+        hold_segment++;
+        fork
+          begin
+            halt_after_marker_read();
+            hold_segment--;
           end
         join_none
       end
@@ -2506,6 +2543,7 @@ module tignish_tb;
                     "STATUS 380 cycles after the pixel clock resumed, stopped across SOFT_RESET");
 
     held_pixel_release_bist();
+    halted_pixel_clears();
     play_case(0, 19, plain());
     drain();
     expect_lines(4);
@@ -2544,6 +2582,97 @@ module tignish_tb;
       fail($sformatf("BIST with the pixel clock held after four edges took %0d cycles",
                      bist_cycles_last));
     bist_result_checks(9'h000, "BIST with the pixel clock held after four edges");
+  endtask
+
+  // pixel clock stopped in mid-frame across a close
+
+  int halt_read_delay;
+
+  // With the clock stopped after a close, the port stays closed until the pixel domain has seen
+  // it. Once the clock runs, the port opens within 16 core cycles after the third rising edge,
+  // long before the read below samples STATUS, and the sensor idles until the read is done.
+  task automatic halted_port_checks(input logic [15:0] status, input logic [15:0] mask,
+                                    input string what);
+    expect_register(REG_STATUS, status, mask, {what, ": STATUS with the pixel clock stopped"});
+    closed_until = $realtime;
+    open_after = FOREVER;
+    pix_hold = 0;
+    expect_register(REG_STATUS, 16'h0001, 16'h0007, {what, ": STATUS once the pixel clock runs"});
+    open_after = $realtime;
+  endtask
+
+  // SOFT_RESET or BIST_START some cycles after the clock stopped at the capture of a pair
+  task automatic halted_clear(input int kind, input int delay, input string what);
+    wait_core(delay);
+    if (kind == CLEAR_SOFT) begin
+      soft_reset(0, 0);
+      wait_edge(soft_edge24_edge + 1000);
+      halted_port_checks(16'h0000, 16'h0007, what);
+    end else begin
+      // the close waits out its limit of 256 cycles for the stopped write side
+      bist_drain_stalled = 1;
+      bist_from_spi();
+      wait_bist();
+      bist_drain_stalled = 0;
+      wait_core(600);
+      bist_result_checks(9'h000, what);
+      halted_port_checks(16'h0008, 16'h001F, what);
+    end
+  endtask
+
+  // The clock stops a given number of core cycles after the read of a misplaced marker, before
+  // the pixel domain can see the close of the restart.
+  task automatic halt_after_marker_read();
+    longint read_edge;
+    while (overflow_state != OVF_EXPECT)
+      @(posedge core_clk);
+    read_edge = overflow_not_before;
+    wait_edge(read_edge + halt_read_delay);
+    pix_hold = 1;
+    sensor_halt = 1;
+    #(pix_high + pix_low);
+    pix_valid = 1'b0;
+    pix_frame_start = 1'b0;
+    sensor_tag = '0;
+    while (overflow_state == OVF_EXPECT)
+      wait_core(4);
+    closed_until = $realtime;
+    open_after = FOREVER;
+    wait_edge(read_edge + 1000);
+    halted_port_checks(16'h0000, 16'h0007,
+                       $sformatf("pixel clock stopped %0d cycles after a marker read",
+                                 halt_read_delay));
+  endtask
+
+  task automatic halted_pixel_clears();
+    play_options_t options;
+    int delays [0:2];
+    $display("stopped_clocks: pix_clk stopped in mid-frame at the capture of a pair, then BIST_START,");
+    $display("stopped_clocks: SOFT_RESET, or a marker read just before; STATUS closed while it stays");
+    $display("stopped_clocks: stopped, open once it runs, and the next frames taken with no restart");
+    delays[0] = 0;
+    delays[1] = 2;
+    delays[2] = 4;
+
+    play_case(0, 0, cut_by(CLEAR_PIX_HALT, 300));
+    halted_clear(CLEAR_BIST_SPI, 20, "BIST_START with the pixel clock stopped");
+    play_case(0, 1, plain());
+
+    foreach (delays[i]) begin
+      halt_read_delay = delays[i];
+      options = cut_by(CLEAR_MARKER, 8 * 40 + 3);
+      options.side_frame = 0;
+      options.side_kind = CLEAR_PIX_HALT_READ;
+      options.side_pair = 8 * 40 + 3;
+      play_case(0, 0, options);
+      play_case(0, 1, plain());
+    end
+
+    play_case(0, 0, cut_by(CLEAR_PIX_HALT, 300));
+    halted_clear(CLEAR_SOFT, 0, "SOFT_RESET at once with the pixel clock stopped");
+    play_case(0, 1, plain());
+    play_case(0, 0, cut_by(CLEAR_PIX_HALT, 301));
+    halted_clear(CLEAR_SOFT, 50, "SOFT_RESET 50 cycles after the pixel clock stopped");
   endtask
 
   task automatic run_test_mode();
@@ -3102,6 +3231,7 @@ module tignish_tb;
     gap_percent = 0;
     gap_max = 1;
     sensor_cut = 0;
+    sensor_halt = 0;
     sensor_cut_time = 0.0;
     hook_pair = 256;
     bist_start_edge = 0;
@@ -3151,7 +3281,7 @@ module tignish_tb;
       "overflow":   watchdog_ns = 5.2e6;
       "bist_phases": watchdog_ns = 2.0e6;
       "test_mode":  watchdog_ns = 0.6e6;
-      "stopped_clocks": watchdog_ns = 1.2e6;
+      "stopped_clocks": watchdog_ns = 2.0e6;
       "correlator": watchdog_ns = 9.5e6;
       default:      watchdog_ns = 1.0e5;
     endcase
