@@ -14,6 +14,7 @@ module tignish_tb;
   localparam int BIST_MARCH = 10240;
   localparam int BIST_OVERHEAD = 64;
   localparam int READ_TO_BEAT = 12;
+  localparam int GROUP_PAIRS = 32;
   localparam real SPI_HALF = 25.0;
   localparam real SPI_CS_SETUP = 25.0;
   localparam real SPI_CS_HIGH = 50.0;
@@ -60,6 +61,8 @@ module tignish_tb;
   localparam int CLEAR_STOPPED_TEST = 14;
   localparam int CLEAR_PIX_HALT = 15;
   localparam int CLEAR_PIX_HALT_READ = 16;
+  localparam int CLEAR_PASS_MARKER = 17;
+  localparam int CLEAR_PASS_PIN = 18;
 
   // causes of a restart, as RESTARTS counts them
   localparam int CAUSE_OVERFLOW = 1;
@@ -391,11 +394,14 @@ module tignish_tb;
     column_read(tag, int'(tag.pair) / PAIRS, start);
   endtask
 
+  longint column_start_edge [0:COLUMNS-1];
+
   task automatic column_read(input pair_tag_t tag, input int column, input longint start);
     beat_t beat;
     int frame;
     frame = int'(tag.case_frame);
     columns_read++;
+    column_start_edge[column] = start;
     if (column == 0 && tag.seg_frame == 0)
       segment_first_read = start;
     if (column_restart_pair >= 0) begin
@@ -915,6 +921,8 @@ module tignish_tb;
     real action_delay;
     bit poll;
     bit first_pair_driven;
+    int aim_kind;
+    int aim_group;
   } frame_plan_t;
 
   function automatic frame_plan_t filler_plan();
@@ -936,6 +944,8 @@ module tignish_tb;
     plan.action_delay = 0.0;
     plan.poll = 0;
     plan.first_pair_driven = 0;
+    plan.aim_kind = CLEAR_NONE;
+    plan.aim_group = 0;
     return plan;
   endfunction
 
@@ -1042,6 +1052,9 @@ module tignish_tb;
       marker_gap = pair == plan.ignored_marker_pair || (pair == 0 && plan.marker_missing);
       if (marker_gap && gap < 2)
         gap = 2;
+      if (plan.aim_kind == CLEAR_PASS_MARKER
+          && pair == PAIRS * (plan.extra_marker_pair / PAIRS) + PAIRS - 1)
+        pass_marker_gap(plan.extra_marker_pair, gap);
       for (int g = 0; g < gap; g++) begin
         @(negedge pix_clk);
         pix_valid = 1'b0;
@@ -1067,6 +1080,9 @@ module tignish_tb;
         sensor_tag = '0;
         return;
       end
+
+      if (plan.aim_kind == CLEAR_PASS_PIN && pair == GROUP_PAIRS * (plan.aim_group + 1) + 1)
+        pass_pin_start(plan.aim_group);
 
       if (pair == plan.action_pair) begin
         frame_action(plan);
@@ -1645,6 +1661,14 @@ module tignish_tb;
         plan.burst_pair = 0;
         plan.burst_period = 5.0;
       end
+      CLEAR_PASS_MARKER: begin
+        plan.aim_kind = kind;
+        plan.extra_marker_pair = pair;
+      end
+      CLEAR_PASS_PIN: begin
+        plan.aim_kind = kind;
+        plan.aim_group = pair;
+      end
       default: begin
         plan.action = kind;
         plan.action_pair = pair;
@@ -2050,6 +2074,7 @@ module tignish_tb;
     soft_reset(1, 0);
     play_estimator_case("still_threshold0", 3'b000, "still_threshold0 never locks", 16'h0000);
     soft_reset(1, 0);
+    pass_restarts();
     play_estimator_case("lag_sweep_before", 3'b100, "lag_sweep_before locked", 16'h0004);
     threshold_cases();
 
@@ -2790,6 +2815,96 @@ module tignish_tb;
   endtask
 
 
+  // restarts in the accumulate cycle of a history pass
+
+  // On release 3.0 the products of the history pass of group g are accumulated 19 cycles after
+  // the read of its row 12 in column 4g + 3 (pair 6), and a restart reaches the datapath two
+  // cycles after the read of a misplaced marker and four after a rising scan_en.
+  localparam int PASS_ACCUMULATE = 19;
+  localparam int MARKER_TO_RESTART = 2;
+  localparam int PIN_TO_RESTART = 4;
+
+  longint pin_start_edge;
+
+  // the start edge of the column whose pair 7 is written at the pixel edge periods_ahead + 1
+  // periods after the next rising one, by the rule of Input timing
+  function automatic longint column_start_ahead(input int periods_ahead, input longint previous);
+    real written;
+    longint start;
+    written = $realtime + pix_low + real'(periods_ahead + 1) * (pix_high + pix_low);
+    start = core_edge + longint'($floor((written - core_edge_time) / core_period)) + 3;
+    if (start < previous + PAIRS)
+      start = previous + PAIRS;
+    if (int'(start % 2) != rise_parity)
+      start = start + 1;
+    return start;
+  endfunction
+
+  // Called before the last pair of the marker's column is sent. The gap before that pair places
+  // the column's start so that the marker is read MARKER_TO_RESTART cycles before the accumulate
+  // cycle of the last pass before it. Only an odd pair of the two columns after a pass's group
+  // can meet it, since every column starts on the same parity.
+  task automatic pass_marker_gap(input int marker, output int gap);
+    int column;
+    int last;
+    longint read_edge;
+    column = marker / PAIRS;
+    last = 4 * ((column - 4) / 4) + 3;
+    read_edge = column_start_edge[last] + 6 + PASS_ACCUMULATE - MARKER_TO_RESTART;
+    if (last >= 7 && column <= last + 2)
+      for (gap = 0; gap < 40; gap++)
+        if (column_start_ahead(gap + 1, column_start_edge[column - 1]) + marker % PAIRS == read_edge)
+          return;
+    fail($sformatf("no gap puts the read of pair %0d in the accumulate cycle of a pass", marker));
+    gap = 0;
+  endtask
+
+  // called at pair 1 of the column after the group's last, once that column's start is known
+  task automatic pass_pin_start(input int group);
+    pin_start_edge = column_start_edge[4 * group + 3] + 6 + PASS_ACCUMULATE - PIN_TO_RESTART;
+    fork
+      begin
+        wait_edge(pin_start_edge);
+        #0.9;
+        bist_from_pin();
+      end
+    join_none
+  endtask
+
+  task automatic pass_restarts();
+    int marker_pairs [0:4];
+    int pin_groups [0:2];
+    $display("correlator: misplaced markers on pairs 45 and 111, and on pairs 75, 77, 109, 807 and 1001");
+    $display("correlator: with a gap before the column's last pair that puts their read in the");
+    $display("correlator: accumulate cycle of a history pass; scan_en rising in that cycle of three");
+    $display("correlator: passes; the restart and BIST events, then lag_sweep_before");
+    marker_pairs[0] = 75;
+    marker_pairs[1] = 77;
+    marker_pairs[2] = 109;
+    marker_pairs[3] = 807;
+    marker_pairs[4] = 1001;
+    pin_groups[0] = 2;
+    pin_groups[1] = 11;
+    pin_groups[2] = 29;
+    load_case("lag_sweep_before");
+
+    // Group 0 has no pass, and column 13 cannot start 16 cycles after column 11 at the sensor's
+    // rate, so these two meet no accumulate cycle.
+    play_case(0, 0, cut_by(CLEAR_MARKER, 45));
+    play_case(0, 0, cut_by(CLEAR_MARKER, 111));
+    foreach (marker_pairs[i])
+      play_case(0, 0, cut_by(CLEAR_PASS_MARKER, marker_pairs[i]));
+    expect_restarts("after the markers in history passes");
+
+    foreach (pin_groups[i]) begin
+      play_case(0, 0, cut_by(CLEAR_PASS_PIN, pin_groups[i]));
+      wait_bist();
+      bist_result_checks(9'h000, $sformatf("BIST started in the pass of group %0d", pin_groups[i]));
+    end
+    expect_irq(3'b011, 3'b100, "after the restarts and BIST runs in history passes");
+    spi_write(REG_IRQ_STATUS, 16'h0003);
+  endtask
+
   // restarts provoked from the pins, one at a time
 
   localparam int TRIAL_WINDOW = 400;
@@ -3282,7 +3397,7 @@ module tignish_tb;
       "bist_phases": watchdog_ns = 2.0e6;
       "test_mode":  watchdog_ns = 0.6e6;
       "stopped_clocks": watchdog_ns = 2.0e6;
-      "correlator": watchdog_ns = 9.5e6;
+      "correlator": watchdog_ns = 1.0e7;
       default:      watchdog_ns = 1.0e5;
     endcase
     clocks_started = 1;
