@@ -14,6 +14,7 @@ module tignish_tb;
   localparam int BIST_MARCH = 10240;
   localparam int BIST_OVERHEAD = 64;
   localparam int READ_TO_BEAT = 12;
+  localparam int GROUP_PAIRS = 32;
   localparam real SPI_HALF = 25.0;
   localparam real SPI_CS_SETUP = 25.0;
   localparam real SPI_CS_HIGH = 50.0;
@@ -58,6 +59,10 @@ module tignish_tb;
   localparam int CLEAR_PIX_STOP = 12;
   localparam int CLEAR_STOPPED = 13;
   localparam int CLEAR_STOPPED_TEST = 14;
+  localparam int CLEAR_PIX_HALT = 15;
+  localparam int CLEAR_PIX_HALT_READ = 16;
+  localparam int CLEAR_PASS_MARKER = 17;
+  localparam int CLEAR_PASS_PIN = 18;
 
   // causes of a restart, as RESTARTS counts them
   localparam int CAUSE_OVERFLOW = 1;
@@ -204,6 +209,14 @@ module tignish_tb;
 
   task automatic wait_core(input int cycles);
     repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // returns just after the given core edge
+  task automatic wait_edge(input longint edge_number);
+    while (core_edge < edge_number) begin
+      @(posedge core_clk);
+      #0.1;
+    end
   endtask
 
   function automatic real cycles_ns(input real cycles);
@@ -381,11 +394,14 @@ module tignish_tb;
     column_read(tag, int'(tag.pair) / PAIRS, start);
   endtask
 
+  longint column_start_edge [0:COLUMNS-1];
+
   task automatic column_read(input pair_tag_t tag, input int column, input longint start);
     beat_t beat;
     int frame;
     frame = int'(tag.case_frame);
     columns_read++;
+    column_start_edge[column] = start;
     if (column == 0 && tag.seg_frame == 0)
       segment_first_read = start;
     if (column_restart_pair >= 0) begin
@@ -878,6 +894,7 @@ module tignish_tb;
   int  fillers_sent;
   int  frames_sent;
   bit  sensor_cut;
+  bit  sensor_halt;
   real sensor_cut_time;
   bit  filler_drive_now;
   int  hook_pair;
@@ -904,6 +921,8 @@ module tignish_tb;
     real action_delay;
     bit poll;
     bit first_pair_driven;
+    int aim_kind;
+    int aim_group;
   } frame_plan_t;
 
   function automatic frame_plan_t filler_plan();
@@ -925,6 +944,8 @@ module tignish_tb;
     plan.action_delay = 0.0;
     plan.poll = 0;
     plan.first_pair_driven = 0;
+    plan.aim_kind = CLEAR_NONE;
+    plan.aim_group = 0;
     return plan;
   endfunction
 
@@ -1031,6 +1052,9 @@ module tignish_tb;
       marker_gap = pair == plan.ignored_marker_pair || (pair == 0 && plan.marker_missing);
       if (marker_gap && gap < 2)
         gap = 2;
+      if (plan.aim_kind == CLEAR_PASS_MARKER
+          && pair == PAIRS * (plan.extra_marker_pair / PAIRS) + PAIRS - 1)
+        pass_marker_gap(plan.extra_marker_pair, gap);
       for (int g = 0; g < gap; g++) begin
         @(negedge pix_clk);
         pix_valid = 1'b0;
@@ -1047,6 +1071,18 @@ module tignish_tb;
 
       if (!(pair == 0 && plan.first_pair_driven))
         @(negedge pix_clk);
+
+      // the frame ends where the pixel clock was stopped
+      if (sensor_halt) begin
+        sensor_halt = 0;
+        pix_valid = 1'b0;
+        pix_frame_start = 1'b0;
+        sensor_tag = '0;
+        return;
+      end
+
+      if (plan.aim_kind == CLEAR_PASS_PIN && pair == GROUP_PAIRS * (plan.aim_group + 1) + 1)
+        pass_pin_start(plan.aim_group);
 
       if (pair == plan.action_pair) begin
         frame_action(plan);
@@ -1123,6 +1159,23 @@ module tignish_tb;
           end
         join_none
       end
+      CLEAR_PIX_HALT: begin
+        pix_hold = 1;
+        pix_valid = 1'b0;
+        pix_frame_start = 1'b0;
+        sensor_tag = '0;
+        sensor_cut = 1;
+        sensor_cut_time = $realtime;
+      end
+      CLEAR_PIX_HALT_READ: begin
+        hold_segment++;
+        fork
+          begin
+            halt_after_marker_read();
+            hold_segment--;
+          end
+        join_none
+      end
       CLEAR_CS: begin
         hold_segment++;
         fork
@@ -1156,8 +1209,7 @@ module tignish_tb;
     endcase
   endtask
 
-  // rst_n low for its minimum length, with the expectations that it cuts
-  task automatic apply_reset();
+  task automatic reset_fall();
     cut_expected(core_edge - 2, 4);
     east_check_on = 0;
     overflow_state = OVF_LOW;
@@ -1165,6 +1217,11 @@ module tignish_tb;
     bist_fail_expected = 0;
     bist_running = 0;
     rst_n = 1'b0;
+  endtask
+
+  // rst_n low for its minimum length, with the expectations that it cuts
+  task automatic apply_reset();
+    reset_fall();
     #(RESET_LENGTH);
     rst_n = 1'b1;
     reset_done();
@@ -1604,6 +1661,14 @@ module tignish_tb;
         plan.burst_pair = 0;
         plan.burst_period = 5.0;
       end
+      CLEAR_PASS_MARKER: begin
+        plan.aim_kind = kind;
+        plan.extra_marker_pair = pair;
+      end
+      CLEAR_PASS_PIN: begin
+        plan.aim_kind = kind;
+        plan.aim_group = pair;
+      end
       default: begin
         plan.action = kind;
         plan.action_pair = pair;
@@ -2009,6 +2074,7 @@ module tignish_tb;
     soft_reset(1, 0);
     play_estimator_case("still_threshold0", 3'b000, "still_threshold0 never locks", 16'h0000);
     soft_reset(1, 0);
+    pass_restarts();
     play_estimator_case("lag_sweep_before", 3'b100, "lag_sweep_before locked", 16'h0004);
     threshold_cases();
 
@@ -2113,6 +2179,8 @@ module tignish_tb;
     spi_write(REG_GAIN, 16'h0010);
     current_gain = 16'h0010;
 
+    reset_in_transfer_checks();
+
     // BIST done event, masked and enabled
     bist_from_spi();
     wait_bist();
@@ -2140,6 +2208,85 @@ module tignish_tb;
     play_case(0, case_frames - 1, plain());
     drain();
     expect_lines(case_lines);
+  endtask
+
+  // rst_n released inside a transfer
+
+  localparam real SPI_SLOW_HALF = 30.0;
+
+  // edges 1 to release_edge of a read command, then the given words from the next edge on
+  function automatic logic [31:0] release_stream(input int release_edge, input logic [23:0] words);
+    return ({8'h80, 24'h000000} & ~(32'hFFFF_FFFF >> release_edge))
+           | ({words, 8'h00} >> release_edge);
+  endfunction
+
+  // A 32-edge transfer at 60 ns with rst_n low from 5 ns before or after spi_cs_n falls until
+  // 35 ns after rising edge release_edge. The whole transfer is lost.
+  task automatic reset_in_transfer(input bit reset_first, input int release_edge,
+                                   input logic [31:0] stream);
+    real selected;
+    longint picoseconds;
+    picoseconds = longint'($realtime * 1000.0 + 0.5);
+    if (picoseconds % 2 == 0)
+      #0.001;
+    if (reset_first) begin
+      reset_fall();
+      #5.0;
+    end
+    spi_cs_n = 1'b0;
+    selected = $realtime;
+    spi_mosi = stream[31];
+    if (!reset_first) begin
+      #5.0;
+      reset_fall();
+    end
+    #(selected + SPI_CS_SETUP - $realtime);
+    for (int edge_number = 1; edge_number <= 32; edge_number++) begin
+      spi_sclk = 1'b1;
+      #(SPI_SLOW_HALF);
+      spi_sclk = 1'b0;
+      spi_mosi = edge_number < 32 ? stream[31-edge_number] : 1'b0;
+      if (edge_number == release_edge) begin
+        #5.0;
+        rst_n = 1'b1;
+        reset_done();
+        #(SPI_SLOW_HALF - 5.0);
+      end else
+        #(SPI_SLOW_HALF);
+    end
+    spi_cs_n = 1'b1;
+    #(SPI_CS_HIGH);
+    spi_transfers++;
+  endtask
+
+  task automatic reset_in_transfer_checks();
+    string what;
+    string side;
+    $display("spi: rst_n released between rising edges k and k + 1 of a read at 60 ns, k = 1 to 8,");
+    $display("spi: from 5 ns before and after spi_cs_n falls, with a write of GAIN on MOSI from edge");
+    $display("spi: k + 1 on, and with MOSI high after the command; no write, the next transfer works");
+    for (int order = 0; order < 2; order++) begin
+      side = "before";
+      if (order == 1)
+        side = "after";
+      for (int k = 1; k <= 8; k++) begin
+        what = $sformatf("rst_n from %s spi_cs_n fell to between edges %0d and %0d of a read",
+                         side, k, k + 1);
+        reset_in_transfer(order == 0, k,
+                          release_stream(k, {8'h03, 8'h00, 8'(8'h40 + 8'h10 * order + k)}));
+        expect_register(REG_GAIN, 16'h0010, 16'hFFFF, {"GAIN after ", what});
+      end
+
+      // a chip that counts from edge 2 would take this as a write of 0xFFFF to CTRL
+      what = {"rst_n from ", side, " spi_cs_n fell to between edges 1 and 2, MOSI high after edge 8"};
+      reset_in_transfer(order == 0, 1, {8'h80, 24'hFF_FFFF});
+      expect_register(REG_STATUS, 16'h0002, 16'h001F, {"STATUS after ", what});
+      expect_register(REG_GAIN, 16'h0010, 16'hFFFF, {"GAIN after ", what});
+    end
+    wait_core(OPEN_CYCLES);
+    expect_register(REG_STATUS, 16'h0001, 16'h001F, "STATUS after the transfers cut by rst_n");
+    if (bist_done !== 1'b0)
+      fail("bist_done high after the transfers cut by rst_n");
   endtask
 
   task automatic play_options_restart_marker();
@@ -2421,6 +2568,7 @@ module tignish_tb;
                     "STATUS 380 cycles after the pixel clock resumed, stopped across SOFT_RESET");
 
     held_pixel_release_bist();
+    halted_pixel_clears();
     play_case(0, 19, plain());
     drain();
     expect_lines(4);
@@ -2459,6 +2607,97 @@ module tignish_tb;
       fail($sformatf("BIST with the pixel clock held after four edges took %0d cycles",
                      bist_cycles_last));
     bist_result_checks(9'h000, "BIST with the pixel clock held after four edges");
+  endtask
+
+  // pixel clock stopped in mid-frame across a close
+
+  int halt_read_delay;
+
+  // With the clock stopped after a close, the port stays closed until the pixel domain has seen
+  // it. Once the clock runs, the port opens within 16 core cycles after the third rising edge,
+  // long before the read below samples STATUS, and the sensor idles until the read is done.
+  task automatic halted_port_checks(input logic [15:0] status, input logic [15:0] mask,
+                                    input string what);
+    expect_register(REG_STATUS, status, mask, {what, ": STATUS with the pixel clock stopped"});
+    closed_until = $realtime;
+    open_after = FOREVER;
+    pix_hold = 0;
+    expect_register(REG_STATUS, 16'h0001, 16'h0007, {what, ": STATUS once the pixel clock runs"});
+    open_after = $realtime;
+  endtask
+
+  // SOFT_RESET or BIST_START some cycles after the clock stopped at the capture of a pair
+  task automatic halted_clear(input int kind, input int delay, input string what);
+    wait_core(delay);
+    if (kind == CLEAR_SOFT) begin
+      soft_reset(0, 0);
+      wait_edge(soft_edge24_edge + 1000);
+      halted_port_checks(16'h0000, 16'h0007, what);
+    end else begin
+      // the close waits out its limit of 256 cycles for the stopped write side
+      bist_drain_stalled = 1;
+      bist_from_spi();
+      wait_bist();
+      bist_drain_stalled = 0;
+      wait_core(600);
+      bist_result_checks(9'h000, what);
+      halted_port_checks(16'h0008, 16'h001F, what);
+    end
+  endtask
+
+  // The clock stops a given number of core cycles after the read of a misplaced marker, before
+  // the pixel domain can see the close of the restart.
+  task automatic halt_after_marker_read();
+    longint read_edge;
+    while (overflow_state != OVF_EXPECT)
+      @(posedge core_clk);
+    read_edge = overflow_not_before;
+    wait_edge(read_edge + halt_read_delay);
+    pix_hold = 1;
+    sensor_halt = 1;
+    #(pix_high + pix_low);
+    pix_valid = 1'b0;
+    pix_frame_start = 1'b0;
+    sensor_tag = '0;
+    while (overflow_state == OVF_EXPECT)
+      wait_core(4);
+    closed_until = $realtime;
+    open_after = FOREVER;
+    wait_edge(read_edge + 1000);
+    halted_port_checks(16'h0000, 16'h0007,
+                       $sformatf("pixel clock stopped %0d cycles after a marker read",
+                                 halt_read_delay));
+  endtask
+
+  task automatic halted_pixel_clears();
+    play_options_t options;
+    int delays [0:2];
+    $display("stopped_clocks: pix_clk stopped in mid-frame at the capture of a pair, then BIST_START,");
+    $display("stopped_clocks: SOFT_RESET, or a marker read just before; STATUS closed while it stays");
+    $display("stopped_clocks: stopped, open once it runs, and the next frames taken with no restart");
+    delays[0] = 0;
+    delays[1] = 2;
+    delays[2] = 4;
+
+    play_case(0, 0, cut_by(CLEAR_PIX_HALT, 300));
+    halted_clear(CLEAR_BIST_SPI, 20, "BIST_START with the pixel clock stopped");
+    play_case(0, 1, plain());
+
+    foreach (delays[i]) begin
+      halt_read_delay = delays[i];
+      options = cut_by(CLEAR_MARKER, 8 * 40 + 3);
+      options.side_frame = 0;
+      options.side_kind = CLEAR_PIX_HALT_READ;
+      options.side_pair = 8 * 40 + 3;
+      play_case(0, 0, options);
+      play_case(0, 1, plain());
+    end
+
+    play_case(0, 0, cut_by(CLEAR_PIX_HALT, 300));
+    halted_clear(CLEAR_SOFT, 0, "SOFT_RESET at once with the pixel clock stopped");
+    play_case(0, 1, plain());
+    play_case(0, 0, cut_by(CLEAR_PIX_HALT, 301));
+    halted_clear(CLEAR_SOFT, 50, "SOFT_RESET 50 cycles after the pixel clock stopped");
   endtask
 
   task automatic run_test_mode();
@@ -2575,6 +2814,96 @@ module tignish_tb;
     rejected_case_rules("held_below_threshold", 12);
   endtask
 
+
+  // restarts in the accumulate cycle of a history pass
+
+  // On release 3.0 the products of the history pass of group g are accumulated 19 cycles after
+  // the read of its row 12 in column 4g + 3 (pair 6), and a restart reaches the datapath two
+  // cycles after the read of a misplaced marker and four after a rising scan_en.
+  localparam int PASS_ACCUMULATE = 19;
+  localparam int MARKER_TO_RESTART = 2;
+  localparam int PIN_TO_RESTART = 4;
+
+  longint pin_start_edge;
+
+  // the start edge of the column whose pair 7 is written at the pixel edge periods_ahead + 1
+  // periods after the next rising one, by the rule of Input timing
+  function automatic longint column_start_ahead(input int periods_ahead, input longint previous);
+    real written;
+    longint start;
+    written = $realtime + pix_low + real'(periods_ahead + 1) * (pix_high + pix_low);
+    start = core_edge + longint'($floor((written - core_edge_time) / core_period)) + 3;
+    if (start < previous + PAIRS)
+      start = previous + PAIRS;
+    if (int'(start % 2) != rise_parity)
+      start = start + 1;
+    return start;
+  endfunction
+
+  // Called before the last pair of the marker's column is sent. The gap before that pair places
+  // the column's start so that the marker is read MARKER_TO_RESTART cycles before the accumulate
+  // cycle of the last pass before it. Only an odd pair of the two columns after a pass's group
+  // can meet it, since every column starts on the same parity.
+  task automatic pass_marker_gap(input int marker, output int gap);
+    int column;
+    int last;
+    longint read_edge;
+    column = marker / PAIRS;
+    last = 4 * ((column - 4) / 4) + 3;
+    read_edge = column_start_edge[last] + 6 + PASS_ACCUMULATE - MARKER_TO_RESTART;
+    if (last >= 7 && column <= last + 2)
+      for (gap = 0; gap < 40; gap++)
+        if (column_start_ahead(gap + 1, column_start_edge[column - 1]) + marker % PAIRS == read_edge)
+          return;
+    fail($sformatf("no gap puts the read of pair %0d in the accumulate cycle of a pass", marker));
+    gap = 0;
+  endtask
+
+  // called at pair 1 of the column after the group's last, once that column's start is known
+  task automatic pass_pin_start(input int group);
+    pin_start_edge = column_start_edge[4 * group + 3] + 6 + PASS_ACCUMULATE - PIN_TO_RESTART;
+    fork
+      begin
+        wait_edge(pin_start_edge);
+        #0.9;
+        bist_from_pin();
+      end
+    join_none
+  endtask
+
+  task automatic pass_restarts();
+    int marker_pairs [0:4];
+    int pin_groups [0:2];
+    $display("correlator: misplaced markers on pairs 45 and 111, and on pairs 75, 77, 109, 807 and 1001");
+    $display("correlator: with a gap before the column's last pair that puts their read in the");
+    $display("correlator: accumulate cycle of a history pass; scan_en rising in that cycle of three");
+    $display("correlator: passes; the restart and BIST events, then lag_sweep_before");
+    marker_pairs[0] = 75;
+    marker_pairs[1] = 77;
+    marker_pairs[2] = 109;
+    marker_pairs[3] = 807;
+    marker_pairs[4] = 1001;
+    pin_groups[0] = 2;
+    pin_groups[1] = 11;
+    pin_groups[2] = 29;
+    load_case("lag_sweep_before");
+
+    // Group 0 has no pass, and column 13 cannot start 16 cycles after column 11 at the sensor's
+    // rate, so these two meet no accumulate cycle.
+    play_case(0, 0, cut_by(CLEAR_MARKER, 45));
+    play_case(0, 0, cut_by(CLEAR_MARKER, 111));
+    foreach (marker_pairs[i])
+      play_case(0, 0, cut_by(CLEAR_PASS_MARKER, marker_pairs[i]));
+    expect_restarts("after the markers in history passes");
+
+    foreach (pin_groups[i]) begin
+      play_case(0, 0, cut_by(CLEAR_PASS_PIN, pin_groups[i]));
+      wait_bist();
+      bist_result_checks(9'h000, $sformatf("BIST started in the pass of group %0d", pin_groups[i]));
+    end
+    expect_irq(3'b011, 3'b100, "after the restarts and BIST runs in history passes");
+    spi_write(REG_IRQ_STATUS, 16'h0003);
+  endtask
 
   // restarts provoked from the pins, one at a time
 
@@ -3017,6 +3346,7 @@ module tignish_tb;
     gap_percent = 0;
     gap_max = 1;
     sensor_cut = 0;
+    sensor_halt = 0;
     sensor_cut_time = 0.0;
     hook_pair = 256;
     bist_start_edge = 0;
@@ -3062,12 +3392,12 @@ module tignish_tb;
       "bist":       watchdog_ns = 2.6e6;
       "reset":      watchdog_ns = 2.0e6;
       "estimator":  watchdog_ns = 8.4e6;
-      "spi":        watchdog_ns = 1.3e6;
+      "spi":        watchdog_ns = 1.4e6;
       "overflow":   watchdog_ns = 5.2e6;
       "bist_phases": watchdog_ns = 2.0e6;
       "test_mode":  watchdog_ns = 0.6e6;
-      "stopped_clocks": watchdog_ns = 1.2e6;
-      "correlator": watchdog_ns = 9.5e6;
+      "stopped_clocks": watchdog_ns = 2.0e6;
+      "correlator": watchdog_ns = 1.0e7;
       default:      watchdog_ns = 1.0e5;
     endcase
     clocks_started = 1;
