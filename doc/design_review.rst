@@ -308,18 +308,26 @@ testbench", section Runs.
        ``stopped_clocks`` with five pixel edges in place of four), beyond
        the overhead of under 64 cycles that the
        specification gives (section Memory BIST) and within the 20,000 of
-       the interface. By the same sequencer code, read and not simulated,
-       the soft reset's clear starts without the acknowledgement of the
-       pixel domain once the wait has given up.
-     - low
-     - No change to the design. The overhead and the acknowledgement hold
-       while the pixel clock runs, and section Memory BIST now gives the
-       longer case. The testbench checks the usual length
-       where the write side cannot yet be active (four pixel edges after
-       the release) and only the 20,000-cycle limit with the clock held in
-       a frame.
-     - bench runs ``stopped_clocks`` (four edges) and ``bist_phases``. The
-       five-edge case was simulated once and is not kept in a run
+       the interface. Once the wait had given up, the clear of a soft reset,
+       BIST or restart also reopened the port without the acknowledgement
+       of the pixel domain. The write side, still running from before the
+       stop, then wrote its last captured pair at the first pixel edge after
+       the clock returned, and the core took a misplaced marker and lost
+       the first frame.
+     - medium
+     - BIST still gives up its close after 256 cycles, so it does not wait
+       for a stopped pixel clock, and section Memory BIST gives the longer
+       case. After the clear the sequencer now waits (state ``S_WAIT``)
+       until the write-active level, registered beside it, has been low for
+       four cycles, so the port opens only once the write side has seen the
+       close and gone idle, and the write side then takes nothing before a
+       frame start. Pairs that it writes from its stale state are emptied
+       by the flush, which lasts until the port opens (interface, section
+       Resets).
+     - bench run ``stopped_clocks``: the pixel clock held in mid-frame
+       across a ``SOFT_RESET``, a ``BIST_START`` and a restart, with
+       ``STATUS`` read while it is held, and ``bist_phases``. The five-edge
+       case was simulated once and is not kept in a run
 
 The cases below were worked and found safe.
 
@@ -642,12 +650,14 @@ The cases below were worked for release 2.1 and found safe.
        every count was loaded.
    * - ES13
      - a pixel clock that stops with the write side running (the case of T1)
-     - if the clock stops with the FIFO full or mid-frame and resumes after
-       the port has reopened, the write side can flag an overflow or write
-       pairs from its stale state, and the core takes a restart by overflow
-       or by marker. Release 2.0 takes the same restart and sets
-       ``IRQ_STATUS`` bit 1, and release 2.1 counts it with its cause, as it
-       counts every restart the core takes. Settled by reasoning, not
+     - the port stays closed after the clear until the clock has returned
+       and the write side has gone idle (T1). Pairs that the write side
+       writes at its first edges from its stale state, and an overflow that
+       it may flag there with the FIFO full, meet the closed port and its
+       flush, so no restart is taken or counted (``out_overflow`` may rise,
+       as the interface allows while the port is closed), and the first
+       frame after the clock returns is taken. The mid-frame case is run
+       in ``stopped_clocks``. The full FIFO is settled by reasoning, not
        simulated.
    * - ES14
      - the release 2.0 chip testbench on release 2.1
