@@ -349,34 +349,43 @@ shift cycle.
    * - chain
      - scan in, lead
      - scan out, lead
+     - flops
    * - 0
      - ``pix_data[0]``, 1
      - ``out_data[0]``, 56
+     - 810
    * - 1
      - ``pix_data[1]``, 2
      - ``out_data[1]``, 57
+     - 810
    * - 2
      - ``pix_data[2]``, 3
      - ``out_data[2]``, 58
+     - 811
    * - 3
      - ``pix_data[3]``, 4
      - ``out_data[3]``, 59
+     - 810
    * - 4
      - ``pix_data[4]``, 5
      - ``out_data[4]``, 65
+     - 810
    * - 5
      - ``pix_data[5]``, 6
      - ``out_data[5]``, 66
+     - 811
    * - 6
      - ``pix_data[6]``, 7
      - ``out_data[6]``, 67
+     - 810
    * - 7
      - ``pix_data[7]``, 8
      - ``out_data[7]``, 68
+     - 811
 
-The chains were traced on the routed layout, where they hold 806 flops each
+The chains were traced on the routed layout, where they hold the 6,483 flops
 and 10 lockup latches in all, and a shift simulation of the routed chip passed
-through every chain (run closure-13).
+through every chain (run closure-16).
 
 ``test_mode`` must be raised before ``scan_en``, because a rising ``scan_en``
 with ``test_mode`` low starts memory BIST. With both high the chains shift at

@@ -1641,9 +1641,11 @@ Scan and clock trees
 --------------------
 
 Every flop of ``tdi_core`` becomes its scan twin (``sg13g2_sdfrbpq``) after the
-floorplan. The 6,448 scan flops of release 2.0 form eight chains, stitched by
-location after the first global placement, of 806 flops each, with 10 lockup
-latches in all (run closure-11). Chain i shifts in at
+floorplan, except the SPI arming flop, which the RTL instantiates as the kit's
+scan flop with set and reset (``sg13g2_sdfbbp_1``). The 6,483 scan flops of
+release 3.1 form eight chains, stitched by location after the first global
+placement, of 810 or 811 flops, with 10 lockup latches in all (run
+closure-16). Chain i shifts in at
 ``pix_data[i]`` and out at ``out_data[i]``. The output register of
 ``out_data[i]`` is the last flop of the chain, so no scan mux follows the
 output registers. The shift enable is the ``scan_shift`` net of ``clk_rst``

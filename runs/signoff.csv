@@ -3,20 +3,20 @@ tdi_core,bench_bist_cycles,10274
 tdi_core,bench_cycles,96104
 tdi_core,bench_frame_cycles,1148
 tdi_core,bench_latency_cycles,12
-tdi_core,cell_area_um2,785969
+tdi_core,cell_area_um2,788473
 tdi_core,core_area_um2,3.7383e+06
 tdi_core,die_area_um2,3.77908e+06
-tdi_core,excepted_endpoints,5816
+tdi_core,excepted_endpoints,5832
 tdi_core,exceptions,21
-tdi_core,hold_slack_ns,0.122473
+tdi_core,hold_slack_ns,0.116384
 tdi_core,max_delays_ns,15
 tdi_core,multicycles,32
 tdi_core,period_ns,8
-tdi_core,power_mw,39.9645
-tdi_core,setup_slack_ns,0.390767
-tdi_core,synth_cells,35815
-tdi_core,timed_endpoints,56122
-tdi_core,wire_length_um,2.40484e+06
+tdi_core,power_mw,39.4883
+tdi_core,setup_slack_ns,0.476713
+tdi_core,synth_cells,35832
+tdi_core,timed_endpoints,56155
+tdi_core,wire_length_um,2.42658e+06
 tdi_core_eco1,bench_bist_cycles,10274
 tdi_core_eco1,bench_cycles,96104
 tdi_core_eco1,bench_frame_cycles,1148
@@ -44,16 +44,16 @@ tignish,core_area_um2,3.85239e+06
 tignish,die_area_um2,7.31162e+06
 tignish,excepted_endpoints,44
 tignish,exceptions,13
-tignish,hold_slack_ns,0.548026
+tignish,hold_slack_ns,0.581188
 tignish,latency_spread_cycles,0
 tignish,max_delays_ns,8
 tignish,multicycles,32
 tignish,period_ns,8
-tignish,power_mw,49.8793
-tignish,setup_slack_ns,0.648567
+tignish,power_mw,49.4128
+tignish,setup_slack_ns,0.527634
 tignish,synth_cells,46
 tignish,timed_endpoints,103
-tignish,wire_length_um,8852.11
+tignish,wire_length_um,8851.45
 tignish_eco1,bench_bist_cycles,10274
 tignish_eco1,bench_cycles,96104
 tignish_eco1,bench_frame_cycles,1148
