@@ -72,32 +72,13 @@ set_propagated_clock [all_clocks]
 
 # the SPEF readers annotate what they match, so an unannotated net means a netlist and a SPEF from
 # different layouts
-report_parasitic_annotation -report_unannotated > $out.annotation.rpt
-set annotation [read [set file [open $out.annotation.rpt]]]
-close $file
-if {![regexp -line {^Found (\d+) unannotated drivers} $annotation -> missing]
-    || ![regexp -line {^Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  puts "flat $mode $corner: ERROR the annotation report $out.annotation.rpt was not understood"
+source [file join [file dirname [info script]] unannotated_nets.tcl]
+if {[catch {unannotated_loaded_nets $out.annotation.rpt} unexplained]} {
+  puts "flat $mode $corner: ERROR $unexplained"
   exit 2
 }
-# a port's net ends on its pad's pin with no wire, and a driver with no load has none either. Any
-# other driver without parasitics fails the run.
-set unexplained {}
-foreach line [split $annotation "\n"] {
-  if {![regexp {^ (\S+)$} $line -> name]} { continue }
-  if {[get_ports -quiet $name] ne ""} { continue }
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    lappend unexplained $name
-    continue
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq "" || [get_ports -quiet -of_objects $net] ne ""} { continue }
-  if {[get_pins -quiet -of_objects $net -filter "direction == input"] eq ""} { continue }
-  lappend unexplained $name
-}
 if {[llength $unexplained] > 0} {
-  puts "flat $mode $corner: ERROR [llength $unexplained] of $missing + $partial drivers lack parasitics, first [lindex $unexplained 0] (see $out.annotation.rpt)"
+  puts "flat $mode $corner: ERROR [llength $unexplained] drivers lack parasitics, first [lindex $unexplained 0 0] (see $out.annotation.rpt)"
   exit 2
 }
 

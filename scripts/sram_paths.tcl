@@ -39,13 +39,9 @@ if {$spef ne ""} {
 # with an extraction, every net on a macro pin must carry its parasitics, or the layout and the SPEF
 # differ
 if {$spef ne ""} {
-    set report $::env(SRAM_ANNOTATION)
-    report_parasitic_annotation -report_unannotated > $report
-    set file [open $report]
-    set annotation [read $file]
-    close $file
-    if {![regexp -line {^Found (\d+) unannotated drivers} $annotation]} {
-        puts "SRAM PATHS FAILED: the annotation report $report was not understood"
+    source [file join [file dirname [info script]] unannotated_nets.tcl]
+    if {[catch {unannotated_loaded_nets $::env(SRAM_ANNOTATION)} unannotated]} {
+        puts "SRAM PATHS FAILED: $unannotated"
         exit 1
     }
     set macro_nets {}
@@ -60,17 +56,11 @@ if {$spef ne ""} {
         exit 1
     }
     set bare 0
-    foreach line [split $annotation "\n"] {
-        if {![regexp {^ (\S+)$} $line -> name]} continue
-        set pin [get_pins -quiet $name]
-        if {$pin eq ""} { set pin [get_ports -quiet $name] }
-        foreach net [get_nets -quiet -of_objects $pin] {
-            # an unused macro output has no load and no wire
-            if {[get_pins -quiet -of_objects $net -filter "direction == input"] eq ""} continue
-            if {[dict exists $macro_nets [get_full_name $net]]} {
-                puts "unannotated [get_full_name $net], driven by $name"
-                incr bare
-            }
+    foreach entry $unannotated {
+        lassign $entry name net
+        if {$net eq "" || [dict exists $macro_nets $net]} {
+            puts "unannotated [expr {$net eq "" ? "driver" : $net}], driven by $name"
+            incr bare
         }
     }
     if {$bare} {
