@@ -199,8 +199,8 @@ a soft reset, BIST or a clear) starts no restart and is not counted, although
 ``out_overflow`` may still rise.
 
 No beat is sent that would be loaded at or after edge R + 2, where R is the
-core edge at which a misplaced marker is read, the third core edge after the
-pixel edge at which an overflowing pair would be written, or the fifth core
+core edge at which a misplaced marker is read, the first core edge after the
+pixel edge at which an overflowing pair would be written, or the third core
 edge after edge 24 of a ``SOFT_RESET`` or ``BIST_START`` write or after the
 rise of ``scan_en``.
 
@@ -518,12 +518,12 @@ leaves reset two core cycles later, long before edge 8. A transfer during which
 counts no edge until ``spi_cs_n`` has been high.
 
 After a soft reset, BIST or a restart the port reopens only once the pixel
-domain has acknowledged the close. While ``pix_clk`` is stopped the clear still
-runs and BIST still completes, but ``STATUS.OPEN`` stays low, with
-``CLEARING`` low once the clear is over, until the clock runs again. The port
-then opens within 16 core cycles after the third rising edge of ``pix_clk``,
-and takes the first frame start that arrives eight or more pixel edges after
-``STATUS.OPEN`` rises.
+domain has acknowledged the close. While ``pix_clk`` is stopped from before the
+pixel domain has seen the close, the clear still runs and BIST still completes,
+but ``STATUS.OPEN`` stays low, with ``CLEARING`` low once the clear is over,
+until the clock runs again. The port then opens within 16 core cycles after
+the third rising edge of ``pix_clk``, and takes the first frame start that
+arrives eight or more pixel edges after ``STATUS.OPEN`` rises.
 
 Memory BIST
 -----------

@@ -97,7 +97,7 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_spi.*", "u_clk_rst.u_spi_arm*"]
 modes = ["func", "bist"]
-reason = "the SPI registers and the arming flop are reset by rst_n directly, and the release may fall inside a transfer and meet an spi_sclk edge; the arming flop then holds 0 (its D is its own output), and the edge count waits for it, so until spi_cs_n has been high no SPI register changes at an edge and none can take a partial value"
+reason = "the SPI registers and the arming flop are reset by rst_n directly, and the release may fall inside a transfer and meet an spi_sclk edge; the arming flop then holds 0 (its D is its own output), and the edge count waits for it, so the edge count and every register that decodes keep their reset values until spi_cs_n has been high, and the input shift register, which may still shift, is read by nothing before spi_cs_n resets it"
 
 [[crossing]]
 scheme = "reset"
