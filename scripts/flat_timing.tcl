@@ -73,9 +73,14 @@ set_propagated_clock [all_clocks]
 # the SPEF readers annotate what they match, so an unannotated net means a netlist and a SPEF from
 # different layouts
 source [file join [file dirname [info script]] unannotated_nets.tcl]
-if {[catch {unannotated_loaded_nets $out.annotation.rpt} unexplained]} {
-  puts "flat $mode $corner: ERROR $unexplained"
+if {[catch {unannotated_loaded_nets $out.annotation.rpt} unannotated]} {
+  puts "flat $mode $corner: ERROR $unannotated"
   exit 2
+}
+# a port's net ends on its pad's pin with no wire
+set unexplained {}
+foreach entry $unannotated {
+  if {![lindex $entry 2]} { lappend unexplained $entry }
 }
 if {[llength $unexplained] > 0} {
   puts "flat $mode $corner: ERROR [llength $unexplained] drivers lack parasitics, first [lindex $unexplained 0 0] (see $out.annotation.rpt)"
