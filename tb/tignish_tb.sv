@@ -656,14 +656,23 @@ module tignish_tb;
 
   int       spi_transfers;
 
-  // a transfer of a given number of rising edges. A cut_edge above 0 raises spi_cs_n right after that edge.
+  // where a transfer meets an rst_n pulse
+  localparam int RESET_NONE = 0;
+  localparam int RESET_BEFORE_CS = 1;
+  localparam int RESET_AFTER_CS = 2;
+
+  // A transfer of a given number of rising edges, MOSI from stream[31] on. A cut_edge above 0
+  // raises spi_cs_n right after that edge. With reset_order set, rst_n falls 5 ns before or after
+  // spi_cs_n and rises 5 ns after the falling edge release_edge.
   typedef struct {
-    logic [7:0] command;
-    logic [15:0] data_out;
+    logic [31:0] stream;
     int edges;
     int cut_edge;
     bit check_miso;
     int edge24_action;
+    real half;
+    int reset_order;
+    int release_edge;
   } spi_request_t;
 
   // one process runs every transfer, so callers queue and wait
@@ -678,13 +687,19 @@ module tignish_tb;
                               output logic [15:0] data_in, input int edges, input int cut_edge,
                               input bit check_miso, input int edge24_action);
     spi_request_t request;
-    int id;
-    request.command = command;
-    request.data_out = data_out;
+    request.stream = {command, data_out, 8'h00};
     request.edges = edges;
     request.cut_edge = cut_edge;
     request.check_miso = check_miso;
     request.edge24_action = edge24_action;
+    request.half = SPI_HALF;
+    request.reset_order = RESET_NONE;
+    request.release_edge = 0;
+    spi_queue_transfer(request, data_in);
+  endtask
+
+  task automatic spi_queue_transfer(input spi_request_t request, output logic [15:0] data_in);
+    int id;
     id = spi_issued;
     spi_issued++;
     spi_queue.push_back(request);
@@ -704,8 +719,7 @@ module tignish_tb;
       while (spi_queue.size() == 0)
         @(spi_requested);
       request = spi_queue.pop_front();
-      spi_transfer_body(request.command, request.data_out, data_in, request.edges,
-                        request.cut_edge, request.check_miso, request.edge24_action);
+      spi_transfer_body(request, data_in);
       spi_results[spi_completed % 256] = data_in;
       spi_completed++;
       ->spi_done;
@@ -724,22 +738,41 @@ module tignish_tb;
     driven = high === value;
   endtask
 
-  task automatic spi_transfer_body(input logic [7:0] command, input logic [15:0] data_out,
-                                   output logic [15:0] data_in, input int edges,
-                                   input int cut_edge, input bit check_miso,
-                                   input int edge24_action);
+  task automatic spi_transfer_body(input spi_request_t request, output logic [15:0] data_in);
     logic [31:0] stream;
+    logic [7:0] command;
+    int edges;
+    int cut_edge;
+    bit check_miso;
+    int edge24_action;
+    real half;
+    real selected;
     logic sampled;
     bit driven;
     longint picoseconds;
+    stream = request.stream;
+    command = stream[31:24];
+    edges = request.edges;
+    cut_edge = request.cut_edge;
+    check_miso = request.check_miso;
+    edge24_action = request.edge24_action;
+    half = request.half;
     picoseconds = longint'($realtime * 1000.0 + 0.5);
     if (picoseconds % 2 == 0)
       #0.001;
-    stream = {command, data_out, 8'h00};
+    if (request.reset_order == RESET_BEFORE_CS) begin
+      reset_fall();
+      #5.0;
+    end
     data_in = '0;
     spi_cs_n = 1'b0;
+    selected = $realtime;
     spi_mosi = stream[31];
-    #(SPI_CS_SETUP - 0.002);
+    if (request.reset_order == RESET_AFTER_CS) begin
+      #5.0;
+      reset_fall();
+    end
+    #(selected + SPI_CS_SETUP - 0.002 - $realtime);
     for (int edge_number = 1; edge_number <= edges; edge_number++) begin
       probe_miso(sampled, driven);
       // spi_miso_drive_check, on which the timing exception of the pad enable rests
@@ -757,17 +790,23 @@ module tignish_tb;
       if (edge_number == cut_edge) begin
         #1.0;
         spi_cs_n = 1'b1;
-        #(SPI_HALF - 1.0);
+        #(half - 1.0);
         spi_sclk = 1'b0;
         spi_mosi = 1'b0;
-        #(SPI_CS_HIGH - SPI_HALF + 1.0);
+        #(SPI_CS_HIGH - half + 1.0);
         spi_transfers++;
         return;
       end
-      #(SPI_HALF);
+      #(half);
       spi_sclk = 1'b0;
       spi_mosi = edge_number < 32 ? stream[31-edge_number] : 1'b0;
-      #(SPI_HALF - 0.002);
+      if (request.reset_order != RESET_NONE && edge_number == request.release_edge) begin
+        #5.0;
+        rst_n = 1'b1;
+        reset_done();
+        #(half - 5.002);
+      end else
+        #(half - 0.002);
     end
     probe_miso(sampled, driven);
     if (check_miso && edges >= 32 && sampled !== 1'b0)
@@ -2221,42 +2260,21 @@ module tignish_tb;
   endfunction
 
   // A 32-edge transfer at 60 ns with rst_n low from 5 ns before or after spi_cs_n falls until
-  // 35 ns after rising edge release_edge. The whole transfer is lost.
+  // 35 ns after rising edge release_edge. The whole transfer is lost. MISO must be driven, and
+  // its bits are not compared.
   task automatic reset_in_transfer(input bit reset_first, input int release_edge,
                                    input logic [31:0] stream);
-    real selected;
-    longint picoseconds;
-    picoseconds = longint'($realtime * 1000.0 + 0.5);
-    if (picoseconds % 2 == 0)
-      #0.001;
-    if (reset_first) begin
-      reset_fall();
-      #5.0;
-    end
-    spi_cs_n = 1'b0;
-    selected = $realtime;
-    spi_mosi = stream[31];
-    if (!reset_first) begin
-      #5.0;
-      reset_fall();
-    end
-    #(selected + SPI_CS_SETUP - $realtime);
-    for (int edge_number = 1; edge_number <= 32; edge_number++) begin
-      spi_sclk = 1'b1;
-      #(SPI_SLOW_HALF);
-      spi_sclk = 1'b0;
-      spi_mosi = edge_number < 32 ? stream[31-edge_number] : 1'b0;
-      if (edge_number == release_edge) begin
-        #5.0;
-        rst_n = 1'b1;
-        reset_done();
-        #(SPI_SLOW_HALF - 5.0);
-      end else
-        #(SPI_SLOW_HALF);
-    end
-    spi_cs_n = 1'b1;
-    #(SPI_CS_HIGH);
-    spi_transfers++;
+    spi_request_t request;
+    logic [15:0] unused;
+    request.stream = stream;
+    request.edges = 32;
+    request.cut_edge = 0;
+    request.check_miso = 0;
+    request.edge24_action = EDGE24_NONE;
+    request.half = SPI_SLOW_HALF;
+    request.reset_order = reset_first ? RESET_BEFORE_CS : RESET_AFTER_CS;
+    request.release_edge = release_edge;
+    spi_queue_transfer(request, unused);
   endtask
 
   task automatic reset_in_transfer_checks();
